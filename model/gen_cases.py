@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py             Writes the test cases under tests/cases
+# ==============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import callao_model as model
+from callao_model import Command
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def clip(value):
+    return min(255, max(0, value))
+
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+class CaseBuilder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.fills = []
+        self.blocks = []
+        self._run = None
+
+    # stream content
+    def add_fill(self, raw=None, weight=None, writes_after=None):
+        if raw is None:
+            raw = [[self.rng.randrange(256) for _ in range(8)] for _ in range(64)]
+        self.fills.append({"raw": raw, "weight": weight, "writes_after": writes_after or {}})
+        self._run = None
+
+    def add_block(self, command, lambda_value=None, rows=None, writes_after=None):
+        if rows is None:
+            rows = [[self.rng.randrange(256) for _ in range(8)] for _ in range(8)]
+        self.blocks.append({"command": command, "lambda": lambda_value, "rows": rows,
+                            "writes_after": writes_after or {}})
+        self._run = None
+
+    def commands(self):
+        return [block["command"] for block in self.blocks]
+
+    def add_needed_fills(self, weight_for=None):
+        """Append random column fills until the commands are satisfied."""
+        needed = model.fills_needed(self.commands())
+        while len(self.fills) < needed:
+            weight = weight_for(len(self.fills)) if weight_for else None
+            self.add_fill(weight=weight)
+
+    def reference_events(self):
+        events = []
+        for fill in self.fills:
+            if fill["weight"] is not None:
+                events.append(("write", model.WEIGHT_ADDRESS, fill["weight"]))
+            for row in range(64):
+                events.append(("beat", model.word_of(fill["raw"][row])))
+                for data in fill["writes_after"].get(row, []):
+                    events.append(("write", model.WEIGHT_ADDRESS, data))
+        return events
+
+    def block_events(self):
+        events = []
+        for block in self.blocks:
+            if block["lambda"] is not None:
+                events.append(("write", model.LAMBDA_ADDRESS, block["lambda"]))
+            events.append(("beat", block["command"].pack()))
+            for row in range(8):
+                events.append(("beat", model.word_of(block["rows"][row])))
+                for data in block["writes_after"].get(row, []):
+                    events.append(("write", model.LAMBDA_ADDRESS, data))
+        return events
+
+    def run(self):
+        if self._run is None:
+            self._run = model.CaseRun(self.reference_events(), self.block_events())
+        return self._run
+
+    # region access for block b, in region coordinates
+    def view(self, b, copy):
+        raw, weighted = self.run().regions(b)
+        return raw if copy == 0 else weighted
+
+    def locate(self, b, x, y):
+        command = self.blocks[b]["command"]
+        fill = self.run().columns[b][x // 8]
+        return fill, (command.org_row + y) % 64, x % 8
+
+    def paint(self, b, dx, dy, patch):
+        run = self.run()
+        targets = []
+        for i, line in enumerate(patch):
+            for j, value in enumerate(line):
+                targets.append((self.locate(b, dx + j, dy + i), value))
+        for (fill, row, sample), value in targets:
+            self.fills[fill]["raw"][row][sample] = value
+        self._run = None
+        return [t[0] for t in targets]
+
+    def fill_region(self, b, value_of):
+        """Set every raw sample of block b's region from value_of(x, y)."""
+        for y in range(model.REGION_ROWS):
+            for x in range(model.REGION_COLUMNS):
+                fill, row, sample = self.locate(b, x, y)
+                self.fills[fill]["raw"][row][sample] = value_of(x, y)
+        self._run = None
+
+    def plant(self, b, copy, dx, dy, noise=0):
+        source = self.view(b, copy)
+        rows = [[clip(source[dy + i][dx + j] + self.rng.randint(-noise, noise))
+                 for j in range(8)] for i in range(8)]
+        self.blocks[b]["rows"] = rows
+        self._run = None
+
+    def set_rows(self, b, rows):
+        self.blocks[b]["rows"] = rows
+        self._run = None
+
+    def results(self):
+        return self.run().results()
+
+    def write(self, results=None):
+        directory = os.path.join(CASES, self.name)
+        os.makedirs(directory, exist_ok=True)
+        if results is None:
+            results = self.results()
+        model.write_stream_file(os.path.join(directory, "ref.hex"), self.reference_events())
+        model.write_stream_file(os.path.join(directory, "blk.hex"), self.block_events())
+        model.write_result_file(os.path.join(directory, "res.hex"), results)
+        cycles = model.estimate_cycles(self.commands(), len(self.fills))
+        return {
+            "name": self.name,
+            "blocks": len(self.blocks),
+            "fills": len(self.fills),
+            "cycles": cycles,
+            "per_block": cycles / len(self.blocks),
+        }
+
+
+def realistic_weight(rng):
+    d = rng.randrange(8)
+    w = max(-128, min(127, round((1 << d) * rng.uniform(0.6, 1.4))))
+    o = rng.randint(-24, 24)
+    return model.weight_register(w, o, d)
+
+
+def near_vector(rng, org, offset, spread):
+    return 4 * (org + offset) + rng.randint(-spread, spread)
+
+
+# ------------------------------------------------------------------------------
+# workload: one block row advancing a word column a block, then a new row
+# ------------------------------------------------------------------------------
+def workload():
+    case = CaseBuilder("workload", 1001)
+    rng = case.rng
+    row_a = 30
+    row_b = 6
+
+    for n in range(row_a):
+        release = 9 if n == row_a - 1 else 1
+        case.add_block(Command(org_col=n % 16, org_row=rng.randrange(64), release=release))
+    first_b = (row_a - 1 + 9) % 16
+    for k in range(row_b):
+        case.add_block(Command(org_col=(first_b + k) % 16, org_row=rng.randrange(64), release=1))
+
+    def weight_for(index):
+        if index == 0 or rng.random() < 0.3:
+            return realistic_weight(rng)
+        return None
+    case.add_needed_fills(weight_for)
+
+    # one weight write inside a column, which takes effect from the next one
+    case.fills[20]["writes_after"][31] = [realistic_weight(rng)]
+    case.fills[21]["weight"] = None
+
+    # vectors, lambda and content
+    lambdas = [0, 1, 7, 16, 40, 100, 256, 700, 1500, 2900, 4095]
+    for b, block in enumerate(case.blocks):
+        command = block["command"]
+        command.org_mvx = rng.randint(-400, 400)
+        command.org_mvy = rng.randint(-120, 120)
+        if b == 0 or rng.random() < 0.5:
+            block["lambda"] = rng.choice(lambdas)
+        kind = rng.random()
+        dx = rng.randrange(64)
+        dy = rng.randrange(32)
+        if rng.random() < 0.7:
+            command.pmvx = near_vector(rng, command.org_mvx, dx, 10)
+            command.pmvy = near_vector(rng, command.org_mvy, dy, 10)
+        else:
+            command.pmvx = rng.randint(-4096, 4095)
+            command.pmvy = rng.randint(-4096, 4095)
+        if kind < 0.4:
+            case.plant(b, 0, dx, dy, noise=rng.randint(0, 5))
+        elif kind < 0.75:
+            case.plant(b, 1, dx, dy, noise=rng.randint(0, 5))
+        else:
+            case.set_rows(b, [[rng.randrange(256) for _ in range(8)] for _ in range(8)])
+    case.blocks[12]["writes_after"][3] = [2222]
+    case.blocks[13]["lambda"] = None
+    return case.write()
+
+
+# ------------------------------------------------------------------------------
+# row_change: release of the last block of a row against the next row's start
+# ------------------------------------------------------------------------------
+def row_change():
+    case = CaseBuilder("row_change", 2002)
+    rng = case.rng
+    for org in range(6):
+        case.add_block(Command(org_col=org, org_row=rng.randrange(64),
+                               release=9 if org == 5 else 1), lambda_value=64 if org == 0 else None)
+    case.add_block(Command(org_col=14, org_row=rng.randrange(64), release=1))
+    case.add_block(Command(org_col=15, org_row=rng.randrange(64), release=1))
+    case.add_block(Command(org_col=0, org_row=rng.randrange(64), release=1))
+    case.add_needed_fills(lambda index: realistic_weight(rng) if index % 4 == 0 else None)
+
+    for block in case.blocks:
+        command = block["command"]
+        command.org_mvx = rng.randint(-100, 100)
+        command.org_mvy = rng.randint(-60, 60)
+        command.pmvx = rng.randint(-400, 400)
+        command.pmvy = rng.randint(-200, 200)
+
+    # The first two blocks of the new row find their best in the refilled
+    # columns 5 to 7. The old contents of those columns hold an exact copy of
+    # the block, so a start before the refill gives a different result.
+    run = case.run()
+    targets = {6: (60, rng.randrange(32)), 7: (63, rng.randrange(32))}
+    for b, (dx, dy) in targets.items():
+        case.plant(b, 0, dx, dy, noise=3)
+        command = case.blocks[b]["command"]
+        command.pmvx = 4 * (command.org_mvx + dx)
+        command.pmvy = 4 * (command.org_mvy + dy)
+        new_fills = run.columns[b]
+        for i in range(8):
+            for j in range(8):
+                fill, row, sample = case.locate(b, dx + j, dy + i)
+                old = fill - 16
+                assert old >= 0 and run.columns[b][(dx + j) // 8] == fill
+                case.fills[old]["raw"][row][sample] = case.blocks[b]["rows"][i][j]
+        case._run = None
+
+    # the old row finds its own best elsewhere
+    for b in range(6):
+        case.plant(b, rng.randrange(2), rng.randrange(64), rng.randrange(32), noise=2)
+    case.plant(8, 1, rng.randrange(64), rng.randrange(32), noise=2)
+
+    results = case.results()
+    for b, (dx, dy) in targets.items():
+        assert (results[b].dx, results[b].dy) == (dx, dy), (b, results[b])
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
+# rate_terms: best in the last passes of a strip, lambda and vectors changing
+# ------------------------------------------------------------------------------
+def rate_terms():
+    case = CaseBuilder("rate_terms", 3003)
+    rng = case.rng
+    for index in range(16):
+        case.add_fill(weight=realistic_weight(rng) if index % 5 == 0 else None)
+
+    lambdas = [4095, 310, 3000, 95, 2048, 720, 4000, 160]
+    strips = [3, 0, 1, 2, 3, 2, 1, 3]
+    for b in range(8):
+        case.add_block(Command(org_col=rng.randrange(16), org_row=rng.randrange(64), release=0,
+                               org_mvx=rng.randint(-500, 500), org_mvy=rng.randint(-200, 200)),
+                       lambda_value=lambdas[b])
+
+    # a write inside block 4 applies to block 5 only
+    case.blocks[4]["writes_after"][3] = [lambdas[5]]
+    case.blocks[5]["lambda"] = None
+
+    painted = set()
+    plans = []
+    for b in range(8):
+        command = case.blocks[b]["command"]
+        for attempt in range(200):
+            command.org_col = rng.randrange(16)
+            command.org_row = rng.randrange(64)
+            case._run = None
+            pattern = [[rng.randrange(256) for _ in range(8)] for _ in range(8)]
+            places = []
+            for strip in range(4):
+                dy = rng.randint(29, 31) if strip == strips[b] else rng.randint(24, 31)
+                places.append((16 * strip + rng.randrange(16), dy))
+            cells = set()
+            for dx, dy in places:
+                for i in range(8):
+                    for j in range(8):
+                        cells.add(case.locate(b, dx + j, dy + i))
+            if len(cells) == 256 and not cells & painted:
+                break
+        else:
+            raise RuntimeError("rate_terms: no free place for block %d" % b)
+        painted |= cells
+
+        # the winner carries more noise than the others and wins on its rate
+        for strip, (dx, dy) in enumerate(places):
+            noise = 3 if strip == strips[b] else 2
+            patch = [[clip(pattern[i][j] + rng.randint(-noise, noise)) for j in range(8)]
+                     for i in range(8)]
+            case.paint(b, dx, dy, patch)
+        case.set_rows(b, pattern)
+        dx, dy = places[strips[b]]
+        command.pmvx = 4 * (command.org_mvx + dx) + rng.randint(-1, 1)
+        command.pmvy = 4 * (command.org_mvy + dy) + rng.randint(-1, 1)
+        plans.append(places)
+
+    results = case.results()
+    run = case.run()
+    for b, result in enumerate(results):
+        assert 24 <= result.dy <= 31, (b, result)
+        assert result.dx // 16 == strips[b], (b, result.dx)
+        costs, sads = run.costs(b)
+        passes = model.pass_results(costs, sads)
+        for strip in range(4):
+            best = min((p for p in passes if p["strip"] == strip),
+                       key=lambda p: (p["cost"], p["ref"], p["dy"], p["dx"]))
+            assert 24 <= best["dy"] <= 31, (b, strip, best)
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
+# weight_change: every shift with extreme weights, and a write while the fill waits
+# ------------------------------------------------------------------------------
+WEIGHT_PLAN = [
+    (0, 1, 127), (1, 1, 127), (2, 1, 127), (3, 1, 127),
+    (4, 127, -128), (5, -128, 127), (6, 127, -128), (7, -128, 127),
+    (0, -128, 127), (1, 127, -128), (2, 0, 127), (3, -128, -128),
+    (4, 1, -128), (5, 127, 127), (6, 0, -128), (7, 1, -128),
+    (7, 127, 127), (6, -128, 127),
+]
+
+
+def weight_change():
+    case = CaseBuilder("weight_change", 4004)
+    rng = case.rng
+    for index, (d, w, o) in enumerate(WEIGHT_PLAN):
+        case.add_fill(weight=model.weight_register(w, o, d))
+
+    # a write inside column 3 applies from column 4 on, which has no write of its own
+    d, w, o = WEIGHT_PLAN[4]
+    case.fills[3]["writes_after"][17] = [model.weight_register(w, o, d)]
+    case.fills[4]["weight"] = None
+
+    # org, release, target column, window row of the target's top, copy
+    plan = [
+        (1, 0, 1, None, 1),
+        (7, 0, 7, None, 1),
+        (0, 2, 0, None, 1),
+        (9, 0, 0, 0, 1),
+        (12, 0, 1, 56, 1),
+        (2, 0, 2, None, 1),
+        (3, 0, 3, None, 1),
+        (4, 0, 4, None, 1),
+        (5, 0, 5, None, 1),
+        (6, 0, 6, None, 1),
+        (10, 0, 13, None, 0),
+    ]
+    for org, release, _, _, _ in plan:
+        case.add_block(Command(org_col=org, org_row=rng.randrange(64), release=release,
+                               org_mvx=rng.randint(-64, 64), org_mvy=rng.randint(-32, 32)),
+                       lambda_value=rng.choice([0, 20, 60]))
+    assert model.fills_needed(case.commands()) == len(case.fills)
+
+    for b, (org, _, column, top, copy) in enumerate(plan):
+        command = case.blocks[b]["command"]
+        dx = 8 * ((column - org) % 16)
+        if top is None:
+            dy = rng.randrange(32)
+        else:
+            dy = rng.randrange(32)
+            command.org_row = (top - dy) % 64
+        case.plant(b, copy, dx, dy, noise=2)
+        command.pmvx = 4 * (command.org_mvx + dx) + rng.randint(-8, 8)
+        command.pmvy = 4 * (command.org_mvy + dy) + rng.randint(-8, 8)
+
+    # blocks 3 and 4 must read the refilled columns 0 and 1
+    run = case.run()
+    assert run.columns[3][7] == 16 and run.columns[4][5] == 17
+    results = case.results()
+    for b, (org, _, column, top, copy) in enumerate(plan):
+        assert results[b].dx // 8 == (column - org) % 16 and results[b].ref == copy, (b, results[b])
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
+# ties: flat content, equal costs everywhere
+# ------------------------------------------------------------------------------
+def fresh_windows(case, count):
+    """Blocks k at column 9k, each releasing its nine columns, so every block
+    reads nine column fills of its own."""
+    for k in range(count):
+        case.add_block(Command(org_col=(9 * k) % 16, org_row=case.rng.randrange(64), release=9))
+    for k in range(model.fills_needed(case.commands())):
+        case.add_fill()
+    run = case.run()
+    for k in range(count):
+        assert run.columns[k] == list(range(9 * k, 9 * k + 9)), run.columns[k]
+
+
+def set_block_weight(case, b, register):
+    for k in range(9):
+        case.fills[9 * b + k]["weight"] = register if k == 0 else None
+
+
+IDENTITY = model.weight_register(1, 0, 0)
+
+
+def ties():
+    case = CaseBuilder("ties", 5005)
+    rng = case.rng
+    fresh_windows(case, 5)
+    flat = [[77] * 8 for _ in range(8)]
+
+    # t0: everything equal, lambda 0
+    set_block_weight(case, 0, IDENTITY)
+    case.fill_region(0, lambda x, y: 77)
+    case.blocks[0]["lambda"] = 0
+    case.set_rows(0, flat)
+
+    # t1: ref 0 at a late position against ref 1 everywhere
+    set_block_weight(case, 1, model.weight_register(0, 77, 0))
+    case.blocks[1]["lambda"] = 0
+    case.set_rows(1, flat)
+    case.paint(1, 37, 22, flat)
+
+    # t2: equal flat patches, the least dy wins before the least dx
+    set_block_weight(case, 2, IDENTITY)
+    case.blocks[2]["lambda"] = 0
+    case.set_rows(2, [[200] * 8 for _ in range(8)])
+    for dx, dy in ((5, 9), (50, 4), (17, 4), (13, 4)):
+        case.paint(2, dx, dy, [[200] * 8 for _ in range(8)])
+
+    # t3: flat content, rate decides, two equal rates in each direction
+    set_block_weight(case, 3, IDENTITY)
+    case.fill_region(3, lambda x, y: 77)
+    case.blocks[3]["lambda"] = 16
+    case.set_rows(3, flat)
+
+    # t4: flat content, lambda 1 rounds small rates to equal costs
+    set_block_weight(case, 4, IDENTITY)
+    case.fill_region(4, lambda x, y: 120)
+    case.blocks[4]["lambda"] = 1
+    case.set_rows(4, [[120] * 8 for _ in range(8)])
+
+    for b, block in enumerate(case.blocks):
+        command = block["command"]
+        command.org_mvx = rng.randint(-200, 200)
+        command.org_mvy = rng.randint(-100, 100)
+        command.pmvx = rng.randint(-1000, 1000)
+        command.pmvy = rng.randint(-1000, 1000)
+    c3 = case.blocks[3]["command"]
+    c3.pmvx = 4 * (c3.org_mvx + 20) + 2
+    c3.pmvy = 4 * (c3.org_mvy + 10) + 2
+    c4 = case.blocks[4]["command"]
+    c4.pmvx = 4 * (c4.org_mvx + 40)
+    c4.pmvy = 4 * (c4.org_mvy + 20) - 2
+
+    results = case.results()
+    expected = [
+        (0, 0, 0, 0, 0),
+        (0, 0, 0, 37, 22),
+        (0, 0, 0, 13, 4),
+        (11, 0, 0, 20, 10),
+    ]
+    for b, (cost, sad, ref, dx, dy) in enumerate(expected):
+        r = results[b]
+        assert (r.cost, r.sad, r.ref, r.dx, r.dy) == (cost, sad, ref, dx, dy), (b, r)
+    r = results[4]
+    assert (r.cost, r.ref, r.dx, r.dy) == (0, 0, 40, 19), r
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
+# extremes: largest lambda, vectors and differences
+# ------------------------------------------------------------------------------
+def extremes():
+    case = CaseBuilder("extremes", 6006)
+    rng = case.rng
+    fresh_windows(case, 5)
+    case.blocks[1]["command"].org_row = 63
+    case.blocks[3]["command"].org_row = 40
+
+    # e0: all 255 against all 0, every candidate at the largest rate
+    set_block_weight(case, 0, IDENTITY)
+    case.fill_region(0, lambda x, y: 255)
+    case.set_rows(0, [[0] * 8 for _ in range(8)])
+    case.blocks[0]["lambda"] = 0xFFFFFFFF
+    c = case.blocks[0]["command"]
+    c.org_mvx, c.org_mvy, c.pmvx, c.pmvy = 2047, 2047, -4096, -4096
+
+    # e1: all 0 against all 255, most negative vectors
+    set_block_weight(case, 1, model.weight_register(127, -128, 0) | 0xFFF80000)
+    case.fill_region(1, lambda x, y: 0)
+    case.set_rows(1, [[255] * 8 for _ in range(8)])
+    c = case.blocks[1]["command"]
+    c.org_mvx, c.org_mvy, c.pmvx, c.pmvy = -2048, -2048, 4095, 4095
+
+    # e2: exact copy at the far corner, largest vector in the result
+    set_block_weight(case, 2, model.weight_register(-128, 127, 0))
+    c = case.blocks[2]["command"]
+    c.org_mvx, c.org_mvy, c.pmvx, c.pmvy = 2047, 2047, 4095, 4095
+    case.plant(2, 0, 63, 31, noise=0)
+
+    # e3: samples only 0 or 255, weighted copy, most negative corner
+    set_block_weight(case, 3, model.weight_register(127, -128, 7))
+    case.fill_region(3, lambda x, y: rng.choice((0, 255)))
+    case.blocks[3]["lambda"] = 4095
+    c = case.blocks[3]["command"]
+    c.org_mvx, c.org_mvy, c.pmvx, c.pmvy = -2048, -2048, -4096, -4096
+    case.plant(3, 1, 0, 0, noise=0)
+
+    # e4: flat content, lambda 4095, predicted vector far outside the range
+    set_block_weight(case, 4, IDENTITY)
+    case.fill_region(4, lambda x, y: 128)
+    case.set_rows(4, [[128] * 8 for _ in range(8)])
+    c = case.blocks[4]["command"]
+    c.org_mvx, c.org_mvy, c.pmvx, c.pmvy = -16, 1000, -4096, 4095
+
+    results = case.results()
+    assert (results[0].cost, results[0].sad, results[0].ref) == (31420, 16320, 0), results[0]
+    assert (results[0].mvx, results[0].mvy) == (2047, 2047)
+    assert (results[1].cost, results[1].sad, results[1].mvx, results[1].mvy) == (31420, 16320, -2048, -2048), results[1]
+    assert (results[2].mvx, results[2].mvy, results[2].sad) == (2110, 2078, 0), results[2]
+    assert (results[3].mvx, results[3].mvy, results[3].sad, results[3].ref) == (-2048, -2048, 0, 1), results[3]
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+GENERATORS = [workload, row_change, rate_terms, weight_change, ties, extremes]
+
+
+def main(arguments):
+    chosen = [g for g in GENERATORS if not arguments or g.__name__ in arguments]
+    for generator in chosen:
+        summary = generator()
+        print("%-14s %3d blocks %3d column fills  about %6d cycles, %6.1f a block"
+              % (summary["name"], summary["blocks"], summary["fills"],
+                 summary["cycles"], summary["per_block"]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
