@@ -410,9 +410,7 @@ module callao_ime #(
   logic [TILES-1:0][4:0]  best_dy;
   logic [TILES-1:0][1:0]  best_strip;
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile0 (
+  sad_tile u_tile0 (
     .clk        (clk),
     .rst_n      (tile_rst_n[0]),
     .tile_id    (3'd0),
@@ -438,9 +436,7 @@ module callao_ime #(
     .scan_out   (scan_out[0*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile1 (
+  sad_tile u_tile1 (
     .clk        (clk),
     .rst_n      (tile_rst_n[1]),
     .tile_id    (3'd1),
@@ -466,9 +462,7 @@ module callao_ime #(
     .scan_out   (scan_out[1*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile2 (
+  sad_tile u_tile2 (
     .clk        (clk),
     .rst_n      (tile_rst_n[2]),
     .tile_id    (3'd2),
@@ -494,9 +488,7 @@ module callao_ime #(
     .scan_out   (scan_out[2*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile3 (
+  sad_tile u_tile3 (
     .clk        (clk),
     .rst_n      (tile_rst_n[3]),
     .tile_id    (3'd3),
@@ -522,9 +514,7 @@ module callao_ime #(
     .scan_out   (scan_out[3*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile4 (
+  sad_tile u_tile4 (
     .clk        (clk),
     .rst_n      (tile_rst_n[4]),
     .tile_id    (3'd4),
@@ -550,9 +540,7 @@ module callao_ime #(
     .scan_out   (scan_out[4*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile5 (
+  sad_tile u_tile5 (
     .clk        (clk),
     .rst_n      (tile_rst_n[5]),
     .tile_id    (3'd5),
@@ -578,9 +566,7 @@ module callao_ime #(
     .scan_out   (scan_out[5*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile6 (
+  sad_tile u_tile6 (
     .clk        (clk),
     .rst_n      (tile_rst_n[6]),
     .tile_id    (3'd6),
@@ -606,9 +592,7 @@ module callao_ime #(
     .scan_out   (scan_out[6*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  sad_tile #(
-    .CANDIDATES (CANDIDATES)
-  ) u_tile7 (
+  sad_tile u_tile7 (
     .clk        (clk),
     .rst_n      (tile_rst_n[7]),
     .tile_id    (3'd7),
