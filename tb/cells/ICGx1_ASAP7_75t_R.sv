@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv
+// Behavioural clock gate cell for simulation
+// ============================================================================
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  // transparent while CLK is low
+  always_latch begin
+    if (!CLK) enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
