@@ -1,0 +1,122 @@
+#==============================================================================
+# Makefile : synthesis, layout and checks by level and stage
+#==============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD       ?= build
+FLOW_HOME   ?= /opt/orfs/flow
+OPENROAD    ?= openroad
+export FLOW_HOME
+
+#------------------------------------------------------------------------------
+# Levels
+#------------------------------------------------------------------------------
+
+LEVELS            := sad_tile
+
+sad_tile_RTL      ?= $(sort $(wildcard rtl/tile_*.sv)) rtl/clock_gate.sv rtl/sad_tile.sv
+sad_tile_STAGES   := floorplan scan place
+
+-include flow/callao_ime.mk
+
+#------------------------------------------------------------------------------
+# Content stamps
+#------------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,WORDS) writes the sum of the files' content and
+# the words. The stamp's date moves only when the sum does, so a stage is
+# redone when its inputs change and not when they are only touched.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(@D)"; fi
+endef
+
+# $(call keep_log,LOG) prints the end of a failed step's log.
+keep_log = || { echo "failed, see $(1)"; tail -25 $(1); exit 1; }
+
+.PHONY: FORCE
+FORCE:
+
+#------------------------------------------------------------------------------
+# Rules of one level
+#------------------------------------------------------------------------------
+
+define level_rules
+$(1)_DIR    := $(BUILD)/$(1)
+$(1)_SDC    := $$(wildcard constraints/$(1)_*.sdc)
+$(1)_FLOW   := flow/settings/platform.tcl flow/settings/$(1).tcl \
+               $$(sort $$(wildcard flow/$(1)/*.tcl)) $$(sort $$(wildcard flow/lib/*.tcl)) \
+               $$(sort $$(wildcard tools/hooks/*.tcl))
+$(1)_LAST   := $$(lastword $$($(1)_STAGES))
+
+# Synthesis
+$$($(1)_DIR)/synth/inputs.stamp: FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS) flow/settings/platform.tcl flow/settings/$(1).tcl,$$(TOOL_VERSIONS))
+
+$$($(1)_DIR)/synth/synth.v: $$($(1)_DIR)/synth/inputs.stamp
+	@echo "synthesis of $(1)"
+	@rm -rf $$(@D)/stages
+	@$$(call run_synth,$(1),$$(@D),$$($(1)_RTL)) > $$(@D)/synth.log 2>&1 $$(call keep_log,$$(@D)/synth.log)
+	@cat $$(@D)/summary.txt
+
+synth-$(1): $$($(1)_DIR)/synth/synth.v
+
+# Layout stages, each from the result of the one before
+$(1)_PREV := $$($(1)_DIR)/synth/synth.v
+$$(foreach stage,$$($(1)_STAGES),$$(eval $$(call stage_rules,$(1),$$(stage))))
+
+# Picture, floorplan check and equivalence of the last stage
+$$($(1)_DIR)/$$($(1)_LAST)/$(1).png: $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) IMAGE_DEF=$$(@D)/$$($(1)_LAST).def IMAGE_FILE=$$@ \
+	  timeout 600 $$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $$(@D)/image.log 2>&1 $$(call keep_log,$$(@D)/image.log)
+	@test -s $$@
+
+image-$(1): $$($(1)_DIR)/$$($(1)_LAST)/$(1).png
+
+check-$(1): $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb
+	@FLOW_LEVEL=$(1) CHECK_DIR=$$($(1)_DIR)/$$($(1)_LAST) \
+	  $$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_DIR)/check.log
+
+$$($(1)_DIR)/equivalence/inputs.stamp: $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).v $$(EQUIV_INPUTS),$$(TOOL_VERSIONS))
+
+$$($(1)_DIR)/equivalence/pass: $$($(1)_DIR)/equivalence/inputs.stamp
+	@echo "equivalence of $(1), $$($(1)_LAST) netlist against the RTL"
+	@$$(call run_equivalence,$(1),$$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).v,$$($(1)_DIR)/synth/stages,$$(@D),$$($(1)_RTL)) \
+	  > $$(@D)/equivalence.log 2>&1 $$(call keep_log,$$(@D)/equivalence.log)
+	@touch $$@
+
+# The name that CI calls
+eqcheck-$(1): $$($(1)_DIR)/equivalence/pass
+
+ci-$(1): check-$(1) image-$(1) eqcheck-$(1)
+
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+
+.PHONY: synth-$(1) image-$(1) check-$(1) eqcheck-$(1) ci-$(1) clean-$(1)
+endef
+
+define stage_rules
+$($(1)_DIR)/$(2)/inputs.stamp: $($(1)_PREV) FORCE
+	$$(call content_stamp,$($(1)_PREV) flow/stages/$(2).tcl $$($(1)_SDC) $$($(1)_FLOW),$$(TOOL_VERSIONS))
+
+$($(1)_DIR)/$(2)/$(2).odb: $($(1)_DIR)/$(2)/inputs.stamp
+	@echo "$(2) of $(1)"
+	@$$(call run_stage,$(2),$(1),$(dir $($(1)_PREV)),$$(@D)) > $$(@D)/$(2).log 2>&1 \
+	  || { mv -f $$@ $$@.failed 2>/dev/null; echo "failed, see $$(@D)/$(2).log"; tail -25 $$(@D)/$(2).log; exit 1; }
+	@if [ -f $$(@D)/$(2).rpt ]; then cat $$(@D)/$(2).rpt; fi
+
+$(2)-$(1): $($(1)_DIR)/$(2)/$(2).odb
+.PHONY: $(2)-$(1)
+
+$(1)_PREV := $($(1)_DIR)/$(2)/$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

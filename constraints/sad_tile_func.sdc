@@ -1,0 +1,72 @@
+#==============================================================================
+# sad_tile_func.sdc : SAD tile, functional mode
+#==============================================================================
+# Times in ps, capacitance in fF.
+
+#------------------------------------------------------------------------------
+# Clock clk
+#------------------------------------------------------------------------------
+
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+#------------------------------------------------------------------------------
+# Scan enable
+#------------------------------------------------------------------------------
+
+# Held low in the sign-off run of this mode. The layout flow leaves it free,
+# so that shift paths get hold repair too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+#------------------------------------------------------------------------------
+# Drivers and loads
+#------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# The spine's budget counts on a sharp edge from each tile output.
+set_max_transition 100 [all_outputs]
+
+#------------------------------------------------------------------------------
+# Port budgets
+#------------------------------------------------------------------------------
+# Every data port meets a register of the spine: the row broadcast register
+# (row_, cur_, cfg_), the reset pipeline register (rst_n) and the result
+# capture register (best_). The worst wire runs from the feeder at the middle
+# of the spine to the outer pins of an end tile, about 170 um along and 35 um
+# across. At SS with LVT cells a DFFHQNx2 gives 65 ps, and BUFx12f repeaters
+# every 70 um of M4 take 39 ps each, so the farthest pin sees 215 ps; the
+# branches to eight tiles and the 5% derate bring that to 240 ps. An output
+# crosses the same distance (150 ps) to the one-hot capture, whose select
+# takes two gates (35 ps) and the register's setup (15 ps): 200 ps. The
+# earliest input is a near tile behind one repeater at FF, 20 ps. Scan ports
+# come from the top's pins through buffers alone, and take half the period.
+
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival clk]
+
+# Row broadcast, current block, block terms and reset
+set data_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_*}]
+set_input_delay {*}$spine -max 240 $data_inputs
+set_input_delay {*}$spine -min 20  $data_inputs
+
+# Tile result
+set data_outputs [get_ports best_*]
+set_output_delay {*}$spine -max 200 $data_outputs
+set_output_delay {*}$spine -min 0   $data_outputs
+
+# Scan
+set scan_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$spine -max 417 $scan_ports
+set_input_delay {*}$spine -min 0   $scan_ports
+set_output_delay {*}$spine -max 417 [get_ports scan_out*]
+set_output_delay {*}$spine -min 0   [get_ports scan_out*]

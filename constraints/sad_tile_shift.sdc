@@ -1,0 +1,49 @@
+#==============================================================================
+# sad_tile_shift.sdc : SAD tile, scan shift at 200 MHz
+#==============================================================================
+# Times in ps, capacitance in fF.
+
+#------------------------------------------------------------------------------
+# Clock clk
+#------------------------------------------------------------------------------
+
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+#------------------------------------------------------------------------------
+# Scan enable
+#------------------------------------------------------------------------------
+
+# Shift mode: every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+#------------------------------------------------------------------------------
+# Drivers and loads
+#------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# The spine's budget counts on a sharp edge from each tile output.
+set_max_transition 100 [all_outputs]
+
+#------------------------------------------------------------------------------
+# Port budgets
+#------------------------------------------------------------------------------
+# Every port takes 1.5 ns in shift, as at the top.
+
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival clk]
+
+set timed_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_* scan_in*}]
+set_input_delay {*}$spine -max 1500 $timed_inputs
+set_input_delay {*}$spine -min 0    $timed_inputs
+
+set_output_delay {*}$spine -max 1500 [get_ports {best_* scan_out*}]
+set_output_delay {*}$spine -min 0    [get_ports {best_* scan_out*}]

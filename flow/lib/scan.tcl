@@ -1,0 +1,214 @@
+#==============================================================================
+# scan.tcl : scan flop swap and chain stitching on the database
+#==============================================================================
+# The flow's scan_replace crashes on this kit, so both steps edit the
+# database directly.
+
+proc scan_net_of_port {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+#------------------------------------------------------------------------------
+# Swap
+#------------------------------------------------------------------------------
+
+# Each plain flop becomes its scan twin under the same name, with SE on the
+# scan enable and SI left open until the chains are stitched. A flop with no
+# twin is listed and stops the stage.
+proc swap_scan_flops {scan_map scan_enable report} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [scan_net_of_port $scan_enable]
+
+  set flops {}
+  set missing {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|DHL|DLL|SDF)} $master]} continue
+    if {[string match SDF* $master]} continue
+    if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} $master -> kind vt] || ![dict exists $scan_map $kind]} {
+      lappend missing "[$inst getName] ($master)"
+      continue
+    }
+    lappend flops [list $inst [dict get $scan_map $kind]_ASAP7_75t_$vt]
+  }
+  if {[llength $missing]} {
+    error "scan: [llength $missing] registers without a scan twin: [join [lrange $missing 0 9] {, }]"
+  }
+
+  foreach flop $flops {
+    lassign $flop inst scan_master
+    set name   [$inst getName]
+    set nets   {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    dict for {pin net} $nets {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $enable_net
+  }
+  global_connect
+
+  # Clock gates pass the clock whenever scan_en is high.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp $::clock_gate_re [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set old [$pin getNet]
+    if {$old eq $enable_net} {
+      incr gates
+      continue
+    }
+    if {$old ne "NULL"} {
+      $pin disconnect
+      scan_drop_tie $old
+    }
+    $pin connect $enable_net
+    incr gates
+  }
+
+  report_line $report [format "scan flops     %d" [llength $flops]]
+  report_line $report [format "clock gates    %d on %s" $gates $scan_enable]
+}
+
+# Removes a tie cell whose output has nothing left to drive.
+proc scan_drop_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} return
+  foreach tie $ties {
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+#------------------------------------------------------------------------------
+# Stitch
+#------------------------------------------------------------------------------
+
+# The clock port behind a flop, through buffers and clock gates.
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp $::clock_gate_re $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Each clock domain {port chains most_flops first_chain} gets its own chains.
+# Its placed scan flops are cut into horizontal bands of equal count, one
+# chain a band from the bottom up. Inside a band the chain runs west to east
+# in columns, up one column and down the next.
+proc stitch_scan_chains {domains scan_in scan_out column_width report order_file} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend by_clock [scan_clock_port $inst] [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set ports [lmap domain $domains { lindex $domain 0 }]
+  foreach clock [dict keys $by_clock] {
+    if {$clock ni $ports} {
+      error "scan: [llength [dict get $by_clock $clock]] flops on clock '$clock', which no scan domain names"
+    }
+  }
+
+  set order [open $order_file w]
+  foreach domain $domains {
+    lassign $domain clock chains max_flops first
+    set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
+    set count [llength $flops]
+    set per_chain [expr {max(1, ($count + $chains - 1) / $chains)}]
+    if {$per_chain > $max_flops} {
+      error "scan: $count flops on $clock need [expr {($count + $max_flops - 1) / $max_flops}] chains of at most $max_flops, and $chains are available"
+    }
+
+    set flops [lsort -real -index 2 $flops]
+    for {set index 0} {$index < $chains} {incr index} {
+      set chain [expr {$first + $index}]
+      set band [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+      set keyed {}
+      foreach flop $band {
+        set column [expr {int(floor([lindex $flop 1] / $column_width))}]
+        set rise   [expr {$column % 2 ? -[lindex $flop 2] : [lindex $flop 2]}]
+        lappend keyed [list {*}$flop $column $rise]
+      }
+      set band [lsort -integer -index 3 [lsort -real -index 4 $keyed]]
+
+      set net [scan_net_of_port "$scan_in\[$chain\]"]
+      set length 0.0
+      set last {}
+      foreach flop $band {
+        lassign $flop inst x y
+        [$inst findITerm SI] connect $net
+        if {[llength $last]} {
+          set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
+        set net [scan_output_net $inst]
+        puts $order "$chain [$inst getName]"
+      }
+
+      set port [$block findBTerm "$scan_out\[$chain\]"]
+      set old [$port getNet]
+      if {$old ne "NULL"} {
+        $port disconnect
+        scan_drop_tie $old
+      }
+      $port connect $net
+      report_line $report [format "chain %-3d      %4d flops  %7.1f um  %s" $chain [llength $band] $length $clock]
+    }
+  }
+  close $order
+}
+
+proc scan_output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
