@@ -1,0 +1,97 @@
+# ==============================================================================
+# sad_tile.toml          Sign-off configuration of the SAD tile
+# ==============================================================================
+include = "signoff/sad_tile.limits.toml"
+design  = "designs/sad_tile.json"
+
+[files]
+synth = "build/sad_tile/synth/synth.v"
+def   = "build/sad_tile/final/final.def"
+gds   = "build/sad_tile/final/sad_tile.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sad_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sad_tile_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets, from the spine's wire delays
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.020, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cur_*"
+modes = ["func"]
+input_ns = [0.020, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.020, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.020, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["func"]
+input_ns = [0.020, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "best_*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after placement"
