@@ -65,8 +65,12 @@ set_output_delay {*}$spine -max 200 $data_outputs
 set_output_delay {*}$spine -min 0   $data_outputs
 
 # Scan
+# The top gives its scan ports half the period, and up to 100 ps of spine
+# wire lies between a top scan pin and a tile pin. So a tile scan input
+# arrives by 417 + 100 = 517 ps, and a tile scan output must leave by
+# 833 - 25 - 417 - 100 = 291 ps, an output delay of 542 ps.
 set scan_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$spine -max 417 $scan_ports
+set_input_delay {*}$spine -max 520 $scan_ports
 set_input_delay {*}$spine -min 0   $scan_ports
-set_output_delay {*}$spine -max 417 [get_ports scan_out*]
+set_output_delay {*}$spine -max 542 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0   [get_ports scan_out*]

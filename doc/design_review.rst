@@ -50,8 +50,8 @@ are named by their ``test=`` setting, and cases by their folder under
      - About 5,500 flops a tile would need about 690 flops a chain with 8 chains,
        above the 500 limit.
      - Serious
-     - 12 chains a tile, 105 chains at the top level, revised once from the first
-       synthesis.
+     - 12 chains a tile and 12 of the top's own, 108 chains at the top level, as revised
+       once from the first synthesis.
      - Scan-chain check in CI and the scan shift simulation through every chain
    * - R5
      - The tile area estimate was below a lower bound of about 3,350 um2 before

@@ -61,8 +61,8 @@ of fill.
 ======
 
 ``scan_en`` enables scan shift and the test enable of every clock gate. The engine has
-105 scan chains on ``scan_in`` and ``scan_out``: 12 for each tile (indices 12t to
-12t + 11), 8 for the top on ``clk`` (96 to 103) and 1 on ``axil_clk`` (104). A chain
+108 scan chains on ``scan_in`` and ``scan_out``: 12 for each tile (indices 12t to
+12t + 11), 11 for the top on ``clk`` (96 to 106) and 1 on ``axil_clk`` (107). A chain
 holds at most 500 flops, or 250 on ``axil_clk``. Scan shift runs at 200 MHz.
 
 

@@ -74,15 +74,15 @@ Port                    Dir    Width   Clock         Function
 ``s_axil_rvalid``       out    1       ``axil_clk``
 ``s_axil_rready``       in     1       ``axil_clk``
 ``scan_en``             in     1                     scan shift enable, also the test enable of every clock gate
-``scan_in``             in     105                   scan chain inputs
-``scan_out``            out    105                   scan chain outputs, tied low in RTL and stitched by the flow
+``scan_in``             in     108                   scan chain inputs
+``scan_out``            out    108                   scan chain outputs, tied low in RTL and stitched by the flow
 ======================  =====  ======  ============  ====================================================
 
-The scan ports carry 12 chains for each tile and 9 for the top. Chain k of tile t
-uses ``scan_in[12*t + k]`` and ``scan_out[12*t + k]``. Indices 96 to 103 are the
-top's chains on ``clk`` and index 104 is its chain on ``axil_clk``. A chain holds at
-most 500 flops, or 250 on ``axil_clk``. These counts can be revised once, from the
-first synthesis.
+The scan ports carry 12 chains for each tile and 12 for the top. Chain k of tile t
+uses ``scan_in[12*t + k]`` and ``scan_out[12*t + k]``. Indices 96 to 106 are the
+top's chains on ``clk`` and index 107 is its chain on ``axil_clk``. A chain holds at
+most 500 flops, or 250 on ``axil_clk``. The first synthesis set these counts, from 5,325 top flops on
+``clk``.
 
 
 3 Streams

@@ -5,7 +5,7 @@
 module callao_ime #(
   parameter int CANDIDATES  = 16,
   parameter int TILE_CHAINS = 12,
-  parameter int TOP_CHAINS  = 9,
+  parameter int TOP_CHAINS  = 12,
   parameter int SCAN_PORTS  = 8 * TILE_CHAINS + TOP_CHAINS
 ) (
   input  logic                  clk,

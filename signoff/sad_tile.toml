@@ -74,8 +74,8 @@ load_ff = 10
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.417]
-output_ns = [0.0, 0.417]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.542]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -1,0 +1,117 @@
+#==============================================================================
+# callao_ime.tcl : flow settings of the top level
+#==============================================================================
+
+set design_top         callao_ime
+set flow_sdc           constraints/callao_ime_func.sdc
+set level_dir          flow/callao_ime
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+# The tile's views come from its own flow. TILE_VIEWS may point elsewhere,
+# for instance at an abstract made before the tile is laid out.
+set tile_master        sad_tile
+set sram_master        fakeram_256x64
+set tile_views         [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/sad_tile/views"}]
+set macro_lefs         [list $tile_views/sad_tile.lef $lef_dir/fakeram_256x64.lef]
+
+# The tile's views are named by corner role. The SRAM has a typical view
+# only, which stands in at every corner.
+proc macro_libs {corner} {
+  set role [lindex $::corner_names [expr {[lsearch -exact $::corner_names $corner] - 1}]]
+  list $::tile_views/sad_tile_$role.lib $::lib_dir/fakeram_256x64.lib
+}
+
+# Macro views join the kit's, so every stage reads them with the cells.
+lappend cell_lefs {*}$macro_lefs
+if {[info commands kit_corner_libs] eq ""} {
+  rename corner_libs kit_corner_libs
+  proc corner_libs {corner} {
+    concat [kit_corner_libs $corner] [macro_libs $corner]
+  }
+}
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+set synth_corner       SS
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* DFFASRHQN*}
+set clock_ports        {clk axil_clk}
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Tiles and the die keep to the tile's own steps, so that rows and tracks
+# line up in mirrored copies too.
+set die_step_x         0.432
+set die_step_y         2.160
+set die_margin         2.160
+set channel_max        10.0
+set tile_columns       4
+
+# East-west nets may take half of the horizontal tracks at any cut of the
+# spine. Cells fill a fifth of its rows, so the other half is enough for
+# their own wiring, the grid's vias and the router's detours. Rows beside a
+# macro need 14 um to get taps, which sets the feeder's width.
+set crossing_share     0.50
+set sram_halo          {1.080 1.080}
+set feeder_rows        14.0
+set pair_gap           2.160
+
+set port_sides         {north {ref_* blk_*} south {res_* clk axil_clk rst_n axil_rst_n s_axil_*}
+                        west {scan_*} east {scan_*}}
+set edge_layers        {M5 M7}
+set side_layers        {M4 M6}
+set pin_layers         {M4 M5 M6 M7}
+set macro_orientations {R0 MX MY}
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set top_layer          M7
+set top_supply_layer   M9
+set tap_distance       25
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set strap_pitch        {M5 2.160 M6 8.640 M7 10.800 M8 21.600 M9 10.800}
+set strap_width        {M5 0.216 M6 0.288 M7 0.544  M8 1.600  M9 1.600}
+set cut_pitch          {M6 0.078 M8 0.114}
+set upper_layer_rc     {M8 8.4e-3 M9 8.9e-3}
+set supply_volts       0.63
+set bump_pitch         50.4
+set bump_size          16.0
+set sram_power_mw      4.0
+set ir_limit_pct       2.0
+
+# Estimate for the drop at placement, until the tile's own power is known.
+set tile_power_mw      10.0
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+# Chains 0 to 95 belong to the tiles. The top's own follow them, by clock:
+# {clock chains most first}. The axil_clk chain shifts at half rate, so it
+# holds half as many. The first synthesis has 5,325 flops on clk.
+set scan_domains       {{clk 11 500 96} {axil_clk 1 250 107}}
+set sync_first         {*first_stage*}
+set scan_column_width  2.160
+set sync_first         {*first_stage*}
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density      0.35
+set place_seed         1
+set setup_margin_ps    0
+set wns_limit_ps       -42
