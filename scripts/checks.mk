@@ -1,0 +1,178 @@
+#==============================================================================
+# checks.mk : the project's own checks and their planted faults
+#==============================================================================
+# Included by the top Makefile, which sets SHELL, BUILD and the tool names.
+
+BUILD          ?= build
+CHECKS         ?= build/checks
+FLOW_HOME      ?= /opt/orfs/flow
+CHECK_THREADS  ?= 2
+CHECK_LEVELS   := sad_tile callao_ime
+
+CHECK_RTL      := $(sort $(wildcard rtl/*.sv))
+CHECK_CELLS    := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv
+
+VERILATOR      ?= verilator
+VERILATOR_ARGS := --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+# Four-state simulation of a file list, from an unknown start, is
+# run_four_state of tools/tools.mk.
+
+#------------------------------------------------------------------------------
+# Fault runs
+#------------------------------------------------------------------------------
+
+# $(call expect_failure,COMMAND,LOG,VERDICT) passes only when COMMAND exits
+# non-zero and its log holds the check's own failing verdict, so a crash or
+# a broken build does not count as a fault seen.
+define expect_failure
+	@if $(1) > $(2) 2>&1; then tail -3 $(2); echo "FAULT MISSED $@: the check passed on the planted fault"; exit 1; fi
+	@if ! grep -q '$(3)' $(2); then tail -5 $(2); echo "FAULT RUN BROKEN $@: no '$(3)' in $(2)"; exit 1; fi
+	@grep '$(3)' $(2) | tail -1
+	@echo "FAULT SEEN $@: the check failed on the planted fault, see $(2)"
+endef
+
+# $(call plant,SOURCE,COPY,PERL_EDIT) writes an edited copy and stops when
+# the edit changed nothing.
+define plant
+	@if [ ! -f $(1) ]; then echo "FAULT NOT PLANTED $@: no $(1)"; exit 1; fi
+	@mkdir -p $(dir $(2))
+	@perl -pe '$(3)' $(1) > $(2)
+	@if cmp -s $(1) $(2); then echo "FAULT NOT PLANTED $@: '$(3)' left $(1) unchanged"; exit 1; fi
+endef
+
+#------------------------------------------------------------------------------
+# Latency
+#------------------------------------------------------------------------------
+
+LATENCY_CASE   ?= tests/cases/rate_terms
+LATENCY_SRC    := scripts/latency/latency_harness.sv
+
+# $(call latency_build,DIR,RTL_FILES)
+latency_build = $(VERILATOR) $(VERILATOR_ARGS) --top-module latency_harness -Mdir $(1)/obj \
+                $(2) $(CHECK_CELLS) $(LATENCY_SRC) -o latency_harness > $(1)/build.log 2>&1 \
+                || { tail -20 $(1)/build.log; echo "LATENCY FAIL: build failed, see $(1)/build.log"; exit 1; }
+
+latency_run   = $(1)/obj/latency_harness +verilator+quiet +case=$(LATENCY_CASE)
+
+$(CHECKS)/latency/obj/latency_harness: $(CHECK_RTL) $(CHECK_CELLS) $(LATENCY_SRC)
+	@mkdir -p $(CHECKS)/latency
+	@$(call latency_build,$(CHECKS)/latency,$(CHECK_RTL))
+
+check-latency: $(CHECKS)/latency/obj/latency_harness
+	@$(call latency_run,$(CHECKS)/latency) 2>&1 | tee $(CHECKS)/latency/run.log | grep -v -e '^block ' -e '^- '
+	@grep -E '^LATENCY (PASS|FAIL)' $(CHECKS)/latency/run.log | tail -1
+
+# The merge waits 7 more cycles for the end of a block, so every result
+# leaves at 18 cycles.
+check-latency-fault:
+	@rm -rf $(CHECKS)/latency_fault
+	$(call plant,rtl/ime_result_merge.sv,$(CHECKS)/latency_fault/rtl/ime_result_merge.sv,s/TILE_LATENCY = 7\b/TILE_LATENCY = 14/)
+	@$(call latency_build,$(CHECKS)/latency_fault,$(filter-out rtl/ime_result_merge.sv,$(CHECK_RTL)) $(CHECKS)/latency_fault/rtl/ime_result_merge.sv)
+	$(call expect_failure,$(call latency_run,$(CHECKS)/latency_fault),$(CHECKS)/latency_fault/run.log,LATENCY FAIL)
+
+#------------------------------------------------------------------------------
+# Four-state reset
+#------------------------------------------------------------------------------
+
+XRESET_CASE    ?= tests/cases/rate_terms
+XRESET_SEED    ?= 1
+XRESET_EDGES   ?= 3
+XRESET_SRC     := scripts/xreset/xreset_harness.sv
+
+# $(call xreset_run,DIR,RTL_FILES)
+xreset_run = { printf '%s\n' $(2) $(CHECK_CELLS) $(XRESET_SRC) > $(1)/files.f; \
+               $(call run_four_state,$(1)/files.f,xreset_harness,$(XRESET_SEED)) +case=$(XRESET_CASE) +reset_edges=$(XRESET_EDGES); }
+
+check-xreset:
+	@mkdir -p $(CHECKS)/xreset
+	@$(call xreset_run,$(CHECKS)/xreset,$(CHECK_RTL)) 2>&1 | tee $(CHECKS)/xreset/run.log
+	@grep -E '^XRESET (PASS|FAIL)' $(CHECKS)/xreset/run.log | tail -1
+
+# The output queue's head valid loses its reset, so res_valid stays unknown.
+check-xreset-fault:
+	@rm -rf $(CHECKS)/xreset_fault
+	$(call plant,rtl/ime_result_merge.sv,$(CHECKS)/xreset_fault/rtl/ime_result_merge.sv,s/^(\s*)head_valid <= 1.b0;/$$1\/\/ reset removed/)
+	$(call expect_failure,$(call xreset_run,$(CHECKS)/xreset_fault,$(filter-out rtl/ime_result_merge.sv,$(CHECK_RTL)) $(CHECKS)/xreset_fault/rtl/ime_result_merge.sv),$(CHECKS)/xreset_fault/run.log,XRESET FAIL)
+
+#------------------------------------------------------------------------------
+# SLVT share
+#------------------------------------------------------------------------------
+
+# SLVT_NETLIST overrides the level's newest netlist.
+define slvt_rules
+check-slvt-$(1):
+	@BUILD=$(BUILD) tclsh scripts/check_slvt.tcl $(1) $(SLVT_NETLIST)
+
+# Every RVT cell of a copy of the netlist becomes SLVT, and a missing
+# netlist must fail as well.
+check-slvt-$(1)-fault:
+	@rm -rf $(CHECKS)/slvt_fault/$(1)
+	$$(call plant,$$(or $(SLVT_NETLIST),$$(firstword $$(wildcard $(BUILD)/$(1)/place/place.v $(BUILD)/$(1)/synth/synth.v)),$(BUILD)/$(1)/synth/synth.v),$(CHECKS)/slvt_fault/$(1)/netlist.v,s/_ASAP7_75t_R\b/_ASAP7_75t_SL/g)
+	$$(call expect_failure,tclsh scripts/check_slvt.tcl $(1) $(CHECKS)/slvt_fault/$(1)/netlist.v,$(CHECKS)/slvt_fault/$(1)/run.log,SLVT FAIL)
+	$$(call expect_failure,tclsh scripts/check_slvt.tcl $(1) $(CHECKS)/slvt_fault/$(1)/absent.v,$(CHECKS)/slvt_fault/$(1)/absent.log,SLVT FAIL)
+
+.PHONY: check-slvt-$(1) check-slvt-$(1)-fault
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_rules,$(level))))
+
+#------------------------------------------------------------------------------
+# Scan shift
+#------------------------------------------------------------------------------
+
+# Cell models come from the kit's slow-corner Liberty files of the three
+# flavours that the flow maps to.
+SCAN_LIBERTY    = $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT, \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+# SCAN_NETLIST and SCAN_ORDER override a level's placed netlist and the
+# chain order that the stitching wrote beside it.
+scan_netlist   = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/place/place.v)
+scan_order     = $(or $(SCAN_ORDER),$(dir $(call scan_netlist,$(1)))chains.txt)
+
+# The top's tile chains run through the tile's own netlist and order file.
+scan_args_sad_tile   :=
+scan_args_callao_ime  = --netlist $(BUILD)/sad_tile/place/place.v --tile-ports u_tile:12 \
+                        --instance-order sad_tile=$(BUILD)/sad_tile/place/chains.txt \
+                        --model tb/cells/fakeram_256x64.sv
+
+# $(call scan_run,LEVEL,DIR,NETLIST,ORDER) traces the chains, then shifts
+# through them even when the trace failed, and fails when either did.
+scan_run = ( rm -rf $(2); mkdir -p $(2); \
+             python3 scripts/scan/scan_bench.py --top $(1) --netlist $(3) --order $(4) $(scan_args_$(1)) \
+               --liberty $(SCAN_LIBERTY) --out $(2); trace=$$?; \
+             if [ -f $(2)/scan_tb.sv ]; then \
+               $(call run_four_state,$(2)/files.f,scan_tb,1) | grep -v -e '^- ' -e 'has no time unit'; shift=$$?; \
+             else shift=1; fi; \
+             if [ $$trace -ne 0 ] || [ $$shift -ne 0 ]; then echo "SCAN FAIL $(1): trace $$trace, shift $$shift"; exit 1; fi )
+
+define scan_rules
+check-scan-$(1):
+	@$$(call scan_run,$(1),$(CHECKS)/scan_$(1),$$(call scan_netlist,$(1)),$$(call scan_order,$(1))) 2>&1 | tee $(CHECKS)/scan_$(1).log
+
+# Two flops of the level's first chain change places in a copy of the
+# netlist, which only the flop contents show, and a scan input tied low
+# breaks its second chain.
+check-scan-$(1)-fault:
+	@rm -rf $(CHECKS)/scan_fault_$(1) && mkdir -p $(CHECKS)/scan_fault_$(1)
+	@python3 scripts/scan/plant_fault.py swap $$(call scan_netlist,$(1)) $$(call scan_order,$(1)) $(CHECKS)/scan_fault_$(1)/swap.v 0
+	$$(call expect_failure,$$(call scan_run,$(1),$(CHECKS)/scan_fault_$(1)/swap,$(CHECKS)/scan_fault_$(1)/swap.v,$$(call scan_order,$(1))),$(CHECKS)/scan_fault_$(1)/swap.log,SCAN MISS)
+	@python3 scripts/scan/plant_fault.py cut $$(call scan_netlist,$(1)) $$(call scan_order,$(1)) $(CHECKS)/scan_fault_$(1)/cut.v 1
+	$$(call expect_failure,$$(call scan_run,$(1),$(CHECKS)/scan_fault_$(1)/cut,$(CHECKS)/scan_fault_$(1)/cut.v,$$(call scan_order,$(1))),$(CHECKS)/scan_fault_$(1)/cut.log,SCAN MISS)
+
+.PHONY: check-scan-$(1) check-scan-$(1)-fault
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+
+#------------------------------------------------------------------------------
+# All checks
+#------------------------------------------------------------------------------
+
+checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level))
+
+check-faults: check-latency-fault check-xreset-fault \
+              $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault)
+
+.PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault
