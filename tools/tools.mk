@@ -35,3 +35,9 @@ run_stage = FLOW_LEVEL=$(2) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_HOOKS=tools/hooks TH
 
 EQUIV_INPUTS    := tools/eqcheck.sh tools/eqcheck.yaml.in
 run_equivalence  = THREADS=$(THREADS) EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+
+#------------------------------------------------------------------------------
+# Four-state simulation: $(call run_four_state,FILE_LIST,TOP,SEED)
+#------------------------------------------------------------------------------
+
+run_four_state = $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS) -f $(1) --top $(2) --seed $(3)
