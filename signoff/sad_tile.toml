@@ -88,6 +88,20 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # ------------------------------------------------------------------------------
+# The top's SRAMs, which the tile's bench simulates around it
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["best_cost[16]", "best_cost[17]", "best_cost[18]", "best_cost[19]"]
+reason = "the largest cost that any input can form is 33,468, below 2^16, so the saturation to 20 bits never acts and the top four bits are zero"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
