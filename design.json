@@ -68,9 +68,9 @@
       "+test=stalls",
       "+test=resets",
       "+test=reset_phase",
-      "+test=stalls +seed=2 +case=row_change",
-      "+test=stalls +seed=3 +case=weight_change",
-      "+test=stalls +seed=4 +case=extremes"
+      "+test=sweep",
+      "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
+      "+test=stalls +seed=3 +case=sweep_swapped"
     ]
   },
   "spec": "doc/specification.rst",

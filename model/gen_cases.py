@@ -538,9 +538,216 @@ def extremes():
 
 
 # ------------------------------------------------------------------------------
+# sweep and sweep_swapped: the best placed at every tile, strip column and
+# reference, as a close match in one case and a loose one in the other
+# ------------------------------------------------------------------------------
+SWEEP_SLIDING = 288
+SWEEP_FRESH = 8
+CLOSE_LIMIT = 1024
+
+# chance of each size of difference: none, 1 to 3, 4 to 15, 16 to 63, 64 to 127
+NOISE_PROFILES = [
+    (0.10, 0.30, 0.40, 0.20, 0.00),
+    (0.10, 0.30, 0.35, 0.20, 0.05),
+    (0.05, 0.20, 0.30, 0.35, 0.10),
+    (0.15, 0.15, 0.15, 0.40, 0.15),
+]
+CLOSE_PROFILES = [0, 0, 1]
+LOOSE_PROFILES = [1, 2, 3]
+NOISE_RANGES = [(0, 0), (1, 3), (4, 15), (16, 63), (64, 127)]
+
+SWEEP_LAMBDAS = [0, 1, 2, 7, 15, 16, 17, 31, 100, 255, 256, 511, 1000, 2047, 2048, 3000, 4095]
+
+
+def noisy_patch(rng, patch, profile):
+    rows = []
+    for line in patch:
+        out = []
+        for value in line:
+            pick = rng.random()
+            for share, (low, high) in zip(profile, NOISE_RANGES):
+                if pick < share:
+                    break
+                pick -= share
+            size = rng.randint(low, high)
+            out.append(clip(value + (size if rng.random() < 0.5 else -size)))
+        rows.append(out)
+    return rows
+
+
+def sweep_lambda(rng):
+    if rng.random() < 0.5:
+        return rng.choice(SWEEP_LAMBDAS)
+    return rng.randrange(4096)
+
+
+def predicted(rng, vector, spread):
+    return max(-4096, min(4095, 4 * vector + rng.randint(-spread, spread)))
+
+
+def evaluate(command, lambda_value, rows, region):
+    block = model.Block(0, command, lambda_value)
+    block.rows = rows
+    costs, sads = model.candidate_costs(block, *region)
+    best = model.best_candidate(costs, sads, command)
+    runner_up = min(costs[ref][dy][dx] for ref in (0, 1) for dy in range(32) for dx in range(64)
+                    if (ref, dy, dx) != (best.ref, best.dy, best.dx))
+    return best, runner_up - best.cost
+
+
+def sweep_case(name, seed, parity):
+    """A best with SAD below CLOSE_LIMIT for the targets whose tile, column and
+    reference add up to parity (mod 2), at or above it for the others."""
+    case = CaseBuilder(name, seed)
+    rng = case.rng
+
+    # One block row sliding a word column a block, then blocks that each read
+    # nine column fills of their own.
+    for n in range(SWEEP_SLIDING):
+        release = 9 if n == SWEEP_SLIDING - 1 else 1
+        case.add_block(Command(org_col=n % 16, org_row=rng.randrange(64), release=release))
+    first_fresh = (SWEEP_SLIDING - 1 + 9) % 16
+    for k in range(SWEEP_FRESH):
+        case.add_block(Command(org_col=(first_fresh + 9 * k) % 16, org_row=rng.randrange(64), release=9))
+
+    def weight_for(index):
+        if index == 0 or rng.random() < 0.5:
+            return realistic_weight(rng)
+        return None
+    case.add_needed_fills(weight_for)
+
+    run = case.run()
+    readers = {}
+    for b, columns in enumerate(run.columns):
+        for fill in columns:
+            readers.setdefault(fill, []).append(b)
+
+    # targets: every tile, strip column and reference once, then some again
+    targets = [(tile, column, ref) for tile in range(8) for column in range(16) for ref in range(2)]
+    rng.shuffle(targets)
+    while len(targets) < SWEEP_SLIDING:
+        targets.append((rng.randrange(8), rng.randrange(16), rng.randrange(2)))
+
+    # Fresh blocks: the block sits near one end of the sample range, the
+    # region near the other, and the target patch in between, so that the best
+    # has a large SAD and every other position a larger one. The offset in
+    # the weights moves the other copy further away.
+    fresh_plans = []
+    fresh_sizes = [20, 45, 70, 100, 130, 150, 170, 200]
+    fresh_refs = [1, 0, 1, 0, 1, 1, 0, 0]
+    for k in range(SWEEP_FRESH):
+        b = SWEEP_SLIDING + k
+        tile, column, ref = rng.randrange(8), rng.randrange(16), fresh_refs[k]
+        dx = 16 * rng.randrange(4) + column
+        dy = 8 * rng.randrange(4) + tile
+        high = k % 2 == 0
+        size = fresh_sizes[k]
+        offset = rng.randint(25, 45)
+        sign = -1 if high else 1
+        fills = run.columns[b]
+        assert all(readers[f] == [b] for f in fills), (b, fills)
+        shift = -sign * offset if ref == 1 else sign * offset
+        for f in fills:
+            case.fills[f]["weight"] = model.weight_register(1, shift, 0)
+        rows = [[rng.randint(225, 255) if high else rng.randint(0, 30) for _ in range(8)]
+                for _ in range(8)]
+        case.fill_region(b, lambda x, y: rng.randint(0, 30) if high else rng.randint(225, 255))
+        spread = size // 3
+        patch = []
+        for i in range(8):
+            line = []
+            for j in range(8):
+                distance = size + rng.randint(-spread, spread)
+                if ref == 1:
+                    distance += offset
+                line.append(clip(rows[i][j] + sign * distance))
+            patch.append(line)
+        case.paint(b, dx, dy, patch)
+        case.set_rows(b, rows)
+        fresh_plans.append((b, dx, dy, ref))
+
+    run = case.run()
+    lambda_value = 0
+    plans = []
+    for b in range(SWEEP_SLIDING + SWEEP_FRESH):
+        command = case.blocks[b]["command"]
+        raw, weighted = run.regions(b)
+        region = (raw, weighted)
+        if b < SWEEP_SLIDING:
+            tile, column, ref = targets[b]
+            if b < 256:
+                close = (tile + column + ref) % 2 == parity
+            else:
+                close = rng.random() < 0.5
+            profiles = CLOSE_PROFILES if close else LOOSE_PROFILES
+            keep_lambda = b > 0 and rng.random() < 0.15
+            rows = None
+            for attempt in range(120):
+                dx = 16 * rng.randrange(4) + column
+                dy = 8 * rng.randrange(4) + tile
+                block_lambda = lambda_value if keep_lambda and attempt < 20 else sweep_lambda(rng)
+                if attempt >= 40:
+                    block_lambda = min(block_lambda, 255)
+                profile = NOISE_PROFILES[rng.choice(profiles)]
+                command.org_mvx = rng.randint(-2048, 2047)
+                command.org_mvy = rng.randint(-2048, 2047)
+                spread = rng.choice((0, 3, 12, 40, 200))
+                command.pmvx = predicted(rng, command.org_mvx + dx, spread)
+                command.pmvy = predicted(rng, command.org_mvy + dy, spread)
+                source = region[ref]
+                patch = [source[dy + i][dx:dx + 8] for i in range(8)]
+                rows = noisy_patch(rng, patch, profile)
+                best, margin = evaluate(command, block_lambda, rows, region)
+                if (best.dx, best.dy, best.ref) == (dx, dy, ref) and best.sad > 0 and margin >= 64 \
+                        and (best.sad < CLOSE_LIMIT) == close:
+                    break
+            else:
+                raise RuntimeError("%s: no plant for block %d at %s" % (name, b, targets[b]))
+        else:
+            _, dx, dy, ref = fresh_plans[b - SWEEP_SLIDING]
+            rows = case.blocks[b]["rows"]
+            for attempt in range(80):
+                block_lambda = rng.randrange(600) if attempt < 40 else 0
+                command.org_mvx = rng.randint(-2048, 2047)
+                command.org_mvy = rng.randint(-2048, 2047)
+                command.pmvx = predicted(rng, command.org_mvx + dx, 6)
+                command.pmvy = predicted(rng, command.org_mvy + dy, 6)
+                best, margin = evaluate(command, block_lambda, rows, region)
+                if (best.dx, best.dy, best.ref) == (dx, dy, ref) and margin >= 64:
+                    break
+            else:
+                raise RuntimeError("%s: no plant for fresh block %d" % (name, b))
+        case.blocks[b]["rows"] = rows
+        case.blocks[b]["lambda"] = None if block_lambda == lambda_value and b > 0 else block_lambda
+        lambda_value = block_lambda
+        plans.append((dx, dy, ref))
+    case._run = None
+
+    results = case.results()
+    covered = set()
+    for b, (result, (dx, dy, ref)) in enumerate(zip(results, plans)):
+        assert (result.dx, result.dy, result.ref) == (dx, dy, ref), (b, result, dx, dy, ref)
+        if b < 256:
+            close = (dy % 8 + dx % 16 + ref) % 2 == parity
+            assert (result.sad < CLOSE_LIMIT) == close, (b, result)
+        covered.add((dy % 8, dx % 16, ref))
+    assert len(covered) == 256
+    assert sum(1 for r in results[SWEEP_SLIDING:] if r.sad >= 8192) >= 3
+    return case.write(results)
+
+
+def sweep():
+    return sweep_case("sweep", 7007, 0)
+
+
+def sweep_swapped():
+    return sweep_case("sweep_swapped", 8008, 1)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
-GENERATORS = [workload, row_change, rate_terms, weight_change, ties, extremes]
+GENERATORS = [workload, row_change, rate_terms, weight_change, ties, extremes, sweep, sweep_swapped]
 
 
 def main(arguments):

@@ -13,7 +13,7 @@ module callao_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam int          SCAN_PORTS   = 105;
+  localparam int          SCAN_PORTS   = 108;
 
   localparam logic [7:0]  ADDR_LAMBDA  = 8'h00;
   localparam logic [7:0]  ADDR_WEIGHT  = 8'h04;
@@ -36,6 +36,7 @@ module callao_tb;
   localparam int          MAX_ERRORS   = 8;
   localparam int          DRAIN_CYCLES = 400;
   localparam int          SKIP_RESULTS = 2;
+  localparam real         BLOCK_BUDGET = 185.0;
 
   // ==========================================================================
   // Clocks and pins
@@ -288,6 +289,7 @@ module callao_tb;
   logic [63:0] res_expect [$];
   longint      res_cycles [$];
   int          res_count  = 0;
+  int          blk_beats  = 0;
   bit          res_held   = 1'b0;
   logic [63:0] res_held_data;
   bit          ref_offered = 1'b0;
@@ -343,6 +345,8 @@ module callao_tb;
 
       if ((ref_valid && ref_ready) || (blk_valid && blk_ready))
         last_progress <= cycle;
+      if (blk_valid && blk_ready && !core_exempt())
+        blk_beats++;
 
       // idle engine after a full reset: both streams ready at release edge 5
       if (rst_n && core_high_edges == RESUME_EDGE && core_last_low >= MIN_RESET && !(ref_ready && blk_ready))
@@ -360,6 +364,7 @@ module callao_tb;
     res_expect = res_lines;
     res_cycles = {};
     res_count  = 0;
+    blk_beats  = 0;
   endtask
 
   // ==========================================================================
@@ -462,8 +467,11 @@ module callao_tb;
   // ==========================================================================
   // Ready generators
   // ==========================================================================
-  int res_mode = 0;   // 0 always ready, 1 held low, 2 random
-  int axi_mode = 0;   // 0 always ready, 1 random
+  int res_mode = 0;   // 0 always ready, 1 held low, 2 random with long holds
+  int axi_mode = 0;   // 0 always ready, 1 random holds
+  bit res_long = 1'b0;
+  int b_hold   = 0;
+  int r_hold   = 0;
 
   always @(negedge clk) begin
     case (res_mode)
@@ -471,19 +479,27 @@ module callao_tb;
       1:       res_ready <= 1'b0;
       default: begin
         res_rng   = next_random(res_rng);
-        res_ready <= (res_rng[9:0] < 10'd640);
+        res_ready <= !res_long && (res_rng[9:0] < 10'd640);
       end
     endcase
   end
 
+  // bready and rready fall for 1 to 48 clk cycles at a time, so responses
+  // wait at the port while STATUS and the registers move on
   always @(negedge clk) begin
     if (axi_mode == 0) begin
+      b_hold = 0;
+      r_hold = 0;
       s_axil_bready <= 1'b1;
       s_axil_rready <= 1'b1;
     end else begin
       axi_rng = next_random(axi_rng);
-      s_axil_bready <= axi_rng[0] | axi_rng[1];
-      s_axil_rready <= axi_rng[2] | axi_rng[3];
+      if (b_hold > 0) b_hold--;
+      else if (axi_rng[2:0] == 3'd0) b_hold = 1 + int'(axi_rng[15:8]) % 48;
+      if (r_hold > 0) r_hold--;
+      else if (axi_rng[5:3] == 3'd0) r_hold = 1 + int'(axi_rng[23:16]) % 48;
+      s_axil_bready <= (b_hold == 0);
+      s_axil_rready <= (r_hold == 0);
     end
   end
 
@@ -608,9 +624,13 @@ module callao_tb;
               default: ;
             endcase
           end
+          // the address and data are free once taken
           @(negedge axil_clk);
           s_axil_awvalid <= 1'b0;
           s_axil_wvalid  <= 1'b0;
+          s_axil_awaddr  <= addr + 8'h04;
+          s_axil_wdata   <= ~data;
+          s_axil_wstrb   <= ~strobe;
         end
       end else if (s_axil_bvalid && s_axil_bready) begin
         done = 1'b1;
@@ -642,6 +662,7 @@ module callao_tb;
           weight_read = axil_rst_n ? weight_shadow : weight_before;
           @(negedge axil_clk);
           s_axil_arvalid <= 1'b0;
+          s_axil_araddr  <= addr + 8'h04;
         end
       end else if (s_axil_rvalid && s_axil_rready) begin
         data = s_axil_rdata;
@@ -758,6 +779,71 @@ module callao_tb;
   task automatic transfers_wait();
     wait (!write_request && !read_request);
   endtask
+
+  // ==========================================================================
+  // Stall agents
+  // ==========================================================================
+  // In the stall runs a poller reads STATUS and the registers between the
+  // streams' own writes, and every few results res_ready is held low for 3
+  // to 7 block times. At the end of a hold STATUS is read with res_ready
+  // still low: no search running, no block waiting for columns and at least
+  // three blocks taken but not returned show the engine waiting for a result
+  // slot.
+  bit          status_poll  = 1'b0;
+  int          polls        = 0;
+  logic [31:0] poll_rng     = 32'h5;
+  int          hold_every   = 0;
+  int          hold_at      = -1;
+  int          long_holds   = 0;
+  int          slot_waits   = 0;
+  logic [31:0] hold_rng     = 32'h6;
+
+  initial begin : poller
+    logic [31:0] data;
+    logic [7:0]  addr;
+    bit          done;
+    forever begin
+      wait (status_poll);
+      poll_rng = next_random(poll_rng);
+      repeat (16 + int'(poll_rng[7:0]) % 112) @(negedge clk);
+      if (!status_poll || cfg_hold || axi_lock) continue;
+      case (poll_rng[10:8])
+        3'd0:    addr = ADDR_LAMBDA;
+        3'd1:    addr = ADDR_WEIGHT;
+        3'd2:    addr = 8'h0c;
+        default: addr = ADDR_STATUS;
+      endcase
+      axi_lock = 1'b1;
+      axi_read(addr, 1'b0, data, done);
+      axi_lock = 1'b0;
+      if (!done) fail($sformatf("poll of %h dropped outside a reset", addr));
+      else check_read_value(addr, data, "poll");
+      polls++;
+    end
+  end
+
+  initial begin : result_holder
+    logic [31:0] status;
+    int          length;
+    int          waiting;
+    forever begin
+      @(negedge clk);
+      if (res_mode == 2 && hold_every > 0 && res_count > 0 && res_count % hold_every == 0 &&
+          res_count != hold_at && res_count < res_expect.size()) begin
+        hold_at  = res_count;
+        res_long = 1'b1;
+        hold_rng = next_random(hold_rng);
+        length   = 480 + int'(hold_rng[15:0]) % 640;
+        repeat (length) @(negedge clk);
+        reg_read(ADDR_STATUS, status);
+        check_read_value(ADDR_STATUS, status, "status at the end of a result hold");
+        waiting = blk_beats / 9 - res_count;
+        if (!status[22] && !status[21] && waiting >= 3) slot_waits++;
+        long_holds++;
+        res_long = 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Case files
@@ -1236,6 +1322,8 @@ module callao_tb;
     last      = res_cycles[res_cycles.size() - 1];
     per_block = real'(last - res_cycles[SKIP_RESULTS]) / real'(res_cycles.size() - 1 - SKIP_RESULTS);
     $display("FIGURE cycles_per_block %.2f", per_block);
+    if (per_block > BLOCK_BUDGET)
+      fail($sformatf("workload: %.2f cycles a block, above the %.0f that 2160p50 allows", per_block, BLOCK_BUDGET));
     $display("FIGURE blocks %0d", res_cycles.size());
     $display("FIGURE first_result_cycles %0d", res_cycles[0] - first);
     $display("FIGURE cycles %0d", last - first);
@@ -1265,8 +1353,23 @@ module callao_tb;
       fail("weight_change: no WEIGHT write met a waiting fill");
   endtask
 
+  // +case takes a list of cases separated by commas, run one after the
+  // other with a core reset between them
+  task automatic split_names(input string list, output string names[$]);
+    int start;
+    names = {};
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
   task automatic test_stalls();
-    load_case(case_name == "" ? "workload" : case_name);
+    string names[$];
+    split_names(case_name == "" ? "workload" : case_name, names);
     ref_gap_mode = 2;
     ref_gap_min  = 0;
     ref_gap_max  = 6;
@@ -1274,7 +1377,18 @@ module callao_tb;
     blk_gap_max  = 6;
     res_mode     = 2;
     axi_mode     = 1;
-    run_case("stalls");
+    hold_every   = 5;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      if (i > 0) core_reset_idle();
+      status_poll = 1'b1;
+      run_case({"stalls, case ", names[i]});
+      status_poll = 1'b0;
+    end
+    $display("stalls: %0d reads between stream writes, %0d long result holds, %0d with the search waiting for a result slot",
+             polls, long_holds, slot_waits);
+    if (long_holds >= 3 && slot_waits == 0)
+      fail("stalls: no long result hold made the search wait for a result slot");
   endtask
 
   // For a configuration reset in traffic the streams stop short of their
@@ -1524,6 +1638,8 @@ module callao_tb;
     blk_rng = next_random(32'h7f4a_7c15 ^ (seed * 3));
     res_rng = next_random(32'h94d0_49bb ^ (seed * 5));
     axi_rng = next_random(32'hbf58_476d ^ (seed * 7));
+    poll_rng = next_random(32'h1656_67b1 ^ (seed * 11));
+    hold_rng = next_random(32'h27d4_eb2f ^ (seed * 13));
     $display("test %s, seed %0d", test_name, seed);
 
     // both resets from the start, judged from the third edge on
@@ -1544,6 +1660,7 @@ module callao_tb;
       "weight_change": test_weight_change();
       "ties":          begin load_case(case_name == "" ? "ties" : case_name); run_case("ties"); end
       "extremes":      begin load_case(case_name == "" ? "extremes" : case_name); run_case("extremes"); end
+      "sweep":         begin load_case(case_name == "" ? "sweep" : case_name); run_case("sweep"); end
       "stalls":        test_stalls();
       "resets":        test_resets();
       "reset_phase":   test_reset_phase();
