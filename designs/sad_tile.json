@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "callao_tb",
     "files": [
@@ -33,17 +41,45 @@
       "tb/callao_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=rate_terms", "+test=ties", "+test=extremes", "+test=stalls", "+test=resets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=row_change",
+      "+test=rate_terms",
+      "+test=weight_change",
+      "+test=ties",
+      "+test=extremes",
+      "+test=stalls",
+      "+test=resets",
+      "+test=reset_phase",
+      "+test=sweep",
+      "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
+      "+test=stalls +seed=3 +case=sweep_swapped"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/callao_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/sad_tile.tcl", "sdc": ["constraints/sad_tile_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Implementation and Evaluation of Single Filter Frequency Masking Narrow-Band High-Speed Recursive Digital Filters"]}
+  "flow": {
+    "config": "flow/settings/sad_tile.tcl",
+    "sdc": [
+      "constraints/sad_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implementation and Evaluation of Single Filter Frequency Masking Narrow-Band High-Speed Recursive Digital Filters"
+    ]
+  }
 }
