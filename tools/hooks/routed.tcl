@@ -1,0 +1,16 @@
+#==============================================================================
+# routed.tcl : laypnr's repair and wiring check on a routed design
+#==============================================================================
+
+# Repairs on extracted wires, routes the changes and takes back rounds that
+# end worse.
+proc repair_routed {setup_margin hold_margin rules top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -top_routing_layer $top_layer]
+}
+
+# Opens, dead ends and rings in the wiring; returns the fault count.
+proc wiring_faults {} {
+  check_wiring
+}
