@@ -20,7 +20,11 @@ export FLOW_HOME
 LEVELS            := sad_tile
 
 sad_tile_RTL      ?= $(sort $(wildcard rtl/tile_*.sv)) rtl/clock_gate.sv rtl/sad_tile.sv
-sad_tile_STAGES   := floorplan scan place
+sad_tile_STAGES   := floorplan scan place cts route finish
+
+# The floorplan check, the picture and equivalence take the placed tile, as
+# CI runs them.
+sad_tile_CHECKED  := place
 
 -include flow/callao_ime.mk
 
@@ -54,6 +58,7 @@ $(1)_FLOW   := flow/settings/platform.tcl flow/settings/$(1).tcl \
                $$(sort $$(wildcard flow/$(1)/*.tcl)) $$(sort $$(wildcard flow/lib/*.tcl)) \
                $$(sort $$(wildcard tools/hooks/*.tcl))
 $(1)_LAST   := $$(lastword $$($(1)_STAGES))
+$(1)_CHECKED ?= $$($(1)_LAST)
 
 # Synthesis
 $$($(1)_DIR)/synth/inputs.stamp: FORCE
@@ -71,24 +76,25 @@ synth-$(1): $$($(1)_DIR)/synth/synth.v
 $(1)_PREV := $$($(1)_DIR)/synth/synth.v
 $$(foreach stage,$$($(1)_STAGES),$$(eval $$(call stage_rules,$(1),$$(stage))))
 
-# Picture, floorplan check and equivalence of the last stage
-$$($(1)_DIR)/$$($(1)_LAST)/$(1).png: $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) IMAGE_DEF=$$(@D)/$$($(1)_LAST).def IMAGE_FILE=$$@ \
-	  timeout 600 $$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $$(@D)/image.log 2>&1 $$(call keep_log,$$(@D)/image.log)
+# Picture, floorplan check and equivalence of the checked stage. A level may
+# name its own picture command as LEVEL_PICTURE.
+$$($(1)_DIR)/$$($(1)_CHECKED)/$(1).png: $$($(1)_DIR)/$$($(1)_CHECKED)/$$($(1)_CHECKED).odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) IMAGE_DEF=$$(@D)/$$($(1)_CHECKED).def IMAGE_FILE=$$@ \
+	  timeout 600 $$(or $$($(1)_PICTURE),$$(OPENROAD) -no_init -no_splash -exit flow/image.tcl) > $$(@D)/image.log 2>&1 $$(call keep_log,$$(@D)/image.log)
 	@test -s $$@
 
-image-$(1): $$($(1)_DIR)/$$($(1)_LAST)/$(1).png
+image-$(1): $$($(1)_DIR)/$$($(1)_CHECKED)/$(1).png
 
-check-$(1): $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb
-	@FLOW_LEVEL=$(1) CHECK_DIR=$$($(1)_DIR)/$$($(1)_LAST) \
+check-$(1): $$($(1)_DIR)/$$($(1)_CHECKED)/$$($(1)_CHECKED).odb
+	@FLOW_LEVEL=$(1) CHECK_DIR=$$($(1)_DIR)/$$($(1)_CHECKED) \
 	  $$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $$($(1)_DIR)/check.log
 
-$$($(1)_DIR)/equivalence/inputs.stamp: $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb FORCE
-	$$(call content_stamp,$$($(1)_RTL) $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).v $$(EQUIV_INPUTS),$$(TOOL_VERSIONS))
+$$($(1)_DIR)/equivalence/inputs.stamp: $$($(1)_DIR)/$$($(1)_CHECKED)/$$($(1)_CHECKED).odb FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_DIR)/$$($(1)_CHECKED)/$$($(1)_CHECKED).v $$(EQUIV_INPUTS),$$(TOOL_VERSIONS))
 
 $$($(1)_DIR)/equivalence/pass: $$($(1)_DIR)/equivalence/inputs.stamp
-	@echo "equivalence of $(1), $$($(1)_LAST) netlist against the RTL"
-	@$$(call run_equivalence,$(1),$$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).v,$$($(1)_DIR)/synth/stages,$$(@D),$$($(1)_RTL)) \
+	@echo "equivalence of $(1), $$($(1)_CHECKED) netlist against the RTL"
+	@$$(call run_equivalence,$(1),$$($(1)_DIR)/$$($(1)_CHECKED)/$$($(1)_CHECKED).v,$$($(1)_DIR)/synth/stages,$$(@D),$$($(1)_RTL)) \
 	  > $$(@D)/equivalence.log 2>&1 $$(call keep_log,$$(@D)/equivalence.log)
 	@touch $$@
 
@@ -120,3 +126,61 @@ $(1)_PREV := $($(1)_DIR)/$(2)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+#------------------------------------------------------------------------------
+# Views of a hardened level
+#------------------------------------------------------------------------------
+
+# Abstract, netlist and a timing model a corner, from the level's latest
+# stage. LEVEL_VIEWS_FROM names another stage, for instance place for views
+# ahead of the routed tile.
+VIEW_CORNERS := slow typical fast
+
+define view_rules
+$(1)_VIEWS_FROM ?= $$($(1)_LAST)
+$(1)_VIEWS_DIR  := $$($(1)_DIR)/views
+$(1)_VIEWS_ODB  := $$($(1)_DIR)/$$($(1)_VIEWS_FROM)/$$($(1)_VIEWS_FROM).odb
+
+$$($(1)_VIEWS_DIR)/inputs.stamp: $$($(1)_VIEWS_ODB) FORCE
+	$$(call content_stamp,$$($(1)_VIEWS_ODB) flow/stages/views.tcl $$($(1)_SDC) $$($(1)_FLOW),$$($(1)_VIEWS_FROM) $$(TOOL_VERSIONS))
+
+$$($(1)_VIEWS_DIR)/$(1).lef $$($(1)_VIEWS_DIR)/$(1).v &: $$($(1)_VIEWS_DIR)/inputs.stamp
+	@echo "abstract and netlist of $(1) from $$($(1)_VIEWS_FROM)"
+	@FLOW_VIEW=abstract $$(call run_stage,views,$(1),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
+	  > $$(@D)/abstract.log 2>&1 $$(call keep_log,$$(@D)/abstract.log)
+
+$$($(1)_VIEWS_DIR)/$(1)_%.lib: $$($(1)_VIEWS_DIR)/inputs.stamp
+	@echo "$$* timing model of $(1) from $$($(1)_VIEWS_FROM)"
+	@FLOW_VIEW=$$* $$(call run_stage,views,$(1),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
+	  > $$(@D)/$$*.log 2>&1 $$(call keep_log,$$(@D)/$$*.log)
+
+views-$(1): $$($(1)_VIEWS_DIR)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS_DIR)/$(1)_$$(corner).lib)
+.PHONY: views-$(1)
+endef
+
+$(eval $(call view_rules,sad_tile))
+
+#------------------------------------------------------------------------------
+# GDS of a hardened level
+#------------------------------------------------------------------------------
+
+# The final DEF streamed with the cells' own layouts.
+PYTHON ?= python3
+
+define gds_rules
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb flow/merge_gds.py
+	@echo "GDS of $(1)"
+	@$$(PYTHON) flow/merge_gds.py $(1) $$(@D)/final.def $$@ > $$(@D)/merge_gds.log 2>&1 $$(call keep_log,$$(@D)/merge_gds.log)
+	@tail -1 $$(@D)/merge_gds.log
+
+gds-$(1): $$($(1)_DIR)/final/$(1).gds
+.PHONY: gds-$(1)
+endef
+
+$(eval $(call gds_rules,sad_tile))
+
+#------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+include scripts/checks.mk

@@ -36,6 +36,16 @@ proc read_liberty_corner {corner} {
   }
 }
 
+# Several corners in one session, named by role: {slow fast} and the like.
+proc read_liberty_corners {roles} {
+  define_corners {*}$roles
+  foreach role $roles {
+    foreach file [corner_libs [dict get $::corner_names $role]] {
+      read_liberty -corner $role $file
+    }
+  }
+}
+
 #------------------------------------------------------------------------------
 # Constraints
 #------------------------------------------------------------------------------
@@ -51,6 +61,27 @@ proc read_constraints {file} {
   }
   source $::rc_script
   set_dont_use $::dont_use
+}
+
+# Port budgets count from the mean arrival of the clock tree, so behind the
+# tree the constraints are read again once the wires that time it are in.
+proc read_constraints_on_tree {file} {
+  set ::clock_tree_built 1
+  read_constraints $file
+  set_propagated_clock [all_clocks]
+}
+
+# The shift mode gives every input a least delay of 0, and the functional
+# mode 20 ps to the data inputs. The flow times the functional mode with the
+# lesser, so that hold repair covers both.
+proc hold_inputs_at {min} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $::clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay {*}[at_mean_arrival [lindex $::clock_ports 0]] -min $min $inputs
 }
 
 #------------------------------------------------------------------------------
@@ -74,9 +105,68 @@ proc placed_utilization {} {
   expr {$area / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}
 }
 
+# Filler cells of every flavour, since each flavour's implant needs its own.
+proc filler_masters {} {
+  set masters {}
+  foreach cell $::filler_cells {
+    foreach tag $::vt_tags {
+      lappend masters [regsub {_L$} $cell _$tag]
+    }
+  }
+  return $masters
+}
+
 proc report_line {file args} {
   set out [open $file a]
   puts $out [join $args]
   close $out
   puts [join $args]
+}
+
+# Worst setup and hold slack at each corner, and the total of each side.
+# Returns {corner {setup wns hold wns}}.
+proc report_stage_timing {file label} {
+  set result {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {side path} {setup max hold min} {
+      with_output_to_variable text { report_checks -scenes $corner -path_delay $path -format slack_only -digits 1 }
+      if {![regexp {\n\S+\s+(-?[0-9.]+)} $text -> slack]} {
+        error "no $side slack at $corner"
+      }
+      dict set result $corner $side $slack
+      report_line $file [format "%-10s %-6s %-5s wns %8s ps" $label $corner $side $slack]
+    }
+  }
+  with_output_to_variable text { report_tns -max -digits 1 }
+  regexp {(-?[0-9.]+)} $text -> setup_tns
+  with_output_to_variable text { report_tns -min -digits 1 }
+  regexp {(-?[0-9.]+)} $text -> hold_tns
+  report_line $file [format "%-10s tns setup %s ps, hold %s ps" $label $setup_tns $hold_tns]
+  return $result
+}
+
+# Cells without taps and fillers, their area, and the utilization of the
+# core by all but fillers.
+proc report_stage_cells {file} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set taps 0.0
+  set fillers [filler_masters]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $fillers} continue
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getName] eq $::tap_cell} {
+      set taps [expr {$taps + $size}]
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  report_line $file [format "cells          %d, %.1f um2, utilization %.1f %%" \
+    $cells $area [expr {100 * ($area + $taps) / $core_area}]]
 }

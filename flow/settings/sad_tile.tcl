@@ -77,3 +77,49 @@ set util_band         0.05
 
 set fanout_limit      20
 set fanout_exempt     {}
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# LVT buffers on M5, whose 19 ohm/um is about a third of the platform's
+# estimate for clock wires. The skew bound keeps the tree builder from
+# spending skew on timing, so that every port register stays near the mean.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root        BUFx12f_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_max_skew    20
+set clock_max_slew    50
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+# Hold at the top reads a few ps worse than in the tile alone. Inputs are
+# held to the shift mode's least delay.
+set repair_corners    {slow fast}
+set setup_margin      5
+set hold_margin       10
+set hold_input_min    0
+
+# Sign-off wants a buffer at each switching port.
+set port_buffer       BUFx2_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, as the platform sets it.
+set route_adjustment  0.25
+
+# Detailed routing starts only from a global route whose worst setup slack
+# at the slow corner is at least this.
+set route_wns_limit   -10
+
+#------------------------------------------------------------------------------
+# Layout stream
+#------------------------------------------------------------------------------
+
+set klayout_tech      $platform_dir/KLayout/asap7.lyt
+set cell_gds          [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ ${tag} _220121a.gds }]

@@ -1,0 +1,59 @@
+#==============================================================================
+# cts.tcl : clock tree, then setup and hold repair at both corners
+#==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/ports.tcl
+source $::env(FLOW_HOOKS)/clock_tree.tcl
+
+read_db $in_dir/place.odb
+read_liberty_corners $repair_corners
+read_constraints $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set report $out_dir/cts.rpt
+file delete $report
+
+buffer_bare_ports $port_buffer $report
+detailed_placement
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+build_clock_tree $clock_buffers $clock_root $clock_max_skew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+read_constraints_on_tree $flow_sdc
+hold_inputs_at $hold_input_min
+set_wire_rc -clock -layer $clock_wire_layer
+
+#------------------------------------------------------------------------------
+# Repair
+#------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage_timing $report "tree"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+report_stage_timing $report "repaired"
+report_stage_cells $report
+
+write_verilog -remove_cells [list $tap_cell] $out_dir/cts.v
+write_stage cts

@@ -1,0 +1,111 @@
+#==============================================================================
+# finish.tcl : fill, checks, final layout and netlist
+#==============================================================================
+
+source flow/lib/common.tcl
+source flow/lib/ports.tcl
+source $::env(FLOW_HOOKS)/extraction.tcl
+source $::env(FLOW_HOOKS)/routed.tcl
+
+read_db $in_dir/route.odb
+read_liberty_corners $repair_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set report $out_dir/finish.rpt
+file delete $report
+set final_dir [file join [file dirname $out_dir] final]
+file mkdir $final_dir
+
+#------------------------------------------------------------------------------
+# Fill
+#------------------------------------------------------------------------------
+
+filler_placement [filler_masters]
+global_connect
+
+#------------------------------------------------------------------------------
+# Checks
+#------------------------------------------------------------------------------
+
+set faults 0
+
+proc count_matches {file pattern} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set in [open $file]
+  set count [llength [regexp -all -inline -line $pattern [read $in]]]
+  close $in
+  return $count
+}
+
+# The report is written only when the placement has faults.
+file delete $out_dir/placement.rpt
+if {[catch { check_placement -verbose -report_file_name $out_dir/placement.rpt }] ||
+    [file exists $out_dir/placement.rpt]} {
+  report_line $report "placement      faults, see placement.rpt"
+  incr faults
+} else {
+  report_line $report "placement      legal"
+}
+
+set wiring [wiring_faults]
+report_line $report [format "wiring         %d faults" $wiring]
+incr faults $wiring
+
+# A clean layout leaves the report empty, so any text in it counts.
+drt::check_drc -output_file $out_dir/drc.rpt
+set markers [count_matches $out_dir/drc.rpt {^\s*violation type:}]
+if {!$markers && [file size $out_dir/drc.rpt]} {
+  set markers 1
+}
+report_line $report [format "drc            %d markers" $markers]
+incr faults $markers
+
+set bare [llength [bare_ports]]
+report_line $report [format "bare ports     %d" $bare]
+incr faults $bare
+
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+report_line $report [format "antennas       %d" $antennas]
+incr faults $antennas
+
+foreach net {VDD VSS} {
+  if {[catch { check_power_grid -net $net -error_file $out_dir/grid_$net.rpt } message]} {
+    report_line $report [format "grid %-9s %s" $net $message]
+    incr faults
+  } else {
+    report_line $report [format "grid %-9s connected" $net]
+  }
+}
+
+#------------------------------------------------------------------------------
+# Final layout
+#------------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches.
+write_db  $final_dir/final.odb
+write_def $final_dir/final.def
+write_verilog -remove_cells [list $tap_cell {*}[filler_masters]] $final_dir/final.v
+write_stage finish
+
+#------------------------------------------------------------------------------
+# Timing on extracted wires
+#------------------------------------------------------------------------------
+
+extract_for_timing $rcx_rules
+read_constraints_on_tree $flow_sdc
+report_stage_timing $report "final"
+report_stage_cells $report
+report_clock_skew -digits 1 > $out_dir/skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+
+# Hold with the shift mode's input delays
+hold_inputs_at $hold_input_min
+report_stage_timing $report "shift in"
+
+if {$faults} {
+  error "finish: $faults fault(s), see $report"
+}
