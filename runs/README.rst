@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS for setup and at the worst
+corner for hold, in ps. Area is the placed cell area of the level's own cells. The
+record of each run is the file of the same number.
+
+===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
+Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area um2  Record
+===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
+01   sad_tile    synthesis       n/a     n/a     n/a     n/a       n/a    4,198     01-tile-synthesis.rst
+02   sad_tile    placement       -14.0   -18.2   n/a     none      n/a    n/a       02-tile-placement.rst
+03   callao_ime  placement       -22.2   -39.0   -18.7   2 % hot   n/a    n/a       03-top-placement.rst
+04   callao_ime  RTL (mutants)   n/a     n/a     n/a     n/a       n/a    n/a       04-first-mutants.rst
+05   sad_tile    sign-off        +15.9   0       +10.6   none      0      5,161     05-tile-signoff.rst
+===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
+which the sign-off command compares with every later run.
