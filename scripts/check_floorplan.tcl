@@ -20,13 +20,17 @@ read_def $dir/$stage.def
 set block [ord::get_db_block]
 set misses 0
 
-# Optional settings; the others must be given.
+# Optional settings; the others must be given. A level with port_sides
+# places its ports by interface and needs no pin_edge. A level without a
+# fanout_limit has no such target.
 foreach {name value} {keep_outs {} fanout_exempt {} pin_sides {}} {
   if {![info exists $name]} { set $name $value }
 }
 set missing {}
-foreach name {util_target util_band place_to_final pin_edge pin_layers signal_layers clock_layers
-              top_layer scan_in_port scan_out_port fanout_limit} {
+set required {util_target util_band place_to_final pin_layers signal_layers clock_layers
+              top_layer scan_in_port scan_out_port}
+if {![info exists port_sides]} { lappend required pin_edge fanout_limit }
+foreach name $required {
   if {![info exists $name]} { lappend missing $name }
 }
 if {[llength $missing]} {
@@ -53,19 +57,34 @@ proc overlaps {box llx lly urx ury} {
 #------------------------------------------------------------------------------
 
 # Placed cells must leave room for the tree and hold repair, and still come
-# within a few points of the target once those are in.
+# within a few points of the target once those are in. Macros count as used
+# area, as the sign-off's utilization counts them, and do not grow.
+# A DEF gives the core as the rows' extent. A level whose rows stand only in
+# part of its core, such as the top's spine, names its core's margin to the
+# die as die_margin.
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {[info exists die_margin]} {
+  set die_box [$block getDieArea]
+  set core_area [expr {([um [$die_box dx]] - 2 * $die_margin) * ([um [$die_box dy]] - 2 * $die_margin)}]
+}
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set placed [expr {$cell_area / $core_area}]
-set final  [expr {$placed * $place_to_final}]
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+set final  [expr {($cell_area * $place_to_final + $macro_area) / $core_area}]
+set macro_note [expr {$macro_area > 0 ? [format ", macros %.1f%% of it" [expr {100 * $macro_area / $core_area}]] : ""}]
 verdict utilization [expr {$placed <= $util_target && abs($final - $util_target) <= $util_band}] \
-  [format "placed %.1f%%, %.1f%% expected after the tree, target %.0f%%" \
-    [expr {100 * $placed}] [expr {100 * $final}] [expr {100 * $util_target}]]
+  [format "placed %.1f%%, %.1f%% expected after the tree, target %.0f%%%s" \
+    [expr {100 * $placed}] [expr {100 * $final}] [expr {100 * $util_target}] $macro_note]
 
 #------------------------------------------------------------------------------
 # Keep-outs and macros
@@ -91,13 +110,46 @@ foreach inst [$block getInsts] {
 }
 verdict macros [expr {![llength $wrong]}] "$macros placed, [llength $wrong] in a wrong orientation [join $wrong {, }]"
 
+# Channels between neighbouring tiles of a row, where the level holds tiles.
+if {[info exists tile_master] && [info exists channel_max]} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [um [$box xMin]] [um [$box xMax]]]
+  }
+  set widths {}
+  dict for {y spans} $rows {
+    set spans [lsort -real -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lappend widths [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]
+    }
+  }
+  set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0}]
+  verdict channels [expr {[llength $widths] > 0 && $widest <= $channel_max + 1e-6}] \
+    [format "%d channels in %d rows of tiles, widest %.3f um, limit %.1f um" \
+      [llength $widths] [dict size $rows] $widest $channel_max]
+}
+
 #------------------------------------------------------------------------------
 # Pins and layers
 #------------------------------------------------------------------------------
 
 # Each port goes to the edge of the first pattern of pin_sides that names
-# it, else to pin_edge.
-proc expected_edge {name} {
+# it, else to pin_edge. A level with port_sides names the patterns of each
+# edge instead, and a port may stand on any edge that names it.
+proc expected_edges {name} {
+  if {[info exists ::port_sides]} {
+    set edges {}
+    foreach {side patterns} $::port_sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend edges [dict get {north top south bottom west left east right} $side]
+        }
+      }
+    }
+    return [lsort -unique $edges]
+  }
   foreach {pattern edge} $::pin_sides {
     if {[string match $pattern $name]} { return $edge }
   }
@@ -109,13 +161,15 @@ set off_edge {}
 set off_layer {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  set edge [expected_edge [$bterm getName]]
+  set edges [expected_edges [$bterm getName]]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set on_edge [dict create \
         bottom [expr {[$box yMin] == [$die yMin]}] top   [expr {[$box yMax] == [$die yMax]}] \
         left   [expr {[$box xMin] == [$die xMin]}] right [expr {[$box xMax] == [$die xMax]}]]
-      if {![dict get $on_edge $edge]} { lappend off_edge [$bterm getName] }
+      if {![llength [lmap edge $edges { if {![dict get $on_edge $edge]} continue; set edge }]]} {
+        lappend off_edge [$bterm getName]
+      }
       if {[[$box getTechLayer] getName] ni $pin_layers} { lappend off_layer [$bterm getName] }
     }
   }
@@ -131,17 +185,36 @@ foreach range [list $signal_layers $clock_layers] {
     if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} { lappend too_high $layer }
   }
 }
+# A level with top_supply_layer carries its grid up to that layer and its
+# signals up to top_layer; the grid must then reach the supply layer.
+set supply_layer [expr {[info exists top_supply_layer] ? $top_supply_layer : $top_layer}]
+set supply_level [[[ord::get_db_tech] findLayer $supply_layer] getRoutingLevel]
+set grid_layers {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       set layer [$wire getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} { lappend too_high [$layer getName] }
+      lappend grid_layers [$layer getName]
+      if {[$layer getRoutingLevel] > $supply_level} { lappend too_high [$layer getName] }
+    }
+  }
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      lappend too_high [[$shape getTechLayer] getName]
     }
   }
 }
+foreach pin $pin_layers {
+  if {[[[ord::get_db_tech] findLayer $pin] getRoutingLevel] > $top_level} { lappend too_high $pin }
+}
 set too_high [lsort -unique $too_high]
-verdict layers [expr {![llength $too_high]}] "routing ranges and grid up to $top_layer, above it: [join $too_high { }]"
+set grid_layers [lsort -unique $grid_layers]
+verdict layers [expr {![llength $too_high] && $supply_layer in $grid_layers}] \
+  "signals up to $top_layer, grid up to $supply_layer on [join $grid_layers { }], above them: [join $too_high { }]"
 
 #------------------------------------------------------------------------------
 # Scan chains
@@ -229,31 +302,74 @@ verdict chains [expr {[dict size $chains] == $wanted && ![llength $over] && ![ll
   [concat "[dict size $chains] of $wanted, longest $longest, [llength $over] too long $over," \
           "[llength $mixed] on a wrong clock $mixed, $unchained flops outside, $breaks broken"]
 
+# Chains that run through a tile go straight from their ports to its scan
+# pins: port k + chains * t to pin k of tile t.
+if {[info exists tile_master]} {
+  set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set inst
+  }]]
+  set tile_chains 0
+  if {[llength $tiles]} {
+    foreach mterm [[[lindex $tiles 0] getMaster] getMTerms] {
+      if {[string match "$scan_in_port\\\[*" [$mterm getName]]} { incr tile_chains }
+    }
+  }
+  set wrong {}
+  foreach inst $tiles {
+    if {![regexp {(\d+)$} [$inst getName] -> tile]} {
+      lappend wrong "[$inst getName] has no index"
+      continue
+    }
+    for {set k 0} {$k < $tile_chains} {incr k} {
+      set chain [expr {$tile_chains * $tile + $k}]
+      foreach {port pin} [list $scan_in_port\[$chain\] $scan_in_port\[$k\] $scan_out_port\[$chain\] $scan_out_port\[$k\]] {
+        set bterm [$block findBTerm $port]
+        set iterm [$inst findITerm $pin]
+        if {$bterm eq "NULL" || $iterm eq "NULL" || [$bterm getNet] eq "NULL" || [$iterm getNet] eq "NULL"} {
+          lappend wrong "$port to [$inst getName]/$pin"
+        } elseif {[$bterm getIoType] eq "INPUT" && ![dict exists [buffered [$bterm getNet]] [$iterm getNet]]} {
+          lappend wrong "$port to [$inst getName]/$pin"
+        } elseif {[$bterm getIoType] eq "OUTPUT" && ![dict exists [buffered [$iterm getNet]] [$bterm getNet]]} {
+          lappend wrong "[$inst getName]/$pin to $port"
+        }
+      }
+    }
+  }
+  verdict tile-chains [expr {[llength $tiles] && $tile_chains && ![llength $wrong]}] \
+    "[llength $tiles] tiles with $tile_chains chains each, [llength $wrong] not straight from their ports [lrange $wrong 0 4]"
+}
+
 #------------------------------------------------------------------------------
 # Flop fanout
 #------------------------------------------------------------------------------
 
-set heavy {}
-foreach name $flops {
-  set exempt 0
-  foreach pattern $fanout_exempt {
-    if {[string match $pattern $name]} { set exempt 1 }
-  }
-  if {$exempt} continue
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set loads [llength [$net getBTerms]]
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} { incr loads }
+# The limit binds the flops of a level whose settings give one.
+if {[info exists fanout_limit]} {
+  set heavy {}
+  foreach name $flops {
+    set exempt 0
+    foreach pattern $fanout_exempt {
+      if {[string match $pattern $name]} { set exempt 1 }
     }
-    if {$loads > $fanout_limit} { lappend heavy [list $name $loads] }
+    if {$exempt} continue
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { incr loads }
+      }
+      if {$loads > $fanout_limit} { lappend heavy [list $name $loads] }
+    }
   }
+  set heavy [lsort -integer -decreasing -index 1 $heavy]
+  verdict fanout [expr {![llength $heavy]}] \
+    "[llength $heavy] flops over $fanout_limit loads [lrange $heavy 0 4]"
+} else {
+  puts [format "%-5s %-14s %s" note fanout "flow/settings/$level.tcl sets no fanout_limit, so flop fanout is not held here"]
 }
-set heavy [lsort -integer -decreasing -index 1 $heavy]
-verdict fanout [expr {![llength $heavy]}] \
-  "[llength $heavy] flops over $fanout_limit loads [lrange $heavy 0 4]"
 
 #------------------------------------------------------------------------------
 # Verdict

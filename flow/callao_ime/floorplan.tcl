@@ -86,7 +86,7 @@ dict for {bank copies} $banks {
 
 proc build_outline {spine} {
   global die_width die_margin tile_width tile_height tile_columns tiles column_x
-  global sram_x sram_height die_step_y site tracks_tcl halo_x halo_y feeder_rows
+  global sram_x sram_height sram_lift die_step_y site tracks_tcl halo_x halo_y feeder_rows
   set spine_bottom [expr {$die_margin + $tile_height}]
   set die_height   [expr {2 * $die_margin + 2 * $tile_height + $spine}]
 
@@ -115,7 +115,7 @@ proc build_outline {spine} {
     incr index
   }
 
-  set y [snap_near [expr {$spine_bottom + ($spine - $sram_height) / 2}] $die_step_y]
+  set y [snap_near [expr {$spine_bottom + ($spine - $sram_height) / 2 + $sram_lift}] $die_step_y]
   dict for {name placement} $sram_x {
     lassign $placement x orient
     place_macro -macro_name $name -location [list $x $y] -orientation $orient

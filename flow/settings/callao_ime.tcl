@@ -65,6 +65,11 @@ set sram_halo          {1.080 1.080}
 set feeder_rows        14.0
 set pair_gap           2.160
 
+# The SRAMs stand above the spine's centre line. The band below them carries
+# the merge, the configuration and the wires of the south ports besides the
+# crossings. With the SRAMs centred, global routing crowded that band alone.
+set sram_lift          4.320
+
 set port_sides         {north {ref_* blk_*} south {res_* clk axil_clk rst_n axil_rst_n s_axil_*}
                         west {scan_*} east {scan_*}}
 set edge_layers        {M5 M7}
@@ -103,7 +108,6 @@ set tile_power_mw      10.0
 # {clock chains most first}. The axil_clk chain shifts at half rate, so it
 # holds half as many. The first synthesis has 5,325 flops on clk.
 set scan_domains       {{clk 11 500 96} {axil_clk 1 250 107}}
-set sync_first         {*first_stage*}
 set scan_column_width  2.160
 set sync_first         {*first_stage*}
 
@@ -115,3 +119,60 @@ set place_density      0.35
 set place_seed         1
 set setup_margin_ps    0
 set wns_limit_ps       -42
+
+# Utilization counts the tiles and SRAMs as used area, and the die is set by
+# the tiles, channels of at most channel_max and the spine's crossings. The
+# spine's cells grow by a tenth with the tree and hold repair.
+set util_target        0.75
+set util_band          0.03
+set place_to_final     1.10
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# The tree is balanced against the insertion delay that the tile's timing
+# views give for its clock pin. The SRAMs' clock pins are taken off before
+# the tree is built and hung on its leaf nets after, since the tree builder
+# would otherwise put them on a tree of their own with the tiles, far ahead
+# of the registers.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root         BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     20
+set clock_max_slew     50
+set sram_clock_pin     clk
+
+# Each switching port has a buffer of its own.
+set port_buffer        BUFx2_ASAP7_75t_R
+
+# Registers on port paths must lie within 5 % of the period of the mean
+# arrival.
+set port_register_spread 41.6
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+set repair_corners     {slow fast}
+set setup_margin       5
+set hold_margin        10
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+set route_adjustment   0.25
+set route_wns_limit    -10
+
+#------------------------------------------------------------------------------
+# Layout stream
+#------------------------------------------------------------------------------
+
+# The tile's GDS joins the kit's cells. The SRAM model has no layout and
+# stays an empty cell, as a black box.
+set klayout_tech       $platform_dir/KLayout/asap7.lyt
+set tile_gds           [expr {[info exists ::env(TILE_GDS)] ? $::env(TILE_GDS) : "build/sad_tile/final/sad_tile.gds"}]
+set cell_gds           [concat [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ ${tag} _220121a.gds }] \
+                         [list $tile_gds]]
+set empty_cells        {fakeram_*}
