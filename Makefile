@@ -184,3 +184,23 @@ $(eval $(call gds_rules,sad_tile))
 #------------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+#------------------------------------------------------------------------------
+# Sign-off of every level
+#------------------------------------------------------------------------------
+
+# Each level is rebuilt to GDS first, the tile before the top that reads its
+# views. Both sign-off runs and the own checks run even where one fails, and
+# the target fails if any of them did.
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: gds-sad_tile views-sad_tile gds-callao_ime
+	@status=0; \
+	for level in sad_tile callao_ime; do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
+	    | tee $(BUILD)/signoff/$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
