@@ -5,16 +5,18 @@ CALLAO-IME Design Review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it and recomputing its budgets. Each finding below is
 a fault shown by a failing case, with its severity as judged after the case was
-checked. The plan was fixed as listed, and the specification describes the fixed
-design. A later change to the architecture is reviewed the same way.
+checked. The plan was fixed as listed, and the specification describes the design as
+built. Where the built fix differs from the plan's, the table gives the built one. A
+later change to the architecture is reviewed the same way.
 
 The findings are listed below, with the test or run that covers each. Testbench runs
-are named by their ``test=`` setting, and cases by their folder under
-``tests/cases/``.
+are named by their plus arguments as ``design.json`` lists them, cases by their folder
+under ``tests/cases/``, the project's own checks by their make target, and runs by
+their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 27 26
+   :widths: 5 32 8 28 27
 
    * - ID
      - Failing case
@@ -29,47 +31,55 @@ are named by their ``test=`` setting, and cases by their folder under
      - Serious
      - The release takes effect at the edge of the last read, and the next block's
        start check uses the states after it.
-     - ``tests/cases/row_change`` in ``test=row_change``, with the reference stream
-       at half rate and below
+     - ``tests/cases/row_change`` in ``+test=row_change``, with the reference stream
+       at half rate and below, and in ``+test=stalls +seed=2``
    * - R2
      - Rate terms replaced while the last passes of a strip still need them: tiles 5
        to 7 would score dy 29 to 31 with the next strip's column terms, or the next
        block's lambda and predicted vector.
      - Serious
-     - Rate terms double-buffered in the tile and selected at T3 by a strip and
-       block tag carried with each pass.
-     - ``tests/cases/rate_terms`` in ``test=rate_terms``
+     - Each pass latches its rate terms at its first row and carries them to T3, so
+       no pass takes another pass's terms. This replaces the plan's double-buffered
+       terms selected by a strip and block tag.
+     - ``tests/cases/rate_terms`` in ``+test=rate_terms`` and ``+test=stalls
+       +seed=2``, and ``tests/cases/sweep`` and ``sweep_swapped``, whose bests fall
+       on every tile
    * - R3
      - Weighting parameters sampled after the samples were weighted: while the fill
        waits for an EMPTY column, the first rows of the next column are weighted
        with the old parameters and the rest after an AXI4-Lite write with the new.
      - Serious
      - w, o and d latched at the transfer of row 0 of a column and carried with it.
-     - ``tests/cases/weight_change`` in ``test=weight_change``
+     - ``tests/cases/weight_change`` in ``+test=weight_change``, which fails unless a
+       WEIGHT write meets a waiting fill, and in ``+test=stalls +seed=2``
    * - R4
      - About 5,500 flops a tile would need about 690 flops a chain with 8 chains,
        above the 500 limit.
      - Serious
-     - 12 chains a tile and 12 of the top's own, 108 chains at the top level, as revised
-       once from the first synthesis.
-     - Scan-chain check in CI and the scan shift simulation through every chain
+     - 12 chains a tile (466 to 468 flops) and 12 of the top's own (11 on ``clk``,
+       1 on ``axil_clk``), 108 scan ports, as revised once from the first synthesis.
+     - ``make check-sad_tile`` and ``make check-callao_ime`` (chain limits), and
+       ``make check-scan-sad_tile`` and ``make check-scan-callao_ime`` (shift
+       through every chain)
    * - R5
      - The tile area estimate was below a lower bound of about 3,350 um2 before
        buffers, tree and hold cells, which would put a 71 x 77 um tile near 75 %
        utilization.
      - Serious
-     - Tile sized from the area after scan, repair and the clock tree, about
-       6,600 um2 of core.
-     - Cell and area record of the first synthesis, and the floorplan check of tile
-       utilization in CI
+     - Tile sized from the area of its first synthesis after scan, repair and the
+       tree: (4,198.3 + 409.3) x 1.12 / 0.62 = 8,323 um2 of core, a die of
+       93.744 x 95.040 um.
+     - Runs 01, 02 and 05 (61.1 % at sign-off), and ``make check-sad_tile``
+       (utilization)
    * - R6
      - A 54 um spine has about 985 east-west tracks on M2, M4 and M6 for about 826
        nets at the first SRAM pair, 84 % before power and cell wiring.
      - Serious
-     - Spine of 70 to 75 um sized from the crossings counted at each cut, top about
-       354 x 234 um.
-     - Global routing of the top without overflow, and the run record of the
-       crossing count against the spine height
+     - Spine height derived at every floorplan from the nets crossing each cut, at
+       half of the free tracks. Run 03 gave 77.76 um and a top of
+       409.104 x 272.160 um.
+     - The crossing table of the top's floorplan report (run 03), and global
+       routing of the top
    * - R7
      - Clock gating by pass activity would freeze tile 0's last pass of a strip in
        T4 to T6 until the next strip, where it collides with tiles 5 to 7, and a valid
@@ -77,22 +87,23 @@ are named by their ``test=`` setting, and cases by their folder under
      - Minor
      - Valid bits on ungated flops, and each stage's gate enabled by the valid bit
        entering it.
-     - The testbench's check of at most one tile result a cycle, in every run, and
-       the four-state simulation after reset
+     - ``make check-latency``, which ties every ``best_valid`` of every tile to a pass
+       that ended 7 cycles before, ``make check-xreset`` (four-state simulation after
+       reset), and bit-for-bit results in every run
    * - R8
      - Three block contexts are live with two block buffers: block n's result is
        formatted inside block n+1, when block n+2's command may have overwritten
        block n's buffer.
      - Minor
      - The merge copies the fields that it needs when a block starts.
-     - ``tests/cases/workload`` in ``test=workload``, with the block stream always
+     - ``tests/cases/workload`` in ``+test=workload``, with the block stream always
        ready
    * - R9
      - The block store margin was given as 15 cycles instead of 8 (tile 7), and the
        fill's cycle lost at each change of fill column was missing.
      - Minor
      - Both figures corrected.
-     - Back-to-back blocks and the throughput figure of ``test=workload``
+     - Back-to-back blocks and the throughput figure of ``+test=workload``
    * - R10
      - Column states kept with the configuration registers: a configuration reset
        alone would mark searched columns EMPTY under a running block, and a core
@@ -100,7 +111,7 @@ are named by their ``test=`` setting, and cases by their folder under
      - Minor
      - Column states and STATUS in the core domain, reset by ``rst_n`` and only read
        over AXI4-Lite.
-     - ``test=resets``, each reset alone in mid-traffic
+     - ``+test=resets``, each reset alone in mid-traffic
    * - R11
      - A registered ready is still high at the edge at which the synchronized reset
        reaches the intake, so a beat, a block or an AXI4-Lite write is accepted and
@@ -108,25 +119,32 @@ are named by their ``test=`` setting, and cases by their folder under
      - Minor
      - Each ready gated by the synchronized reset of the logic behind it, ports stop
        first and resume last, at the edges given in the interface document.
-     - ``test=resets``, with a reset in each cycle of a transfer and an access in the
-       first cycle after each reset
+     - ``+test=resets`` and ``+test=reset_phase``, with resets in each phase of a
+       transfer and an access in the first cycle after each reset. A core reset that
+       reaches the stream ports one cycle late is not caught (specification, section
+       12.4).
    * - R12
      - ``axil_clk`` stays ``clk`` divided by 2 in shift mode, so a 500-flop chain on
        it would take twice as long to load as a core chain.
      - Minor
-     - Chains on ``axil_clk`` hold at most 250 flops.
-     - Scan-chain check in CI
+     - Chains on ``axil_clk`` hold at most 250 flops. The one chain has 70.
+     - ``make check-callao_ime`` (chain limits by clock)
    * - R13
      - Paths between ``clk`` and ``axil_clk`` had no allowance for skew between the
        two clock pins.
      - Serious
-     - A 40 ps setup and hold uncertainty between the two clocks in both modes, and
-       a pin skew limit in the integration notes.
-     - The constraints and the timing sign-off
+     - 65 ps setup and 48 ps hold uncertainty between the two clocks in both modes,
+       40 ps more than each clock's own, and a pin skew limit of 40 ps in the
+       integration notes, with the two clock pins side by side.
+     - ``constraints/callao_ime_func.sdc`` and ``callao_ime_shift.sdc``, and the
+       top's timing sign-off in both modes
 
-Stalls on every stream are covered by ``test=stalls``, ties by ``tests/cases/ties`` in
-``test=ties``, and the extremes of lambda, vectors and samples by
-``tests/cases/extremes`` in ``test=extremes``.
+Stalls on every stream are covered by ``+test=stalls`` on ``workload``, by
+``+test=stalls +seed=2`` on five cases in turn and by ``+test=stalls +seed=3`` on
+``sweep_swapped``. Ties are covered by ``tests/cases/ties`` in ``+test=ties``, and the
+extremes of lambda, vectors and samples by ``tests/cases/extremes`` in
+``+test=extremes``. The sweep cases give the sign-off mutant check a best at every
+tile, strip column and reference.
 
 The review found the following sound: the strip schedule (at most one tile result a
 cycle, 128 a block, 2,048 positions, 156 cycles, 23 samples, nine columns), the bank

@@ -16,11 +16,13 @@ The engine takes two clock pins. ``clk`` is the core clock, 833 ps in functional
 and 5 ns in scan shift. ``axil_clk`` must be ``clk`` divided by 2, generated outside
 the engine, with its rising edges on rising edges of ``clk``, in both modes.
 
-Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths, with an
-allowance of 40 ps for setup and for hold for the skew between the two clock pins.
-Chip integration must keep the skew between the ``clk`` and ``axil_clk`` pins of each
+Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. Their clock
+uncertainty is 65 ps for setup and 48 ps for hold in both modes, which is 40 ps more
+than each clock's own and allows for skew between the two clock pins. Chip
+integration must keep the skew between the ``clk`` and ``axil_clk`` pins of each
 engine within 40 ps, at every corner and in both modes. A larger skew is not covered
-by the engine's timing sign-off.
+by the engine's timing sign-off. The two clock pins stand side by side in the middle
+of the south edge to make this easier.
 
 
 2 Resets
@@ -52,46 +54,72 @@ command order. The configuration port is AXI4-Lite on ``axil_clk`` with 32-bit d
 one write and one read outstanding at most, and the registers LAMBDA (0x00), WEIGHT
 (0x04) and STATUS (0x08).
 
-The engine sustains one block every 156 cycles when the streams keep up, and needs
-at most 185 cycles a block for 2160p50 luma. A new block row costs about 128 cycles
-of fill.
+The engine searches a block in 156 cycles, and needs at most 185 cycles a block for
+2160p50 luma. A new block row costs about 128 cycles of fill. The testbench's
+workload run, which changes block row once in 36 blocks, measured 160.09 cycles a
+block.
 
 
 4 Test
 ======
 
 ``scan_en`` enables scan shift and the test enable of every clock gate. The engine has
-108 scan chains on ``scan_in`` and ``scan_out``: 12 for each tile (indices 12t to
-12t + 11), 11 for the top on ``clk`` (96 to 106) and 1 on ``axil_clk`` (107). A chain
-holds at most 500 flops, or 250 on ``axil_clk``. Scan shift runs at 200 MHz.
+108 scan chains on ``scan_in`` and ``scan_out``, listed below. Scan shift runs at
+200 MHz, and the ``axil_clk`` chain shifts at 100 MHz.
+
+================  ==================  ============  ==========================
+Chains            Indices             Clock         Flops a chain
+================  ==================  ============  ==========================
+12 in each tile   12t to 12t + 11     ``clk``       466 to 468 (limit 500)
+11 of the top     96 to 106           ``clk``       475 to 485 (limit 500)
+1 of the top      107                 ``axil_clk``  70 (limit 250)
+================  ==================  ============  ==========================
 
 
 5 Placement
 ===========
 
-The top is about 354 x 234 um, with the reference and block streams on the north
-edge, the result stream and the AXI4-Lite port on the south edge, and the scan ports
-on the east and west edges. The top routes on M1 to M7 and carries its power grid on
-M8 and M9. The static IR drop inside the engine is limited to 2 % at the top and 1 %
-in each tile, of the chip's 3 % per rail.
+The engine is 409.104 x 272.160 um, two rows of four tiles of 93.744 x 95.040 um
+either side of a spine that holds the SRAMs and the top's own logic. The spine's
+height is derived from the wires that cross it, so a later layout can change the
+die's height, and the run record of the layout handed over gives the figure. The
+ports are placed by interface, as listed below.
+
+=======  ====================================================================  ==========
+Edge     Ports                                                                 Layers
+=======  ====================================================================  ==========
+North    ``ref_`` and ``blk_``, centred over the middle channel                M5, M7
+South    ``res_``, ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n`` and         M5, M7
+         ``s_axil_``, with the clock pins over the middle channel
+West     scan ports nearer the west edge, and ``scan_en``                      M4, M6
+East     scan ports nearer the east edge                                       M4, M6
+=======  ====================================================================  ==========
+
+The top routes on M1 to M7 and carries its power grid on M8 and M9, with its supply
+pins on the M9 straps. The IR drop analysis feeds each rail through pads 50.4 um
+apart on M9, which stand for the chip's bumps. The static IR drop inside the engine
+is limited to 2 % at the top and 1 % in each tile, of the chip's 3 % per rail.
 
 
 6 Views handed over
 ===================
 
-The views below are handed over for each level (``sad_tile`` and ``callao_ime``),
-with the run records of the layout that produced them.
+The views below are built by ``make`` for each level (``sad_tile`` and
+``callao_ime``), and go with the run records of the layout that produced them.
 
-=====================  ==================================================
+=====================  ======================================================================
 View                   Content
-=====================  ==================================================
-GDS                    layout
-LEF                    abstract with pins and blockages
-Liberty                timing model at the slow and fast corners
-Netlist                routed Verilog netlist
-SPEF                   extracted parasitics
-SDC                    constraints for the ``func`` and ``shift`` modes
-=====================  ==================================================
+=====================  ======================================================================
+GDS                    layout, ``build/<level>/final/<level>.gds`` (``make gds-<level>``),
+                       the top's holding the tile's layout and an empty cell for each SRAM
+DEF and netlist        routed design and Verilog netlist, ``build/<level>/final/``
+LEF                    tile abstract with pins and blockages (``make views-sad_tile``)
+Liberty                tile timing models at the slow, typical and fast corners
+                       (``make views-sad_tile``)
+SDC                    ``constraints/<level>_func.sdc`` and ``constraints/<level>_shift.sdc``
+=====================  ======================================================================
+
+The Makefile does not yet write SPEF files, or a LEF and Liberty view of the top.
 
 
 7 Estimates
@@ -99,12 +127,13 @@ SDC                    constraints for the ``func`` and ``shift`` modes
 
 The following figures rest on estimates and are marked so wherever they appear.
 
-* The floorplan sizes (tile about 81 x 81 um, top about 354 x 234 um, spine 70 to
-  75 um) are the plan's first estimate until they are replaced from the first
-  synthesis.
 * The SRAM macro (``fakeram_256x64``) has an abstract model with a typical timing
-  view only. Timing through it carries a larger derate than the cells, and every
-  timing and IR-drop figure that involves it is an estimate.
-* The IR drop analysis takes 4 mW for each SRAM macro.
-* The throughput of 175.9 cycles a block for the testbench's sustained run is the
-  reference model's estimate. The measured figure is the testbench's.
+  view only, which stands in at every corner with a 10 % derate. Every timing figure
+  on a path through it is an estimate.
+* The IR drop and power analyses take 4 mW for each SRAM macro.
+* The top's static IR drop (1.40 % on VDD and 1.46 % on VSS, limit 2 %) comes from
+  its first placement, with each tile taken at 10 mW, and stays an estimate until a
+  sign-off run of the top gives it. The tile's own sign-off gives 16.4 mW and a drop
+  of 0.20 %.
+* The reference model's cycle counts for the test cases are estimates. The measured
+  throughput is the testbench's.

@@ -81,8 +81,8 @@ Port                    Dir    Width   Clock         Function
 The scan ports carry 12 chains for each tile and 12 for the top. Chain k of tile t
 uses ``scan_in[12*t + k]`` and ``scan_out[12*t + k]``. Indices 96 to 106 are the
 top's chains on ``clk`` and index 107 is its chain on ``axil_clk``. A chain holds at
-most 500 flops, or 250 on ``axil_clk``. The first synthesis set these counts, from 5,325 top flops on
-``clk``.
+most 500 flops, or 250 on ``axil_clk``. The first synthesis set these counts, from
+5,325 top flops on ``clk`` and 70 on ``axil_clk``.
 
 
 3 Streams
@@ -354,7 +354,8 @@ in the same cycle. ``best_valid`` rises exactly 7 cycles after the row inputs ca
 the pass's last row (``row_y`` = dy + 7), the same in every tile, and ``best_`` then
 holds the least {cost, ref, dx} of the pass's 32 costs, with the cost formed as in
 section 3.4 and mvd_y = ``cfg_mvd_y0`` + 4 * dy. At most one tile raises
-``best_valid`` in any cycle.
+``best_valid`` in any cycle. No input value can form a cost of 2^16, so
+``best_cost[19:16]`` are always zero (specification, section 6.2).
 
 
 7 Resets

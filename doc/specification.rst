@@ -17,7 +17,8 @@ engine meets them, and derives its sizes and margins.
 1 Function
 ==========
 
-The main figures are listed below.
+The main figures are listed below. Section 13 names the run records that the
+measured figures come from.
 
 =================================  ===================================================
 Item                               Value
@@ -27,10 +28,14 @@ Configuration clock ``axil_clk``   600 MHz, ``clk`` divided by 2 outside, synchr
 Candidates per tile                16 (``CANDIDATES``)
 Reference row per cycle            23 raw and 23 weighted samples
 Search range                       64 columns by 32 rows, two references
-Cycles per block                   156 (4 strips of 39 rows)
-Latency, last read to result       11 cycles (bound 17)
+Cycles per block                   156 by schedule, 160.09 measured in the workload
+                                   run (bound 185)
+Latency, last read to result       11 cycles, measured (bound 17)
 Window                             128 x 64 samples per copy, 8 SRAMs of 256 x 64
-Cells, estimated                   tile 27,000, top 15,000 of its own, 231,000 in all
+Tile                               26,099 cells after synthesis, 32,004 placed,
+                                   93.744 x 95.040 um
+Top                                29,451 cells of its own at first placement,
+                                   409.104 x 272.160 um
 =================================  ===================================================
 
 Reference luma arrives on the reference stream and is written into the window twice,
@@ -79,7 +84,7 @@ Words read a row                3 of each copy (24 samples, strips start on a wo
 ==============================  ======================================================
 
 The strips start on a word because the origin column is word aligned and 16 is a
-multiple of 8. That holds for 16 and for 12 candidates; any other width needs four
+multiple of 8. That holds for 16 and for 12 candidates. Any other width needs four
 words a row, which leaves no bank free for the fill.
 
 
@@ -123,7 +128,7 @@ that the fill rewrites under the search. With the release applied first, the new
 block waits until both columns are filled again.
 
 Because a fill never writes a FILLED column and a block never starts on an EMPTY one,
-the data that a block reads is fixed by the command sequence alone: for block n,
+the data that a block reads is fixed by the command sequence alone. For block n,
 column c holds the fill that follows the releases of column c by blocks 0 to n-1.
 The reference model uses this to compute expected results without timing, and
 refuses a release of more than nine columns, whose outcome would depend on timing.
@@ -142,16 +147,20 @@ STATUS shows the fill waiting (bit 20) and the block waiting (bit 21).
 The tile is a free-running pipeline with no stall input. Valid bits travel with the
 data on flops that are never gated. Each stage's data registers sit behind a clock
 gate whose enable is the valid bit entering that stage, so a result still in flight
-is never held and no enable fans out to every flop. The stages are listed below.
+is never held and no enable fans out to every flop. The tile has 65 clock gates. The
+stages are listed below.
 
 =======  ==================================================================================
 Stage    Work
 =======  ==================================================================================
-T0       input registers for the row, the current block row and the rate terms, replicated
-         so that no datapath flop drives more than 20 loads
-T1       256 absolute differences (16 candidates x 8 samples x 2 copies)
-T2       an 8-input carry-save tree and a carry-save accumulator for each of the 32 sums
-T3       carry-propagate add of each SAD, plus the rate term, saturated to 20 bits
+T0       input registers for the row and the current block row (8 copies), and the
+         start registers of the pass's rate terms
+T1       256 absolute differences (16 candidates x 8 samples x 2 copies), each an 8-bit
+         part and a correction, and the first two compressor levels of each of the 32
+         sums, registered as four 9-bit vectors and four corrections a sum
+T2       compressor levels 3 to 5 and the carry-save accumulator of each sum
+T3       rate terms added to each SAD in carry-save form, carry-propagate adds of the
+         16-bit cost and the 14-bit SAD, registered at the pass's last row
 T4       32 to 8 minimum (two compare levels)
 T5       8 to 2 minimum (two compare levels)
 T6       2 to 1 minimum and the ``best_`` register
@@ -162,46 +171,96 @@ A row presented at the tile's inputs in cycle k reaches T0 at edge k + 1 and the
 
 The carry-save trees follow the Carry-Save Adders and Pipelining sections of
 Implementation and Evaluation of Single Filter Frequency Masking Narrow-Band
-High-Speed Recursive Digital Filters. Each row of a pass adds eight 8-bit
-differences to a running sum in carry-save form, and the carry is propagated once, in
-T3, after the pass's eighth row.
+High-Speed Recursive Digital Filters. Each row of a pass adds eight differences to a
+running sum in carry-save form, and the carry is propagated once, in T3, after the
+pass's eighth row.
 
-4.2 Block store and rate terms
-------------------------------
+No difference needs an increment. With t = a + ~b over 9 bits, a > b gives t[8] = 1
+and t[7:0] = a - b - 1, and otherwise ~t[7:0] = b - a. So \|a - b\| is an 8-bit part
+plus a correction of weight one equal to t[8]. A 3:2 compressor leaves its lowest
+carry place free. Four corrections of a row take those places in the four
+compressors of levels 1 and 2, and the other four in the compressors of levels 3
+to 5.
+
+T1 registers the two level-2 sum and carry vectors of each sum with the four
+corrections still to be added, not the 256 differences. No carry leaves bit 8 before
+T2, so 9 bits hold each vector. This balances T1 and T2, and in trial synthesis it
+removed about 650 flops (run 01). In T2 the accumulator joins at level 3 beside the
+row vectors, which leaves time for its clear at the pass's first row. Its sum and
+carry vectors are 14 bits wide and count modulo 2^14, which holds any SAD of 64
+samples.
+
+4.2 Block store
+---------------
 
 The current block's 8 rows are held in the tile. Row i is written by the broadcast in
 row i of strip 0, and tile t reads row (y - t) mod 8 at region row y. Tile 7's last
 read of the old block's row i comes 8 cycles before the new block writes it, so one
 store is enough. Tile 0 reads row i in the cycle in which it arrives, so the store
-writes through.
+writes through. The row read is registered in T0 as 8 copies, one for each group of
+four columns and each reference.
 
-The rate terms (lambda, the strip's column terms ``cfg_bits_x`` and ``cfg_mvd_y0``)
-are double-buffered. Each pass carries a tag of its strip and block to T3, which
-selects the matching set. Without the second set, the last passes of a strip would
-reach T3 while the next strip's first rows enter T0 (tile 7 three rows late), and
-dy 29 to 31 would be scored with the next strip's terms, or at a block change with
-the next block's lambda and predicted vector.
+4.3 Rate terms
+--------------
 
-4.3 Flops and scan
+The rate term is split into a part for each column and a part for each pass, so
+that no product of a candidate's whole bit count is formed. For column c and
+reference r, lambda x bits + 8 = rate_x[c] + rate_y[r], with these parts:
+
+* rate_x[c] = lambda x se_len(mvd_x of column c), from ``cfg_bits_x``,
+* rate_y[r] = lambda x (se_len(mvd_y) + ue length of r) + 8.
+
+For L the bit length of \|mvd_y\|, se_len(mvd_y) is 2L + 1, so with the reference
+code the vertical count is 2(L + 1) or 2(L + 2). The tile keeps half of it, and since bit 0 of rate_y is then
+always zero, bit 0 of neither term is stored. Each product is a sum of shifted
+lambda rows, which keeps the load on each lambda bit at one gate a row.
+
+In T3 the high parts (rate_x[16:4] and rate_y[17:4]) join the SAD's sum and carry
+vectors in two 3:2 compressors, and the carry out of the low four bits (rate_x[3:1]
++ rate_y[3:1] above 7) takes the free lowest carry place. One 16-bit carry-propagate
+add then gives the cost, and a 14-bit add of the SAD vectors gives the SAD.
+
+The terms travel with their pass. Lambda, ``cfg_bits_x``, ``cfg_mvd_y0`` and the
+pass's dy and strip are latched in start registers when the pass's first row enters
+T0. The vertical code length is registered one cycle later, and the term registers
+(rate_x, rate_y and the pass's dy and strip) two cycles later, at the edge at which
+the previous pass of the same tile enters T3. They hold until this pass enters T3.
+So every pass is scored with the terms latched at its own first row. The last passes
+of a strip reach T3 while the next strip's first rows enter T0, and they cannot take
+the next strip's column terms or, at a block change, the next block's lambda and
+predicted vector. The pass's dy and strip go on from T3 with
+the minimum tree to ``best_dy`` and ``best_strip``.
+
+The start registers hold nine copies of lambda, one for each pair of columns and one
+for the vertical terms, and rate_y is held in four copies, one for each group of
+four columns. After synthesis no flop drives more than 13 loads (run 01).
+
+4.4 Flops and scan
 ------------------
 
-The stage widths give the flop count below, before replication.
+The flops of the tile are listed below by group. They add up to the 5,614 of the
+netlist.
 
-=========================  ===========  ============================================
-Group                      Flops        Derivation
-=========================  ===========  ============================================
-T0 inputs                  about 430    row 2 x 184, block row 64, control
-T1 differences             2,048        256 x 8 bits
-T2 sums                    896          32 sums x 2 vectors x 14 bits
-T3 cost and SAD            1,088        32 x (20 + 14 bits)
-Block store                512          8 rows x 64 bits
-Rate terms                 about 300    two sets of lambda, column terms, mvd_y0
-Reduction                  about 400    T4 to T6 keys and indices
-Total                      about 5,500
-=========================  ===========  ============================================
+============================  =======  ==================================================
+Group                         Flops    Derivation
+============================  =======  ==================================================
+T0 reference row              368      2 x 184
+T0 current row copies         512      8 x 64
+Block store                   512      8 rows x 64 bits
+Rate terms                    620      start registers 211 (9 lambda copies, bits_x 80,
+                                       mvd_y0 16, dy and strip 7), code lengths 10,
+                                       rate_x 16 x 16, rate_y 4 copies x 2 x 17, tag 7
+T1 compressor levels          1,344    32 sums x (4 x 9 bits + 4 corrections), 64 clear
+                                       flags
+T2 accumulators               896      32 sums x 2 vectors x 14 bits
+T3 cost and SAD               967      32 x (16 + 14 bits), tag 7
+T4 to T6 minimum              380      costs, SADs, indices, dy and strip of three stages
+Control                       15       valid, first-row and last-row flags
+Total                         5,614
+============================  =======  ==================================================
 
-At most 500 flops a chain gives at least 11 chains. The tile has 12 (about 460 flops
-each), and the count follows the netlist after the first synthesis.
+At most 500 flops a chain gives at least 12 chains. The tile has 12, of 466 to 468
+flops each (run 02).
 
 
 5 Top
@@ -215,14 +274,16 @@ The top contains the units below, all in the central spine.
 =======================  ===============================================================
 Unit                     Function
 =======================  ===============================================================
-Reference intake         8 lanes of weighting, pipelined over three stages (multiply,
-                         round and shift, offset and clip), and the weights latched at
-                         row 0 of each column and carried with it
+Reference intake         8 lanes of weighting over three stages (input register and
+                         column weights, product in two partial sums with offset and
+                         rounding, final add with shift and clip), and the weights
+                         latched at row 0 of each column and carried with it
 Window writer            write queue, column states, bank and address
 Block intake             command beat and 8 row beats, two block buffers, lambda taken
                          at the command beat
 Search sequencer         start check, then 156 reads without a stop
-Row feeder               bank rotation, 23-sample selection and the broadcast register
+Row feeder               bank rotation, 23-sample selection and four copies of the
+                         broadcast register, copy t serving tiles t and t + 4
 Result merge             one-hot capture of the tile result, running minimum, vector
                          arithmetic, result formatting and output queue
 Configuration            AXI4-Lite registers on ``axil_clk``
@@ -237,14 +298,14 @@ third command may already have been loaded into the first buffer.
 5.2 Configuration sampling
 --------------------------
 
-Configuration values are taken by the core domain at fixed points: lambda at the
-command beat, and the weighting parameters at row 0 of each column, before any sample
-of that column is weighted. If samples were weighted on arrival with parameters taken
-later, the rows of a column weighted while the fill waits for an EMPTY column would
-get the old weights and the rest the new ones. Because ``axil_clk`` is a synchronous divided clock, these are timed
-paths and need no synchronizer. Column states and STATUS stay in the core domain and
-are only read over AXI4-Lite, so each reset alone leaves the other domain's state
-consistent.
+Configuration values are taken by the core domain at fixed points. Lambda is taken at
+the command beat, and the weighting parameters at row 0 of each column, before any
+sample of that column is weighted. If samples were weighted on arrival with
+parameters taken later, the rows of a column weighted while the fill waits for an
+EMPTY column would get the old weights and the rest the new ones. Because
+``axil_clk`` is a synchronous divided clock, these are timed paths and need no
+synchronizer. Column states and STATUS stay in the core domain and are only read over
+AXI4-Lite, so each reset alone leaves the other domain's state consistent.
 
 
 6 Cost and ties
@@ -263,7 +324,7 @@ strip by strip and not in raster order.
 6.2 Largest cost
 ----------------
 
-The field widths bound every term.
+The field widths of the command bound every term.
 
 ====================================  ==================================================
 Term                                  Largest value
@@ -281,13 +342,21 @@ Candidate cost                        16,320 + 15,612 = 31,932 (15 bits)
 Result cost                           31,420
 ====================================  ==================================================
 
-A candidate's cost never exceeds 31,932, far below the 20-bit limit of 1,048,575, so
-the saturation can never occur; it is kept because the cost field is specified as
-saturating. The best cost is lower still: at any position the raw copy has a SAD of
-at most 16,320 and at most 59 bits, so its cost is at most 16,320 + 15,100 = 31,420,
-and the best cannot exceed that. The largest se(v) length is 29, so the 5-bit
+A candidate's cost never exceeds 31,932, far below the 20-bit limit of 1,048,575.
+The best cost is lower still. At any position the raw copy has a SAD of at most
+16,320 and at most 59 bits, so its cost is at most 16,320 + 15,100 = 31,420, and the
+best cannot exceed that. The largest se(v) length is 29, so the 5-bit
 ``cfg_bits_x`` fields hold it, and mvd_y0 (at most 12,287 in size) fits the 16-bit
 ``cfg_mvd_y0``.
+
+The tile's own inputs reach further than the command can drive them, and its cost
+width is set by them. A 5-bit ``cfg_bits_x`` field can hold 31. A 16-bit
+``cfg_mvd_y0`` plus 4 dy can give \|mvd_y\| = 32,768, a bit length of 16, so the
+vertical code and the reference code take at most 2 x (16 + 2) = 36 bits. Any port
+value therefore gives at most 67 bits, a rate term of (4,095 x 67 + 8) >> 4 = 17,148
+and a cost of 16,320 + 17,148 = 33,468, below 2^16. The tile holds costs in 16 bits,
+``best_cost[19:16]`` are always zero, and the 20-bit saturation never acts. The
+merge and the result's COST field keep 20 bits.
 
 6.3 Weighting widths
 --------------------
@@ -304,32 +373,35 @@ the shift and the offset within 17 bits before the clip.
 ----------
 
 ``axil_clk`` is ``clk`` divided by 2 outside the engine, with rising edges aligned, in
-both modes. Paths between the two clocks are timed with the uncertainty of each
-clock plus 40 ps for setup and hold, which covers the skew between the two clock
-pins. Chip integration must keep that skew within 40 ps. Scan shift runs ``clk`` at
-200 MHz, so the ``axil_clk`` chains shift at 100 MHz and hold at most 250 flops, which
-keeps their load time within that of a 500-flop core chain.
+both modes. Each clock has 25 ps of setup and 8 ps of hold uncertainty. Paths between
+the two clocks carry 40 ps more, 65 ps for setup and 48 ps for hold, in both modes,
+which covers the skew between the two clock pins. Chip integration must keep that
+skew within 40 ps (integration notes, section 1). Scan shift runs ``clk`` at 200 MHz,
+so the ``axil_clk`` chain shifts at 100 MHz and holds at most 250 flops, which keeps
+its load time within that of a 500-flop core chain.
 
 7.2 Resets
 ----------
 
 Each reset pin passes through a two-flop synchronizer (``reset_sync``) in its own
-domain and then one pipeline register, with one copy for each tile and one for each
-top unit. Every other flop has a synchronous reset, and only control and valid flops
-are reset. The ready and valid outputs of a domain are forced low while either its
-synchronizer output or its pipeline register is asserted, so the ports stop before
-the logic behind them is reset and resume after it has left reset. The edges are
-given in the interface document, section 7.
+domain and then one pipeline register, with one copy for each tile, one for each top
+unit and one for the stream ports. Every other flop has a synchronous reset, and only
+control and valid flops are reset. The ready and valid outputs of a domain are forced
+low while either its synchronizer output or its pipeline register is asserted, so
+the ports stop before the logic behind them is reset and resume after it has left
+reset. The edges are given in the interface document, section 7.
 
 The minimum reset length follows from the reset path. The pin is asynchronous, so
 the first edge after it changes can miss it, and the reset path is three flops deep
 (two synchronizer flops and the pipeline register). Every control and valid flop
 takes the reset directly from the last of them, so a single reset edge clears every
-pipeline at once: the 7 stages of each tile, the 3 weighting stages, the write queue,
+pipeline at once. The 7 stages of each tile, the 3 weighting stages, the write queue,
 the block buffers, the merge and the output queue hold nothing that needs further
 clock edges to clear. The minimum is therefore one cycle for the missed edge plus
 three for the reset path, 4 cycles, so that the pin is still asserted when its level
 has passed through the whole reset path.
+
+The minimum lengths are listed below.
 
 =================  ======================  ======================================
 Reset              Minimum                 Derivation
@@ -366,6 +438,8 @@ Edge     Stage
 The design uses 11 of the 17 cycles, which leaves 6 for wire pipelining or deeper
 stages. Every tile has the same depth, and every path from a tile to the merge has
 the same register count, so the merge sees the tile results in pass order.
+``make check-latency`` measures 11 cycles for every block of case ``rate_terms`` and
+7 cycles from the row inputs to ``best_valid`` for every pass of every tile.
 
 
 9 Throughput
@@ -384,68 +458,179 @@ block of the old row releases, 128 cycles. With 480 blocks in a row of a 3840-wi
 picture, that is 0.27 cycles a block, so the sustained figure is about 156.3 cycles a
 block against the 185 required.
 
-The testbench's sustained run (case ``workload``, 36 blocks) includes the first fill
-of 9 columns, 576 cycles, and one row change. The reference model estimates it at
-6,331 cycles from the first reference beat to the last result, or 175.9 cycles a
-block, with one reference beat a cycle and no bank conflicts. This is the model's
-estimate, and the measured figure comes from the testbench.
+The testbench's workload run (case ``workload``, 36 blocks) measured 160.09 cycles a
+block from its third result to its last, and it fails above 185. The case changes
+block row once, after 30 blocks, and the model counts 128 cycles of waiting there,
+about 4 cycles a block over the 33 measured intervals. From its start to the last
+result the run took 6,363 cycles (the reference model estimates 6,331), and the first
+result came after 768 cycles.
 
 
 10 Floorplan and clocking
 =========================
 
-The figures in this section are the plan's first estimate, to be replaced by figures
-from the first synthesis.
-
 10.1 Tile
 ---------
 
-The tile is about 4,100 um2 of cells after scan, repair and the clock tree, so about
-6,600 um2 of core at 62 % utilization, or about 81 x 81 um. It routes on M1 to M6. Its
-pins are on one edge, facing the spine.
+The tile is sized from the area of its first synthesis. The derivation is listed
+below.
+
+=======================  ==================================================================
+Figure                   Derivation
+=======================  ==================================================================
+Cells                    4,198.3 um2 with 5,614 flops (run 01)
+Scan flops               0.0729 um2 more for each, 5,614 x 0.0729 = 409.3 um2
+Growth                   12 % for repair, hold buffers and the clock tree
+Core                     (4,198.3 + 409.3) x 1.12 / 0.62 = 8,323 um2, 91.2 um a side
+Die                      93.744 x 95.040 um, with a 1.080 um core margin, snapped up to
+                         steps of 0.432 um in x and 2.160 um in y
+Result                   32,004 cells, 5,160.75 um2, 61.1 % utilization (run 05)
+=======================  ==================================================================
+
+The steps keep the rows and the M2 and M4 tracks in place when the top mirrors the
+tile about the x axis. The tile routes signals on M2 to M6 and its clock on M4 to M6.
+
+Every pin is on the south edge, on M5 and M3 in turn, 0.096 um apart, with a gap
+between groups. From west to east the groups are the scan inputs with ``scan_en``,
+control (``rst_n``, ``tile_id``, ``row_valid``, ``row_y``, ``row_strip``), the row
+samples (raw and weighted alternating by sample, as the candidates read them),
+``clk``, the current block row, the block terms, the results and the scan outputs.
+The groups from the row samples to the block terms are centred on the edge.
 
 10.2 Top
 --------
 
-The top is two rows of four tiles with a 10 um channel between neighbours and a spine
-of 70 to 75 um between the rows.
+The top is two rows of four tiles facing a central spine. North tile t stands above
+south tile t + 4, which is the same tile mirrored about the x axis, so both rows
+face the spine, and the two share broadcast copy t of the row feeder. Its outline is
+derived below.
 
-==================  =====================================================
+==================  ==========================================================
 Figure              Derivation
-==================  =====================================================
-Width               4 x 81 + 3 x 10 = 354 um
-Height              2 x 81 + 72 = 234 um
-Aspect              354 / 234 = 1.51 (3:2)
-SRAM                16.72 x 42.0 um, upright in the 70 to 75 um spine
-==================  =====================================================
+==================  ==========================================================
+Channel             the 10 um limit snapped down to the 0.432 um step, 9.936 um
+Width               2 x 2.160 + 4 x 93.744 + 3 x 9.936 = 409.104 um
+Spine               77.76 um, from the wire crossings (run 03)
+Height              2 x 2.160 + 2 x 95.040 + 77.76 = 272.160 um
+Aspect              409.104 / 272.160 = 1.50
+SRAM                16.72 x 42.0 um, upright in the spine
+==================  ==========================================================
 
-The spine's height is set by its east-west wiring, not by its cells. The tiles take
-M1 to M6 and the top's M7 runs north-south, so every east-west net crosses in the
-spine on M2, M4 and M6. A cut through the first SRAM pair carries about 830 nets (row
-370, current row 68, parameters 40, two tiles' results 80, bank read data 128, fill
-data 140). These layers give about 18 usable tracks per um of spine height, so a
-54 um spine (985 tracks) would be 84 % full before power and cell wiring, and the
-planned 70 to 75 um (1,280 to 1,370 tracks) is 61 to 65 % full.
+The spine's height is set by its east-west wiring, not by its cells. The tiles block
+M1 to M6 and the top's M7 runs north-south, so every net whose pins lie on both sides
+of a vertical cut crosses it in the spine on M2, M4 and M6, and over an SRAM on M6
+alone. The floorplan script places a trial outline with its ports, counts the nets
+that cross the centre of each SRAM, tile column and channel, and takes the least
+height at which the crossings use at most half of the free horizontal tracks at every
+cut, snapped up to 2.160 um. The other half is left to the spine's own cells, the
+grid's vias and the router's detours. In run 03 the worst cut carried 1,334 nets,
+which needs 75.9 um, so the spine is 77.76 um. The first SRAM pair carried 1,052
+crossings against the plan's estimate of about 830. The spine is derived again at
+every floorplan, so a later placement can move it, and each run record states its
+own.
 
-The spine carries the eight SRAMs standing upright at its centre, as four facing
-pairs (raw bank b with weighted bank b), with the row feeder between each pair's pin
-edges. The reference and block intakes sit at the north side of the spine, the merge
-and configuration at the south side. The north row of tiles has its pins facing
-south, and the south row is the same tile mirrored about the x axis, so its pins face
-north. Stream ports are on the north edge, result and AXI4-Lite ports on the south
-edge, centred over the middle channel, and their wires cross the tile rows on M7,
-which the tiles leave free. Scan ports are on the east and west edges. The top
-routes on M1 to M7, and M8 and M9 carry its power grid.
+The eight SRAMs stand upright in the middle of the spine as four pairs, raw bank b
+(mirrored) facing weighted bank b, so that both pin edges face a feeder gap of
+16.544 um. The gap holds the two 1.080 um halos and 14 um of rows, the least width at
+which rows beside a macro get taps. The pairs are 2.160 um apart. The row of SRAMs sits 4.320 um above
+the spine's centre line, because the band below it also carries the merge, the
+configuration and the wires of the south ports, and with the SRAMs centred global
+routing crowded that band alone. The spine's own cells are placed by timing-driven
+placement, with no region for any unit. Utilization counts the tiles and SRAMs as
+used area, with a target of 75 %.
 
-10.3 Clocking and power
------------------------
+10.3 Top pins
+-------------
 
-``clk`` reaches the eight tiles and the spine, and each tile has its own tree below
-its clock pin, with the clock gates of its stages. ``axil_clk`` reaches only the
-configuration registers at the south side of the spine. The static IR drop limit of
-3 % per rail is divided as 1 % in the tile and 2 % at the top, because the drops of
-the two levels add. The top is fed at points on its M9 straps that stand for the
-chip's bumps, and each SRAM is taken at 4 mW.
+The ports are placed by interface, as listed below. Pins on the north and south edges
+are 0.064 um apart with a gap between groups. The north groups are centred over the
+middle channel, and on the south edge the clock and reset pins stand over it. Their
+wires reach the spine down that channel and over the tiles on M7.
+
+=======  ===============================================================  ==========
+Edge     Ports                                                            Layers
+=======  ===============================================================  ==========
+North    ``ref_`` and ``blk_`` (132)                                      M5, M7
+South    ``res_``, then ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``  M5, M7
+         side by side at the middle, then ``s_axil_`` (168)
+West     scan ports of the western half, and ``scan_en``                  M4, M6
+East     scan ports of the eastern half                                   M4, M6
+=======  ===============================================================  ==========
+
+A tile's scan port goes to the edge nearer its tile pin, the north row's near the top
+of the spine and the south row's near its foot. The top's own chains are cut into
+bands from west to east, and each band's ports take the nearer edge in the middle of
+the spine. With ``scan_en`` there are 217 scan pins.
+
+10.4 Power grid
+---------------
+
+The static IR drop limit of 3 % per rail is divided as 1 % in the tile and 2 % at the
+top, because the drops of the two levels add. The grids of both levels are listed
+below with their strap pitches.
+
+==========  =====================================================================
+Level       Grid
+==========  =====================================================================
+Tile        M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um, the
+            M6 straps being the tile's supply pins
+Top         M1 and M2 rails in the spine, straps on M5 (2.16 um), M6 (8.64 um),
+            M7 (10.8 um), M8 (21.6 um) and M9 (10.8 um), supply pins on M9
+==========  =====================================================================
+
+At an M5 pitch of 5.4 um the tile's rails between straps alone dropped 0.93 % at the
+placed power estimate, so the pitch is 2.7 um. The tile's sign-off gives a static
+drop of 0.20 % with 16.4 mW in the workload run (run 05). The top's M7 lands on the
+tiles' M6 straps, and M5 straps over each SRAM reach its M4 supply bars. The IR drop
+analysis feeds the top through pads on M9 every 50.4 um, which stand for the chip's
+bumps, and takes each SRAM at 4 mW.
+
+10.5 Clock trees
+----------------
+
+Both levels build their trees from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``,
+with a ``BUFx12f`` root) routed on M5, with skew bounded at 20 ps and slew at 50 ps.
+The skew bound keeps the tree builder from spending skew on timing, so that every
+port register stays near the mean arrival. The tile's tree has 600 buffers, with
+15 ps of skew and 25 ps of slew (run 05). The top balances its tree against the
+insertion delay that the tile's timing views give for the tile's clock pin. The
+SRAMs' clock pins are taken off before the tree is built and hung on its leaf nets
+after, because the tree builder would otherwise give them a tree of their own with
+the tiles, far ahead of the registers. At the top, registers on port paths must lie
+within 41.6 ps (5 % of the period) of the mean arrival. ``axil_clk`` reaches only the
+configuration registers.
+
+10.6 Tile port budgets
+----------------------
+
+Every data port of the tile meets a register of the spine: the broadcast register
+(``row_``, ``cur_``, ``cfg_``), the reset pipeline register (``rst_n``) or the result
+capture register (``best_``). The budgets, counted from the mean clock arrival, are
+listed below for ``func``. In ``shift`` every port takes 1.5 ns.
+
+======================================================  ======  =====  ============
+Ports                                                   Max     Min    Kind
+======================================================  ======  =====  ============
+``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps  20 ps  input delay
+``best_``                                               200 ps  0 ps   output delay
+``scan_en``, ``scan_in``                                520 ps  0 ps   input delay
+``scan_out``                                            542 ps  0 ps   output delay
+======================================================  ======  =====  ============
+
+The worst input wire runs from the feeder at the middle of the spine to the outer
+pins of an end tile, about 170 um along and 35 um across. At SS with LVT cells a
+``DFFHQNx2`` gives 65 ps, and ``BUFx12f`` repeaters every 70 um of M4 take 39 ps
+each, so the farthest pin sees 215 ps. The branches to eight tiles and the 5 %
+derate bring that to 240 ps. An output crosses the same distance (150 ps) to the
+one-hot capture, whose select takes two gates (35 ps), and the register's setup takes
+15 ps, so 200 ps. The earliest input is a near tile behind one repeater at FF, 20 ps.
+The top gives its scan ports half the period, and up to 100 ps of spine wire lies
+between a top scan pin and a tile pin. So a tile scan input arrives by 417 + 100 =
+517 ps, taken as 520 ps, and a tile scan output must leave by 833 - 25 - 417 - 100 =
+291 ps, an output delay of 542 ps. Each output is held to a 100 ps transition,
+which these figures count on. The tile's sign-off times its ports against these
+budgets, and the top times the tiles through their timing views. No flat timing run
+across the hierarchy is recorded.
 
 
 11 Sizes and margins
@@ -456,7 +641,8 @@ The main sizes and margins are listed below.
 ==============================  ====================================================
 Item                            Derivation
 ==============================  ====================================================
-Throughput                      185 - 156 = 29 cycles a block (16 %)
+Throughput                      185 - 156 = 29 cycles a block (16 %), 185 - 160.09 =
+                                24.9 cycles measured
 Latency                         17 - 11 = 6 cycles
 Block store                     8 cycles between tile 7's last read and the next write
 Window                          16 word columns, 9 read, 7 filled ahead
@@ -465,24 +651,167 @@ Stream input budget             833 - 375 - 25 = 433 ps (reference),
 Result output budget            833 - 415 - 25 = 393 ps
 AXI4-Lite budgets               1,666 - 670 - 25 = 971 ps in, 1,666 - 750 - 25 = 891 ps
                                 out
-Between the two clocks          833 - 25 - 40 = 768 ps setup (nearest edges 833 ps
-                                apart)
-Cost field                      31,932 of 1,048,575, no saturation
+Between the two clocks          833 - 65 = 768 ps setup (nearest edges 833 ps apart)
+Tile cost                       33,468 of 65,535 in 16 bits, no saturation
 SAD field                       16,320 of 16,383
-Tile flops a chain              about 460 of 500
-Spine routing, worst cut        61 to 65 % of the M2, M4 and M6 tracks
-Flop fanout in a tile           20 loads at most, by replication in T0
+Tile flops a chain              466 to 468 of 500
+Top flops a chain               475 to 485 of 500 on ``clk``, 70 of 250 on
+                                ``axil_clk``
+Tile utilization                61.1 % against 62 %
+Channels                        9.936 um of 10 um
+Spine routing                   at most half of the free horizontal tracks at any cut
+Flop fanout in a tile           13 loads at most after synthesis, limit 20
 ==============================  ====================================================
 
 
 12 Verification
 ===============
 
-The reference model (``model/``) computes every result bit for bit from the two
-stream files of a case, and writes the cases in ``tests/cases/`` from fixed seeds.
-The self-checking top-level testbench drives those files and compares every result.
-Its runs cover the sustained workload with its cycles-per-block figure, the window
-hazard at a row change with the reference stream throttled, rate terms at strip and
-block changes, weighting at every shift with a write while the fill waits, ties,
-extremes, each reset alone and together at the minimum length, and stalls on every
-stream.
+12.1 Model and cases
+--------------------
+
+The reference model (``model/callao_model.py``) computes every result bit for bit from
+the two stream files of a case. ``model/gen_cases.py`` writes the eight cases in
+``tests/cases/`` from fixed seeds, and ``tests/cases/README.rst`` describes each. The
+cases ``sweep`` and ``sweep_swapped`` place the best of a block at every tile, strip
+column and reference, once with a SAD below 1,024 and once above it across the two
+cases.
+
+12.2 Testbench runs
+-------------------
+
+The self-checking top-level testbench (``tb/callao_tb.sv``) drives the stream files
+and compares every result bit for bit. Its 12 runs are listed in ``design.json``
+(``bench.plusargs``), and the tile's sign-off runs the same 12 with the top around
+the tile. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - sustained run, prints ``FIGURE cycles_per_block`` and fails above 185 cycles a
+       block
+   * - ``+test=row_change``
+     - reference stream at half rate, then with random gaps of 1 to 4 cycles
+   * - ``+test=rate_terms``
+     - back-to-back blocks, best in dy 24 to 31
+   * - ``+test=weight_change``
+     - every shift d, and fails unless a WEIGHT write meets a waiting fill
+   * - ``+test=ties``
+     - ties of ref, dy and dx
+   * - ``+test=extremes``
+     - extremes of lambda, vectors and samples
+   * - ``+test=stalls``
+     - workload with stalls on every stream (below)
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, both together at the minimum length, an access
+       offered through each reset
+   * - ``+test=reset_phase``
+     - each reset at the minimum length, started at 5 ``axil_clk`` edges and 4 ``clk``
+       edge positions of a write and of a read
+   * - ``+test=sweep``
+     - case ``sweep``
+   * - ``+test=stalls +seed=2
+       +case=row_change,weight_change,extremes,ties,rate_terms``
+     - stalls on five cases in turn, with a core reset between them
+   * - ``+test=stalls +seed=3 +case=sweep_swapped``
+     - stalls on case ``sweep_swapped``
+
+In the stall runs the reference stream has random gaps of 0 to 6 cycles and the
+block stream of up to 6. ``res_ready`` is random, and at every fifth result it is
+held low for 480 to 1,119 cycles, long enough for the search to wait for a result
+slot, which the run requires. ``s_axil_bready`` and ``s_axil_rready`` fall for 1 to
+48 cycles at a time, and STATUS is polled between the stream writes.
+
+12.3 Project checks
+-------------------
+
+The project's own checks are make targets. Each ``-fault`` variant, run by
+``make check-faults``, plants a fault in a copy and passes only when the check fails
+on it. The checks are listed below.
+
+==================================  =====================================================
+Target                              Check
+==================================  =====================================================
+``check-latency``                   latency of every block and every tile pass
+``check-xreset``                    four-state simulation from an unknown start, no
+                                    control output unknown after minimum resets
+``check-scan-<level>``              trace and shift simulation through every chain
+``check-slvt-<level>``              SLVT share of the level's newest netlist, at most
+                                    25 %
+``check-<level>``                   floorplan check of the placed level: utilization,
+                                    keep-outs, macros, channels, pin sides and layers,
+                                    routing layers, chains, and flop fanout in the tile
+``eqcheck-<level>``                 equivalence of the placed netlist to the RTL
+==================================  =====================================================
+
+12.4 Mutants and known weaknesses
+---------------------------------
+
+The sign-off mutant check caught 17 of 30 on the first bench (run 04). The sweep
+cases, the long result holds and the AXI4-Lite back-pressure answered those
+survivors, and the check now catches 29 of 30 at both levels (for the tile, run 05).
+The weaknesses that remain are listed below.
+
+============================  ==============================================================
+Weakness                      Detail
+============================  ==============================================================
+Survivor at the top           ``acc_sum[13]`` inverted in ``tile_sum`` (tile 0, column 5,
+                              raw). The inversion adds 2^13 modulo 2^14 at each read of the
+                              accumulator, so its error alternates from row to row and
+                              cancels over the 8 rows of a pass, modulo 2^14. By this
+                              reasoning it is not visible at any output, but the mutant
+                              check could not prove it, and it stays listed.
+Survivor in the tile          In T3, carry bit 13 of the first rate compressor (column 12,
+                              weighted) loses its terms from ``acc_sum[13]``. It changes
+                              the cost only when ``acc_sum[13]`` and ``acc_carry[13]`` are
+                              both set, a sum of at least 2^14. The two vectors add to the
+                              SAD exactly, because no total inside the tree reaches 2^14,
+                              so this cannot occur. This is reasoned, not proved.
+Late core reset at ports      The bench does not catch a core reset that reaches the stream
+                              ports one cycle late. With the ports' reset register delayed
+                              by one flop in a copy of the RTL, every run passed. The stop
+                              and resume edges of the stream ports therefore rest on the
+                              RTL's structure, not on a test.
+============================  ==============================================================
+
+
+13 Figures and estimates
+========================
+
+The sizes and floorplan figures of this document come from the run records in
+``runs/``, listed below. No record of the top's routing or sign-off is there yet, so
+the top's figures are those of its first placement.
+
+==========================  ===================================================================
+Record                      Figures taken
+==========================  ===================================================================
+01-tile-synthesis.rst       tile cells, flops and area, fanout after synthesis, 16 candidates
+02-tile-placement.rst       tile outline derivation, chain lengths
+03-top-placement.rst        top die, channel, spine and crossings, top chains and scan ports,
+                            top cells, the top's IR drop estimate
+04-first-mutants.rst        first mutant figures
+05-tile-signoff.rst         tile cells and utilization, IR drop, power, clock tree, mutants
+signoff.csv                 workload figures (160.09 cycles a block, 6,363 cycles)
+==========================  ===================================================================
+
+The following figures are estimates:
+
+* every timing figure on a path through an SRAM, because ``fakeram_256x64`` has a
+  typical timing view only, which stands in at every corner with a 10 % derate,
+* the power of the SRAMs, taken at 4 mW each, and every power and IR drop figure of
+  the top that includes it,
+* the top's static IR drop of 1.40 % on VDD and 1.46 % on VSS (run 03), taken at
+  placement with each tile at an estimated 10 mW, until a sign-off run of the top
+  gives it (the tile's own run gives 16.4 mW),
+* the top's timing in run 03, which used views of a placed tile abstract,
+* the reference model's cycle counts in ``tests/cases/README.rst``.
+
+Run 05 also states what the tile's sign-off could not check. ASAP7 has no LVS deck,
+so the GDS's metal and vias were traced to the cells' pins and no device was
+extracted. The DRC deck ran on 36 of the die's 100 windows, one set of RC rules
+serves the slow and the fast corner, 17 of 16,889 equivalence points rest on random
+cycles, and the activity for power comes from a run without cell delays.
