@@ -193,11 +193,13 @@ include scripts/checks.mk
 # views. Both sign-off runs and the own checks run even where one fails, and
 # the target fails if any of them did.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
 
 signoff: gds-sad_tile views-sad_tile gds-callao_ime
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	for level in sad_tile callao_ime; do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    | tee $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
