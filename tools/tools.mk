@@ -41,3 +41,10 @@ run_equivalence  = THREADS=$(THREADS) EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(
 #------------------------------------------------------------------------------
 
 run_four_state = $(SIM) sim --threads 1 --build-threads $(CHECK_THREADS) -f $(1) --top $(2) --seed $(3)
+
+#------------------------------------------------------------------------------
+# Flat timing: $(call run_flat_timing,CORNER,SDC,OUT_DIR)
+#------------------------------------------------------------------------------
+
+run_flat_timing = FLAT_CORNER=$(1) FLAT_SDC=$(2) FLAT_OUT=$(3) BUILD=$(BUILD) \
+                  $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl
