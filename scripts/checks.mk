@@ -167,12 +167,45 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
 #------------------------------------------------------------------------------
+# Flat timing
+#------------------------------------------------------------------------------
+
+# The routed netlists of both levels and the parasitics of their last
+# sign-off run are read, nothing is rebuilt.
+FLAT_SDC     ?= constraints/callao_ime_func.sdc
+FLAT_CORNERS := SS FF
+
+# $(call flat_run,DIR,SDC) times each corner in a session of its own and
+# fails when either corner failed or stopped without a verdict.
+flat_run = ( mkdir -p $(1); status=0; SECONDS=0; \
+             for corner in $(FLAT_CORNERS); do \
+               $(call run_flat_timing,$$corner,$(2),$(1)) > $(1)/$$corner.log 2>&1 || status=1; \
+               grep -E '^(unannotated|FLAT|FIGURE|(SS|FF) )' $(1)/$$corner.log; \
+               if ! grep -qE '^FLAT (PASS|FAIL)' $(1)/$$corner.log; then \
+                 tail -5 $(1)/$$corner.log; echo "FLAT BROKEN $$corner: no verdict, see $(1)/$$corner.log"; status=1; \
+               fi; \
+             done; \
+             echo "flat timing took $$SECONDS s"; exit $$status )
+
+check-flat:
+	@mkdir -p $(CHECKS)/flat
+	@$(call flat_run,$(CHECKS)/flat,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat.log
+
+# The clock period of a copy of the constraints is 100 ps shorter, which
+# the tile's worst path cannot meet.
+check-flat-fault:
+	@rm -rf $(CHECKS)/flat_fault
+	$(call plant,$(FLAT_SDC),$(CHECKS)/flat_fault/callao_ime_func.sdc,s/^set clk_period 833$$/set clk_period 733/)
+	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault,$(CHECKS)/flat_fault/callao_ime_func.sdc),$(CHECKS)/flat_fault/run.log,FLAT FAIL)
+
+#------------------------------------------------------------------------------
 # All checks
 #------------------------------------------------------------------------------
 
-checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level))
+checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level)) check-flat
 
-check-faults: check-latency-fault check-xreset-fault \
+check-faults: check-latency-fault check-xreset-fault check-flat-fault \
               $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault)
 
-.PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault
+.PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
+        check-flat check-flat-fault
