@@ -76,8 +76,8 @@ their record in ``runs/``.
        nets at the first SRAM pair, 84 % before power and cell wiring.
      - Serious
      - Spine height derived at every floorplan from the nets crossing each cut, at
-       half of the free tracks. Run 03 gave 77.76 um and a top of
-       409.104 x 272.160 um.
+       half of the free tracks. Run 03 gave 77.76 um, and run 06, from its
+       own trial placement, 79.92 um and a top of 409.104 x 274.320 um.
      - The crossing table of the top's floorplan report (run 03), and global
        routing of the top
    * - R7

@@ -79,7 +79,7 @@ Chains            Indices             Clock         Flops a chain
 5 Placement
 ===========
 
-The engine is 409.104 x 272.160 um, two rows of four tiles of 93.744 x 95.040 um
+The engine is 409.104 x 274.320 um, two rows of four tiles of 93.744 x 95.040 um
 either side of a spine that holds the SRAMs and the top's own logic. The spine's
 height is derived from the wires that cross it, so a later layout can change the
 die's height, and the run record of the layout handed over gives the figure. The

@@ -35,7 +35,7 @@ Window                             128 x 64 samples per copy, 8 SRAMs of 256 x 6
 Tile                               26,099 cells after synthesis, 32,004 placed,
                                    93.744 x 95.040 um
 Top                                29,451 cells of its own at first placement,
-                                   409.104 x 272.160 um
+                                   409.104 x 274.320 um
 =================================  ===================================================
 
 Reference luma arrives on the reference stream and is written into the window twice,
@@ -510,9 +510,9 @@ Figure              Derivation
 ==================  ==========================================================
 Channel             the 10 um limit snapped down to the 0.432 um step, 9.936 um
 Width               2 x 2.160 + 4 x 93.744 + 3 x 9.936 = 409.104 um
-Spine               77.76 um, from the wire crossings (run 03)
-Height              2 x 2.160 + 2 x 95.040 + 77.76 = 272.160 um
-Aspect              409.104 / 272.160 = 1.50
+Spine               79.92 um, from the wire crossings (run 06)
+Height              2 x 2.160 + 2 x 95.040 + 79.92 = 274.320 um
+Aspect              409.104 / 274.320 = 1.49
 SRAM                16.72 x 42.0 um, upright in the spine
 ==================  ==========================================================
 
@@ -526,8 +526,8 @@ cut, snapped up to 2.160 um. The other half is left to the spine's own cells, th
 grid's vias and the router's detours. In run 03 the worst cut carried 1,334 nets,
 which needs 75.9 um, so the spine is 77.76 um. The first SRAM pair carried 1,052
 crossings against the plan's estimate of about 830. The spine is derived again at
-every floorplan, so a later placement can move it, and each run record states its
-own.
+every floorplan. In run 06 it is 79.92 um, and the placed design needs 78.05 um at
+its worst cut (``u_win_raw2``, 1,402 crossings, 48 % of the tracks).
 
 The eight SRAMs stand upright in the middle of the spine as four pairs, raw bank b
 (mirrored) facing weighted bank b, so that both pin edges face a feeder gap of
@@ -783,8 +783,7 @@ Late core reset at ports      The bench does not catch a core reset that reaches
 ========================
 
 The sizes and floorplan figures of this document come from the run records in
-``runs/``, listed below. No record of the top's routing or sign-off is there yet, so
-the top's figures are those of its first placement.
+``runs/``, listed below. The top's routed figures come from run 06, which signed off both levels.
 
 ==========================  ===================================================================
 Record                      Figures taken
@@ -795,7 +794,8 @@ Record                      Figures taken
                             top cells, the top's IR drop estimate
 04-first-mutants.rst        first mutant figures
 05-tile-signoff.rst         tile cells and utilization, IR drop, power, clock tree, mutants
-signoff.csv                 workload figures (160.09 cycles a block, 6,363 cycles)
+06-release-signoff.rst      top die and spine, both levels' sign-off figures, flat timing
+signoff.csv                 figures of the last recorded sign-off of each level
 ==========================  ===================================================================
 
 The following figures are estimates:
@@ -804,9 +804,9 @@ The following figures are estimates:
   typical timing view only, which stands in at every corner with a 10 % derate,
 * the power of the SRAMs, taken at 4 mW each, and every power and IR drop figure of
   the top that includes it,
-* the top's static IR drop of 1.40 % on VDD and 1.46 % on VSS (run 03), taken at
-  placement with each tile at an estimated 10 mW, until a sign-off run of the top
-  gives it (the tile's own run gives 16.4 mW),
+* the top's static IR drop. Sign-off gives 1.05 % (run 06), fed over every M9 pin
+  shape, which understates it, and the flow's estimate with 16 um bumps every 50.4 um
+  gave 1.62 % on VDD and 1.38 % on VSS at placement,
 * the top's timing in run 03, which used views of a placed tile abstract,
 * the reference model's cycle counts in ``tests/cases/README.rst``.
 
@@ -815,3 +815,23 @@ so the GDS's metal and vias were traced to the cells' pins and no device was
 extracted. The DRC deck ran on 36 of the die's 100 windows, one set of RC rules
 serves the slow and the fast corner, 17 of 16,889 equivalence points rest on random
 cycles, and the activity for power comes from a run without cell delays.
+
+
+14 RTL freeze
+=============
+
+The RTL is frozen at the state that run 06 signed off. The last change that the runs
+called for gave the top 12 scan chains of its own, because its 5,325 flops on ``clk``
+need 11 chains of at most 500 (run 03). The frozen outlines are listed below.
+
+==========  =======================  ==========================================================
+Level       Outline                  Derivation
+==========  =======================  ==========================================================
+sad_tile    93.744 x 95.040 um       (4,198.3 + 409.3) um2 x 1.12 / 0.62 = 8,323 um2 of core,
+                                     61.1 % used after the tree and repair (run 05)
+callao_ime  409.104 x 274.320 um     4 tiles, 3 channels of 9.936 um and 2 margins of 2.160 um
+                                     wide, 2 tiles, a 79.92 um spine and 2 margins high (run 06)
+==========  =======================  ==========================================================
+
+A later change to the RTL needs a reason from a report, a review or a failing test,
+and a change to the architecture is reviewed again as the design review records.

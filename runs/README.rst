@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS for setup and at the worst
-corner for hold, in ps. Area is the placed cell area of the level's own cells. The
+corner for hold, in ps. Area is the placed cell area of the level's own cells (for run 06, the top's). The
 record of each run is the file of the same number.
 
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
@@ -14,6 +14,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 03   callao_ime  placement       -22.2   -39.0   -18.7   2 % hot   n/a    n/a       03-top-placement.rst
 04   callao_ime  RTL (mutants)   n/a     n/a     n/a     n/a       n/a    n/a       04-first-mutants.rst
 05   sad_tile    sign-off        +15.9   0       +10.6   none      0      5,161     05-tile-signoff.rst
+06   both        sign-off        +22.2   0       +12.4   none      0      4,854     06-release-signoff.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,

@@ -1,4 +1,22 @@
 name,figure,value
+callao_ime,bench_blocks,36
+callao_ime,bench_cycles,6363
+callao_ime,bench_cycles_per_block,160.09
+callao_ime,bench_first_result_cycles,768
+callao_ime,bench_steady_end_ns,5492
+callao_ime,bench_steady_start_ns,1091.2
+callao_ime,cell_area_um2,4853.49
+callao_ime,core_area_um2,31476
+callao_ime,die_area_um2,112225
+callao_ime,excepted_endpoints,0
+callao_ime,exceptions,2
+callao_ime,hold_slack_ns,0.012401
+callao_ime,period_ns,0.833
+callao_ime,power_mw,212.71
+callao_ime,setup_slack_ns,0.022206
+callao_ime,synth_cells,15969
+callao_ime,timed_endpoints,32256
+callao_ime,wire_length_um,674165
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09
