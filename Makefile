@@ -206,3 +206,60 @@ signoff: gds-sad_tile views-sad_tile gds-callao_ime
 	exit $$status
 
 .PHONY: signoff
+
+#------------------------------------------------------------------------------
+# Hand-off to chip integration
+#------------------------------------------------------------------------------
+
+# The top's abstract, netlist and timing models come from the same views
+# stage as the tile's, each model in a session of its own.
+$(eval $(call view_rules,callao_ime))
+
+# Parasitics of the routed level, from the stage that the GDS is streamed
+# from.
+define spef_rules
+$(1)_SPEF_DIR := $$($(1)_DIR)/spef
+$(1)_SPEF_ODB := $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb
+
+$$($(1)_SPEF_DIR)/inputs.stamp: $$($(1)_SPEF_ODB) FORCE
+	$$(call content_stamp,$$($(1)_SPEF_ODB) flow/stages/spef.tcl $$($(1)_FLOW),$$($(1)_LAST) $$(TOOL_VERSIONS))
+
+$$($(1)_SPEF_DIR)/$(1).spef: $$($(1)_SPEF_DIR)/inputs.stamp
+	@echo "parasitics of $(1) from $$($(1)_LAST)"
+	@$$(call run_stage,spef,$(1),$$(dir $$($(1)_SPEF_ODB)),$$(@D)) \
+	  > $$(@D)/spef.log 2>&1 $$(call keep_log,$$(@D)/spef.log)
+	@test -s $$@
+
+spef-$(1): $$($(1)_SPEF_DIR)/$(1).spef
+.PHONY: spef-$(1)
+endef
+
+HANDOFF_LEVELS := sad_tile callao_ime
+HANDOFF_DIR    := $(BUILD)/handoff
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call spef_rules,$(level))))
+
+# $(call handoff_files,LEVEL): layout, abstract, netlist, a timing model a
+# corner, parasitics and the constraints of every mode
+handoff_files = $($(1)_DIR)/final/$(1).gds $($(1)_VIEWS_DIR)/$(1).lef $($(1)_VIEWS_DIR)/$(1).v \
+                $(foreach corner,$(VIEW_CORNERS),$($(1)_VIEWS_DIR)/$(1)_$(corner).lib) \
+                $($(1)_SPEF_DIR)/$(1).spef $($(1)_SDC)
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	@echo "hand-off views in $(@D)"
+	@rm -rf $(@D)
+	@$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(@D)/$(level) && cp $(call handoff_files,$(level)) $(@D)/$(level)/ &&) true
+	@{ echo "# MANIFEST.txt : CALLAO-IME hand-off views, written by make handoff"; \
+	   echo "# sha256 of each file, paths relative to this folder"; \
+	   cd $(@D) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))); \
+	 } > $@.new
+	@mv -f $@.new $@
+	@cat $@
+
+# With every target secondary, make looks through a missing view to the
+# stages behind it and resynthesized the top for no reason. Marking the
+# hand-off files as not intermediate keeps it to the views that are missing.
+.NOTINTERMEDIATE: $(HANDOFF_DIR)/MANIFEST.txt $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+.PHONY: handoff

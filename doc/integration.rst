@@ -104,22 +104,39 @@ is limited to 2 % at the top and 1 % in each tile, of the chip's 3 % per rail.
 6 Views handed over
 ===================
 
-The views below are built by ``make`` for each level (``sad_tile`` and
-``callao_ime``), and go with the run records of the layout that produced them.
+``make handoff`` collects the views of both levels (``sad_tile`` and ``callao_ime``)
+in ``build/handoff/<level>/`` and lists each file with its SHA-256 sum in
+``build/handoff/MANIFEST.txt``, which ``sha256sum -c`` checks from that folder. The
+views go with the run records of the layout that produced them. The routed DEF stays
+in ``build/<level>/final/``. Each level hands over the files below.
 
-=====================  ======================================================================
-View                   Content
-=====================  ======================================================================
-GDS                    layout, ``build/<level>/final/<level>.gds`` (``make gds-<level>``),
-                       the top's holding the tile's layout and an empty cell for each SRAM
-DEF and netlist        routed design and Verilog netlist, ``build/<level>/final/``
-LEF                    tile abstract with pins and blockages (``make views-sad_tile``)
-Liberty                tile timing models at the slow, typical and fast corners
-                       (``make views-sad_tile``)
-SDC                    ``constraints/<level>_func.sdc`` and ``constraints/<level>_shift.sdc``
-=====================  ======================================================================
+==========================  =================================================================
+File                        Content
+==========================  =================================================================
+``<level>.gds``             layout (``make gds-<level>``), the top's holding the tile's
+                            layout and an empty cell for each SRAM
+``<level>.lef``             abstract with pins and blockages (``make views-<level>``)
+``<level>.v``               routed Verilog netlist without taps and fillers
+``<level>_slow.lib``        timing model at SS, written alone in its own session
+``<level>_typical.lib``     timing model at TT, written alone in its own session
+``<level>_fast.lib``        timing model at FF, written alone in its own session
+``<level>.spef``            parasitics of the routed level (``make spef-<level>``)
+``<level>_func.sdc``        constraints of the functional mode
+``<level>_shift.sdc``       constraints of the scan shift mode
+==========================  =================================================================
 
-The Makefile does not yet write SPEF files, or a LEF and Liberty view of the top.
+The timing models are written from a run-time copy of the functional constraints
+without ``set_driving_cell``, since the driving cell of the clock port would add its
+delay to every arc of the model. With several corners loaded in one session, every
+model would take the slow corner's clock-to-output delays, which hides hold misses
+at the next level. The kit's extraction rules hold a single process corner, so one
+SPEF file serves the slow, typical and fast corners. The top's SPEF holds the top's
+own nets, and a flat analysis reads each tile's SPEF with ``read_spef -path`` for
+its instance (``u_tile0`` to ``u_tile7``).
+
+The SDC files take their port budgets from the mean clock arrival with the procedure
+``at_mean_arrival``, which they source from the sign-off installation
+(``/opt/signoff/sdc.tcl``).
 
 
 7 Estimates
