@@ -86,7 +86,9 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make synth-sad_tile floorplan-sad_tile scan-sad_tile place-sad_tile
     make cts-sad_tile route-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
     make synth-callao_ime floorplan-callao_ime scan-callao_ime place-callao_ime
-    make checks            # latency, four-state reset, SLVT share, scan shift
+    make checks            # latency, four-state reset, SLVT share, scan shift, flat timing
+    make signoff           # both levels to GDS, sign-off of each, own checks
+    make handoff           # GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff
 
 A stage is redone when the content of its inputs changes, not their dates. `THREADS`
 sets the threads of every tool (default 6).
