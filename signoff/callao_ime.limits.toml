@@ -97,3 +97,9 @@ macro_mw.fakeram_256x64 = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 185
+
+# Outline at RTL freeze: two rows of four tiles at that outline, channels of
+# at most 10 um, the spine that its crossings need, about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 110500

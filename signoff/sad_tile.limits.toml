@@ -23,3 +23,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: the tile's cells at 62% utilization of its core,
+# with the core margin, near square
+[[goal]]
+figure = "die_area_um2"
+max = 8710
