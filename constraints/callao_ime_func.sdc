@@ -120,8 +120,12 @@ set_output_delay {*}$config -min 0            [get_ports $config_test_outputs]
 #------------------------------------------------------------------------------
 
 # scan_en changes only between shift and capture, while the clock runs at the
-# shift rate, and the shift mode times it there. While the layout is built
-# its setup at the core clock is left out; its hold stays for the repair.
+# shift rate, and the shift mode times it there at 5 ns from its 1.5 ns
+# budget. While the layout is built, the same bound is given here as six
+# core cycles (4998 ps), so that the tree that repair builds for it meets the
+# shift mode. Sign-off holds it low in this mode instead.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -setup -from [get_ports scan_en]
+    set_input_delay {*}$core -max 1500 [get_ports scan_en]
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold  5 -from [get_ports scan_en]
 }

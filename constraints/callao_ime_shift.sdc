@@ -43,8 +43,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Test mode
 #------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes scan_in, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths, both inputs of every scan flop
+# and the clock gates' enables are timed at the shift rate. It takes the
+# shift budget of every other core input below.
 
 #------------------------------------------------------------------------------
 # Port electrical

@@ -74,3 +74,18 @@ set_input_delay {*}$spine -max 520 $scan_ports
 set_input_delay {*}$spine -min 0   $scan_ports
 set_output_delay {*}$spine -max 542 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0   [get_ports scan_out*]
+
+#------------------------------------------------------------------------------
+# Layout flow only
+#------------------------------------------------------------------------------
+
+# scan_en changes only between shift and capture, while the clock runs at the
+# shift rate, and the shift mode times it there at 5 ns from its 1.5 ns
+# budget. While the layout is built, the same bound is given here as six
+# cycles (4998 ps), so that repair builds its tree for the shift mode rather
+# than for the functional clock. Sign-off holds it low in this mode instead.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$spine -max 1500 [get_ports scan_en]
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold  5 -from [get_ports scan_en]
+}

@@ -20,8 +20,8 @@ set_timing_derate -late  1.05 -net_delay
 # Scan enable
 #------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths, both inputs of every scan flop
+# and the clock gates' enables are timed at the shift rate.
 
 #------------------------------------------------------------------------------
 # Drivers and loads
@@ -36,14 +36,22 @@ set_max_transition 100 [all_outputs]
 #------------------------------------------------------------------------------
 # Port budgets
 #------------------------------------------------------------------------------
-# Every port takes 1.5 ns in shift, as at the top.
+# Every port takes 1.5 ns in shift, as at the top. The data inputs come from
+# the same spine registers as in functional mode, so their least delay is the
+# functional one. The top's flat timing at FF gave 27.8 ps at the earliest
+# data pin of any tile (run 06). Scan ports and scan_en come from the top's
+# pins through buffers alone.
 
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
-set timed_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_* scan_in*}]
-set_input_delay {*}$spine -max 1500 $timed_inputs
-set_input_delay {*}$spine -min 0    $timed_inputs
+set data_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_*}]
+set_input_delay {*}$spine -max 1500 $data_inputs
+set_input_delay {*}$spine -min 20   $data_inputs
+
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$spine -max 1500 $scan_inputs
+set_input_delay {*}$spine -min 0    $scan_inputs
 
 set_output_delay {*}$spine -max 1500 [get_ports {best_* scan_out*}]
 set_output_delay {*}$spine -min 0    [get_ports {best_* scan_out*}]

@@ -82,6 +82,14 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [0.020, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "BUFx2_ASAP7_75t_R"
@@ -109,3 +117,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+# ------------------------------------------------------------------------------
+# Own checks, each failing once on a planted fault
+# ------------------------------------------------------------------------------
+[[fault]]
+name    = "slvt_everywhere"
+build   = '''perl -pi -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' build/sad_tile/final/final.v'''
+command = "make --no-print-directory check-slvt-sad_tile"
+says    = "SLVT FAIL"
+needs   = ["build/sad_tile/final/final.v"]
+
+[[fault]]
+name    = "scan_cut_chain"
+build   = "python3 scripts/scan/plant_fault.py cut build/sad_tile/final/final.v build/sad_tile/cts/chains.txt build/sad_tile/final/final.v 1"
+command = "make --no-print-directory check-scan-sad_tile"
+says    = "SCAN MISS"
+needs   = ["build/sad_tile/final/final.v", "build/sad_tile/cts/chains.txt"]
+
+[[fault]]
+name    = "floorplan_flop_fanout"
+build   = "python3 scripts/plant_fanout.py build/sad_tile/place/place.def build/sad_tile/place/place.def"
+command = "make --no-print-directory check-sad_tile"
+says    = "FAIL  fanout"
+needs   = ["build/sad_tile/place/place.def", "build/sad_tile/place/chains.txt"]
+
+[[fault]]
+name    = "utilization_wide_rows"
+build   = '''perl -pi -e 's/^(ROW .* DO )(\d+)/$1.(2 * $2)/e; s/^(DIEAREA \( 0 0 \) \( )(\d+)/$1.(2 * $2)/e' build/sad_tile/final/final.def'''
+command = "make --no-print-directory check-utilization"
+says    = "UTILIZATION FAIL"
+needs   = ["build/sad_tile/final/final.def"]

@@ -71,19 +71,6 @@ proc read_constraints_on_tree {file} {
   set_propagated_clock [all_clocks]
 }
 
-# The shift mode gives every input a least delay of 0, and the functional
-# mode 20 ps to the data inputs. The flow times the functional mode with the
-# lesser, so that hold repair covers both.
-proc hold_inputs_at {min} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni $::clock_ports} {
-      lappend inputs $port
-    }
-  }
-  set_input_delay {*}[at_mean_arrival [lindex $::clock_ports 0]] -min $min $inputs
-}
-
 #------------------------------------------------------------------------------
 # Results
 #------------------------------------------------------------------------------

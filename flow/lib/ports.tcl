@@ -38,5 +38,14 @@ proc buffer_bare_ports {cell report} {
     set_dont_touch [get_nets $net]
     incr count
   }
+
+  # Inputs that already meet only buffers and inverters keep them, and no
+  # repair may add logic to their nets either.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $::clock_ports} continue
+    set_dont_touch [get_nets [$net getName]]
+  }
   report_line $report [format "port buffers   %d added" $count]
 }

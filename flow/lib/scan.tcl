@@ -212,3 +212,193 @@ proc scan_output_net {inst} {
   }
   return $net
 }
+
+#------------------------------------------------------------------------------
+# Order behind the tree
+#------------------------------------------------------------------------------
+
+# Hold on a link of a chain is lost to the clock paths that its two flops do
+# not share, whose early and late derates count against each other. Links
+# inside one leaf net of the tree need no hold buffer, and chains stitched by
+# location before the tree cross from leaf to leaf at half their links.
+# Behind the tree, whole leaves are dealt to the chains, each chain a strip of
+# the core from west to east, taken to the chain whose ports lie nearest. A
+# chain runs up the strip's west half and down its east half, leaf by leaf,
+# so that both its ends lie near the pins, and up one column and down the
+# next inside a leaf.
+# Buffers left without loads once their scan inputs have moved
+proc scan_drop_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [string match port_buffer* [$driver getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} { scan_drop_unloaded $input }
+}
+
+# The net into a chain's first scan input, and the input that its last scan
+# output drives toward the port
+proc scan_chain_ends {chain first scan_out} {
+  set block [ord::get_db_block]
+  set head [[$first findITerm SI] getNet]
+  set tail {}
+  set net [[$block findBTerm "$scan_out\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq {} || [string match SDF* [[[$driver getInst] getMaster] getName]]} break
+    set tail [[$driver getInst] findITerm A]
+    set net [$tail getNet]
+  }
+  if {$tail eq {}} {
+    error "scan: chain $chain reaches $scan_out\[$chain\] with no buffer"
+  }
+  list $head $tail
+}
+
+proc scan_order_by_tree {domains scan_in scan_out column_width order_in order_out report} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set in [open $order_in]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\d+) (\S+)$} $line -> chain name]} { dict lappend chains $chain $name }
+  }
+  close $in
+
+  set out [open $order_out w]
+  foreach domain $domains {
+    lassign $domain clock count most first
+
+    # Ends of every chain before the flops move, and where its ports are
+    set ends [dict create]
+    set port_x {}
+    set flops {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      if {![dict exists $chains $chain]} continue
+      set names [dict get $chains $chain]
+      dict set ends $chain [scan_chain_ends $chain [$block findInst [lindex $names 0]] $scan_out]
+      foreach name $names { lappend flops [$block findInst $name] }
+      set sum 0
+      foreach port [list "$scan_in\[$chain\]" "$scan_out\[$chain\]"] {
+        set box [[$block findBTerm $port] getBBox]
+        incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      lappend port_x [list $chain [expr {$sum / 2}]]
+    }
+    set numbers [lmap entry [lsort -integer -index 1 $port_x] { lindex $entry 0 }]
+
+    # Leaves and their centres
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set centred {}
+    dict for {leaf members} $leaves {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centred [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] [llength $members]]
+    }
+
+    # Strips of whole leaves from west to east, cut at equal counts
+    set share [expr {double([llength $flops]) / [llength $numbers]}]
+    set strips [dict create]
+    set counted 0
+    foreach entry [lsort -real -index 1 $centred] {
+      set size [lindex $entry 3]
+      set strip [expr {min([llength $numbers] - 1, int(($counted + $size / 2.0) / $share))}]
+      dict lappend strips $strip $entry
+      incr counted $size
+    }
+
+    # Rewire every scan input and chain end, then drop buffers that fed only
+    # old links
+    set old_nets {}
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+    }
+    dict for {chain pair} $ends {
+      lassign $pair head tail
+      lappend old_nets [$tail getNet]
+      $tail disconnect
+    }
+
+    for {set strip 0} {$strip < [llength $numbers]} {incr strip} {
+      set chain [lindex $numbers $strip]
+      set entries [expr {[dict exists $strips $strip] ? [dict get $strips $strip] : {}}]
+      set middle [expr {[llength $entries] ? [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries] : 0}]
+      set west {}
+      set east {}
+      foreach entry $entries {
+        if {[lindex $entry 1] < $middle} { lappend west $entry } else { lappend east $entry }
+      }
+      set route [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]]
+
+      lassign [dict get $ends $chain] head tail
+      set box [[$block findBTerm "$scan_in\[$chain\]"] getBBox]
+      set here [list [$box xMin] [$box yMin]]
+      set sequence {}
+      foreach entry $route {
+        set keyed {}
+        foreach inst [dict get $leaves [lindex $entry 0]] {
+          lassign [$inst getLocation] x y
+          set column [expr {int(floor($x / $column_width))}]
+          lappend keyed [list $inst $x $y $column [expr {$column % 2 ? -$y : $y}]]
+        }
+        set keyed [lsort -integer -index 3 [lsort -real -index 4 $keyed]]
+        lassign [lrange [lindex $keyed 0] 1 2] first_x first_y
+        lassign [lrange [lindex $keyed end] 1 2] last_x last_y
+        if {abs($last_x - [lindex $here 0]) + abs($last_y - [lindex $here 1]) <
+            abs($first_x - [lindex $here 0]) + abs($first_y - [lindex $here 1])} {
+          set keyed [lreverse $keyed]
+        }
+        foreach item $keyed { lappend sequence [lindex $item 0] }
+        set here [lrange [lindex $keyed end] 1 2]
+      }
+      if {[llength $sequence] > $most} {
+        error "scan: chain $chain takes [llength $sequence] flops, more than $most"
+      }
+
+      set net $head
+      set length 0
+      set last {}
+      set leaf_changes 0
+      set last_leaf {}
+      foreach inst $sequence {
+        [$inst findITerm SI] connect $net
+        lassign [$inst getLocation] x y
+        if {[llength $last]} {
+          incr length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y]
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$last_leaf ne {} && $leaf ne $last_leaf} { incr leaf_changes }
+        set last_leaf $leaf
+        set net [scan_output_net $inst]
+        puts $out "$chain [$inst getName]"
+      }
+      $tail connect $net
+      report_line $report [format "chain %-3d      %4d flops  %7.1f um  %d links between leaves" \
+        $chain [llength $sequence] [ord::dbu_to_microns $length] $leaf_changes]
+    }
+    foreach old [lsort -unique $old_nets] {
+      if {$old ne "NULL"} { scan_drop_unloaded $old }
+    }
+  }
+  close $out
+}

@@ -19,16 +19,17 @@ set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SD
 #------------------------------------------------------------------------------
 
 # From the first synthesis of the tile: 4198.3 um2 with 5614 flops, each
-# 0.0729 um2 larger as a scan flop, and 12% more for repair, hold buffers and
-# the clock tree. That is 5160 um2 of cells, so 8323 um2 of core at 62%, or
-# 91.2 um a side.
+# 0.0729 um2 larger as a scan flop. Repair, hold buffers and the clock tree
+# add 7% once the chains follow the tree and inputs are held to their real
+# least delay, so 4930 um2 of cells need 7952 um2 of core at 62%.
 set synth_area        4198.3
 set scan_area         409.3
-set layout_growth     1.12
+set layout_growth     1.07
 set util_target       0.62
 
 # Steps of the die keep rows and the M2 and M4 tracks in place when the top
-# mirrors the tile about the x axis.
+# mirrors the tile about the x axis. The routed tile must reach util_target
+# and may stand above it by one die_step_y of core height, no more.
 set core_margin       1.080
 set die_step_x        0.432
 set die_step_y        2.160
@@ -95,12 +96,12 @@ set clock_max_slew    50
 # Timing repair
 #------------------------------------------------------------------------------
 
-# Hold at the top reads a few ps worse than in the tile alone. Inputs are
-# held to the shift mode's least delay.
+# Hold at the top reads a few ps worse than in the tile alone, though run 06
+# read the same worst hold (+10.6 ps at FF) in the tile and in the top's flat
+# timing.
 set repair_corners    {slow fast}
 set setup_margin      5
-set hold_margin       10
-set hold_input_min    0
+set hold_margin       5
 
 # Sign-off wants a buffer at each switching port.
 set port_buffer       BUFx2_ASAP7_75t_L

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/ports.tcl
+source flow/lib/scan.tcl
 source $::env(FLOW_HOOKS)/clock_tree.tcl
 
 read_db $in_dir/place.odb
@@ -28,8 +29,14 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 read_constraints_on_tree $flow_sdc
-hold_inputs_at $hold_input_min
 set_wire_rc -clock -layer $clock_wire_layer
+
+#------------------------------------------------------------------------------
+# Chains in the order of the tree
+#------------------------------------------------------------------------------
+
+scan_order_by_tree $scan_domains $scan_in_port $scan_out_port [ord::microns_to_dbu $scan_column_width] \
+  $in_dir/chains.txt $out_dir/chains.txt $report
 
 #------------------------------------------------------------------------------
 # Repair

@@ -103,7 +103,6 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 
 # Hold with the shift mode's input delays
-hold_inputs_at $hold_input_min
 report_stage_timing $report "shift in"
 
 if {$faults} {

@@ -9,7 +9,6 @@ source $::env(FLOW_HOOKS)/routed.tcl
 read_db $in_dir/cts.odb
 read_liberty_corners $repair_corners
 read_constraints_on_tree $flow_sdc
-hold_inputs_at $hold_input_min
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report $out_dir/route.rpt
@@ -68,7 +67,6 @@ report_line $report [format "antennas       %d" $antennas]
 
 extract_for_timing $rcx_rules
 read_constraints_on_tree $flow_sdc
-hold_inputs_at $hold_input_min
 set timing [report_stage_timing $report "routed"]
 
 set short 0
@@ -79,7 +77,6 @@ if {$short} {
   repair_routed $setup_margin $hold_margin $rcx_rules $top_layer
   extract_for_timing $rcx_rules
   read_constraints_on_tree $flow_sdc
-  hold_inputs_at $hold_input_min
   report_stage_timing $report "rerouted"
 }
 
