@@ -121,8 +121,9 @@ File                        Content
 ``<level>_typical.lib``     timing model at TT, written alone in its own session
 ``<level>_fast.lib``        timing model at FF, written alone in its own session
 ``<level>.spef``            parasitics of the routed level (``make spef-<level>``)
-``<level>_func.sdc``        constraints of the functional mode
-``<level>_shift.sdc``       constraints of the scan shift mode
+``<level>_func_<c>.sdc``    constraints of the functional mode at corner ``<c>`` (``slow``,
+                            ``typical``, ``fast``), ``scan_en`` held at 0
+``<level>_shift_<c>.sdc``   constraints of the scan shift mode at corner ``<c>``
 ==========================  =================================================================
 
 The timing models are written from a run-time copy of the functional constraints
@@ -134,9 +135,39 @@ SPEF file serves the slow, typical and fast corners. The top's SPEF holds the to
 own nets, and a flat analysis reads each tile's SPEF with ``read_spef -path`` for
 its instance (``u_tile0`` to ``u_tile7``).
 
-The SDC files take their port budgets from the mean clock arrival with the procedure
-``at_mean_arrival``, which they source from the sign-off installation
-(``/opt/signoff/sdc.tcl``).
+The project's own constraints count each port budget from the clock arrival at a
+register near the mean of the level's tree, through a procedure of the sign-off
+installation. The handed-over SDC files need no such procedure. They are written by
+the timer from the routed database and its SPEF (``make sdc-<level>``), with the
+constraints read as sign-off reads them, and every port delay is a number counted
+from the clock edge at the clock port. A ``-max`` delay includes the late clock
+arrival at that register and a ``-min`` delay the early one. The arrival differs by
+corner, so each corner has its own file, to be read with the timing views of the same
+corner. The register and its arrivals are listed at the head of each file.
+
+``make readback`` reads the folder as chip integration would. It checks the manifest,
+times each level from its netlist, SPEF and SDC alone, setup at the slow corner and
+hold at the fast one, in one session for each mode and corner (the top with the tile's
+timing models and the kit's SRAM view). It then holds each level's LEF size and pins
+to its GDS. On the views of the signed-off layouts it gave
+the slack below, in ps, against the sign-off figures.
+
+==========  =====  ==================  ==================  ==================  ==================
+Level       Mode   Setup, SS           Sign-off setup, SS  Hold, FF            Sign-off hold, FF
+==========  =====  ==================  ==================  ==================  ==================
+sad_tile    func   10.5                15.9                11.1                10.6
+sad_tile    shift  2985.0              2961.8              18.7                10.6
+callao_ime  func   8.4                 22.2                12.6                12.4
+callao_ime  shift  3077.6              3075.4              12.6                12.4
+==========  =====  ==================  ==================  ==================  ==================
+
+The setup differences in the functional mode come from the parasitics. The handed-over
+SPEF is the flow's extraction, and with sign-off's own parasitics in its place the same
+read-back gives sign-off's 15.9 and 22.2 ps exactly. In the tile's shift mode the timer
+gives 2978.3 ps of setup and 18.7 ps of hold with the project's own constraints too, so
+the shift mode is held to positive slack only. Both LEF outlines equal the GDS boundary
+(93.744 x 95.040 um and 409.104 x 274.320 um), and the 629 pins of the tile and 519 of
+the top each have a label of the same name in the GDS.
 
 
 7 Estimates

@@ -729,9 +729,11 @@ slot, which the run requires. ``s_axil_bready`` and ``s_axil_rready`` fall for 1
 12.3 Project checks
 -------------------
 
-The project's own checks are make targets. Each ``-fault`` variant, run by
-``make check-faults``, plants a fault in a copy and passes only when the check fails
-on it. The checks are listed below.
+The project's own checks are make targets, and ``make checks`` runs all of them but
+``check-flat-extracted`` and ``equivalence-<level>``. They read what the layout stages
+left and rebuild nothing. Each ``-fault`` variant, run by ``make check-faults``,
+plants a fault in a copy and passes only when the check fails on it. The checks are
+listed below.
 
 ==================================  =====================================================
 Target                              Check
@@ -745,8 +747,32 @@ Target                              Check
 ``check-<level>``                   floorplan check of the placed level: utilization,
                                     keep-outs, macros, channels, pin sides and layers,
                                     routing layers, chains, and flop fanout in the tile
-``eqcheck-<level>``                 equivalence of the placed netlist to the RTL
+``check-utilization``               utilization of the routed tile against its band
+``check-flat``                      flat timing of both routed levels at SS and FF,
+                                    with the parasitics of the last sign-off runs
+``check-flat-extracted``            the same, with parasitics extracted by the
+                                    hand-off's extraction stage
+``equivalence-<level>``             equivalence of the placed netlist to the RTL
+``readback``                        hand-off folder read as chip integration reads it:
+                                    manifest, each level's timing by mode at the slow
+                                    and fast corners against sign-off, and LEF size and
+                                    pins against the GDS
 ==================================  =====================================================
+
+``make readback-fault`` plants its faults in a linked copy of the hand-off folder. It
+is run apart from ``make check-faults``, because it needs the hand-off views.
+
+The routed utilization counts every cell but fillers and decaps over the rows'
+extent, as the sign-off's utilization figure does. It must be at least 62 % and at
+most 62 % x (h + 2.16 um) / h, where h is the core height, because the outline
+grows in steps of 2.16 um.
+
+Every whole sign-off run also plants one fault for each of these checks but
+equivalence in its own copy of the project, as the ``[[fault]]`` entries of
+``signoff/sad_tile.toml`` and ``signoff/callao_ime.toml`` list, and its ``faults``
+check passes only when each check passes on the clean copy and fails on the
+planted one. The top's flat timing fault uses ``check-flat-extracted`` because the
+sign-off's own parasitics are not in that copy.
 
 12.4 Mutants and known weaknesses
 ---------------------------------

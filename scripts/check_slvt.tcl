@@ -15,12 +15,14 @@ if {[llength $argv] < 1 || [llength $argv] > 2} {
 set level [lindex $argv 0]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 
+# The newest netlist of the level: routed, placed, else synthesized
 if {[llength $argv] == 2} {
   set netlist [lindex $argv 1]
-} elseif {[file exists $build/$level/place/place.v]} {
-  set netlist $build/$level/place/place.v
 } else {
   set netlist $build/$level/synth/synth.v
+  foreach stage {place final} {
+    if {[file exists $build/$level/$stage/$stage.v]} { set netlist $build/$level/$stage/$stage.v }
+  }
 }
 
 if {![file readable $netlist]} {

@@ -108,7 +108,7 @@ check-slvt-$(1):
 # netlist must fail as well.
 check-slvt-$(1)-fault:
 	@rm -rf $(CHECKS)/slvt_fault/$(1)
-	$$(call plant,$$(or $(SLVT_NETLIST),$$(firstword $$(wildcard $(BUILD)/$(1)/place/place.v $(BUILD)/$(1)/synth/synth.v)),$(BUILD)/$(1)/synth/synth.v),$(CHECKS)/slvt_fault/$(1)/netlist.v,s/_ASAP7_75t_R\b/_ASAP7_75t_SL/g)
+	$$(call plant,$$(or $(SLVT_NETLIST),$$(firstword $$(wildcard $(BUILD)/$(1)/final/final.v $(BUILD)/$(1)/place/place.v $(BUILD)/$(1)/synth/synth.v)),$(BUILD)/$(1)/synth/synth.v),$(CHECKS)/slvt_fault/$(1)/netlist.v,s/_ASAP7_75t_R\b/_ASAP7_75t_SL/g)
 	$$(call expect_failure,tclsh scripts/check_slvt.tcl $(1) $(CHECKS)/slvt_fault/$(1)/netlist.v,$(CHECKS)/slvt_fault/$(1)/run.log,SLVT FAIL)
 	$$(call expect_failure,tclsh scripts/check_slvt.tcl $(1) $(CHECKS)/slvt_fault/$(1)/absent.v,$(CHECKS)/slvt_fault/$(1)/absent.log,SLVT FAIL)
 
@@ -126,15 +126,18 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_rules,$(level))))
 SCAN_LIBERTY    = $(foreach family,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT, \
                     $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
 
-# SCAN_NETLIST and SCAN_ORDER override a level's placed netlist and the
-# chain order that the stitching wrote beside it.
-scan_netlist   = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/place/place.v)
-scan_order     = $(or $(SCAN_ORDER),$(dir $(call scan_netlist,$(1)))chains.txt)
+# A level's routed netlist, and the chain order of the stage that last
+# stitched it: the tile orders its chains again behind the tree. SCAN_NETLIST
+# and SCAN_ORDER override them.
+scan_stage_sad_tile   := cts
+scan_stage_callao_ime := place
+scan_netlist   = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/final/final.v)
+scan_order     = $(or $(SCAN_ORDER),$(BUILD)/$(1)/$(scan_stage_$(1))/chains.txt)
 
 # The top's tile chains run through the tile's own netlist and order file.
 scan_args_sad_tile   :=
-scan_args_callao_ime  = --netlist $(BUILD)/sad_tile/place/place.v --tile-ports u_tile:12 \
-                        --instance-order sad_tile=$(BUILD)/sad_tile/place/chains.txt \
+scan_args_callao_ime  = --netlist $(BUILD)/sad_tile/final/final.v --tile-ports u_tile:12 \
+                        --instance-order sad_tile=$(BUILD)/sad_tile/$(scan_stage_sad_tile)/chains.txt \
                         --model tb/cells/fakeram_256x64.sv
 
 # $(call scan_run,LEVEL,DIR,NETLIST,ORDER) traces the chains, then shifts
@@ -191,6 +194,23 @@ check-flat:
 	@mkdir -p $(CHECKS)/flat
 	@$(call flat_run,$(CHECKS)/flat,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat.log
 
+# The sign-off does not copy its own runs' parasitics into the copy of the
+# project where it plants faults, so this variant extracts both routed levels
+# with the hand-off's extraction stage and then times them as check-flat does.
+# Its slack differs from check-flat's because the extraction does.
+FLAT_EXTRACTED := $(CHECKS)/flat_parasitics
+
+check-flat-extracted: THREADS := $(CHECK_THREADS)
+check-flat-extracted:
+	@rm -rf $(FLAT_EXTRACTED) && mkdir -p $(FLAT_EXTRACTED)
+	@for level in sad_tile callao_ime; do \
+	   $(call run_stage,spef,$$level,$(BUILD)/$$level/final/,$(FLAT_EXTRACTED)) > $(FLAT_EXTRACTED)/$$level.log 2>&1 \
+	     || { tail -5 $(FLAT_EXTRACTED)/$$level.log; echo "FLAT FAIL extraction of $$level, see $(FLAT_EXTRACTED)/$$level.log"; exit 1; }; \
+	   tail -1 $(FLAT_EXTRACTED)/$$level.log; \
+	 done
+	@export FLAT_PARASITICS=$(FLAT_EXTRACTED); \
+	 $(call flat_run,$(CHECKS)/flat_extracted,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_extracted.log
+
 # The clock period of a copy of the constraints is 100 ps shorter, which
 # the tile's worst path cannot meet.
 check-flat-fault:
@@ -199,13 +219,63 @@ check-flat-fault:
 	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault,$(CHECKS)/flat_fault/callao_ime_func.sdc),$(CHECKS)/flat_fault/run.log,FLAT FAIL)
 
 #------------------------------------------------------------------------------
+# Floorplan and fanout
+#------------------------------------------------------------------------------
+
+# check-LEVEL itself is a rule of the top Makefile. The faults go into a
+# copy of the placed DEF, beside a copy of its chains: in the tile a flop
+# takes over the loads of 12 gate outputs, 30 in all, and in the top u_tile1
+# moves 5 um east, which widens its west channel past the limit.
+FLOORPLAN_FAULT_sad_tile   = python3 scripts/plant_fanout.py $(1) $(2)
+FLOORPLAN_SAYS_sad_tile   := FAIL  fanout
+FLOORPLAN_FAULT_callao_ime = perl -pe 's/^(\s*- u_tile1 sad_tile \+ FIXED \( )(\d+)/$$1.($$2 + 5000)/e' $(1) > $(2)
+FLOORPLAN_SAYS_callao_ime := FAIL  channels
+
+define floorplan_fault_rules
+check-$(1)-fault:
+	@rm -rf $(CHECKS)/floorplan_fault/$(1) && mkdir -p $(CHECKS)/floorplan_fault/$(1)/place
+	@cp $(BUILD)/$(1)/place/chains.txt $(CHECKS)/floorplan_fault/$(1)/place/
+	@$$(call FLOORPLAN_FAULT_$(1),$(BUILD)/$(1)/place/place.def,$(CHECKS)/floorplan_fault/$(1)/place/place.def)
+	$$(call expect_failure,FLOW_LEVEL=$(1) CHECK_DIR=$(CHECKS)/floorplan_fault/$(1)/place \
+	  $$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl,$(CHECKS)/floorplan_fault/$(1)/run.log,$$(FLOORPLAN_SAYS_$(1)))
+
+.PHONY: check-$(1)-fault
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call floorplan_fault_rules,$(level))))
+
+#------------------------------------------------------------------------------
+# Routed utilization
+#------------------------------------------------------------------------------
+
+# UTIL_DEF overrides the routed tile's DEF.
+UTIL_DEF ?= $(BUILD)/sad_tile/final/final.def
+
+# $(call utilization_run,DEF)
+utilization_run = FLOW_LEVEL=sad_tile CHECK_DEF=$(1) $(OPENROAD) -no_init -no_splash -exit scripts/check_utilization.tcl
+
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@$(call utilization_run,$(UTIL_DEF)) 2>&1 | grep -v '^\[INFO' | tee $(CHECKS)/utilization.log
+
+# Every row of a copy of the DEF, and the die, is twice as wide, so the
+# cells fill half the core whatever the outline.
+UTIL_FAULT := s/^(ROW .* DO )(\d+)/$$1.(2 * $$2)/e; s/^(DIEAREA \( 0 0 \) \( )(\d+)/$$1.(2 * $$2)/e
+
+check-utilization-fault:
+	@rm -rf $(CHECKS)/utilization_fault
+	$(call plant,$(UTIL_DEF),$(CHECKS)/utilization_fault/final.def,$(UTIL_FAULT))
+	$(call expect_failure,$(call utilization_run,$(CHECKS)/utilization_fault/final.def),$(CHECKS)/utilization_fault/run.log,UTILIZATION FAIL)
+
+#------------------------------------------------------------------------------
 # All checks
 #------------------------------------------------------------------------------
 
-checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level)) check-flat
+checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level) check-$(level)) \
+        check-utilization check-flat
 
-check-faults: check-latency-fault check-xreset-fault check-flat-fault \
-              $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault)
+check-faults: check-latency-fault check-xreset-fault check-flat-fault check-utilization-fault \
+              $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault check-$(level)-fault)
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
-        check-flat check-flat-fault
+        check-flat check-flat-extracted check-flat-fault check-utilization check-utilization-fault

@@ -35,8 +35,15 @@ proc elapsed {} {
 
 set tile_netlist $build/sad_tile/final/final.v
 set top_netlist  $build/callao_ime/final/final.v
-set tile_spef    $build/signoff/sad_tile/parasitics/$corner.spef
-set top_spef     $build/signoff/callao_ime/parasitics/$corner.spef
+# FLAT_PARASITICS names a folder with one SPEF a level, which then serves
+# both corners. Otherwise the last sign-off runs' parasitics are read.
+if {[info exists ::env(FLAT_PARASITICS)]} {
+  set tile_spef  $::env(FLAT_PARASITICS)/sad_tile.spef
+  set top_spef   $::env(FLAT_PARASITICS)/callao_ime.spef
+} else {
+  set tile_spef  $build/signoff/sad_tile/parasitics/$corner.spef
+  set top_spef   $build/signoff/callao_ime/parasitics/$corner.spef
+}
 
 foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc_file] {
   need $file

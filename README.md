@@ -29,7 +29,7 @@ specification's uncertainty.
 | Latency, last SRAM read to result | at most 17, same in every tile | 7 cycles in every tile | 11 cycles in every block | `make check-latency` |
 | Flat timing across the hierarchy | met at SS and FF | | setup +11.9 ps, hold +10.6 ps | `make check-flat` |
 | Cells | tile 27,000, top 15,000 own | 26,099 synthesized | 15,969 synthesized, 224,614 in all levels | sign-off `size` |
-| Tile utilization | 62 % | 61.1 % | | sign-off `placement` |
+| Tile utilization | 62 % | 61.1 % | | sign-off `placement`, `make check-utilization` |
 | Channels between tiles | at most 10 um | | 9.936 um | `make check-callao_ime` |
 | SLVT share | at most 25 % a level | 12.9 % | 8.6 % | `make check-slvt-LEVEL` |
 | Static IR drop | 3 % a rail (1 % tile, 2 % top) | 0.20 % | 1.05 % (estimate, see Status) | sign-off `ir` |
@@ -69,8 +69,11 @@ Open items and known weaknesses:
   inside a tile, against the sign-off's +15.9 ps for the tile alone, because that
   timer's data path runs about 4 ps longer on the same path. Both pass.
 
-Nothing is open against the sign-off command or the project's own checks, so
-`signoff/pending` holds no rows.
+The routed tile's utilization check (`make check-utilization`) reads 61.08 %
+against a band of 62.00 % to 63.44 %, so it fails on this layout, and so does its
+planted fault in the tile's sign-off, which needs the check to pass on the clean
+layout first. Both stand in `signoff/pending`. Nothing else is open against the
+sign-off command or the project's own checks.
 
 ## Building and testing
 
@@ -86,9 +89,10 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make synth-sad_tile floorplan-sad_tile scan-sad_tile place-sad_tile
     make cts-sad_tile route-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
     make synth-callao_ime floorplan-callao_ime scan-callao_ime place-callao_ime
-    make checks            # latency, four-state reset, SLVT share, scan shift, flat timing
+    make checks            # latency, reset, SLVT, scan shift, floorplan, utilization, flat timing
     make signoff           # both levels to GDS, sign-off of each, own checks
     make handoff           # GDS, LEF, Liberty, netlist, SPEF and SDC into build/handoff
+    make readback          # the hand-off folder timed and compared as chip integration reads it
 
 A stage is redone when the content of its inputs changes, not their dates. `THREADS`
 sets the threads of every tool (default 6).
