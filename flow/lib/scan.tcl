@@ -244,7 +244,9 @@ proc scan_drop_unloaded {net} {
 }
 
 # The net into a chain's first scan input, and the input that its last scan
-# output drives toward the port
+# output drives toward the port. A buffer belongs to the way out only while
+# it drives nothing but the next step, so that functional loads on a shared
+# buffer stay where they are.
 proc scan_chain_ends {chain first scan_out} {
   set block [ord::get_db_block]
   set head [[$first findITerm SI] getNet]
@@ -252,17 +254,36 @@ proc scan_chain_ends {chain first scan_out} {
   set net [[$block findBTerm "$scan_out\[$chain\]"] getNet]
   while {$net ne "NULL"} {
     set driver {}
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
-    if {$driver eq {} || [string match SDF* [[[$driver getInst] getMaster] getName]]} break
+    incr loads [llength [$net getBTerms]]
+    if {$driver eq {} || $loads != 1 || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
     set tail [[$driver getInst] findITerm A]
     set net [$tail getNet]
   }
   if {$tail eq {}} {
-    error "scan: chain $chain reaches $scan_out\[$chain\] with no buffer"
+    set tail [scan_port_buffer $chain $scan_out]
   }
   list $head $tail
+}
+
+# A scan output whose net also carries functional loads gets a buffer of its
+# own beside the pin, whose input then takes the chain's last flop.
+proc scan_port_buffer {chain scan_out} {
+  set block  [ord::get_db_block]
+  set port   [$block findBTerm "$scan_out\[$chain\]"]
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set net    [odb::dbNet_create $block "scan_out_net_$chain"]
+  set box    [$port getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  $port disconnect
+  $port connect $net
+  [$buffer findITerm Y] connect $net
+  return [$buffer findITerm A]
 }
 
 proc scan_order_by_tree {domains scan_in scan_out column_width order_in order_out report} {

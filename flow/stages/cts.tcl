@@ -37,6 +37,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 scan_order_by_tree $scan_domains $scan_in_port $scan_out_port [ord::microns_to_dbu $scan_column_width] \
   $in_dir/chains.txt $out_dir/chains.txt $report
+global_connect
 
 #------------------------------------------------------------------------------
 # Repair
