@@ -122,10 +122,13 @@ set_output_delay {*}$config -min 0            [get_ports $config_test_outputs]
 # scan_en changes only between shift and capture, while the clock runs at the
 # shift rate, and the shift mode times it there at 5 ns from its 1.5 ns
 # budget. While the layout is built, the same bound is given here as six
-# core cycles (4998 ps), so that the tree that repair builds for it meets the
-# shift mode. Sign-off holds it low in this mode instead.
+# clk cycles or three axil_clk cycles (4998 ps), counted at the capturing
+# clock, with hold kept at the launching edge. Sign-off holds it low in this
+# mode instead.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$core -max 1500 [get_ports scan_en]
-    set_multicycle_path -setup 6 -from [get_ports scan_en]
-    set_multicycle_path -hold  5 -from [get_ports scan_en]
+    foreach {clock cycles} {clk 6 axil_clk 3} {
+        set_multicycle_path -setup -end $cycles -from [get_ports scan_en] -to [get_clocks $clock]
+        set_multicycle_path -hold -end [expr {$cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
+    }
 }

@@ -87,7 +87,11 @@ set tap_distance       25
 # Power grid
 #------------------------------------------------------------------------------
 
-set strap_pitch        {M5 2.160 M6 8.640 M7 10.800 M8 21.600 M9 10.800}
+# M8 and M9 carry the supply from the bump pads across the die, and at the
+# sign-off's sheet resistance of those layers straps every 10.8 and 21.6 um
+# dropped 2.05 % with the tiles at their own power (run 07). Straps of each
+# rail every 5.4 um on both spread the current four and two times wider.
+set strap_pitch        {M5 2.160 M6 8.640 M7 10.800 M8 5.400 M9 5.400}
 set strap_width        {M5 0.216 M6 0.288 M7 0.544  M8 1.600  M9 1.600}
 set cut_pitch          {M6 0.078 M8 0.114}
 set upper_layer_rc     {M8 8.4e-3 M9 8.9e-3}
@@ -97,8 +101,9 @@ set bump_size          16.0
 set sram_power_mw      4.0
 set ir_limit_pct       2.0
 
-# Estimate for the drop at placement, until the tile's own power is known.
-set tile_power_mw      10.0
+# The tile's own sign-off power at the typical corner (run 07), for the
+# drop estimate at placement
+set tile_power_mw      16.3
 
 #------------------------------------------------------------------------------
 # Scan
