@@ -70,7 +70,11 @@
       "+test=reset_phase",
       "+test=sweep",
       "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
-      "+test=stalls +seed=3 +case=sweep_swapped"
+      "+test=stalls +seed=3 +case=sweep_swapped",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+22"
     ]
   },
   "spec": "doc/specification.rst",

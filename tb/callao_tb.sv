@@ -32,6 +32,10 @@ module callao_tb;
   localparam int          RESUME_EDGE  = 4;
   localparam int          MIN_RESET    = 4;
 
+  // Flops are reset from assertion edge 4 through release edge 3, so a
+  // transfer taken from assertion edge 1 on is lost with them.
+  localparam int          LAST_RESET   = 3;
+
   localparam longint      IDLE_LIMIT   = 20000;
   localparam int          MAX_ERRORS   = 8;
   localparam int          DRAIN_CYCLES = 400;
@@ -225,6 +229,9 @@ module callao_tb;
   bit  core_acted      = 1'b0;
   bit  cfg_acted       = 1'b0;
 
+  // axil_cycle at assertion edge 1 of the last configuration reset
+  longint cfg_first_edge = 0;
+
   always @(negedge axil_rst_n) cfg_epoch++;
 
   always @(posedge clk) begin
@@ -241,6 +248,7 @@ module callao_tb;
 
   always @(posedge axil_clk) begin
     if (!axil_rst_n) begin
+      if (cfg_low_edges == 0) cfg_first_edge <= axil_cycle;
       if (cfg_low_edges + 1 >= STOP_EDGE) cfg_acted <= 1'b1;
       cfg_low_edges  <= cfg_low_edges + 1;
       cfg_high_edges <= 0;
@@ -261,22 +269,44 @@ module callao_tb;
     return checks_on && (cfg_acted || (!axil_rst_n && cfg_low_edges + 1 >= STOP_EDGE));
   endfunction
 
-  function automatic bit core_must_idle();
-    if (!rst_n) return core_low_edges + 1 >= STOP_EDGE;
-    return core_high_edges < RESUME_EDGE && (core_high_edges == 0 ? core_low_edges : core_last_low) >= STOP_EDGE;
+  // Ports are held low from assertion edge 3 through release edge 4. The
+  // edges are counted over both sequences together, because a pulse shorter
+  // than three cycles is released before its window opens.
+  function automatic bit window_idle(input bit pin, input int low_edges, input int high_edges, input int last_low);
+    int low;
+    if (!pin) return low_edges + 1 >= STOP_EDGE;
+    low = (high_edges == 0) ? low_edges : last_low;
+    return low > 0 && high_edges < RESUME_EDGE && low + high_edges + 1 >= STOP_EDGE;
   endfunction
 
-  function automatic bit core_exempt();
-    return !rst_n || core_high_edges < RESUME_EDGE;
+  function automatic bit core_must_idle();
+    return window_idle(rst_n, core_low_edges, core_high_edges, core_last_low);
   endfunction
 
   function automatic bit cfg_must_idle();
-    if (!axil_rst_n) return cfg_low_edges + 1 >= STOP_EDGE;
-    return cfg_high_edges < RESUME_EDGE && (cfg_high_edges == 0 ? cfg_low_edges : cfg_last_low) >= STOP_EDGE;
+    return window_idle(axil_rst_n, cfg_low_edges, cfg_high_edges, cfg_last_low);
   endfunction
 
-  function automatic bit cfg_exempt();
-    return !axil_rst_n || cfg_high_edges < RESUME_EDGE;
+  function automatic string edge_name(input bit pin, input int low_edges, input int high_edges);
+    if (pin) return $sformatf("release edge %0d", high_edges + 1);
+    return $sformatf("assertion edge %0d", low_edges + 1);
+  endfunction
+
+  // The port's own rules hold at assertion edges 1 and 2. The bench's
+  // sources may withdraw an offer once their reset pin is low.
+  function automatic bit core_source_free();
+    return !rst_n || core_must_idle();
+  endfunction
+
+  function automatic bit cfg_source_free();
+    return !axil_rst_n || cfg_must_idle();
+  endfunction
+
+  function automatic bit cfg_resetting();
+    int low;
+    if (!axil_rst_n) return 1'b1;
+    low = (cfg_high_edges == 0) ? cfg_low_edges : cfg_last_low;
+    return low > 0 && cfg_high_edges < LAST_RESET;
   endfunction
 
   // first edge after each release at which a ready was seen high
@@ -296,18 +326,18 @@ module callao_tb;
   bit          blk_offered = 1'b0;
   logic [63:0] ref_offered_data;
   logic [63:0] blk_offered_data;
+  bit          core_idle_probe = 1'b0;
 
   always @(posedge clk) begin : core_monitor
     if (core_judged()) begin
       if ($isunknown({ref_ready, blk_ready, res_valid}))
         fail($sformatf("unknown level on ref_ready %b blk_ready %b res_valid %b", ref_ready, blk_ready, res_valid));
       if (core_must_idle() && (ref_ready || blk_ready || res_valid))
-        fail($sformatf("core port active in reset (ref_ready %b blk_ready %b res_valid %b, edge %0d %s)",
-                       ref_ready, blk_ready, res_valid, rst_n ? core_high_edges + 1 : core_low_edges + 1,
-                       rst_n ? "after release" : "after assertion"));
+        fail($sformatf("core port active in reset (ref_ready %b blk_ready %b res_valid %b, %s)",
+                       ref_ready, blk_ready, res_valid, edge_name(rst_n, core_low_edges, core_high_edges)));
 
       // held result stays put
-      if (res_held && !core_exempt()) begin
+      if (res_held && !core_must_idle()) begin
         if (!res_valid)
           fail("res_valid fell before res_ready");
         else if (res_data !== res_held_data)
@@ -317,7 +347,7 @@ module callao_tb;
       res_held_data <= res_data;
 
       // the bench's own sources keep an offered beat until it is taken
-      if (!core_exempt()) begin
+      if (!core_source_free()) begin
         if (ref_offered && (!ref_valid || ref_data !== ref_offered_data))
           fail("bench dropped or changed a ref_ beat before it was taken");
         if (blk_offered && (!blk_valid || blk_data !== blk_offered_data))
@@ -327,6 +357,12 @@ module callao_tb;
       ref_offered_data <= ref_data;
       blk_offered      <= blk_valid && !blk_ready;
       blk_offered_data <= blk_data;
+
+      // The merge takes best_cost[19:16] of every tile untimed, as constant
+      // zero, so no result may carry those bits.
+      if (res_valid && !core_must_idle())
+        assert (res_data[19:16] == 4'd0)
+        else fail($sformatf("result cost %h has bits 19 to 16 set", res_data[19:0]));
 
       if (res_valid && res_ready) begin
         last_progress <= cycle;
@@ -345,8 +381,14 @@ module callao_tb;
 
       if ((ref_valid && ref_ready) || (blk_valid && blk_ready))
         last_progress <= cycle;
-      if (blk_valid && blk_ready && !core_exempt())
+      if (blk_valid && blk_ready && !core_source_free())
         blk_beats++;
+
+      // With the engine idle and nothing offered, only a reset may lower
+      // the stream readies, and only in its window.
+      if (core_idle_probe && !core_must_idle() && !(ref_ready && blk_ready))
+        fail($sformatf("idle core ports not ready (ref_ready %b blk_ready %b, %s)", ref_ready, blk_ready,
+                       edge_name(rst_n, core_low_edges, core_high_edges)));
 
       // idle engine after a full reset: both streams ready at release edge 5
       if (rst_n && core_high_edges == RESUME_EDGE && core_last_low >= MIN_RESET && !(ref_ready && blk_ready))
@@ -393,9 +435,9 @@ module callao_tb;
         fail($sformatf("unknown level on AXI4-Lite outputs: awready %b wready %b bvalid %b arready %b rvalid %b",
                        s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
       if (cfg_must_idle() && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
-        fail($sformatf("AXI4-Lite port active in reset (awready %b wready %b bvalid %b arready %b rvalid %b, edge %0d %s)",
+        fail($sformatf("AXI4-Lite port active in reset (awready %b wready %b bvalid %b arready %b rvalid %b, %s)",
                        s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid,
-                       axil_rst_n ? cfg_high_edges + 1 : cfg_low_edges + 1, axil_rst_n ? "after release" : "after assertion"));
+                       edge_name(axil_rst_n, cfg_low_edges, cfg_high_edges)));
 
       // a first access offered through the reset is taken at release edge 5
       if (axil_rst_n && cfg_high_edges == RESUME_EDGE && cfg_last_low >= MIN_RESET) begin
@@ -405,7 +447,7 @@ module callao_tb;
           fail($sformatf("read not taken at release edge %0d", RESUME_EDGE + 1));
       end
 
-      if (cfg_exempt()) begin
+      if (cfg_must_idle()) begin
         wr_open <= 0;
         rd_open <= 0;
         b_held  <= 1'b0;
@@ -448,11 +490,13 @@ module callao_tb;
         r_held_beat <= {s_axil_rresp, s_axil_rdata};
 
         // the bench's own master keeps an offer until it is taken
-        if (aw_offered && (!s_axil_awvalid || !s_axil_wvalid ||
-                           {s_axil_awaddr, s_axil_wdata, s_axil_wstrb} !== aw_offered_beat))
-          fail("bench dropped or changed a write before it was taken");
-        if (ar_offered && (!s_axil_arvalid || s_axil_araddr !== ar_offered_addr))
-          fail("bench dropped or changed a read before it was taken");
+        if (!cfg_source_free()) begin
+          if (aw_offered && (!s_axil_awvalid || !s_axil_wvalid ||
+                             {s_axil_awaddr, s_axil_wdata, s_axil_wstrb} !== aw_offered_beat))
+            fail("bench dropped or changed a write before it was taken");
+          if (ar_offered && (!s_axil_arvalid || s_axil_araddr !== ar_offered_addr))
+            fail("bench dropped or changed a read before it was taken");
+        end
       end
       aw_offered      <= s_axil_awvalid && !aw_take;
       aw_offered_beat <= {s_axil_awaddr, s_axil_wdata, s_axil_wstrb};
@@ -468,7 +512,7 @@ module callao_tb;
   // Ready generators
   // ==========================================================================
   int res_mode = 0;   // 0 always ready, 1 held low, 2 random with long holds
-  int axi_mode = 0;   // 0 always ready, 1 random holds
+  int axi_mode = 0;   // 0 always ready, 1 random holds, 2 held low
   bit res_long = 1'b0;
   int b_hold   = 0;
   int r_hold   = 0;
@@ -492,6 +536,9 @@ module callao_tb;
       r_hold = 0;
       s_axil_bready <= 1'b1;
       s_axil_rready <= 1'b1;
+    end else if (axi_mode == 2) begin
+      s_axil_bready <= 1'b0;
+      s_axil_rready <= 1'b0;
     end else begin
       axi_rng = next_random(axi_rng);
       if (b_hold > 0) b_hold--;
@@ -594,9 +641,11 @@ module callao_tb;
                            input bit now, output bit done);
     int  epoch;
     bit  taken;
+    bit  lost;
     epoch = cfg_epoch;
     done  = 1'b0;
     taken = 1'b0;
+    lost  = 1'b0;
     if (!now) @(negedge axil_clk);
     s_axil_awaddr  <= addr;
     s_axil_awvalid <= 1'b1;
@@ -610,8 +659,9 @@ module callao_tb;
           taken   = 1'b1;
           aw_edge = axil_cycle;
           epoch   = cfg_epoch;
+          lost    = cfg_resetting();
           // registers take the value at this edge
-          if (axil_rst_n) begin
+          if (!lost) begin
             case (addr[7:2])
               6'd0: lambda_shadow = merge_bytes(lambda_shadow, data, strobe) & LAMBDA_MASK;
               6'd1: weight_shadow = merge_bytes(weight_shadow, data, strobe) & WEIGHT_MASK;
@@ -635,7 +685,7 @@ module callao_tb;
       end else if (s_axil_bvalid && s_axil_bready) begin
         done = 1'b1;
         break;
-      end else if (cfg_epoch != epoch || !axil_rst_n) begin
+      end else if (lost || cfg_epoch != epoch || !axil_rst_n) begin
         break;
       end
     end
@@ -644,9 +694,11 @@ module callao_tb;
   task automatic axi_read(input logic [7:0] addr, input bit now, output logic [31:0] data, output bit done);
     int epoch;
     bit taken;
+    bit lost;
     epoch = cfg_epoch;
     done  = 1'b0;
     taken = 1'b0;
+    lost  = 1'b0;
     data  = '0;
     if (!now) @(negedge axil_clk);
     s_axil_araddr  <= addr;
@@ -658,8 +710,9 @@ module callao_tb;
           taken       = 1'b1;
           ar_edge     = axil_cycle;
           epoch       = cfg_epoch;
-          lambda_read = axil_rst_n ? lambda_shadow : lambda_before;
-          weight_read = axil_rst_n ? weight_shadow : weight_before;
+          lost        = cfg_resetting();
+          lambda_read = lost ? lambda_before : lambda_shadow;
+          weight_read = lost ? weight_before : weight_shadow;
           @(negedge axil_clk);
           s_axil_arvalid <= 1'b0;
           s_axil_araddr  <= addr + 8'h04;
@@ -668,7 +721,7 @@ module callao_tb;
         data = s_axil_rdata;
         done = 1'b1;
         break;
-      end else if (cfg_epoch != epoch || !axil_rst_n) begin
+      end else if (lost || cfg_epoch != epoch || !axil_rst_n) begin
         break;
       end
     end
@@ -1445,10 +1498,96 @@ module callao_tb;
     cfg_hold_end();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Port edges of each reset
+  // --------------------------------------------------------------------------
+  // Pulses of 1 to 4 cycles with the engine idle and nothing offered. The
+  // monitor then holds both stream readies high at every edge outside the
+  // reset window, which fixes the edge at which they stop and resume.
+  // Pulses below the minimum length are included, because only in them does
+  // the ports' own reset register, not the synchronizer output or the ready
+  // flops, decide an edge.
+  task automatic core_port_edges();
+    repeat (RESUME_EDGE + 4) @(negedge clk);
+    core_idle_probe = 1'b1;
+    for (int length = 1; length <= MIN_RESET; length++) begin
+      @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (length) @(negedge clk);
+      rst_n <= 1'b1;
+      repeat (RESUME_EDGE + 4) @(negedge clk);
+    end
+    core_idle_probe = 1'b0;
+  endtask
+
+  // Both responses wait at the port when the pin falls. They must stay up
+  // through assertion edge 2 and fall at edge 3, and neither is given later.
+  task automatic cfg_held_edges(input int length);
+    axi_acquire();
+    repeat (2 * (RESUME_EDGE + 2)) @(negedge clk);
+    axi_mode = 2;
+    write_start(ADDR_LAMBDA, 32'h0000_0123, 4'hf, 1'b0);
+    read_start(ADDR_WEIGHT, 1'b0, 1'b0, "");
+    while (!(s_axil_bvalid && s_axil_rvalid)) @(negedge clk);
+    @(negedge clk);
+    axil_rst_n <= 1'b0;
+    repeat (2 * length) @(negedge clk);
+    axil_rst_n <= 1'b1;
+    transfers_wait();
+    if (write_answered || read_answered)
+      fail($sformatf("response given after a %0d-cycle configuration reset", length));
+    axi_mode = 0;
+    axi_release();
+  endtask
+
+  // A write and a read first seen at assertion edge offer are taken at the
+  // next edge, unless that edge lies in the reset window, which ends at
+  // release edge 4; then they are taken at release edge 5.
+  task automatic cfg_take_edges(input int length, input int offer);
+    int expected;
+    int write_at;
+    int read_at;
+    axi_acquire();
+    repeat (2 * (RESUME_EDGE + 2)) @(negedge clk);
+    @(posedge axil_clk);
+    for (int index = 1; index <= length + 1 || index <= offer; index++) begin
+      @(negedge clk);
+      if (index == 1) axil_rst_n <= 1'b0;
+      if (index == length + 1) axil_rst_n <= 1'b1;
+      if (index == offer) begin
+        write_start(ADDR_LAMBDA, 32'h0000_0246 + offer, 4'hf, 1'b1);
+        read_start(ADDR_WEIGHT, 1'b1, 1'b1, $sformatf("read offered at edge %0d of a %0d-cycle reset", offer, length));
+      end
+      @(posedge axil_clk);
+    end
+    transfers_wait();
+    axi_release();
+
+    expected = offer + 1;
+    if (expected >= STOP_EDGE && expected <= length + RESUME_EDGE) expected = length + RESUME_EDGE + 1;
+    write_at = int'(aw_edge - cfg_first_edge) + 1;
+    read_at  = int'(ar_edge - cfg_first_edge) + 1;
+    if (write_at != expected || read_at != expected)
+      fail($sformatf("%0d-cycle configuration reset, offers first seen at edge %0d: write taken at edge %0d, read at edge %0d, expected %0d",
+                     length, offer, write_at, read_at, expected));
+    reg_check(ADDR_LAMBDA, $sformatf("LAMBDA after a %0d-cycle reset with an offer at edge %0d", length, offer));
+  endtask
+
+  task automatic cfg_port_edges();
+    for (int length = 1; length <= MIN_RESET; length++) begin
+      cfg_held_edges(length);
+      for (int offer = 1; offer <= STOP_EDGE; offer++) cfg_take_edges(length, offer);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit          done;
     load_case(case_name == "" ? "workload" : case_name);
+
+    // stop and resume edges of every ready and valid
+    core_port_edges();
+    cfg_port_edges();
 
     // core reset alone keeps the registers
     reg_write(ADDR_LAMBDA, 32'h0000_0a5c, 4'hf);
@@ -1471,9 +1610,10 @@ module callao_tb;
     wait_results(2);
     res_mode = 1;
     repeat (300) @(negedge clk);
+    while (!res_valid && res_count < res_expect.size()) @(negedge clk);
     stream_hold_begin();
     start_pass_writes();
-    if (!res_valid) $display("resets: no result waiting at the port when the core reset began");
+    if (!res_valid) fail("resets: no result waiting at the port when the core reset began");
     axi_acquire();
     @(negedge clk);
     rst_n <= 1'b0;
