@@ -185,6 +185,18 @@ endef
 $(eval $(call gds_rules,sad_tile))
 
 #------------------------------------------------------------------------------
+# Picture of the routed top
+#------------------------------------------------------------------------------
+
+# The README's picture, drawn from the top's GDS and committed with it
+ROUTED_PICTURE := doc/images/callao_ime_routed.png
+
+picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
+	@$(PYTHON) flow/layout_picture.py $< $(ROUTED_PICTURE) 900
+
+.PHONY: picture
+
+#------------------------------------------------------------------------------
 # Own checks
 #------------------------------------------------------------------------------
 

@@ -279,3 +279,20 @@ check-faults: check-latency-fault check-xreset-fault check-flat-fault check-util
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
         check-flat check-flat-extracted check-flat-fault check-utilization check-utilization-fault
+
+#------------------------------------------------------------------------------
+# scan_en in the shift mode
+#------------------------------------------------------------------------------
+
+# Least setup and hold slack on the scan_en paths of each level at SS and
+# FF, with the parasitics of its last sign-off run. The sign-off's slack
+# check judges them; this prints the figure that the run record gives.
+report-scan-enable:
+	@mkdir -p $(CHECKS)/scan_enable
+	@status=0; for level in $(CHECK_LEVELS); do for corner in SS FF; do \
+	   SLACK_LEVEL=$$level SLACK_CORNER=$$corner BUILD=$(BUILD) $(STA) -no_init -exit scripts/scan_enable_slack.tcl \
+	     > $(CHECKS)/scan_enable/$${level}_$$corner.log 2>&1 || status=1; \
+	   grep '^SCAN_EN' $(CHECKS)/scan_enable/$${level}_$$corner.log || status=1; \
+	 done; done; exit $$status
+
+.PHONY: report-scan-enable
