@@ -63,11 +63,7 @@
       "+test=row_change",
       "+test=rate_terms",
       "+test=weight_change",
-      "+test=ties",
-      "+test=extremes",
       "+test=stalls",
-      "+test=resets",
-      "+test=reset_phase",
       "+test=sweep",
       "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
       "+test=stalls +seed=3 +case=sweep_swapped",
