@@ -56,8 +56,8 @@ their record in ``runs/``.
      - About 5,500 flops a tile would need about 690 flops a chain with 8 chains,
        above the 500 limit.
      - Serious
-     - 12 chains a tile (466 to 468 flops) and 12 of the top's own (11 on ``clk``,
-       1 on ``axil_clk``), 108 scan ports, as revised once from the first synthesis.
+     - 12 chains a tile and 12 of the top's own (11 on ``clk``, 1 on
+       ``axil_clk``), 108 chains in all, as revised once from the first synthesis.
      - ``make check-sad_tile`` and ``make check-callao_ime`` (chain limits), and
        ``make check-scan-sad_tile`` and ``make check-scan-callao_ime`` (shift
        through every chain)
@@ -67,19 +67,20 @@ their record in ``runs/``.
        utilization.
      - Serious
      - Tile sized from the area of its first synthesis after scan, repair and the
-       tree: (4,198.3 + 409.3) x 1.12 / 0.62 = 8,323 um2 of core, a die of
-       93.744 x 95.040 um.
-     - Runs 01, 02 and 05 (61.1 % at sign-off), and ``make check-sad_tile``
-       (utilization)
+       tree: (4,198.3 + 409.3) x 1.07 / 0.62 = 7,952 um2 of core, a die of
+       89.424 x 92.880 um (specification, section 10.1).
+     - Run 01 (synthesized area), ``make check-utilization`` (routed tile held to
+       62.0 to 63.48 %, 62.74 % in run 07) and ``make check-sad_tile`` (placed
+       utilization)
    * - R6
      - A 54 um spine has about 985 east-west tracks on M2, M4 and M6 for about 826
        nets at the first SRAM pair, 84 % before power and cell wiring.
      - Serious
      - Spine height derived at every floorplan from the nets crossing each cut, at
-       half of the free tracks. Run 03 gave 77.76 um, and run 06, from its
-       own trial placement, 79.92 um and a top of 409.104 x 274.320 um.
-     - The crossing table of the top's floorplan report (run 03), and global
-       routing of the top
+       half of the free tracks. Run 03 gave 77.76 um, and run 07 79.92 um and a
+       top of 391.824 x 270.000 um.
+     - The crossing table of the top's floorplan report (runs 03 and 07), and the
+       sign-off's routing check of the top (run 07)
    * - R7
      - Clock gating by pass activity would freeze tile 0's last pass of a strip in
        T4 to T6 until the next strip, where it collides with tiles 5 to 7, and a valid
@@ -120,9 +121,11 @@ their record in ``runs/``.
      - Each ready gated by the synchronized reset of the logic behind it, ports stop
        first and resume last, at the edges given in the interface document.
      - ``+test=resets`` and ``+test=reset_phase``, with resets in each phase of a
-       transfer and an access in the first cycle after each reset. A core reset that
-       reaches the stream ports one cycle late is not caught (specification, section
-       12.4).
+       transfer, an access in the first cycle after each reset, and pulses of 1 to 4
+       cycles judged at every port edge. The sign-off's faults check plants the
+       stream ports' reset register one flop late (``tests/faults/late_port_reset.patch``)
+       and the bench fails on it (run 07). Its reach is stated in the specification,
+       section 12.4.
    * - R12
      - ``axil_clk`` stays ``clk`` divided by 2 in shift mode, so a 500-flop chain on
        it would take twice as long to load as a core chain.
@@ -136,8 +139,10 @@ their record in ``runs/``.
      - 65 ps setup and 48 ps hold uncertainty between the two clocks in both modes,
        40 ps more than each clock's own, and a pin skew limit of 40 ps in the
        integration notes, with the two clock pins side by side.
-     - ``constraints/callao_ime_func.sdc`` and ``callao_ime_shift.sdc``, and the
-       top's timing sign-off in both modes
+     - The uncertainties between the clocks in ``constraints/callao_ime_func.sdc``
+       and ``callao_ime_shift.sdc``, timed by the top's sign-off in both modes
+       (run 07). The pin skew itself is a condition on the chip (integration notes,
+       section 2).
 
 Stalls on every stream are covered by ``+test=stalls`` on ``workload``, by
 ``+test=stalls +seed=2`` on five cases in turn and by ``+test=stalls +seed=3`` on

@@ -3,185 +3,281 @@ CALLAO-IME Integration Notes
 ============================
 
 CALLAO-IME (``callao_ime``) is an integer motion search engine hardened on ASAP7 at
-1.2 GHz, with eight hardened SAD tiles (``sad_tile``) and eight SRAM macros. The chip
-places four engines, one per 2160p50 stream. These notes list what chip integration
-must provide and what it receives. Ports, registers and timing at the ports are
-defined in the interface document (``doc/interface.rst``).
+1.2 GHz, with eight hardened SAD tiles (``sad_tile``) and eight SRAM macros in a die
+of 391.824 x 270.000 um (run 07). The chip places four engines, one per 2160p50 stream. These
+notes give what chip integration must provide for each engine and what it receives.
+Ports, registers and stream formats are defined in the interface document
+(``doc/interface.rst``). Figures name the run that produced them, and the run
+records are in ``runs/``.
 
 
-1 Clocks
+1 Supplies
+==========
+
+The engine has one supply, ``VDD``, 0.63 V at the SS corner and 0.70 V at the
+typical corner, and one ground, ``VSS``. The top carries its grid on M8 and M9, and
+its supply pins are the M9 straps, 1.6 um wide, one of each rail every 5.4 um. Each
+tile's grid ends in M6 straps, on which the top's M7 straps land.
+
+The static IR drop limit of 3 % per rail is divided between the levels because their
+drops add, as listed below with the sign-off figures. The sign-off judges the drop at
+the typical corner's power and supply, so the millivolts are taken of 0.70 V.
+
+=========================  ===============  =========================================
+Level                      Limit per rail   Sign-off drop, run 07
+=========================  ===============  =========================================
+``callao_ime`` (own grid)  2 % (14.0 mV)    ``VDD`` 1.13 %, ``VSS`` 1.09 %
+``sad_tile``               1 % (7.0 mV)      0.16 %
+Engine                     3 % (21.0 mV)
+=========================  ===============  =========================================
+
+1.1 Bumps
+---------
+
+The top's sign-off feeds each rail at points on its M9 straps under bump pads, and
+it shows the top's grid within its 2 % share only from those points. Smaller or
+sparser bumps lengthen the current's path through M9 and M8 and eat into the 1 % of
+the tiles and the 3 % of the engine. The chip must therefore meet the bump
+requirement listed below.
+
+=============================  ==========================================================
+Item                           Requirement
+=============================  ==========================================================
+Bump pad size                  at least 16 um
+Pitch on each rail             at most 50.4 um in x and in y
+Landing                        on the top's M9 straps of the same rail
+Pattern used by sign-off       ``VDD`` pads centred at (25.2 um, 25.2 um) and every 50.4 um
+                               from there, ``VSS`` pads offset by 25.2 um in x and in y
+=============================  ==========================================================
+
+The feed points are written into ``signoff/callao_ime.toml`` (``[power]``) by
+``make bumps`` from the top's floorplan, one point every 4 um along the centre line
+of each M9 strap of the rail under each pad. ``make signoff`` stops when the
+committed points differ from the ones that the floorplan gives. Bumps that are
+smaller or farther apart are not covered by the engine's IR sign-off.
+
+1.2 Power
+---------
+
+The power figures are taken from the testbench's workload run at the typical corner.
+The top's figure includes the eight tiles and 4 mW for each SRAM.
+
+==============  ==================  ====================================
+Level           Power, run 07       Basis
+==============  ==================  ====================================
+``callao_ime``  211.6 mW            estimate, because of the SRAMs
+``sad_tile``    16.3 mW             the tile's own cells
+==============  ==================  ====================================
+
+
+2 Clocks
 ========
 
-The engine takes two clock pins. ``clk`` is the core clock, 833 ps in functional mode
-and 5 ns in scan shift. ``axil_clk`` must be ``clk`` divided by 2, generated outside
-the engine, with its rising edges on rising edges of ``clk``, in both modes.
+The engine takes two clock pins. ``axil_clk`` must be ``clk`` divided by 2, generated
+outside the engine with its rising edges on rising edges of ``clk``, in both modes.
+Each clock must run while its reset is asserted. The clocks are listed below.
 
-Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths. Their clock
-uncertainty is 65 ps for setup and 48 ps for hold in both modes, which is 40 ps more
-than each clock's own and allows for skew between the two clock pins. Chip
-integration must keep the skew between the ``clk`` and ``axil_clk`` pins of each
-engine within 40 ps, at every corner and in both modes. A larger skew is not covered
-by the engine's timing sign-off. The two clock pins stand side by side in the middle
-of the south edge to make this easier.
+=============  =========  ===========  =================  ======  ==================
+Pin            ``func``   ``shift``    Uncertainty        Layer   Position
+=============  =========  ===========  =================  ======  ==================
+``clk``        833 ps     5.0 ns       25 ps setup,       M5      south edge, middle
+                                       8 ps hold
+``axil_clk``   1,666 ps   10.0 ns      25 ps setup,       M7      beside ``clk``,
+                                       8 ps hold                  0.064 um east
+=============  =========  ===========  =================  ======  ==================
+
+Paths between ``clk`` and ``axil_clk`` are timed as synchronous paths with 65 ps of
+setup and 48 ps of hold uncertainty in both modes, which is 40 ps more than each
+clock's own. Chip integration must keep the skew between the ``clk`` and
+``axil_clk`` pins of each engine within 40 ps, at every corner and in both modes. A
+larger skew is not covered by the engine's timing sign-off. In run 07 the least slack
+between the two clocks was +9.2 ps of setup at SS and +90.0 ps of
+hold at FF.
 
 
-2 Resets
+3 Resets
 ========
 
 ``rst_n`` resets the core domain and ``axil_rst_n`` the configuration domain. Both
 are active low and asynchronous at the pin, and each is synchronized inside the
-engine. The pins must be held low for at least 4 ``clk`` cycles (``rst_n``) and
-4 ``axil_clk`` cycles (``axil_rst_n``), and each clock must run during its reset.
+engine. The minimum lengths and the edges at which the ports stop and resume are
+listed below. Edges are rising edges of the domain's own clock, and edge 1 is the
+first edge at which the synchronizer takes the pin's new level.
+
+==================  ======================  ===============================  ===========================
+Reset               Minimum length          Last transfer after assertion    First transfer after release
+==================  ======================  ===============================  ===========================
+``rst_n``           4 ``clk`` cycles        edge 2                           edge 5
+``axil_rst_n``      4 ``axil_clk`` cycles   edge 2                           edge 5
+==================  ======================  ===============================  ===========================
 
 Either reset can be used alone. A core reset empties the window and drops every
 block and result in the engine, and the host then restarts the reference stream at
 row 0 of column 0 and the block stream at a command beat. LAMBDA and WEIGHT keep
 their values. A configuration reset returns LAMBDA and WEIGHT to their reset values
 and drops an AXI4-Lite transfer in progress, and the core keeps the values that it
-has already taken. Counting the first edge at which the pin is sampled at its new
-level as edge 1, the ports of a domain complete no transfer after edge 2 of the
-assertion, and can complete one again from edge 5 of the release.
+has already taken. A transfer completed at edge 2 of an assertion is lost with the
+rest of the domain's state.
 
 
-3 Streams and registers
-=======================
-
-The three streams use a valid/ready handshake on ``clk`` with 64-bit data. The
-reference stream carries the window, one row of one word column a beat, 64 beats a
-column, in ring order from column 0. The block stream carries a command beat and 8
-block rows for each block. The result stream returns one beat for each block, in
-command order. The configuration port is AXI4-Lite on ``axil_clk`` with 32-bit data,
-one write and one read outstanding at most, and the registers LAMBDA (0x00), WEIGHT
-(0x04) and STATUS (0x08).
-
-The engine searches a block in 156 cycles, and needs at most 185 cycles a block for
-2160p50 luma. A new block row costs about 128 cycles of fill. The testbench's
-workload run, which changes block row once in 36 blocks, measured 160.09 cycles a
-block.
-
-
-4 Test
+4 Pins
 ======
 
-``scan_en`` enables scan shift and the test enable of every clock gate. The engine has
-108 scan chains on ``scan_in`` and ``scan_out``, listed below. Scan shift runs at
-200 MHz, and the ``axil_clk`` chain shifts at 100 MHz.
+Pins stand on the edge that their interface faces. On every edge neighbouring pins
+are 0.064 um apart and alternate between the two layers given, with a 0.512 um gap
+between groups. The pins are listed below by edge. The handed-over LEF gives every
+pin's shape.
 
-================  ==================  ============  ==========================
-Chains            Indices             Clock         Flops a chain
-================  ==================  ============  ==========================
-12 in each tile   12t to 12t + 11     ``clk``       466 to 468 (limit 500)
+=======  =====  ==========  =================================================================
+Edge     Pins   Layers      Ports and position
+=======  =====  ==========  =================================================================
+North    132    M5, M7      ``ref_`` (west group) and ``blk_`` (east group), centred on the
+                            middle channel's centre line, x = 195.912 um
+South    168    M5, M7      ``res_``, then ``clk``, ``axil_clk``, ``rst_n`` and
+                            ``axil_rst_n`` centred on x = 195.912 um, then ``s_axil_``
+West     111    M4, M6      ``scan_en`` and the scan ports of chains 0 to 23, 48 to 71,
+                            96 to 101 and 107, within y = 97.2 to 172.8 um
+East     106    M4, M6      the scan ports of chains 24 to 47, 72 to 95 and 102 to 106,
+                            within y = 97.2 to 172.8 um
+=======  =====  ==========  =================================================================
+
+The x positions follow from the die width, 2 x 2.160 + 4 x 89.424 + 3 x 9.936 =
+391.824 um, whose middle channel is centred at 195.912 um. On the west and east
+edges every scan pin stands beside the spine. The north tiles' ports end 2.160 um
+below the north tile row, the south tiles' ports start 2.160 um above the south
+tile row, and the top's own chains and ``scan_en`` are centred between them.
+Stream and configuration wires reach the spine down the middle channel and over the
+tiles on M7, which the tiles leave free.
+
+
+5 Test
+======
+
+``scan_en`` enables scan shift and the test enable of every clock gate. The engine
+has 108 scan chains on ``scan_in`` and ``scan_out``, listed below. Chain k of tile t
+(``u_tile<t>``) uses ``scan_in[12t + k]`` and ``scan_out[12t + k]``. Scan shift runs
+``clk`` at 200 MHz, so the ``axil_clk`` chain shifts at 100 MHz.
+
+================  ==================  ============  ================================
+Chains            Indices             Clock         Flops a chain, run 07
+================  ==================  ============  ================================
+12 in tile t      12t to 12t + 11     ``clk``       452 to 477 (limit 500)
 11 of the top     96 to 106           ``clk``       475 to 485 (limit 500)
 1 of the top      107                 ``axil_clk``  70 (limit 250)
-================  ==================  ============  ==========================
+================  ==================  ============  ================================
 
-
-5 Placement
-===========
-
-The engine is 409.104 x 274.320 um, two rows of four tiles of 93.744 x 95.040 um
-either side of a spine that holds the SRAMs and the top's own logic. The spine's
-height is derived from the wires that cross it, so a later layout can change the
-die's height, and the run record of the layout handed over gives the figure. The
-ports are placed by interface, as listed below.
-
-=======  ====================================================================  ==========
-Edge     Ports                                                                 Layers
-=======  ====================================================================  ==========
-North    ``ref_`` and ``blk_``, centred over the middle channel                M5, M7
-South    ``res_``, ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n`` and         M5, M7
-         ``s_axil_``, with the clock pins over the middle channel
-West     scan ports nearer the west edge, and ``scan_en``                      M4, M6
-East     scan ports nearer the east edge                                       M4, M6
-=======  ====================================================================  ==========
-
-The top routes on M1 to M7 and carries its power grid on M8 and M9, with its supply
-pins on the M9 straps. The IR drop analysis feeds each rail through pads 50.4 um
-apart on M9, which stand for the chip's bumps. The static IR drop inside the engine
-is limited to 2 % at the top and 1 % in each tile, of the chip's 3 % per rail.
+Chip integration must hold ``scan_en`` low in the functional mode, where the
+sign-off holds it at 0. It may change only while ``clk`` runs at the shift rate. In
+the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
+1.5 ns of the 5 ns period, and outputs the same. In run 07 the shift mode gave
+``scan_en`` +2,417.6 ps of setup slack.
 
 
 6 Views handed over
 ===================
 
-``make handoff`` collects the views of both levels (``sad_tile`` and ``callao_ime``)
-in ``build/handoff/<level>/`` and lists each file with its SHA-256 sum in
-``build/handoff/MANIFEST.txt``, which ``sha256sum -c`` checks from that folder. The
-views go with the run records of the layout that produced them. The routed DEF stays
-in ``build/<level>/final/``. Each level hands over the files below.
+``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
+lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
+``sha256sum -c`` checks from that folder. The views named below are those of run 07, at commit
+919a2d5, and go with its run record. Each level hands over the files
+below.
 
-==========================  =================================================================
-File                        Content
-==========================  =================================================================
-``<level>.gds``             layout (``make gds-<level>``), the top's holding the tile's
-                            layout and an empty cell for each SRAM
-``<level>.lef``             abstract with pins and blockages (``make views-<level>``)
-``<level>.v``               routed Verilog netlist without taps and fillers
-``<level>_slow.lib``        timing model at SS, written alone in its own session
-``<level>_typical.lib``     timing model at TT, written alone in its own session
-``<level>_fast.lib``        timing model at FF, written alone in its own session
-``<level>.spef``            parasitics of the routed level (``make spef-<level>``)
-``<level>_func_<c>.sdc``    constraints of the functional mode at corner ``<c>`` (``slow``,
-                            ``typical``, ``fast``), ``scan_en`` held at 0
-``<level>_shift_<c>.sdc``   constraints of the scan shift mode at corner ``<c>``
-==========================  =================================================================
+==========================  ==========================  ==============================================
+File                        Corner                      Rests on
+==========================  ==========================  ==============================================
+``<level>.gds``                                         routed layout, the top's holding the tile's
+                                                        layout and an empty cell for each SRAM
+``<level>.lef``                                         abstract of the routed level, pins and
+                                                        blockages
+``<level>.v``                                           routed netlist without taps and fillers
+``<level>_slow.lib``        SS, 0.63 V, 100 C           routed level and its SPEF
+``<level>_typical.lib``     TT                          routed level and its SPEF
+``<level>_fast.lib``        FF                          routed level and its SPEF
+``<level>.spef``            one set, every corner       the flow's extraction of the routed level
+``<level>_func_<c>.sdc``    ``slow``, ``typical``,      the level's functional constraints on the
+                            ``fast``                    routed level and its SPEF, ``scan_en`` at 0
+``<level>_shift_<c>.sdc``   ``slow``, ``typical``,      the level's shift constraints on the routed
+                            ``fast``                    level and its SPEF
+==========================  ==========================  ==============================================
 
-The timing models are written from a run-time copy of the functional constraints
-without ``set_driving_cell``, since the driving cell of the clock port would add its
-delay to every arc of the model. With several corners loaded in one session, every
-model would take the slow corner's clock-to-output delays, which hides hold misses
-at the next level. The kit's extraction rules hold a single process corner, so one
-SPEF file serves the slow, typical and fast corners. The top's SPEF holds the top's
-own nets, and a flat analysis reads each tile's SPEF with ``read_spef -path`` for
-its instance (``u_tile0`` to ``u_tile7``).
+The top's timing models and SDC files rest on the tile's timing models, and on the
+SRAM's view (``fakeram_256x64``), which has a typical corner only. That view stands
+in at every corner with a 10 % derate, so every arc through an SRAM is an estimate.
+The SRAM is an empty cell in the top's GDS, so its layout must be merged by chip
+integration.
 
-The project's own constraints count each port budget from the clock arrival at a
-register near the mean of the level's tree, through a procedure of the sign-off
-installation. The handed-over SDC files need no such procedure. They are written by
-the timer from the routed database and its SPEF (``make sdc-<level>``), with the
-constraints read as sign-off reads them, and every port delay is a number counted
+Each timing model is written in a session of its own, from a copy of the functional
+constraints without ``set_driving_cell``, since the clock port's driving cell would
+add its delay to every arc. The kit's extraction rules hold a single process corner,
+so one SPEF file serves every corner. The top's SPEF holds the top's own nets, and a
+flat analysis reads each tile's SPEF with ``read_spef -path`` for its instance
+(``u_tile0`` to ``u_tile7``).
+
+The SDC files are written by the timer from the routed database and its SPEF, with
+the constraints read as sign-off reads them. Every port delay is a number counted
 from the clock edge at the clock port. A ``-max`` delay includes the late clock
-arrival at that register and a ``-min`` delay the early one. The arrival differs by
-corner, so each corner has its own file, to be read with the timing views of the same
+arrival at the port's register and a ``-min`` delay the early one. The arrival
+differs by corner, so each file must be read with the timing views of its own
 corner. The register and its arrivals are listed at the head of each file.
 
-``make readback`` reads the folder as chip integration would. It checks the manifest,
-times each level from its netlist, SPEF and SDC alone, setup at the slow corner and
-hold at the fast one, in one session for each mode and corner (the top with the tile's
-timing models and the kit's SRAM view). It then holds each level's LEF size and pins
-to its GDS. On the views of the signed-off layouts it gave
-the slack below, in ps, against the sign-off figures.
+``make readback`` reads the folder as chip integration would. It checks the
+manifest, times each level from its netlist, SPEF and SDC alone, setup at the slow
+corner and hold at the fast one, one session for each mode and corner, and holds
+each level's LEF outline and pins to its GDS. On the views of run 07 it gave the
+slack below.
 
-==========  =====  ==================  ==================  ==================  ==================
-Level       Mode   Setup, SS           Sign-off setup, SS  Hold, FF            Sign-off hold, FF
-==========  =====  ==================  ==================  ==================  ==================
-sad_tile    func   10.5                15.9                11.1                10.6
-sad_tile    shift  2985.0              2961.8              18.7                10.6
-callao_ime  func   8.4                 22.2                12.6                12.4
-callao_ime  shift  3077.6              3075.4              12.6                12.4
-==========  =====  ==================  ==================  ==================  ==================
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +25.6 ps (+30.5 ps)         +8.9 ps (+8.4 ps)
+``sad_tile``    shift  +2,658.9 ps (+2,671.7 ps)   +8.9 ps (+8.4 ps)
+``callao_ime``  func   +8.3 ps (+4.8 ps)           +10.3 ps (+10.1 ps)
+``callao_ime``  shift  +1,602.1 ps (+1,625.5 ps)   +10.3 ps (+10.1 ps)
+==============  =====  ==========================  ==========================
 
-The setup differences in the functional mode come from the parasitics. The handed-over
-SPEF is the flow's extraction, and with sign-off's own parasitics in its place the same
-read-back gives sign-off's 15.9 and 22.2 ps exactly. In the tile's shift mode the timer
-gives 2978.3 ps of setup and 18.7 ps of hold with the project's own constraints too, so
-the shift mode is held to positive slack only. Both LEF outlines equal the GDS boundary
-(93.744 x 95.040 um and 409.104 x 274.320 um), and the 629 pins of the tile and 519 of
-the top each have a label of the same name in the GDS.
+The layout comparison printed these lines::
+
+    LAYOUT sad_tile   LEF 89.424 x 92.880 um, 629 pins; GDS box 89.424 x 92.880 um,
+    boundary 89.424 x 92.880 um, 629 label names in 629 texts
+    LAYOUT callao_ime LEF 391.824 x 270.000 um, 519 pins; GDS box 391.824 x 270.000 um,
+    boundary 391.824 x 270.000 um, 519 label names in 527 texts
+
+The handed-over SPEF is the flow's extraction and not sign-off's own, so the
+read-back's setup slack differs from sign-off's. On run 06's layout, with sign-off's
+parasitics in place of the SPEF, the same read-back gave sign-off's functional
+setup slack exactly.
 
 
-7 Estimates
-===========
+7 Timing at sign-off
+====================
 
-The following figures rest on estimates and are marked so wherever they appear.
+The timing figures of run 07 are listed below, at SS for setup and at FF for hold,
+with extracted parasitics and 5 % OCV. Flat timing reads both levels' routed
+netlists and parasitics in one session.
 
-* The SRAM macro (``fakeram_256x64``) has an abstract model with a typical timing
-  view only, which stands in at every corner with a 10 % derate. Every timing figure
-  on a path through it is an estimate.
-* The IR drop and power analyses take 4 mW for each SRAM macro.
-* The top's static IR drop (1.40 % on VDD and 1.46 % on VSS, limit 2 %) comes from
-  its first placement, with each tile taken at 10 mW, and stays an estimate until a
-  sign-off run of the top gives it. The tile's own sign-off gives 16.4 mW and a drop
-  of 0.20 %.
-* The reference model's cycle counts for the test cases are estimates. The measured
-  throughput is the testbench's.
+=================================  =================  =================
+Analysis                           Setup, SS          Hold, FF
+=================================  =================  =================
+``sad_tile`` sign-off              +30.5 ps           +8.4 ps
+``callao_ime`` sign-off            +4.8 ps            +10.1 ps
+Flat, both levels                  +6.6 ps            +8.4 ps
+=================================  =================  =================
+
+
+8 Estimates and open items
+==========================
+
+The following figures and checks are limited, and are marked so wherever they
+appear.
+
+* ``fakeram_256x64`` has a typical timing view only, which stands in at every corner
+  with a 10 % derate. Every timing figure on a path through an SRAM is an estimate.
+* The IR drop and power analyses take 4 mW for each SRAM, so the top's drop and
+  power are estimates.
+* ASAP7 has no LVS deck. LVS traces the GDS's metal and vias to the cells' pins and
+  extracts no device, and the DRC deck judges a sample of windows.
+* The skew limit between ``clk`` and ``axil_clk`` (section 2) and the bump
+  requirement (section 1.1) are conditions on the chip that the engine's sign-off
+  assumes and cannot check.
+* The testbench's remaining weaknesses and the surviving mutants are listed in the
+  specification, section 12.4.

@@ -29,13 +29,12 @@ Candidates per tile                16 (``CANDIDATES``)
 Reference row per cycle            23 raw and 23 weighted samples
 Search range                       64 columns by 32 rows, two references
 Cycles per block                   156 by schedule, 160.09 measured in the workload
-                                   run (bound 185)
+                                   run (run 06, bound 185)
 Latency, last read to result       11 cycles, measured (bound 17)
 Window                             128 x 64 samples per copy, 8 SRAMs of 256 x 64
-Tile                               26,099 cells after synthesis, 32,004 placed,
-                                   93.744 x 95.040 um
-Top                                29,451 cells of its own at first placement,
-                                   409.104 x 274.320 um
+Tile                               26,099 cells after synthesis (run 01),
+                                   29,095 routed (run 07), 89.424 x 92.880 um
+Top                                391.824 x 270.000 um (run 07)
 =================================  ===================================================
 
 Reference luma arrives on the reference stream and is written into the window twice,
@@ -259,8 +258,20 @@ Control                       15       valid, first-row and last-row flags
 Total                         5,614
 ============================  =======  ==================================================
 
-At most 500 flops a chain gives at least 12 chains. The tile has 12, of 466 to 468
-flops each (run 02).
+At most 500 flops a chain gives at least 12 chains. The tile has 12, of
+452 to 477 flops each (run 07).
+
+The chains are stitched by location after the first placement and ordered again
+behind the clock tree (``scan_order_by_tree`` in ``flow/lib/scan.tcl``). The two
+flops of a link on one leaf net of the tree share their whole clock path, and such a
+link needs no hold buffer. Between two leaves, the early and late derates of the
+clock paths that the flops do not share count against the link's hold. Whole leaves
+are therefore dealt to the chains in strips of the core from west to east, at equal
+flop counts, and each strip goes to the chain whose ports lie nearest. A chain runs
+up the west half of its strip and down the east half, leaf by leaf, so both its ends
+lie near the pins, and inside a leaf it runs up one column and down the next. With this order and the
+tile's inputs held to their real least delay (section 10.6), the tile's hold buffers
+fell from 2,222 (run 06) to 655 (run 07).
 
 
 5 Top
@@ -356,7 +367,10 @@ vertical code and the reference code take at most 2 x (16 + 2) = 36 bits. Any po
 value therefore gives at most 67 bits, a rate term of (4,095 x 67 + 8) >> 4 = 17,148
 and a cost of 16,320 + 17,148 = 33,468, below 2^16. The tile holds costs in 16 bits,
 ``best_cost[19:16]`` are always zero, and the 20-bit saturation never acts. The
-merge and the result's COST field keep 20 bits.
+merge and the result's COST field keep 20 bits. The tile's timing model gives the four
+constant bits no arc, so the top's sign-off lists ``best_cost[16]`` to
+``best_cost[19]`` of each tile, and no other bit, as a static crossing into the
+merge's capture register.
 
 6.3 Weighting widths
 --------------------
@@ -376,7 +390,7 @@ the shift and the offset within 17 bits before the clip.
 both modes. Each clock has 25 ps of setup and 8 ps of hold uncertainty. Paths between
 the two clocks carry 40 ps more, 65 ps for setup and 48 ps for hold, in both modes,
 which covers the skew between the two clock pins. Chip integration must keep that
-skew within 40 ps (integration notes, section 1). Scan shift runs ``clk`` at 200 MHz,
+skew within 40 ps (integration notes, section 2). Scan shift runs ``clk`` at 200 MHz,
 so the ``axil_clk`` chain shifts at 100 MHz and holds at most 250 flops, which keeps
 its load time within that of a 500-flop core chain.
 
@@ -415,6 +429,19 @@ merge and the output queue, and leaves the configuration registers as they were.
 configuration reset alone returns the registers to their reset values and drops any
 AXI4-Lite transfer in progress, and the core keeps the values that it has already
 taken.
+
+
+7.3 Scan enable
+---------------
+
+``scan_en`` changes only between shift and capture, while ``clk`` runs at the shift
+rate. Each level's shift mode therefore leaves it free, with no case analysis, and
+times its own paths, both inputs of every scan flop and the clock gates' enables at
+5 ns, from an input budget of 1.5 ns. The functional mode holds it at 0 by case
+analysis at sign-off. While the layout is built, the functional constraints time
+``scan_en`` instead as a six-cycle path (4998 ps) from a 1.5 ns input delay, so that
+repair builds its buffer tree for the shift mode and not for the functional clock.
+In run 07 the shift mode gave ``scan_en`` +2,417.6 ps of setup slack.
 
 
 8 Latency
@@ -459,9 +486,9 @@ picture, that is 0.27 cycles a block, so the sustained figure is about 156.3 cyc
 block against the 185 required.
 
 The testbench's workload run (case ``workload``, 36 blocks) measured 160.09 cycles a
-block from its third result to its last, and it fails above 185. The case changes
-block row once, after 30 blocks, and the model counts 128 cycles of waiting there,
-about 4 cycles a block over the 33 measured intervals. From its start to the last
+block in run 06, from its third result to its last, and it fails above 185. The
+case changes block row once, after 30 blocks, and the model counts 128 cycles of
+waiting there, about 4 cycles a block over the 33 measured intervals. From its start to the last
 result the run took 6,363 cycles (the reference model estimates 6,331), and the first
 result came after 768 cycles.
 
@@ -472,23 +499,34 @@ result came after 768 cycles.
 10.1 Tile
 ---------
 
-The tile is sized from the area of its first synthesis. The derivation is listed
-below.
+The tile is sized from the area of its first synthesis, in
+``flow/settings/sad_tile.tcl`` and ``flow/sad_tile/floorplan.tcl``. The derivation
+is listed below.
 
 =======================  ==================================================================
 Figure                   Derivation
 =======================  ==================================================================
 Cells                    4,198.3 um2 with 5,614 flops (run 01)
 Scan flops               0.0729 um2 more for each, 5,614 x 0.0729 = 409.3 um2
-Growth                   12 % for repair, hold buffers and the clock tree
-Core                     (4,198.3 + 409.3) x 1.12 / 0.62 = 8,323 um2, 91.2 um a side
-Die                      93.744 x 95.040 um, with a 1.080 um core margin, snapped up to
-                         steps of 0.432 um in x and 2.160 um in y
-Result                   32,004 cells, 5,160.75 um2, 61.1 % utilization (run 05)
+Growth                   7 % for repair, hold buffers and the clock tree
+Cells expected           (4,198.3 + 409.3) x 1.07 = 4,930 um2
+Core                     4,930 / 0.62 = 7,952 um2, 89.17 um a side
+Height                   89.17 + 2 x 1.080 = 91.33 um, rounded up to the 2.160 um step:
+                         92.880 um die, 90.720 um core
+Width                    7,952 / 90.720 + 2 x 1.080 = 89.81 um, rounded down to the
+                         0.432 um step: 89.424 um die, 87.264 um core
+Utilization band         at least 62.0 %, at most 62 % x (90.720 + 2.160) / 90.720
+                         = 63.48 %
+Result                   62.74 % routed (run 07)
 =======================  ==================================================================
 
-The steps keep the rows and the M2 and M4 tracks in place when the top mirrors the
-tile about the x axis. The tile routes signals on M2 to M6 and its clock on M4 to M6.
+The height is rounded up and the width down, so that the core is never larger than
+7,952 um2 and the utilization does not fall below 62 %. The steps keep the rows and
+the M2 and M4 tracks in place when the top mirrors the tile about the x axis. With
+12 % growth the tile was 93.744 x 95.040 um and reached only 61.1 % (run 05), with
+2,222 hold buffers (run 06). With the chains ordered behind the tree and the inputs held to
+their real least delay, 7 % covers the growth. The tile routes signals on M2 to M6
+and its clock on M4 to M6.
 
 Every pin is on the south edge, on M5 and M3 in turn, 0.096 um apart, with a gap
 between groups. From west to east the groups are the scan inputs with ``scan_en``,
@@ -509,10 +547,12 @@ derived below.
 Figure              Derivation
 ==================  ==========================================================
 Channel             the 10 um limit snapped down to the 0.432 um step, 9.936 um
-Width               2 x 2.160 + 4 x 93.744 + 3 x 9.936 = 409.104 um
-Spine               79.92 um, from the wire crossings (run 06)
-Height              2 x 2.160 + 2 x 95.040 + 79.92 = 274.320 um
-Aspect              409.104 / 274.320 = 1.49
+Width               2 x 2.160 + 4 x 89.424 + 3 x 9.936 = 391.824 um
+Spine               79.92 um, from the wire crossings (run 07)
+Height              2 x 2.160 + 2 x 92.880 + spine = 190.080 um + spine
+Die                 391.824 x 270.000 um (run 07), aspect 1.45
+Area goal           110,500 um2, so the spine may reach 110,500 / 391.824 -
+                    190.080 = 91.93 um
 SRAM                16.72 x 42.0 um, upright in the spine
 ==================  ==========================================================
 
@@ -526,8 +566,7 @@ cut, snapped up to 2.160 um. The other half is left to the spine's own cells, th
 grid's vias and the router's detours. In run 03 the worst cut carried 1,334 nets,
 which needs 75.9 um, so the spine is 77.76 um. The first SRAM pair carried 1,052
 crossings against the plan's estimate of about 830. The spine is derived again at
-every floorplan. In run 06 it is 79.92 um, and the placed design needs 78.05 um at
-its worst cut (``u_win_raw2``, 1,402 crossings, 48 % of the tracks).
+every floorplan, and in run 07 it is 79.92 um.
 
 The eight SRAMs stand upright in the middle of the spine as four pairs, raw bank b
 (mirrored) facing weighted bank b, so that both pin edges face a feeder gap of
@@ -558,9 +597,12 @@ East     scan ports of the eastern half                                   M4, M6
 =======  ===============================================================  ==========
 
 A tile's scan port goes to the edge nearer its tile pin, the north row's near the top
-of the spine and the south row's near its foot. The top's own chains are cut into
-bands from west to east, and each band's ports take the nearer edge in the middle of
-the spine. With ``scan_en`` there are 217 scan pins.
+of the spine and the south row's near its foot, 2.160 um from the tile row. The top's
+own chains are cut into bands from west to east, and each band's ports take the
+nearer edge in the middle of the spine. With ``scan_en`` there are 217 scan pins, 111
+on the west edge and 106 on the east. The middle channel is centred at
+x = 391.824 / 2 = 195.912 um, and the four clock and reset pins straddle that line.
+The integration notes (section 4) list the positions.
 
 10.4 Power grid
 ---------------
@@ -575,15 +617,35 @@ Level       Grid
 Tile        M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um, the
             M6 straps being the tile's supply pins
 Top         M1 and M2 rails in the spine, straps on M5 (2.16 um), M6 (8.64 um),
-            M7 (10.8 um), M8 (21.6 um) and M9 (10.8 um), supply pins on M9
+            M7 (10.8 um), M8 (5.4 um) and M9 (5.4 um), supply pins on M9
 ==========  =====================================================================
 
-At an M5 pitch of 5.4 um the tile's rails between straps alone dropped 0.93 % at the
-placed power estimate, so the pitch is 2.7 um. The tile's sign-off gives a static
-drop of 0.20 % with 16.4 mW in the workload run (run 05). The top's M7 lands on the
-tiles' M6 straps, and M5 straps over each SRAM reach its M4 supply bars. The IR drop
-analysis feeds the top through pads on M9 every 50.4 um, which stand for the chip's
-bumps, and takes each SRAM at 4 mW.
+At an M5 pitch of 5.4 um the tile's rails between straps alone took nearly all of
+the tile's 1 % at the placed power estimate, so the pitch is 2.7 um. The top's M7
+lands on the tiles' M6 straps, and M5 straps over each SRAM reach its M4 supply
+bars. The sign-off takes M8 and M9 at the kit's sheet resistance, which is far above
+the flow's extraction rules. With straps of each rail every 21.6 um on M8 and
+10.8 um on M9, the bump-fed drop was 2.05 % with the tiles at their own power, over
+the top's 2 % (run 07, first layout). Straps of 1.6 um every 5.4 um on both layers,
+with 1.1 um between the rails, brought it under 1 %. M8 and M9 carry no signal, so
+the denser straps cost no routing.
+
+The top's sign-off feeds ``VDD`` and ``VSS`` at points on the M9 straps under 16 um
+bump pads, a pad of each rail every 50.4 um in x and y, with the ``VSS`` pads offset
+by half a pitch both ways. ``make bumps`` writes the points from the floorplan's grid
+into ``[power]`` of ``signoff/callao_ime.toml``, one every 4 um along each strap
+under a pad, and ``make signoff`` stops when the committed points differ from the
+floorplan's. The chip must therefore place bumps of at least 16 um, at most 50.4 um
+apart on each rail, on the top's M9 straps (integration notes, section 1.1). Each
+SRAM is taken at 4 mW. The sign-off drops are listed below.
+
+==========  ======================  ===================================  =========
+Level       Limit                   Static drop, run 07                  Power
+==========  ======================  ===================================  =========
+Tile        1 % a rail              0.16 %                               16.3 mW
+Top         2 % a rail              ``VDD`` 1.13 %, ``VSS`` 1.09 %       211.6 mW
+Engine      3 % a rail              1.29 %, the sum of both levels
+==========  ======================  ===================================  =========
 
 10.5 Clock trees
 ----------------
@@ -591,8 +653,7 @@ bumps, and takes each SRAM at 4 mW.
 Both levels build their trees from LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``,
 with a ``BUFx12f`` root) routed on M5, with skew bounded at 20 ps and slew at 50 ps.
 The skew bound keeps the tree builder from spending skew on timing, so that every
-port register stays near the mean arrival. The tile's tree has 600 buffers, with
-15 ps of skew and 25 ps of slew (run 05). The top balances its tree against the
+port register stays near the mean arrival. The top balances its tree against the
 insertion delay that the tile's timing views give for the tile's clock pin. The
 SRAMs' clock pins are taken off before the tree is built and hung on its leaf nets
 after, because the tree builder would otherwise give them a tree of their own with
@@ -606,16 +667,18 @@ configuration registers.
 Every data port of the tile meets a register of the spine: the broadcast register
 (``row_``, ``cur_``, ``cfg_``), the reset pipeline register (``rst_n``) or the result
 capture register (``best_``). The budgets, counted from the mean clock arrival, are
-listed below for ``func``. In ``shift`` every port takes 1.5 ns.
+listed below.
 
-======================================================  ======  =====  ============
-Ports                                                   Max     Min    Kind
-======================================================  ======  =====  ============
-``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps  20 ps  input delay
-``best_``                                               200 ps  0 ps   output delay
-``scan_en``, ``scan_in``                                520 ps  0 ps   input delay
-``scan_out``                                            542 ps  0 ps   output delay
-======================================================  ======  =====  ============
+======================================================  ========  ========  =========  =========  ============
+Ports                                                   Max,      Min,      Max,       Min,       Kind
+                                                        ``func``  ``func``  ``shift``  ``shift``
+======================================================  ========  ========  =========  =========  ============
+``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps    20 ps     1.5 ns     20 ps      input delay
+``best_``                                               200 ps    0 ps      1.5 ns     0 ps       output delay
+``scan_in``                                             520 ps    0 ps      1.5 ns     0 ps       input delay
+``scan_en``                                             held 0    held 0    1.5 ns     0 ps       input delay
+``scan_out``                                            542 ps    0 ps      1.5 ns     0 ps       output delay
+======================================================  ========  ========  =========  =========  ============
 
 The worst input wire runs from the feeder at the middle of the spine to the outer
 pins of an end tile, about 170 um along and 35 um across. At SS with LVT cells a
@@ -629,8 +692,20 @@ between a top scan pin and a tile pin. So a tile scan input arrives by 417 + 100
 517 ps, taken as 520 ps, and a tile scan output must leave by 833 - 25 - 417 - 100 =
 291 ps, an output delay of 542 ps. Each output is held to a 100 ps transition,
 which these figures count on. The tile's sign-off times its ports against these
-budgets, and the top times the tiles through their timing views. No flat timing run
-across the hierarchy is recorded.
+budgets, and the top times the tiles through their timing views.
+
+The least delays are the real ones in both modes. The data inputs come from the same
+spine registers in the shift mode as in ``func``, so they keep 20 ps there. Run 06's
+flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_in``
+and ``scan_en`` come from the top's pins through buffers alone and take 0 ps.
+``scan_en`` is held at 0 in the functional sign-off and timed in the shift mode
+(section 7.3). Up to run 06 the shift mode and the layout flow gave the data inputs
+0 ps, which cost hold buffers that the real delays do not need (section 4.4).
+
+Flat timing across the hierarchy (``make check-flat``) reads both levels' routed
+netlists and the parasitics of their sign-off runs, and times the engine at SS and
+FF in one session a corner. In run 07 it gave +6.6 ps of setup at SS and
++8.4 ps of hold at FF.
 
 
 11 Sizes and margins
@@ -654,10 +729,11 @@ AXI4-Lite budgets               1,666 - 670 - 25 = 971 ps in, 1,666 - 750 - 25 =
 Between the two clocks          833 - 65 = 768 ps setup (nearest edges 833 ps apart)
 Tile cost                       33,468 of 65,535 in 16 bits, no saturation
 SAD field                       16,320 of 16,383
-Tile flops a chain              466 to 468 of 500
+Tile flops a chain              452 to 477 of 500
 Top flops a chain               475 to 485 of 500 on ``clk``, 70 of 250 on
                                 ``axil_clk``
-Tile utilization                61.1 % against 62 %
+Tile utilization                62.74 % in the band of 62.0 to 63.48 %
+Top die area                    391.824 x 270.000 um, goal at most 110,500 um2
 Channels                        9.936 um of 10 um
 Spine routing                   at most half of the free horizontal tracks at any cut
 Flop fanout in a tile           13 loads at most after synthesis, limit 20
@@ -700,25 +776,28 @@ the tile. The runs are listed below.
      - back-to-back blocks, best in dy 24 to 31
    * - ``+test=weight_change``
      - every shift d, and fails unless a WEIGHT write meets a waiting fill
-   * - ``+test=ties``
-     - ties of ref, dy and dx
-   * - ``+test=extremes``
-     - extremes of lambda, vectors and samples
    * - ``+test=stalls``
      - workload with stalls on every stream (below)
-   * - ``+test=resets``
-     - each reset alone in mid-traffic, both together at the minimum length, an access
-       offered through each reset
-   * - ``+test=reset_phase``
-     - each reset at the minimum length, started at 5 ``axil_clk`` edges and 4 ``clk``
-       edge positions of a write and of a read
+   * - ``+test=resets +verilator+rand+reset+2``, seeds 11 and 21
+     - from a random start state, each reset alone in mid-traffic, both together at
+       the minimum length, an access offered through each reset, and pulses of 1 to
+       4 cycles on each reset, with the stop and resume edges of the stream and
+       AXI4-Lite ports judged at every edge
+   * - ``+test=reset_phase +verilator+rand+reset+2``, seeds 12 and 22
+     - from a random start state, each reset at the minimum length, started at 5
+       ``axil_clk`` edges and 4 ``clk`` edge positions of a write and of a read
    * - ``+test=sweep``
      - case ``sweep``
    * - ``+test=stalls +seed=2
        +case=row_change,weight_change,extremes,ties,rate_terms``
-     - stalls on five cases in turn, with a core reset between them
+     - stalls on five cases in turn, with a core reset between them; this run also
+       takes the ``ties`` and ``extremes`` cases
    * - ``+test=stalls +seed=3 +case=sweep_swapped``
      - stalls on case ``sweep_swapped``
+
+The sign-off allows 12 runs. The random start comes from the simulator's own
+plusargs, which give every flop and bench variable a random value. Every run also
+requires cost bits 19 to 16 of each result to be zero.
 
 In the stall runs the reference stream has random gaps of 0 to 6 cycles and the
 block stream of up to 6. ``res_ready`` is random, and at every fifth result it is
@@ -729,79 +808,113 @@ slot, which the run requires. ``s_axil_bready`` and ``s_axil_rready`` fall for 1
 12.3 Project checks
 -------------------
 
-The project's own checks are make targets, and ``make checks`` runs all of them but
-``check-flat-extracted`` and ``equivalence-<level>``. They read what the layout stages
-left and rebuild nothing. Each ``-fault`` variant, run by ``make check-faults``,
-plants a fault in a copy and passes only when the check fails on it. The checks are
-listed below.
+The project's own checks are make targets. ``make checks`` runs every one of them
+but ``check-flat-extracted``, ``check-bumps``, ``equivalence-<level>`` and
+``readback``. They read what the layout stages left and rebuild nothing. Each check
+must be seen to fail on a planted fault. The ``-fault`` targets, run by
+``make check-faults``, plant the fault in a copy and pass only when the check fails
+on it with its own failing verdict. Besides, every whole sign-off run plants the
+``[[fault]]`` entries of ``signoff/sad_tile.toml`` and ``signoff/callao_ime.toml``
+in its own copy of the project, and its ``faults`` check passes only when each check
+passes on the clean copy and fails on the planted one. The checks and their faults
+are listed below.
 
-==================================  =====================================================
-Target                              Check
-==================================  =====================================================
-``check-latency``                   latency of every block and every tile pass
-``check-xreset``                    four-state simulation from an unknown start, no
-                                    control output unknown after minimum resets
-``check-scan-<level>``              trace and shift simulation through every chain
-``check-slvt-<level>``              SLVT share of the level's newest netlist, at most
-                                    25 %
-``check-<level>``                   floorplan check of the placed level: utilization,
-                                    keep-outs, macros, channels, pin sides and layers,
-                                    routing layers, chains, and flop fanout in the tile
-``check-utilization``               utilization of the routed tile against its band
-``check-flat``                      flat timing of both routed levels at SS and FF,
-                                    with the parasitics of the last sign-off runs
-``check-flat-extracted``            the same, with parasitics extracted by the
-                                    hand-off's extraction stage
-``equivalence-<level>``             equivalence of the placed netlist to the RTL
-``readback``                        hand-off folder read as chip integration reads it:
-                                    manifest, each level's timing by mode at the slow
-                                    and fast corners against sign-off, and LEF size and
-                                    pins against the GDS
-==================================  =====================================================
+==========================  ====================================  ==========================================
+Target                      Check                                 Planted faults
+==========================  ====================================  ==========================================
+``check-latency``           latency of every block and every      ``check-latency-fault``, top
+                            tile pass                             ``latency_merge_wait``
+``check-xreset``            four-state simulation from an         ``check-xreset-fault``, top
+                            unknown start, no control output      ``xreset_head_valid``
+                            unknown after minimum resets
+``check-scan-<level>``      trace and shift simulation through    ``check-scan-<level>-fault`` (two flops
+                            every chain, in the order that the    swapped, a chain cut), top
+                            level last stitched                   ``scan_swapped_flops``, tile
+                                                                  ``scan_cut_chain``
+``check-slvt-<level>``      SLVT share of the level's newest      ``check-slvt-<level>-fault``, both levels
+                            netlist, at most 25 %                 ``slvt_everywhere``
+``check-<level>``           floorplan check of the placed level:  ``check-<level>-fault``, top
+                            utilization, keep-outs, macros,       ``floorplan_wide_channel``, tile
+                            channels, pin sides and layers,       ``floorplan_flop_fanout``
+                            routing layers, chains, and flop
+                            fanout in the tile
+``check-utilization``       utilization of the routed tile        ``check-utilization-fault``, tile
+                            against its band                      ``utilization_wide_rows``
+``check-flat``              flat timing of both routed levels at  ``check-flat-fault``
+                            SS and FF, with the parasitics of
+                            the last sign-off runs
+``check-flat-extracted``    the same, with parasitics extracted   top ``flat_short_period``
+                            by the hand-off's extraction stage
+``check-bumps``             committed supply feed points against  none
+                            the floorplan's
+``equivalence-<level>``     equivalence of the placed netlist to  none
+                            the RTL
+``readback``                hand-off folder read as chip          ``readback-fault`` (a shorter clock, a
+                            integration reads it: manifest, each  wider LEF, a pin missing from the LEF)
+                            level's timing by mode at the slow
+                            and fast corners, and LEF size and
+                            pins against the GDS
+==========================  ====================================  ==========================================
 
 ``make readback-fault`` plants its faults in a linked copy of the hand-off folder. It
-is run apart from ``make check-faults``, because it needs the hand-off views.
+is run apart from ``make check-faults``, because it needs the hand-off views. The
+top's flat timing fault in the sign-off uses ``check-flat-extracted``, because the
+sign-off's own parasitics are not in that copy. ``check-bumps`` and the equivalence
+targets have no planted fault. The equivalence proof passes only on the tool's exit
+code 0.
 
 The routed utilization counts every cell but fillers and decaps over the rows'
 extent, as the sign-off's utilization figure does. It must be at least 62 % and at
 most 62 % x (h + 2.16 um) / h, where h is the core height, because the outline
-grows in steps of 2.16 um.
-
-Every whole sign-off run also plants one fault for each of these checks but
-equivalence in its own copy of the project, as the ``[[fault]]`` entries of
-``signoff/sad_tile.toml`` and ``signoff/callao_ime.toml`` list, and its ``faults``
-check passes only when each check passes on the clean copy and fails on the
-planted one. The top's flat timing fault uses ``check-flat-extracted`` because the
-sign-off's own parasitics are not in that copy.
+grows in steps of 2.16 um. At h = 90.720 um the band is 62.0 to 63.48 %.
 
 12.4 Mutants and known weaknesses
 ---------------------------------
 
 The sign-off mutant check caught 17 of 30 on the first bench (run 04). The sweep
 cases, the long result holds and the AXI4-Lite back-pressure answered those
-survivors, and the check now catches 29 of 30 at both levels (for the tile, run 05).
-The weaknesses that remain are listed below.
+survivors. In run 07 the check caught 29 of 30 (20 of 20 in control logic) at the top and
+29 of 30 (18 of 20 in control logic) in the tile. The survivors of runs 05 and 06, with the argument for
+each, and the other known weaknesses are listed below.
 
 ============================  ==============================================================
 Weakness                      Detail
 ============================  ==============================================================
 Survivor at the top           ``acc_sum[13]`` inverted in ``tile_sum`` (tile 0, column 5,
-                              raw). The inversion adds 2^13 modulo 2^14 at each read of the
-                              accumulator, so its error alternates from row to row and
-                              cancels over the 8 rows of a pass, modulo 2^14. By this
-                              reasoning it is not visible at any output, but the mutant
-                              check could not prove it, and it stays listed.
+                              raw). Bit 13 of a carry-save vector enters no carry, which the
+                              equivalence tool proved for levels 3 to 5 of the tree, so the
+                              inversion reaches only bit 13 of the stored sum. A pass reads
+                              the accumulator 7 times in the tree and once in T3, so T3
+                              takes the same vectors as without the mutant. The mutant
+                              passed a directed case with the best on that accumulator and
+                              SADs of 8,250 to 12,869. Over whole passes of one column the
+                              equivalence tool gave no answer in a budget of 3,600 s, so it
+                              stays listed.
 Survivor in the tile          In T3, carry bit 13 of the first rate compressor (column 12,
-                              weighted) loses its terms from ``acc_sum[13]``. It changes
+                              weighted) loses its terms from ``acc_sum[13]``, which changes
                               the cost only when ``acc_sum[13]`` and ``acc_carry[13]`` are
-                              both set, a sum of at least 2^14. The two vectors add to the
-                              SAD exactly, because no total inside the tree reaches 2^14,
-                              so this cannot occur. This is reasoned, not proved.
-Late core reset at ports      The bench does not catch a core reset that reaches the stream
-                              ports one cycle late. With the ports' reset register delayed
-                              by one flop in a copy of the RTL, every run passed. The stop
-                              and resume edges of the stream ports therefore rest on the
-                              RTL's structure, not on a test.
+                              both set. Every compressor input of a pass is part of a
+                              partial SAD of at most 16,320, so no carry leaves bit 13 and
+                              the two bits are never set together. The mutant passed a
+                              directed case with weighted bests in column 12 of every tile
+                              and SADs of 8,393 to 12,156. The equivalence tool gave no
+                              answer in a budget of 3,600 s.
+Control survivors in the      Two control mutants of ``tile_control`` survive the tile's
+tile                          bench: ``rst_n`` stuck at 1 for ``t5_valid`` (93) and
+                              ``t0_valid`` stuck at 1 (104). They are within the check's
+                              bar and have not been analysed.
+Port reset register           The stream ports' own reset register decides a port edge only
+                              after a one-cycle pulse on ``rst_n``. For longer pulses the
+                              synchronizer output closes the ports at assertion and the
+                              ready and valid flops keep them closed through release edge 4,
+                              so a delay of that register is caught only by the one-cycle
+                              pulse of ``+test=resets``.
+Tile cost bits                The bench checks cost bits 19 to 16 of every result. It does
+                              not see ``best_cost`` of each tile, because the sign-off fails
+                              a bench that binds into the design, so a tile cost of 2^16 or
+                              more that never becomes a block's best would pass.
+SRAM start state              In the random-start runs the simulator gives all 256 words of
+                              each SRAM model one random value.
 ============================  ==============================================================
 
 
@@ -809,7 +922,8 @@ Late core reset at ports      The bench does not catch a core reset that reaches
 ========================
 
 The sizes and floorplan figures of this document come from the run records in
-``runs/``, listed below. The top's routed figures come from run 06, which signed off both levels.
+``runs/``, listed below. The routed figures of both levels come from run 07, the
+sign-off at commit 919a2d5.
 
 ==========================  ===================================================================
 Record                      Figures taken
@@ -820,7 +934,10 @@ Record                      Figures taken
                             top cells, the top's IR drop estimate
 04-first-mutants.rst        first mutant figures
 05-tile-signoff.rst         tile cells and utilization, IR drop, power, clock tree, mutants
-06-release-signoff.rst      top die and spine, both levels' sign-off figures, flat timing
+06-release-signoff.rst      bench figures, flat timing before the tile was sized again
+07-closure-signoff.rst      tile outline and utilization, hold buffers, top die and spine,
+                            both levels' sign-off figures, IR drop at the bump feed points,
+                            flat timing, read-back of the hand-off
 signoff.csv                 figures of the last recorded sign-off of each level
 ==========================  ===================================================================
 
@@ -830,9 +947,6 @@ The following figures are estimates:
   typical timing view only, which stands in at every corner with a 10 % derate,
 * the power of the SRAMs, taken at 4 mW each, and every power and IR drop figure of
   the top that includes it,
-* the top's static IR drop. Sign-off gives 1.05 % (run 06), fed over every M9 pin
-  shape, which understates it, and the flow's estimate with 16 um bumps every 50.4 um
-  gave 1.62 % on VDD and 1.38 % on VSS at placement,
 * the top's timing in run 03, which used views of a placed tile abstract,
 * the reference model's cycle counts in ``tests/cases/README.rst``.
 
@@ -846,18 +960,21 @@ cycles, and the activity for power comes from a run without cell delays.
 14 RTL freeze
 =============
 
-The RTL is frozen at the state that run 06 signed off. The last change that the runs
-called for gave the top 12 scan chains of its own, because its 5,325 flops on ``clk``
-need 11 chains of at most 500 (run 03). The frozen outlines are listed below.
+The RTL is frozen at the state that run 06 signed off, and run 07 left it
+unchanged. The last change that the runs called for gave the top 12 scan chains of its
+own, because its 5,325 flops on ``clk`` need 11 chains of at most 500 (run 03). The
+outlines are listed below against the die-area goals of the locked limits.
 
-==========  =======================  ==========================================================
-Level       Outline                  Derivation
-==========  =======================  ==========================================================
-sad_tile    93.744 x 95.040 um       (4,198.3 + 409.3) um2 x 1.12 / 0.62 = 8,323 um2 of core,
-                                     61.1 % used after the tree and repair (run 05)
-callao_ime  409.104 x 274.320 um     4 tiles, 3 channels of 9.936 um and 2 margins of 2.160 um
-                                     wide, 2 tiles, a 79.92 um spine and 2 margins high (run 06)
-==========  =======================  ==========================================================
+==========  =======================  =============  ==================================================
+Level       Outline                  Area goal      Derivation
+==========  =======================  =============  ==================================================
+sad_tile    89.424 x 92.880 um,      8,710 um2      (4,198.3 + 409.3) um2 x 1.07 / 0.62 = 7,952 um2
+            8,305.7 um2                             of core, 62.74 % used after the tree and repair
+                                                    (run 07)
+callao_ime  391.824 x 270.000 um,    110,500 um2    4 tiles, 3 channels of 9.936 um and 2 margins of
+            105,792 um2                             2.160 um wide, 2 tiles, the spine and 2 margins
+                                                    high (run 07)
+==========  =======================  =============  ==================================================
 
 A later change to the RTL needs a reason from a report, a review or a failing test,
 and a change to the architecture is reviewed again as the design review records.

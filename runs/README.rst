@@ -3,7 +3,7 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS for setup and at the worst
-corner for hold, in ps. Area is the placed cell area of the level's own cells (for run 06, the top's). The
+corner for hold, in ps. Area is the placed cell area of the level's own cells (for runs 06 and 07, the top's). The
 record of each run is the file of the same number.
 
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
@@ -15,7 +15,11 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 04   callao_ime  RTL (mutants)   n/a     n/a     n/a     n/a       n/a    n/a       04-first-mutants.rst
 05   sad_tile    sign-off        +15.9   0       +10.6   none      0      5,161     05-tile-signoff.rst
 06   both        sign-off        +22.2   0       +12.4   none      0      4,854     06-release-signoff.rst
+07   both        sign-off        +4.8    0       +10.1   206 gc    0      4,893     07-closure-signoff.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
+
+Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of
+run 07, which detailed routing cleared with no violation.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
 which the sign-off command compares with every later run.

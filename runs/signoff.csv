@@ -5,33 +5,33 @@ callao_ime,bench_cycles_per_block,160.09
 callao_ime,bench_first_result_cycles,768
 callao_ime,bench_steady_end_ns,5492
 callao_ime,bench_steady_start_ns,1091.2
-callao_ime,cell_area_um2,4853.49
-callao_ime,core_area_um2,31476
-callao_ime,die_area_um2,112225
+callao_ime,cell_area_um2,4892.77
+callao_ime,core_area_um2,30132.3
+callao_ime,die_area_um2,105792
 callao_ime,excepted_endpoints,0
-callao_ime,exceptions,2
-callao_ime,hold_slack_ns,0.012401
+callao_ime,exceptions,1
+callao_ime,hold_slack_ns,0.010078
 callao_ime,period_ns,0.833
-callao_ime,power_mw,212.71
-callao_ime,setup_slack_ns,0.022206
-callao_ime,synth_cells,15969
-callao_ime,timed_endpoints,32256
-callao_ime,wire_length_um,674165
+callao_ime,power_mw,211.579
+callao_ime,setup_slack_ns,0.004846
+callao_ime,synth_cells,16012
+callao_ime,timed_endpoints,37689
+callao_ime,wire_length_um,674587
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09
 sad_tile,bench_first_result_cycles,768
 sad_tile,bench_steady_end_ns,5492
 sad_tile,bench_steady_start_ns,1091.2
-sad_tile,cell_area_um2,5160.75
-sad_tile,core_area_um2,8506.32
-sad_tile,die_area_um2,8909.43
+sad_tile,cell_area_um2,4932.79
+sad_tile,core_area_um2,7916.59
+sad_tile,die_area_um2,8305.7
 sad_tile,excepted_endpoints,0
-sad_tile,exceptions,2
-sad_tile,hold_slack_ns,0.010639
+sad_tile,exceptions,1
+sad_tile,hold_slack_ns,0.008385
 sad_tile,period_ns,0.833
-sad_tile,power_mw,16.4278
-sad_tile,setup_slack_ns,0.015885
+sad_tile,power_mw,16.3061
+sad_tile,setup_slack_ns,0.030517
 sad_tile,synth_cells,26099
-sad_tile,timed_endpoints,22696
-sad_tile,wire_length_um,170708
+sad_tile,timed_endpoints,28375
+sad_tile,wire_length_um,172361

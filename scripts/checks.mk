@@ -296,3 +296,15 @@ report-scan-enable:
 	 done; done; exit $$status
 
 .PHONY: report-scan-enable
+
+# Least slack between clk and axil_clk at the top, in both modes at SS and
+# FF, with the 40 ps pin skew allowance of the constraints
+report-clock-pair:
+	@mkdir -p $(CHECKS)/clock_pair
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	   SLACK_MODE=$$mode SLACK_CORNER=$$corner BUILD=$(BUILD) $(STA) -no_init -exit scripts/clock_pair_slack.tcl \
+	     > $(CHECKS)/clock_pair/$${mode}_$$corner.log 2>&1 || status=1; \
+	   grep '^CLOCKS' $(CHECKS)/clock_pair/$${mode}_$$corner.log || status=1; \
+	 done; done; exit $$status
+
+.PHONY: report-clock-pair
