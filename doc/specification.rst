@@ -625,10 +625,10 @@ the tile's 1 % at the placed power estimate, so the pitch is 2.7 um. The top's M
 lands on the tiles' M6 straps, and M5 straps over each SRAM reach its M4 supply
 bars. The sign-off takes M8 and M9 at the kit's sheet resistance, which is far above
 the flow's extraction rules. With straps of each rail every 21.6 um on M8 and
-10.8 um on M9, the bump-fed drop was 2.05 % with the tiles at their own power, over
-the top's 2 % (run 07, first layout). Straps of 1.6 um every 5.4 um on both layers,
-with 1.1 um between the rails, brought it under 1 %. M8 and M9 carry no signal, so
-the denser straps cost no routing.
+10.8 um on M9, the bump-fed drop of a first layout exceeded the top's 2 % with the
+tiles at their own power (run 07 record). Straps of 1.6 um every 5.4 um on both
+layers, with 1.1 um between the rails, bring it within that share. M8 and M9 carry
+no signal, so the denser straps cost no routing.
 
 The top's sign-off feeds ``VDD`` and ``VSS`` at points on the M9 straps under 16 um
 bump pads, a pad of each rail every 50.4 um in x and y, with the ``VSS`` pads offset

@@ -92,6 +92,13 @@ straps of run 06 and the tiles at their own 16.3 mW, that feed dropped 2.05 %. M
 M9 straps of each rail every 5.4 um brought it to 1.13 % (``VDD``) and 1.09 %
 (``VSS``). With the tile's own 0.16 %, the engine drops 1.29 % against 3 % a rail.
 
+The exceptions, case analyses and allowed items of both levels were read against
+their written reasons. Besides the crossing of cost bits 16 to 19, now named bit by
+bit, none was wider than its reason: the functional modes' case analysis on
+``scan_en``, the layout flows' six-cycle bound on it, the constant AXI4-Lite
+responses, the unread AXI4-Lite inputs, the tile's constant cost bits, and the scan
+ports inserted in layout with ``scan_en`` held low.
+
 4 Figures
 =========
 
