@@ -130,6 +130,10 @@ The run 06 SLVT shares counted the placed netlists and run 07's the routed ones.
 clock pair figures come from ``make report-clock-pair``, the least over both
 directions and modes.
 
+The comparison of each routed netlist with the RTL left 19 of 16,889 compare points
+in the tile and 34 of 21,689 at the top resting on 20,000 random cycles instead of a
+proof, as the sign-off noted.
+
 Not shown by this run: the lock comparison (the checkout had no locked copy beside
 it), the SRAM's paths and power beyond its typical view, device-level LVS, and DRC
 outside the deck's sample of windows. The top's setup margin of 4.8 ps is the

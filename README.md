@@ -76,6 +76,9 @@ Open items and known weaknesses:
 * The testbench checks cost bits 19 to 16 at the result port, not at each tile's
   `best_cost`, because the sign-off fails a bench that binds into the design.
   Section 12.4 lists this and the testbench's other known weaknesses.
+* The sign-off's comparison of each routed netlist with the RTL rests on 20,000
+  random cycles at 19 of 16,889 compare points in the tile and 34 of 21,689 at
+  the top, and proves the rest.
 * The top's setup margin is 4.8 ps at SS, the smallest of run 07. Its global
   route left 206 gcell edges over capacity, which detailed routing cleared with
   no violation.
