@@ -152,6 +152,7 @@ scan_run = ( rm -rf $(2); mkdir -p $(2); \
 
 define scan_rules
 check-scan-$(1):
+	@mkdir -p $(CHECKS)
 	@$$(call scan_run,$(1),$(CHECKS)/scan_$(1),$$(call scan_netlist,$(1)),$$(call scan_order,$(1))) 2>&1 | tee $(CHECKS)/scan_$(1).log
 
 # Two flops of the level's first chain change places in a copy of the
