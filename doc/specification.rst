@@ -938,6 +938,7 @@ Record                      Figures taken
 07-closure-signoff.rst      tile outline and utilization, hold buffers, top die and spine,
                             both levels' sign-off figures, IR drop at the bump feed points,
                             flat timing, read-back of the hand-off
+08-release-1.0.rst          release 1.0 at the release bars, read-back of the hand-off
 signoff.csv                 figures of the last recorded sign-off of each level
 ==========================  ===================================================================
 

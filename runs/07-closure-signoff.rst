@@ -1,6 +1,6 @@
-=================================================
-07 Tile at 62 %, bump feed and scan_en, signed off
-=================================================
+====================================================
+ 07 Tile at 62 %, bump feed and scan_en, signed off
+====================================================
 
 ``make THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff`` ran on a clean
 checkout of commit 919a2d5. It rebuilt both levels from synthesis to GDS, signed off

@@ -16,6 +16,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 05   sad_tile    sign-off        +15.9   0       +10.6   none      0      5,161     05-tile-signoff.rst
 06   both        sign-off        +22.2   0       +12.4   none      0      4,854     06-release-signoff.rst
 07   both        sign-off        +4.8    0       +10.1   206 gc    0      4,893     07-closure-signoff.rst
+08   both        release         +4.8    0       +10.1   206 gc    0      4,893     08-release-1.0.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

@@ -17,7 +17,8 @@ under the crossings on M7 (violet). It is drawn by `make picture`
 ## Targets and results
 
 The figures below come from run 07, one `make signoff` with `--record` on a clean
-checkout of commit 919a2d5 (`runs/07-closure-signoff.rst`). Slack is at SS for setup and at FF for hold,
+checkout of commit 919a2d5 (`runs/07-closure-signoff.rst`). The release run 08, on
+commit a0bb180 with the same layout inputs, gave the same figures. Slack is at SS for setup and at FF for hold,
 with extracted parasitics, 5 % OCV and the specification's uncertainty.
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
@@ -41,8 +42,13 @@ with extracted parasitics, 5 % OCV and the specification's uncertainty.
 
 ## Status
 
-Run 07 gave SIGNOFF PASS at both levels, and every own check passed. The RTL has
-been frozen since run 06. `signoff/pending` holds no rows.
+Release 1.0 is commit a0bb180, tagged `v1.0`. Run 08 (`runs/08-release-1.0.rst`)
+ran `make signoff` with `--release` on a clean checkout of it and gave SIGNOFF PASS
+at both levels at the release bars, with every own check passing and every figure
+equal to run 07's record. `make handoff` and `make readback` then ran on that
+checkout. The RTL has been frozen since run 06. `signoff/pending` holds no rows.
+
+Run 07 gave SIGNOFF PASS at both levels, and every own check passed.
 
 Closed since run 06:
 
