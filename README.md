@@ -18,8 +18,9 @@ under the crossings on M7 (violet). It is drawn by `make picture`
 
 The figures below come from run 07, one `make signoff` with `--record` on a clean
 checkout of commit 919a2d5 (`runs/07-closure-signoff.rst`). The release run 08, on
-commit a0bb180 with the same layout inputs, gave the same figures. Slack is at SS for setup and at FF for hold,
-with extracted parasitics, 5 % OCV and the specification's uncertainty.
+commit a0bb180 with the same layout inputs, gave the same figures. Slack is at SS
+for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
+specification's uncertainty.
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
 |---|---|---|---|---|
@@ -31,7 +32,7 @@ with extracted parasitics, 5 % OCV and the specification's uncertainty.
 | Latency, last SRAM read to result | at most 17, same in every tile | | 11 cycles, 7 in every tile | `make check-latency` |
 | Cells | tile 27,000, top 15,000 own | 26,099 synthesized | 16,012 synthesized, 224,657 in all levels | sign-off `size` |
 | Tile utilization | 62 % | 62.74 % (band 62.0 to 63.48 %) | | `make check-utilization` |
-| Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um | 391.824 x 270.000 um | floorplan report |
+| Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um, 8,306 um2 | 391.824 x 270.000 um, 105,792 um2 | sign-off `goals` |
 | Channels between tiles | at most 10 um | | 9.936 um | `make check-callao_ime` |
 | SLVT share | at most 25 % a level | 10.9 % | 17.2 % | `make check-slvt-LEVEL` |
 | Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.13 %, `VSS` 1.09 % (estimate) | sign-off `ir`, bump feed points |
