@@ -27,6 +27,7 @@ sad_tile_STAGES   := floorplan scan place cts route finish
 sad_tile_CHECKED  := place
 
 -include flow/callao_ime.mk
+-include flow/callao_ime_eco1.mk
 
 #------------------------------------------------------------------------------
 # Content stamps
