@@ -66,3 +66,36 @@ $(ECO_DIR)/count/synth.v: $(ECO_DIR)/count/inputs.stamp $(TILE_VIEWS)/sad_tile_s
 synth-$(ECO): $(ECO_DIR)/synth/synth.v $(ECO_DIR)/count/synth.v
 
 .PHONY: eco-src synth-$(ECO)
+
+#------------------------------------------------------------------------------
+# ECO on the routed 1.0 top
+#------------------------------------------------------------------------------
+
+# The stage reads the 1.0 top's final layout, which stays as the 1.0 flow
+# left it, and the counter's gates. The patched top's netlist gives only the
+# register names.
+ECO_START      := $(BUILD)/callao_ime/final
+ECO_RELEASE    := $(ECO_START)/final.odb $(BUILD)/callao_ime/place/chains.txt
+ECO_SCRIPTS     = flow/$(ECO)/eco.tcl $(callao_ime_SDC) $(callao_ime_FLOW)
+ECO_STAGE       = $(subst flow/stages/eco.tcl,flow/$(ECO)/eco.tcl,$(call run_stage,eco,callao_ime,$(ECO_START)/,$(ECO_DIR)/eco))
+
+$(ECO_DIR)/eco/inputs.stamp: $(BUILD)/callao_ime/finish/finish.odb $(ECO_DIR)/count/synth.v $(ECO_DIR)/synth/synth.v FORCE
+	$(call content_stamp,$(ECO_RELEASE) $(ECO_DIR)/count/synth.v $(ECO_DIR)/synth/synth.v $(ECO_SCRIPTS),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/final/final.odb: $(ECO_DIR)/eco/inputs.stamp
+	@echo "ECO of callao_ime"
+	@$(ECO_STAGE) > $(ECO_DIR)/eco/eco.log 2>&1 \
+	  || { mv -f $@ $@.failed 2>/dev/null; echo "failed, see $(ECO_DIR)/eco/eco.log"; tail -25 $(ECO_DIR)/eco/eco.log; exit 1; }
+	@cat $(ECO_DIR)/eco/eco.rpt
+
+eco-$(ECO): $(ECO_DIR)/final/final.odb
+
+# The ECO's final DEF streamed as the 1.0 top's is.
+$(ECO_DIR)/final/callao_ime.gds: $(ECO_DIR)/final/final.odb $(TILE_GDS) flow/callao_ime/merge_gds.py flow/merge_gds.py
+	@echo "GDS of $(ECO)"
+	@$(PYTHON) flow/callao_ime/merge_gds.py $(@D)/final.def $@ > $(@D)/merge_gds.log 2>&1 $(call keep_log,$(@D)/merge_gds.log)
+	@tail -1 $(@D)/merge_gds.log
+
+gds-$(ECO): $(ECO_DIR)/final/callao_ime.gds
+
+.PHONY: eco-$(ECO) gds-$(ECO)
