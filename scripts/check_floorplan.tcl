@@ -68,10 +68,29 @@ if {[info exists die_margin]} {
   set die_box [$block getDieArea]
   set core_area [expr {([um [$die_box dx]] - 2 * $die_margin) * ([um [$die_box dy]] - 2 * $die_margin)}]
 }
+# Fill cells of a routed DEF are not counted, and a routed DEF's cells
+# already hold the tree and the repairs, so nothing more is expected of
+# them.
+set fill_masters {}
+foreach cell $filler_cells {
+  foreach tag $vt_tags {
+    lappend fill_masters [regsub {_L$} $cell _$tag]
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set growth [expr {$routed ? 1.0 : $place_to_final}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getName] in $fill_masters} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -80,10 +99,10 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {($cell_area + $macro_area) / $core_area}]
-set final  [expr {($cell_area * $place_to_final + $macro_area) / $core_area}]
+set final  [expr {($cell_area * $growth + $macro_area) / $core_area}]
 set macro_note [expr {$macro_area > 0 ? [format ", macros %.1f%% of it" [expr {100 * $macro_area / $core_area}]] : ""}]
 verdict utilization [expr {$placed <= $util_target && abs($final - $util_target) <= $util_band}] \
-  [format "placed %.1f%%, %.1f%% expected after the tree, target %.0f%%%s" \
+  [format "%s %.1f%%, %.1f%% expected after the tree, target %.0f%%%s" [expr {$routed ? "routed" : "placed"}] \
     [expr {100 * $placed}] [expr {100 * $final}] [expr {100 * $util_target}] $macro_note]
 
 #------------------------------------------------------------------------------
@@ -199,15 +218,24 @@ foreach net [$block getNets] {
       if {[$layer getRoutingLevel] > $supply_level} { lappend too_high [$layer getName] }
     }
   }
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend too_high [[$shape getTechLayer] getName]
+}
+
+# Signal wires are read from the DEF's routes, since the database gives no
+# shape walk of a wire to Tcl.
+set in [open $dir/$stage.def]
+set in_nets 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} break
+  if {!$in_nets} continue
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_level} {
+      lappend too_high $layer
     }
   }
 }
+close $in
 foreach pin $pin_layers {
   if {[[[ord::get_db_tech] findLayer $pin] getRoutingLevel] > $top_level} { lappend too_high $pin }
 }

@@ -309,3 +309,67 @@ report-clock-pair:
 	 done; done; exit $$status
 
 .PHONY: report-clock-pair
+
+#------------------------------------------------------------------------------
+# Release 1.1 ECO top
+#------------------------------------------------------------------------------
+
+# The same checks on the patched RTL and the ECO layout, with the 1.0 tiles.
+# Each reads what the ECO's build left and builds nothing but the patched
+# sources.
+ECO_CHECK_RTL   = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_NETLIST    ?= $(ECO_DIR)/final/final.v
+ECO_CHAINS     ?= $(ECO_DIR)/eco/chains.txt
+
+check-latency-eco1: $(ECO_SRC)/done
+	@mkdir -p $(CHECKS)/latency_eco1
+	@$(call latency_build,$(CHECKS)/latency_eco1,$(ECO_CHECK_RTL))
+	@$(call latency_run,$(CHECKS)/latency_eco1) 2>&1 | tee $(CHECKS)/latency_eco1/run.log | grep -v -e '^block ' -e '^- '
+	@grep -E '^LATENCY (PASS|FAIL)' $(CHECKS)/latency_eco1/run.log | tail -1
+
+check-xreset-eco1: $(ECO_SRC)/done
+	@mkdir -p $(CHECKS)/xreset_eco1
+	@$(call xreset_run,$(CHECKS)/xreset_eco1,$(ECO_CHECK_RTL)) 2>&1 | tee $(CHECKS)/xreset_eco1/run.log
+	@grep -E '^XRESET (PASS|FAIL)' $(CHECKS)/xreset_eco1/run.log | tail -1
+
+check-slvt-eco1:
+	@BUILD=$(BUILD) tclsh scripts/check_slvt.tcl callao_ime $(ECO_NETLIST)
+
+check-scan-eco1:
+	@mkdir -p $(CHECKS)
+	@$(call scan_run,callao_ime,$(CHECKS)/scan_eco1,$(ECO_NETLIST),$(ECO_CHAINS)) 2>&1 | tee $(CHECKS)/scan_eco1.log
+
+# The floorplan check reads a stage's DEF beside its chains, so the ECO's
+# final DEF and chains are linked into a folder of their own.
+ECO_FLOORPLAN  := $(CHECKS)/floorplan_eco1/final
+
+check-floorplan-eco1:
+	@rm -rf $(ECO_FLOORPLAN) && mkdir -p $(ECO_FLOORPLAN)
+	@ln -s $(abspath $(ECO_DIR)/final/final.def) $(ECO_FLOORPLAN)/final.def
+	@ln -s $(abspath $(ECO_CHAINS)) $(ECO_FLOORPLAN)/chains.txt
+	@FLOW_LEVEL=callao_ime CHECK_DIR=$(ECO_FLOORPLAN) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(CHECKS)/floorplan_eco1.log
+
+check-flat-eco1:
+	@mkdir -p $(CHECKS)/flat_eco1
+	@export FLAT_TOP=$(ECO); $(call flat_run,$(CHECKS)/flat_eco1,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_eco1.log
+
+checks-eco1: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 \
+             check-result-count
+
+.PHONY: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 checks-eco1
+
+# Register arrivals of each clock, hold buffers sorted by the clocks of their
+# paths, and the worst paths between the clocks (setup at SS, hold at FF), on
+# the routed 1.0 top and on the ECO top, with the parasitics of their last
+# sign-off runs. The figures go into the specification.
+report-crossings:
+	@mkdir -p $(CHECKS)/crossings
+	@status=0; for top in callao_ime $(ECO); do for corner in SS FF; do \
+	   CROSSING_TOP=$$top CROSSING_CORNER=$$corner BUILD=$(BUILD) \
+	     $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/crossing_buffers.tcl \
+	     > $(CHECKS)/crossings/$${top}_$$corner.log 2>&1 || status=1; \
+	   grep '^CROSSINGS' $(CHECKS)/crossings/$${top}_$$corner.log || status=1; \
+	 done; done; exit $$status
+
+.PHONY: report-crossings

@@ -33,8 +33,10 @@ proc elapsed {} {
 # Inputs
 #------------------------------------------------------------------------------
 
+# FLAT_TOP names the top's build folder, callao_ime or the ECO's.
+set top_dir      [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "callao_ime"}]
 set tile_netlist $build/sad_tile/final/final.v
-set top_netlist  $build/callao_ime/final/final.v
+set top_netlist  $build/$top_dir/final/final.v
 # FLAT_PARASITICS names a folder with one SPEF a level, which then serves
 # both corners. Otherwise the last sign-off runs' parasitics are read.
 if {[info exists ::env(FLAT_PARASITICS)]} {
@@ -42,7 +44,7 @@ if {[info exists ::env(FLAT_PARASITICS)]} {
   set top_spef   $::env(FLAT_PARASITICS)/callao_ime.spef
 } else {
   set tile_spef  $build/signoff/sad_tile/parasitics/$corner.spef
-  set top_spef   $build/signoff/callao_ime/parasitics/$corner.spef
+  set top_spef   $build/signoff/$top_dir/parasitics/$corner.spef
 }
 
 foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc_file] {

@@ -44,23 +44,29 @@ proc need {file} {
 #------------------------------------------------------------------------------
 
 # Setup is read at the slow corner and hold at the fast one, as sign-off
-# judges them.
+# judges them. Sign-off times no typical corner, so there both are read and
+# held to a positive slack alone.
 switch -- $role {
-  slow    { set side setup; set path max; set kit_corner SS }
-  fast    { set side hold;  set path min; set kit_corner FF }
-  default { fail "corner must be slow or fast" }
+  slow    { set sides {setup}; set kit_corner SS }
+  fast    { set sides {hold};  set kit_corner FF }
+  typical { set sides {setup hold}; set kit_corner TT }
+  default { fail "corner must be slow, typical or fast" }
 }
 
-set report_json $signoff/$level/report.json
-need $report_json
-set in [open $report_json]
-set figures [dict get [json::json2dict [read $in]] figures]
-close $in
-set key ${side}_slack_${mode}_${kit_corner}_ns
-if {![dict exists $figures $key]} {
-  fail "$report_json has no figure $key"
+set signoff_slack [dict create]
+if {$role ne "typical"} {
+  set report_json $signoff/$level/report.json
+  need $report_json
+  set in [open $report_json]
+  set figures [dict get [json::json2dict [read $in]] figures]
+  close $in
+  set side [lindex $sides 0]
+  set key ${side}_slack_${mode}_${kit_corner}_ns
+  if {![dict exists $figures $key]} {
+    fail "$report_json has no figure $key"
+  }
+  dict set signoff_slack $side [expr {1000.0 * [dict get $figures $key]}]
 }
-set signoff_slack [expr {1000.0 * [dict get $figures $key]}]
 
 #------------------------------------------------------------------------------
 # Views
@@ -130,26 +136,38 @@ if {[regexp {[Ww]arning|[Ee]rror} $gaps]} {
 # Slack against sign-off
 #------------------------------------------------------------------------------
 
-set text [printed { report_worst_slack -$path -digits 3 }]
-if {![regexp {worst slack (?:max |min )?\s*(-?[0-9.]+)} $text -> slack]} {
-  fail "no $side slack: $text"
-}
-report_checks -path_delay $path -group_path_count 3 -fields {slew cap} -digits 1
+foreach side $sides {
+  set path [dict get {setup max hold min} $side]
+  set text [printed { report_worst_slack -$path -digits 3 }]
+  if {![regexp {worst slack (?:max |min )?\s*(-?[0-9.]+)} $text -> slack]} {
+    fail "no $side slack: $text"
+  }
+  report_checks -path_delay $path -group_path_count 3 -fields {slew cap} -digits 1
 
-set difference [expr {$slack - $signoff_slack}]
-puts [format "READBACK %-10s %-5s %-5s %-4s %8.1f ps  sign-off %8.1f ps  difference %+6.1f ps" \
-  $level $mode $side $role $slack $signoff_slack $difference]
+  if {![dict exists $signoff_slack $side]} {
+    puts [format "READBACK %-10s %-5s %-5s %-7s %8.1f ps" $level $mode $side $role $slack]
+    puts "READBACK NOTE $level $mode $role: sign-off times no typical corner, so $side is held to a positive slack alone"
+    if {$slack < 0} {
+      fail [format "%s slack %.1f ps is negative" $side $slack]
+    }
+    continue
+  }
 
-if {$slack < 0} {
-  fail [format "%s slack %.1f ps is negative" $side $slack]
-}
+  set difference [expr {$slack - [dict get $signoff_slack $side]}]
+  puts [format "READBACK %-10s %-5s %-5s %-7s %8.1f ps  sign-off %8.1f ps  difference %+6.1f ps" \
+    $level $mode $side $role $slack [dict get $signoff_slack $side] $difference]
 
-# In the tile's shift mode the timer gave 2978.3 ps of setup and 18.7 ps of
-# hold with the project's own constraints, against sign-off's 2961.8 and
-# 10.6 ps, so the shift mode is held to a positive slack alone.
-if {$mode ne "func"} {
-  puts "READBACK NOTE $level $mode $role: difference printed, not held to $tolerance ps"
-} elseif {abs($difference) > $tolerance} {
-  fail [format "%s slack %.1f ps lies %.1f ps from sign-off's, more than %.1f ps" $side $slack $difference $tolerance]
+  if {$slack < 0} {
+    fail [format "%s slack %.1f ps is negative" $side $slack]
+  }
+
+  # In the tile's shift mode the timer gave 2978.3 ps of setup and 18.7 ps of
+  # hold with the project's own constraints, against sign-off's 2961.8 and
+  # 10.6 ps, so the shift mode is held to a positive slack alone.
+  if {$mode ne "func"} {
+    puts "READBACK NOTE $level $mode $role: difference printed, not held to $tolerance ps"
+  } elseif {abs($difference) > $tolerance} {
+    fail [format "%s slack %.1f ps lies %.1f ps from sign-off's, more than %.1f ps" $side $slack $difference $tolerance]
+  }
 }
 puts "READBACK PASS $level $mode $role"
