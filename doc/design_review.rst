@@ -146,9 +146,9 @@ their record in ``runs/``.
 
 Stalls on every stream are covered by ``+test=stalls`` on ``workload``, by
 ``+test=stalls +seed=2`` on five cases in turn and by ``+test=stalls +seed=3`` on
-``sweep_swapped``. Ties are covered by ``tests/cases/ties`` in ``+test=ties``, and the
-extremes of lambda, vectors and samples by ``tests/cases/extremes`` in
-``+test=extremes``. The sweep cases give the sign-off mutant check a best at every
+``sweep_swapped``. Ties are covered by ``tests/cases/ties`` and the extremes of
+lambda, vectors and samples by ``tests/cases/extremes``, both taken in turn by
+``+test=stalls +seed=2``. The sweep cases give the sign-off mutant check a best at every
 tile, strip column and reference.
 
 The review found the following sound: the strip schedule (at most one tile result a

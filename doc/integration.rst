@@ -179,7 +179,7 @@ the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
 ``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
 lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
 ``sha256sum -c`` checks from that folder. The views of release 1.0 come from run 08, on
-commit a0bb180 (tag ``v1.0``), whose layout and figures equal run 07's, and go with
+commit a0bb180, whose layout and figures equal run 07's, and go with
 both run records. Each level hands over the files
 below.
 

@@ -8,7 +8,9 @@ CALLAO-IME (module ``callao_ime``) is an integer motion search engine. It keeps 
 against both copies, and returns the position of least rate-constrained cost. This
 document defines what is seen at its ports and registers, and at the ports of its
 hardened tile ``sad_tile``. The specification (``doc/specification.rst``) describes
-how the engine does it.
+how the engine does it. It covers releases 1.0 and 1.1, which differ only in the
+RESULTS register of section 4.3 (new in 1.1). The ports and every other rule are the
+same in both.
 
 
 1 Clocks
@@ -234,7 +236,12 @@ Addr     Name      Access  Reset         Fields
 0x00     LAMBDA    RW      0x00000000    [11:0] lambda (unsigned)
 0x04     WEIGHT    RW      0x00000001    [7:0] w (signed), [15:8] o (signed), [18:16] d
 0x08     STATUS    RO      core state    see below
+0x0C     RESULTS   RO      0 after a     [15:0] results transferred since the core reset,
+                           core reset    modulo 2^16 (new in 1.1; reads 0 in 1.0)
 =======  ========  ======  ============  ====================================================
+
+Registers are decoded from address bits 7 to 2. Every address not listed, 0x10 to
+0xFC, reads 0 and ignores writes in both releases.
 
 STATUS shows the state of the core domain at the edge at which the read address is
 transferred. Its fields are listed below.
@@ -249,6 +256,40 @@ Bits     Field
 22       a search is running
 31:23    zero
 =======  ============================================================================
+
+4.3 RESULTS (new in 1.1)
+------------------------
+
+RESULTS counts the results transferred on the result stream, so that firmware can
+see that an engine still makes progress. A result is counted at the ``clk`` edge at
+which ``res_valid`` and ``res_ready`` are both high. Bits 15 to 0 hold the count
+modulo 2^16 and bits 31 to 16 read 0. Writes are ignored. In release 1.0 the address
+reads 0.
+
+A read returns the count held at the edge at which the read address is transferred,
+as STATUS does, so a result transferred at that same edge is seen by the next read.
+Because ``axil_clk`` edges fall on every second ``clk`` edge, a result transferred at
+the ``clk`` edge between two ``axil_clk`` edges is seen by a read at the next
+``axil_clk`` edge.
+
+The count belongs to the core domain and follows the core reset of section 7.1. The
+edges of the core reset's assertion, counted in ``clk`` edges, act on it as listed
+below.
+
+===========================================  ==========================================
+Event                                        Count
+===========================================  ==========================================
+Result transferred at edge 1 or 2            counted
+Read transferred at or before edge 4         returns the count before the clear
+Edge 4                                       cleared to 0
+From edge 4 through edge 3 of the release    held at 0
+First result after the release               counted from 0
+===========================================  ==========================================
+
+A result transferred at edge 2 of the assertion is therefore counted and then lost
+with the count. The first read that must return 0 is the first one transferred
+after edge 4. A pulse shorter than the minimum reset length clears the count in the
+same way. A configuration reset alone leaves the count unchanged.
 
 
 5 Window ownership and conflicts
@@ -406,6 +447,7 @@ the block buffers, the tile pipelines, the merge and the output queue. Beats,
 blocks and results that were in the engine are lost, and the host starts both streams
 again from their first beat. LAMBDA and WEIGHT keep their values, and the AXI4-Lite
 port keeps working.
+In release 1.1 RESULTS returns to 0 (section 4.3).
 
 7.3 Configuration reset alone
 -----------------------------
@@ -415,3 +457,5 @@ AXI4-Lite transfer in progress, so a response that was pending is not given. The
 keeps the lambda of every block and the weights of every column that it has already
 taken. Blocks and columns that take their values after the reset get the reset
 values.
+In release 1.1 RESULTS keeps its count, and results transferred during the
+configuration reset are counted.

@@ -5,8 +5,8 @@
 ``make THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release signoff`` ran on a clean
 checkout of commit a0bb180, beside the locked copy of the limits. It rebuilt both
 levels from synthesis to GDS, signed off each level at the release bars, and ran the
-project's own checks. It took 38 minutes and exited 0. Commit a0bb180 is tagged
-``v1.0``.
+project's own checks. It took 38 minutes and exited 0. Commit a0bb180 is release
+1.0. The repository carries no tag for it.
 
 The sign-off command refuses ``--release`` together with ``--record``, so the record
 was written by run 07 on the same layout inputs, and this run compared every
