@@ -139,10 +139,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Abstract, netlist and a timing model a corner, from the level's latest
 # stage. LEVEL_VIEWS_FROM names another stage, for instance place for views
-# ahead of the routed tile.
+# ahead of the routed tile. LEVEL_TOP names the module where it differs from
+# the level, as for the ECO of the top, and the views carry its name.
 VIEW_CORNERS := slow typical fast
 
 define view_rules
+$(1)_TOP        ?= $(1)
 $(1)_VIEWS_FROM ?= $$($(1)_LAST)
 $(1)_VIEWS_DIR  := $$($(1)_DIR)/views
 $(1)_VIEWS_ODB  := $$($(1)_DIR)/$$($(1)_VIEWS_FROM)/$$($(1)_VIEWS_FROM).odb
@@ -150,17 +152,17 @@ $(1)_VIEWS_ODB  := $$($(1)_DIR)/$$($(1)_VIEWS_FROM)/$$($(1)_VIEWS_FROM).odb
 $$($(1)_VIEWS_DIR)/inputs.stamp: $$($(1)_VIEWS_ODB) FORCE
 	$$(call content_stamp,$$($(1)_VIEWS_ODB) flow/stages/views.tcl $$($(1)_SDC) $$($(1)_FLOW),$$($(1)_VIEWS_FROM) $$(TOOL_VERSIONS))
 
-$$($(1)_VIEWS_DIR)/$(1).lef $$($(1)_VIEWS_DIR)/$(1).v &: $$($(1)_VIEWS_DIR)/inputs.stamp
+$$($(1)_VIEWS_DIR)/$$($(1)_TOP).lef $$($(1)_VIEWS_DIR)/$$($(1)_TOP).v &: $$($(1)_VIEWS_DIR)/inputs.stamp
 	@echo "abstract and netlist of $(1) from $$($(1)_VIEWS_FROM)"
-	@FLOW_VIEW=abstract $$(call run_stage,views,$(1),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
+	@FLOW_VIEW=abstract $$(call run_stage,views,$$($(1)_TOP),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
 	  > $$(@D)/abstract.log 2>&1 $$(call keep_log,$$(@D)/abstract.log)
 
-$$($(1)_VIEWS_DIR)/$(1)_%.lib: $$($(1)_VIEWS_DIR)/inputs.stamp
+$$($(1)_VIEWS_DIR)/$$($(1)_TOP)_%.lib: $$($(1)_VIEWS_DIR)/inputs.stamp
 	@echo "$$* timing model of $(1) from $$($(1)_VIEWS_FROM)"
-	@FLOW_VIEW=$$* $$(call run_stage,views,$(1),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
+	@FLOW_VIEW=$$* $$(call run_stage,views,$$($(1)_TOP),$$(dir $$($(1)_VIEWS_ODB)),$$(@D)) \
 	  > $$(@D)/$$*.log 2>&1 $$(call keep_log,$$(@D)/$$*.log)
 
-views-$(1): $$($(1)_VIEWS_DIR)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS_DIR)/$(1)_$$(corner).lib)
+views-$(1): $$($(1)_VIEWS_DIR)/$$($(1)_TOP).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS_DIR)/$$($(1)_TOP)_$$(corner).lib)
 .PHONY: views-$(1)
 endef
 
@@ -271,33 +273,51 @@ signoff: gds-sad_tile views-sad_tile gds-callao_ime gds-callao_ime_eco1 check-bu
 #------------------------------------------------------------------------------
 
 # The top's abstract, netlist and timing models come from the same views
-# stage as the tile's, each model in a session of its own.
+# stage as the tile's, each model in a session of its own. Release 1.1 hands
+# over the ECO top, from the database that the ECO stage finished, under the
+# top's own name.
 $(eval $(call view_rules,callao_ime))
+
+callao_ime_eco1_TOP  := callao_ime
+callao_ime_eco1_DIR  := $(ECO_DIR)
+callao_ime_eco1_LAST := final
+callao_ime_eco1_SDC  := $(callao_ime_SDC)
+callao_ime_eco1_FLOW  = $(callao_ime_FLOW) $(sort $(wildcard flow/callao_ime_eco1/*.tcl))
+$(eval $(call view_rules,callao_ime_eco1))
 
 # Parasitics of the routed level, from the stage that the GDS is streamed
 # from.
 define spef_rules
+$(1)_TOP      ?= $(1)
 $(1)_SPEF_DIR := $$($(1)_DIR)/spef
 $(1)_SPEF_ODB := $$($(1)_DIR)/$$($(1)_LAST)/$$($(1)_LAST).odb
 
 $$($(1)_SPEF_DIR)/inputs.stamp: $$($(1)_SPEF_ODB) FORCE
 	$$(call content_stamp,$$($(1)_SPEF_ODB) flow/stages/spef.tcl $$($(1)_FLOW),$$($(1)_LAST) $$(TOOL_VERSIONS))
 
-$$($(1)_SPEF_DIR)/$(1).spef: $$($(1)_SPEF_DIR)/inputs.stamp
+$$($(1)_SPEF_DIR)/$$($(1)_TOP).spef: $$($(1)_SPEF_DIR)/inputs.stamp
 	@echo "parasitics of $(1) from $$($(1)_LAST)"
-	@$$(call run_stage,spef,$(1),$$(dir $$($(1)_SPEF_ODB)),$$(@D)) \
+	@$$(call run_stage,spef,$$($(1)_TOP),$$(dir $$($(1)_SPEF_ODB)),$$(@D)) \
 	  > $$(@D)/spef.log 2>&1 $$(call keep_log,$$(@D)/spef.log)
 	@test -s $$@
 
-spef-$(1): $$($(1)_SPEF_DIR)/$(1).spef
+spef-$(1): $$($(1)_SPEF_DIR)/$$($(1)_TOP).spef
 .PHONY: spef-$(1)
 endef
 
-HANDOFF_LEVELS := sad_tile callao_ime
-HANDOFF_MODES  := func shift
-HANDOFF_DIR    := $(BUILD)/handoff
+# HANDOFF_RELEASE picks the top: release 1.1 (the default) hands over the ECO
+# top, release 1.0 the top as it was signed off. The tile is the same in both.
+HANDOFF_RELEASE  ?= 1.1
+HANDOFF_TOP_1.0  := callao_ime
+HANDOFF_TOP_1.1  := callao_ime_eco1
+HANDOFF_LEVELS   := sad_tile $(HANDOFF_TOP_$(HANDOFF_RELEASE))
+HANDOFF_MODES    := func shift
+HANDOFF_DIR      := $(BUILD)/handoff
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call spef_rules,$(level))))
+# Each level's folder and files carry its module's name.
+handoff_name      = $($(1)_TOP)
+
+$(foreach level,sad_tile callao_ime callao_ime_eco1,$(eval $(call spef_rules,$(level))))
 
 # Constraints that need nothing but the timer: the level's own, read as
 # sign-off reads them on the routed database and its parasitics, with every
@@ -306,36 +326,37 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call spef_rules,$(level))))
 # do.
 define sdc_rules
 $(1)_SDC_DIR   := $$($(1)_DIR)/sdc
-$(1)_SDC_FILES := $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_SDC_DIR)/$(1)_$$(mode)_$$(corner).sdc))
+$(1)_SDC_FILES := $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(VIEW_CORNERS),$$($(1)_SDC_DIR)/$$($(1)_TOP)_$$(mode)_$$(corner).sdc))
 
-$$($(1)_SDC_DIR)/inputs.stamp: $$($(1)_SPEF_ODB) $$($(1)_SPEF_DIR)/$(1).spef FORCE
-	$$(call content_stamp,$$($(1)_SPEF_ODB) $$($(1)_SPEF_DIR)/$(1).spef flow/stages/sdc.tcl $$($(1)_SDC) $$($(1)_FLOW),$$($(1)_LAST) $$(TOOL_VERSIONS))
+$$($(1)_SDC_DIR)/inputs.stamp: $$($(1)_SPEF_ODB) $$($(1)_SPEF_DIR)/$$($(1)_TOP).spef FORCE
+	$$(call content_stamp,$$($(1)_SPEF_ODB) $$($(1)_SPEF_DIR)/$$($(1)_TOP).spef flow/stages/sdc.tcl $$($(1)_SDC) $$($(1)_FLOW),$$($(1)_LAST) $$(TOOL_VERSIONS))
 
-$$($(1)_SDC_DIR)/$(1)_%.sdc: $$($(1)_SDC_DIR)/inputs.stamp
+$$($(1)_SDC_DIR)/$$($(1)_TOP)_%.sdc: $$($(1)_SDC_DIR)/inputs.stamp
 	@echo "$$* constraints of $(1) from $$($(1)_LAST)"
-	@stem=$$*; FLOW_MODE=$$$${stem%_*} FLOW_CORNER=$$$${stem##*_} FLOW_SPEF=$$($(1)_SPEF_DIR)/$(1).spef \
-	  $$(call run_stage,sdc,$(1),$$(dir $$($(1)_SPEF_ODB)),$$(@D)) > $$(@D)/$$*.log 2>&1 $$(call keep_log,$$(@D)/$$*.log)
+	@stem=$$*; FLOW_MODE=$$$${stem%_*} FLOW_CORNER=$$$${stem##*_} FLOW_SPEF=$$($(1)_SPEF_DIR)/$$($(1)_TOP).spef \
+	  $$(call run_stage,sdc,$$($(1)_TOP),$$(dir $$($(1)_SPEF_ODB)),$$(@D)) > $$(@D)/$$*.log 2>&1 $$(call keep_log,$$(@D)/$$*.log)
 	@test -s $$@
 
 sdc-$(1): $$($(1)_SDC_FILES)
 .PHONY: sdc-$(1)
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call sdc_rules,$(level))))
+$(foreach level,sad_tile callao_ime callao_ime_eco1,$(eval $(call sdc_rules,$(level))))
 
 # $(call handoff_files,LEVEL): layout, abstract, netlist, a timing model a
 # corner, parasitics and the constraints of every mode and corner
-handoff_files = $($(1)_DIR)/final/$(1).gds $($(1)_VIEWS_DIR)/$(1).lef $($(1)_VIEWS_DIR)/$(1).v \
-                $(foreach corner,$(VIEW_CORNERS),$($(1)_VIEWS_DIR)/$(1)_$(corner).lib) \
-                $($(1)_SPEF_DIR)/$(1).spef $($(1)_SDC_FILES)
+handoff_files = $($(1)_DIR)/final/$($(1)_TOP).gds $($(1)_VIEWS_DIR)/$($(1)_TOP).lef $($(1)_VIEWS_DIR)/$($(1)_TOP).v \
+                $(foreach corner,$(VIEW_CORNERS),$($(1)_VIEWS_DIR)/$($(1)_TOP)_$(corner).lib) \
+                $($(1)_SPEF_DIR)/$($(1)_TOP).spef $($(1)_SDC_FILES)
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 	@echo "hand-off views in $(@D)"
 	@rm -rf $(@D)
-	@$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(@D)/$(level) && cp $(call handoff_files,$(level)) $(@D)/$(level)/ &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(@D)/$(call handoff_name,$(level)) && cp $(call handoff_files,$(level)) $(@D)/$(call handoff_name,$(level))/ &&) true
 	@{ echo "# MANIFEST.txt : CALLAO-IME hand-off views, written by make handoff"; \
+	   echo "# release $(HANDOFF_RELEASE): $(foreach level,$(HANDOFF_LEVELS),$(call handoff_name,$(level)) from $($(level)_DIR))"; \
 	   echo "# sha256 of each file, paths relative to this folder"; \
-	   cd $(@D) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))); \
+	   cd $(@D) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(call handoff_name,$(level))/,$(notdir $(call handoff_files,$(level))))); \
 	 } > $@.new
 	@mv -f $@.new $@
 	@cat $@
@@ -361,24 +382,29 @@ READBACK_DIR     ?= $(HANDOFF_DIR)
 READBACK_OUT     ?= $(CHECKS)/readback
 READBACK_CORNERS := slow typical fast
 
-# $(call readback_timing,DIR,LEVEL,MODE,CORNER)
+# $(call readback_timing,DIR,LEVEL,MODE,CORNER,SIGNOFF_RUN): LEVEL is the
+# folder and module, SIGNOFF_RUN the sign-off run whose figures it is held to.
 readback_timing = READBACK_DIR=$(1) READBACK_LEVEL=$(2) READBACK_MODE=$(3) READBACK_CORNER=$(4) \
-                  READBACK_SIGNOFF=$(BUILD)/signoff \
+                  READBACK_REPORT=$(BUILD)/signoff/$(5)/report.json \
                   $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/readback_timing.tcl
+
+# level:run pairs of the hand-off
+READBACK_PAIRS   = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_name,$(level)):$(level))
+READBACK_NAMES   = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_name,$(level)))
 
 # $(call readback_run,DIR,OUT_DIR) runs every part even where one fails, and
 # fails when any part failed or a session ended without a verdict.
 readback_run = ( rm -rf $(2); mkdir -p $(2); status=0; \
                  if ! ( cd $(1) && sha256sum --quiet -c MANIFEST.txt ); then \
                    echo "READBACK FAIL manifest: $(1)/MANIFEST.txt does not match the files"; status=1; fi; \
-                 for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(READBACK_CORNERS); do \
-                   log=$(2)/$${level}_$${mode}_$${corner}.log; \
-                   $(call readback_timing,$(1),$$level,$$mode,$$corner) > $$log 2>&1 || status=1; \
+                 for pair in $(READBACK_PAIRS); do for mode in $(HANDOFF_MODES); do for corner in $(READBACK_CORNERS); do \
+                   level=$${pair%%:*}; run=$${pair##*:}; log=$(2)/$${level}_$${mode}_$${corner}.log; \
+                   $(call readback_timing,$(1),$$level,$$mode,$$corner,$$run) > $$log 2>&1 || status=1; \
                    grep -E '^READBACK (FAIL|NOTE|[a-z_]+ )' $$log; \
                    if ! grep -qE '^READBACK (PASS|FAIL)' $$log; then \
                      tail -5 $$log; echo "READBACK BROKEN $$level $$mode $$corner: no verdict, see $$log"; status=1; fi; \
                  done; done; done; \
-                 $(PYTHON) scripts/readback_layout.py $(1) $(HANDOFF_LEVELS) || status=1; \
+                 $(PYTHON) scripts/readback_layout.py $(1) $(READBACK_NAMES) || status=1; \
                  exit $$status )
 
 readback: $(HANDOFF_DIR)/MANIFEST.txt
@@ -391,14 +417,14 @@ readback: $(HANDOFF_DIR)/MANIFEST.txt
 READBACK_FAULT := $(CHECKS)/readback_fault
 
 # $(call readback_copy,DIR) links every hand-off file into DIR.
-readback_copy = rm -rf $(1) && $(foreach level,$(HANDOFF_LEVELS),mkdir -p $(1)/$(level) && \
+readback_copy = rm -rf $(1) && $(foreach level,$(READBACK_NAMES),mkdir -p $(1)/$(level) && \
                 ln -s $(abspath $(HANDOFF_DIR))/$(level)/* $(1)/$(level)/ &&) true
 
 readback-fault: $(HANDOFF_DIR)/MANIFEST.txt
 	@$(call readback_copy,$(READBACK_FAULT)/period)
 	@rm -f $(READBACK_FAULT)/period/callao_ime/callao_ime_func_slow.sdc
 	$(call plant,$(HANDOFF_DIR)/callao_ime/callao_ime_func_slow.sdc,$(READBACK_FAULT)/period/callao_ime/callao_ime_func_slow.sdc,s/^(create_clock -name clk -period) 833\.0000 /$$1 733.0000 /)
-	$(call expect_failure,$(call readback_timing,$(READBACK_FAULT)/period,callao_ime,func,slow),$(READBACK_FAULT)/period.log,READBACK FAIL)
+	$(call expect_failure,$(call readback_timing,$(READBACK_FAULT)/period,callao_ime,func,slow,$(lastword $(HANDOFF_LEVELS))),$(READBACK_FAULT)/period.log,READBACK FAIL)
 	@$(call readback_copy,$(READBACK_FAULT)/size)
 	@rm -f $(READBACK_FAULT)/size/sad_tile/sad_tile.lef
 	$(call plant,$(HANDOFF_DIR)/sad_tile/sad_tile.lef,$(READBACK_FAULT)/size/sad_tile/sad_tile.lef,s/^(\s*SIZE) ([0-9.]+) BY/"$$1 " . ($$2 + 0.216) . " BY"/e)

@@ -8,7 +8,7 @@ set level     $::env(READBACK_LEVEL)
 set mode      $::env(READBACK_MODE)
 set role      $::env(READBACK_CORNER)
 set handoff   [expr {[info exists ::env(READBACK_DIR)] ? $::env(READBACK_DIR) : "build/handoff"}]
-set signoff   [expr {[info exists ::env(READBACK_SIGNOFF)] ? $::env(READBACK_SIGNOFF) : "build/signoff"}]
+set report_json $::env(READBACK_REPORT)
 
 # The hand-off SPEF is the flow's extraction, on which the top read 13.8 ps
 # less setup slack than on sign-off's own parasitics with the same netlist
@@ -55,7 +55,6 @@ switch -- $role {
 
 set signoff_slack [dict create]
 if {$role ne "typical"} {
-  set report_json $signoff/$level/report.json
   need $report_json
   set in [open $report_json]
   set figures [dict get [json::json2dict [read $in]] figures]
