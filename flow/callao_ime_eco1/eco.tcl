@@ -175,15 +175,25 @@ if {[llength $reset_copies]} {
   report_line $report "reset          inverter on QN of [$reset_flop getName]"
 }
 
-# Clock: the leaf of the core tree whose buffer stands nearest
+# Clock: of the three leaves of the core tree whose buffers stand nearest,
+# the two with the fewest sinks take eight new flops each. All 16 on one
+# leaf of 31 sinks slowed its edge to 60.4 ps at TT, over the 60 ps limit.
 set leaves {}
 foreach net [$block getNets] {
   if {[regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
     lappend leaves [list $net [distance [centre_of [driver_of $net]] $counter_spot]]
   }
 }
-set clock_leaf [lindex [lsort -integer -index 1 $leaves] 0 0]
-report_line $report "clock leaf     [$clock_leaf getName], [expr {[llength [$clock_leaf getITerms]] - 1}] sinks before"
+set nearest {}
+foreach leaf [lrange [lsort -integer -index 1 $leaves] 0 2] {
+  set net [lindex $leaf 0]
+  lappend nearest [list $net [expr {[llength [$net getITerms]] - 1}]]
+}
+set clock_leaves [lmap leaf [lrange [lsort -integer -index 1 $nearest] 0 1] { lindex $leaf 0 }]
+set clock_leaf [lindex $clock_leaves 0]
+foreach net $clock_leaves {
+  report_line $report "clock leaf     [$net getName], [expr {[llength [$net getITerms]] - 1}] sinks before"
+}
 
 #------------------------------------------------------------------------------
 # Counter netlist
@@ -258,6 +268,15 @@ foreach gate $gates {
 }
 report_line $report [format "counter        %d cells, %d registers" [llength $gates] [llength $counter_flops]]
 
+# Count bits 8 to 15 go to the second leaf.
+foreach inst $counter_flops {
+  if {[regexp {count_q\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit >= 8} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $clock_leaves 1]
+  }
+}
+
 #------------------------------------------------------------------------------
 # Transfer and read terms
 #------------------------------------------------------------------------------
@@ -316,7 +335,7 @@ for {set round 0} {$round < 40} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || $net eq $clock_leaf} continue
+      if {$net eq "NULL" || [$net isSpecial] || $net in $clock_leaves} continue
       foreach other [$net getITerms] {
         set cell [$other getInst]
         if {$cell eq $inst} continue
@@ -469,7 +488,7 @@ proc hold_release_netlist {} {
   foreach net [$::block getNets] {
     if {![$net isSpecial] && ![dict exists $changed $net]} { $net setDoNotTouch 1 }
   }
-  $::clock_leaf setDoNotTouch 1
+  foreach net $::clock_leaves { $net setDoNotTouch 1 }
 }
 
 proc free_netlist {} {
