@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=row_change",
-      "+test=rate_terms",
+      "+test=short_resets",
       "+test=weight_change",
       "+test=stalls",
       "+test=sweep",

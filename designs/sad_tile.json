@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=workload",
       "+test=row_change",
-      "+test=rate_terms",
+      "+test=short_resets",
       "+test=weight_change",
       "+test=stalls",
       "+test=sweep",

@@ -41,7 +41,7 @@ their record in ``runs/``.
      - Each pass latches its rate terms at its first row and carries them to T3, so
        no pass takes another pass's terms. This replaces the plan's double-buffered
        terms selected by a strip and block tag.
-     - ``tests/cases/rate_terms`` in ``+test=rate_terms`` and ``+test=stalls
+     - ``tests/cases/rate_terms`` in ``+test=short_resets`` and ``+test=stalls
        +seed=2``, and ``tests/cases/sweep`` and ``sweep_swapped``, whose bests fall
        on every tile
    * - R3

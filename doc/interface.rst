@@ -436,8 +436,11 @@ Release: first transfer can complete                           5
 A transfer completed at edge 2 of the assertion is lost with the rest of the domain's
 state. The minimum reset length is 4 ``clk`` cycles for ``rst_n`` and 4 ``axil_clk``
 cycles for ``axil_rst_n``. For a shorter pulse, down to one cycle, the ports are held
-low from edge 3 of the assertion through edge 4 of the release. The testbench checks
-pulses of 1 to 4 cycles on each reset.
+low from edge 3 of the assertion through edge 4 of the release. Once the synchronizer
+has taken it, a shorter pulse has the outcome of a reset of the minimum length,
+because every control and valid flop takes the reset from the pipeline register at
+one edge. The testbench checks pulses of 1 to 4 cycles on each reset, and one-cycle
+core resets while a block runs.
 
 7.2 Core reset alone
 --------------------

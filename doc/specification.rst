@@ -772,8 +772,10 @@ the tile. The runs are listed below.
        block
    * - ``+test=row_change``
      - reference stream at half rate, then with random gaps of 1 to 4 cycles
-   * - ``+test=rate_terms``
-     - back-to-back blocks, best in dy 24 to 31
+   * - ``+test=short_resets``
+     - one-cycle core resets at 8 successive cycles of a block's first strip, each
+       followed by the first block of ``extremes``, then case ``rate_terms``
+       (back-to-back blocks, best in dy 24 to 31)
    * - ``+test=weight_change``
      - every shift d, and fails unless a WEIGHT write meets a waiting fill
    * - ``+test=stalls``
@@ -899,10 +901,27 @@ Survivor in the tile          In T3, carry bit 13 of the first rate compressor (
                               directed case with weighted bests in column 12 of every tile
                               and SADs of 8,393 to 12,156. The equivalence tool gave no
                               answer in a budget of 3,600 s.
-Control survivors in the      Two control mutants of ``tile_control`` survive the tile's
-tile                          bench: ``rst_n`` stuck at 1 for ``t5_valid`` (93) and
-                              ``t0_valid`` stuck at 1 (104). They are within the check's
-                              bar and have not been analysed.
+Control survivors in the      Two control mutants of ``tile_control`` survived the tile's
+tile                          bench before ``+test=short_resets`` was added. With the reset
+                              of ``t5_valid`` lost (93), a single reset edge copies
+                              ``t4_valid`` into ``t5_valid``. A reset of two or more edges
+                              then clears ``best_valid`` and changes only the held result,
+                              which the merge does not read. A one-cycle pulse on ``rst_n``
+                              gives the tiles one reset edge. Where it meets a pass in T4,
+                              the tile raises ``best_valid`` after the reset and the merge
+                              starts the next block from that stale minimum.
+                              ``+test=short_resets`` applies the pulse at 8 successive
+                              cycles of a first strip, which meets T4 of every tile once,
+                              and checks the first block of ``extremes`` after each, so it
+                              catches the mutant. ``t0_valid`` stuck at 1 (104) still
+                              survives. It clocks the T1 and T2 registers of every column in
+                              every cycle, which would add a row twice if ``row_valid`` fell
+                              inside a pass. The sequencer sends the 39 rows of each strip
+                              and the four strips of a block on successive cycles with no
+                              stall, and a core reset restarts the block. The rows of a pass
+                              are therefore never apart, each pass clears its accumulator at
+                              its first row, and T3 takes the sums only at its last row. No
+                              input at the top's ports can show this mutant.
 Port reset register           The stream ports' own reset register decides a port edge only
                               after a one-cycle pulse on ``rst_n``. For longer pulses the
                               synchronizer output closes the ports at assertion and the

@@ -1765,6 +1765,69 @@ module callao_tb;
     $display("reset_phase: %0d resets applied", combos);
   endtask
 
+  // --------------------------------------------------------------------------
+  // One-cycle core reset in the tile pipelines
+  // --------------------------------------------------------------------------
+  // A one-cycle pulse gives the tiles a single reset edge, which must clear
+  // every valid flop of their pipelines. It falls while the first block of
+  // ties runs, where every candidate costs 0. The first block of extremes
+  // costs 31,420 everywhere, so a tile result that outlives the pulse would
+  // become its result. Eight successive delays put the reset edge on the last
+  // stages of each tile once.
+  localparam int PULSE_DELAY = 30;
+  localparam int PULSE_STEPS = 8;
+
+  task automatic short_pulse(input int delay);
+    int beats;
+    int last_beat;
+    load_case("ties");
+    res_begin_pass();
+    start_pass(1'b0);
+
+    // last beat of the nine columns that the first block reads
+    beats = 0;
+    for (last_beat = 0; last_beat < ref_lines.size(); last_beat++) begin
+      if (ref_lines[last_beat][79:76] == 4'h0) beats++;
+      if (beats == 9 * 64) break;
+    end
+    wait (ref_active && ref_line > last_beat);
+
+    // Offers stay up through release edge 1, at which a port may still
+    // take them, so the streams stop only after the pin has risen.
+    repeat (delay) @(negedge clk);
+    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n <= 1'b1;
+    stop_streams();
+    repeat (RESUME_EDGE + 2) @(posedge clk);
+
+    load_case("extremes");
+    res_begin_pass();
+    start_pass(1'b0);
+    wait_results(1);
+
+    // rest of the case dropped by a minimum reset
+    @(negedge clk);
+    rst_n <= 1'b0;
+    fork
+      stop_streams();
+    join_none
+    repeat (MIN_RESET) @(negedge clk);
+    rst_n <= 1'b1;
+    while (ref_active || blk_active) @(negedge clk);
+    res_begin_pass();
+    repeat (RESUME_EDGE + 2) @(posedge clk);
+  endtask
+
+  task automatic test_short_resets();
+    string traffic;
+    traffic = (case_name == "") ? "rate_terms" : case_name;
+    for (int step = 0; step < PULSE_STEPS; step++) short_pulse(PULSE_DELAY + step);
+    $display("short_resets: %0d one-cycle core resets applied", PULSE_STEPS);
+    load_case(traffic);
+    run_case({traffic, " after short resets"});
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1804,6 +1867,7 @@ module callao_tb;
       "stalls":        test_stalls();
       "resets":        test_resets();
       "reset_phase":   test_reset_phase();
+      "short_resets":  test_short_resets();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
