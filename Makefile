@@ -204,6 +204,7 @@ picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
 #------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/checks_eco1.mk
 
 #------------------------------------------------------------------------------
 # Supply feed points of the top

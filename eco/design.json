@@ -62,14 +62,14 @@
     "plusargs": [
       "+test=workload",
       "+test=row_change",
-      "+test=rate_terms",
+      "+test=results +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=short_resets",
       "+test=weight_change",
       "+test=stalls",
       "+test=sweep",
       "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
       "+test=stalls +seed=3 +case=sweep_swapped",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+22"
     ]

@@ -354,10 +354,26 @@ check-flat-eco1:
 	@mkdir -p $(CHECKS)/flat_eco1
 	@export FLAT_TOP=$(ECO); $(call flat_run,$(CHECKS)/flat_eco1,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_eco1.log
 
+# As check-flat-extracted, with the ECO top in place of the 1.0 top
+FLAT_EXTRACTED_ECO := $(CHECKS)/flat_parasitics_eco1
+
+check-flat-extracted-eco1: THREADS := $(CHECK_THREADS)
+check-flat-extracted-eco1:
+	@rm -rf $(FLAT_EXTRACTED_ECO) && mkdir -p $(FLAT_EXTRACTED_ECO)
+	@for pair in sad_tile:$(BUILD)/sad_tile callao_ime:$(ECO_DIR); do \
+	   level=$${pair%%:*}; dir=$${pair##*:}; \
+	   $(call run_stage,spef,$$level,$$dir/final/,$(FLAT_EXTRACTED_ECO)) > $(FLAT_EXTRACTED_ECO)/$$level.log 2>&1 \
+	     || { tail -5 $(FLAT_EXTRACTED_ECO)/$$level.log; echo "FLAT FAIL extraction of $$dir, see $(FLAT_EXTRACTED_ECO)/$$level.log"; exit 1; }; \
+	   tail -1 $(FLAT_EXTRACTED_ECO)/$$level.log; \
+	 done
+	@export FLAT_PARASITICS=$(FLAT_EXTRACTED_ECO) FLAT_TOP=$(ECO); \
+	 $(call flat_run,$(CHECKS)/flat_extracted_eco1,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_extracted_eco1.log
+
 checks-eco1: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 \
              check-result-count
 
-.PHONY: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 checks-eco1
+.PHONY: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 \
+        check-flat-extracted-eco1 checks-eco1
 
 # Register arrivals of each clock, hold buffers sorted by the clocks of their
 # paths, and the worst paths between the clocks (setup at SS, hold at FF), on

@@ -94,6 +94,75 @@ figure = "cells_moved"
 figure = "nets_rerouted"
 
 # ------------------------------------------------------------------------------
+# Deliberate test bugs
+# ------------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/eco1_results_zero.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_late_count.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_config_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Own checks, each failing once on a planted fault
+# ------------------------------------------------------------------------------
+[[fault]]
+name    = "latency_merge_wait"
+build   = '''perl -pi -e 's/TILE_LATENCY = 7\b/TILE_LATENCY = 14/' rtl/ime_result_merge.sv && grep -q 'TILE_LATENCY = 14' rtl/ime_result_merge.sv && make --no-print-directory eco-src'''
+command = "make --no-print-directory check-latency-eco1"
+says    = "LATENCY FAIL"
+
+[[fault]]
+name    = "xreset_head_valid"
+build   = '''perl -pi -e 's/^(\s*)head_valid <= 1.b0;/$1\/\/ reset removed/' rtl/ime_result_merge.sv && grep -q 'reset removed' rtl/ime_result_merge.sv && make --no-print-directory eco-src'''
+command = "make --no-print-directory check-xreset-eco1"
+says    = "XRESET FAIL"
+
+[[fault]]
+name    = "flat_short_period"
+build   = '''perl -pi -e 's/^set clk_period 833$/set clk_period 733/' constraints/callao_ime_func.sdc && grep -q '^set clk_period 733$' constraints/callao_ime_func.sdc'''
+command = "make --no-print-directory check-flat-extracted-eco1"
+says    = "FLAT FAIL"
+needs   = ["build/sad_tile/final/final.odb", "build/sad_tile/final/final.v",
+           "build/callao_ime_eco1/final/final.odb", "build/callao_ime_eco1/final/final.v"]
+
+[[fault]]
+name    = "scan_swapped_flops"
+build   = "python3 scripts/scan/plant_fault.py swap build/callao_ime_eco1/final/final.v build/callao_ime_eco1/eco/chains.txt build/callao_ime_eco1/final/final.v 0"
+command = "make --no-print-directory check-scan-eco1"
+says    = "SCAN MISS"
+needs   = ["build/callao_ime_eco1/final/final.v", "build/callao_ime_eco1/eco/chains.txt",
+           "build/sad_tile/final/final.v", "build/sad_tile/cts/chains.txt"]
+
+[[fault]]
+name    = "slvt_everywhere"
+build   = '''perl -pi -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' build/callao_ime_eco1/final/final.v'''
+command = "make --no-print-directory check-slvt-eco1"
+says    = "SLVT FAIL"
+needs   = ["build/callao_ime_eco1/final/final.v"]
+
+[[fault]]
+name    = "floorplan_wide_channel"
+build   = '''perl -pi -e 's/^(\s*- u_tile1 sad_tile \+ FIXED \( )(\d+)/$1.($2 + 5000)/e' build/callao_ime_eco1/final/final.def'''
+command = "make --no-print-directory check-floorplan-eco1"
+says    = "FAIL  channels"
+needs   = ["build/callao_ime_eco1/final/final.def", "build/callao_ime_eco1/eco/chains.txt"]
+
+[[fault]]
+name    = "count_nine_bits"
+build   = '''perl -pi -e 's/logic \[15:0\] count_q;/logic [8:0]  count_q;/' eco/rtl/ime_result_count.sv && grep -q 'logic \[8:0\]  count_q;' eco/rtl/ime_result_count.sv'''
+command = "make --no-print-directory check-result-count"
+says    = "COUNT FAIL"
+
+# ------------------------------------------------------------------------------
 # Supply feed points: the bump pads that the integration notes require
 # ------------------------------------------------------------------------------
 [power]
