@@ -157,3 +157,72 @@ map and the fill's step with the free bank, the throughput of about 156.3 cycles
 block with refills at block-row starts, 11 of the 17 latency cycles, the
 {cost, index, dy, dx} key, the weighting widths, the unreachable cost saturation, the
 port budgets, the SRAM access time, the broadcast wire delay and the tile pin counts.
+
+
+Release 1.1 review
+==================
+
+The change of release 1.1 (the RESULTS register, made as an ECO on the routed 1.0
+top) was reviewed the same way before it was built. Its findings are listed below.
+The ECO's testbench runs are named as ``eco/design.json`` lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The count clears at edge 4 of the core reset's assertion and read data is
+       taken before the edge, so reads at edges 1 to 4 of a 4-cycle ``rst_n`` pulse
+       return the old count, and a 1- to 3-cycle pulse never shows 0 while it lasts.
+       A bench written from "reads 0 while asserted" fails a correct design.
+     - Serious
+     - The interface document (section 4.3) gives the edges: the old count at or
+       before edge 4, a transfer at edge 2 counted and then lost, cleared at edge 4.
+       The reset column reads "0 after a core reset".
+     - ``+test=results``: a read at each edge of 30 core resets of 1 to 4 cycles,
+       with a result transferred at edge 2 of each
+   * - E2
+     - Copying the changed registers' fan-in cones into the database leaves 1.0
+       read mux and merge gates of every ``rdata_q`` bit without loads, and sweeping
+       them fails the frozen placement check, which counts removed cells.
+     - Serious
+     - Word 3 reads 0 in 1.0, so the ECO only adds logic: the counter, and a word 3
+       term ORed into each of D[15:0] of the read data register. No 1.0 cell is
+       removed, moved or left without loads.
+     - The ECO sign-off's ``frozen`` and ``equiv`` checks (run 09); the ECO stage's
+       own count of moved, resized and removed cells
+   * - E3
+     - A counter fed by a registered transfer misses a transfer at an odd ``clk``
+       edge for a read at the next even edge, and agrees with the correct design in
+       same-edge, reset and end-of-run reads.
+     - Serious
+     - A read one ``clk`` edge after a transfer, and planted faults for a late count
+       and for a count also cleared by the configuration reset.
+     - ``+test=results``; faults ``eco1_late_count`` and ``eco1_config_clear``,
+       which fail the ECO's bench in every whole sign-off run
+   * - E4
+     - The largest case returns 296 results (bit 8), and a wrap needs over 10
+       million cycles, so a 9-bit counter passes every bench case.
+     - Minor
+     - The counter is a module of its own, simulated alone through the wrap. Every
+       case reads RESULTS at its end.
+     - ``make check-result-count`` (71,300 transfers, one wrap), which fails a
+       9-bit copy (fault ``count_nine_bits``)
+   * - E5
+     - A decode of address bits 3 and 2 would return the count at 0x1C, 0x2C and up
+       to 0xFC, which read 0 in 1.0, and the 1.0 bench reads 0xFC only right after
+       reset, when the count is 0.
+     - Minor
+     - Word 3 is decoded from bits 7 to 2, and the bench reads 0x1C to 0xFC during
+       traffic.
+     - ``+test=results``: reads of 0x1C, 0x2C to 0xFC and 0x0F during traffic
+
+The review found the following sound: setup from ``clk`` to ``axil_clk`` into the
+read data register, the same-edge read against the 48 ps hold uncertainty between
+the clocks, the 16 new flops on the top's chain of 475, a configuration reset alone,
+and both resets together.

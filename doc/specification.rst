@@ -998,3 +998,64 @@ callao_ime  391.824 x 270.000 um,    110,500 um2    4 tiles, 3 channels of 9.936
 
 A later change to the RTL needs a reason from a report, a review or a failing test,
 and a change to the architecture is reviewed again as the design review records.
+
+
+15 Release 1.1
+==============
+
+Release 1.1 adds the read-only register RESULTS (interface document, section 4.3),
+so that firmware can see that an engine still makes progress. It is made as an ECO
+on the routed top of release 1.0, and the tile is unchanged. Sections 1 to 14
+describe release 1.0 and stay true for it.
+
+15.1 Result counter
+-------------------
+
+A 16-bit counter (``ime_result_count``, instance ``u_result_count``) counts in the
+core domain at every ``clk`` edge at which ``res_valid`` and ``res_ready`` are high,
+and wraps at 2^16. It takes the core reset from the merge's reset pipeline register
+(``reset_merge``) as a synchronous reset, so it clears at edge 4 of the assertion
+with the rest of the domain. The configuration read mux gains word 3, decoded from
+address bits 7 to 2. As for STATUS, the path from the counter to the read data
+register is an ordinary timed path between the two related clocks.
+
+15.2 The ECO
+------------
+
+The 1.0 RTL in ``rtl/`` and the 1.0 layout scripts are not changed, so make rebuilds
+the 1.0 top exactly. The change stands in ``eco/`` as a new module and patches to
+the RTL and testbench, which ``make eco-src`` applies to a copy in
+``build/callao_ime_eco1/src``. That copy is synthesized whole, as the reference of
+the ECO's equivalence and RTL checks, and the counter alone, whose gates the ECO
+stage puts in. The counter is synthesized with its transfer input 560 ps after the
+clock edge, where the routed top brings it (415 ps of port budget, the port buffer
+and the transfer gate). With 400 ps, synthesis hung the whole carry chain on it,
+and the routed ECO missed setup by 62 ps at SS.
+
+Word 3 reads 0 in release 1.0, so the change is made by adding logic only. The ECO
+stage (``flow/callao_ime_eco1/eco.tcl``, ``make eco-callao_ime_eco1``) reads the
+routed and filled 1.0 top and does the following:
+
+#. takes the fill out, keeping the taps,
+#. puts in the counter's gates under ``u_result_count``, with the register names of
+   the patched synthesis, a gate for the transfer from the nets beside the result
+   port buffers, and the reset from an existing buffered copy of ``reset_merge``,
+#. puts a word 3 term into each of D[15:0] of the read data register through an
+   AO21 gate, the 1.0 net staying on the gate's OR input, so that no 1.0 cell loses
+   a load,
+#. hangs count bits 0 to 7 and 8 to 15 on the two emptier of the three ``clk`` leaf
+   nets nearest the counter, because all 16 on one leaf of 31 sinks slowed its edge
+   to 60.4 ps at TT, over the 60 ps limit,
+#. swaps the new flops for scan flops and puts them as one run on the ``clk`` chain
+   of 475 flops (chain 106), between the two flops where the run adds least wire,
+#. places the new cells in free sites of the spine with every 1.0 cell held, and
+   checks that none moved,
+#. repairs timing with every 1.0 cell and every untouched net held, routes the
+   changed nets incrementally, repairs again on the routed wires, again on the
+   changed nets only, and
+#. puts the fill back and writes the final layout, netlist and chain order.
+
+The ECO's sign-off configuration (``signoff/callao_ime_eco1.toml``, name
+``callao_ime-eco1``) includes the locked limits of the top and names the routed
+1.0 top as the frozen start, whose ports, pins, pin order, outline, placement and
+clock tree are kept, with the 16 new flops allowed as new sinks of the clock tree.
