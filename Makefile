@@ -191,10 +191,11 @@ $(eval $(call gds_rules,sad_tile))
 # Picture of the routed top
 #------------------------------------------------------------------------------
 
-# The README's picture, drawn from the top's GDS and committed with it
+# The README's picture, drawn from the GDS of the release 1.1 top and
+# committed with it
 ROUTED_PICTURE := doc/images/callao_ime_routed.png
 
-picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
+picture: $(BUILD)/callao_ime_eco1/final/callao_ime.gds flow/layout_picture.py
 	@$(PYTHON) flow/layout_picture.py $< $(ROUTED_PICTURE) 900
 
 .PHONY: picture
