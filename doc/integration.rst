@@ -10,6 +10,12 @@ Ports, registers and stream formats are defined in the interface document
 (``doc/interface.rst``). Figures name the run that produced them, and the run
 records are in ``runs/``.
 
+Two releases stand. Release 1.0 is commit a0bb180 (runs 07 and 08). Release 1.1
+adds the RESULTS register (interface document, section 4.3) as an ECO on the routed
+1.0 top, with the same ports, pins, outline, placement and tile (runs 09 and 10).
+Where the two differ, these notes give both, and the views handed over are release
+1.1's.
+
 
 1 Supplies
 ==========
@@ -30,6 +36,8 @@ Level                      Limit per rail   Sign-off drop, run 07
 ``sad_tile``               1 % (7.0 mV)      0.16 %
 Engine                     3 % (21.0 mV)
 =========================  ===============  =========================================
+
+The release 1.1 top gave the same drop, ``VDD`` 1.13 % (run 09).
 
 1.1 Bumps
 ---------
@@ -69,6 +77,8 @@ Level           Power, run 07       Basis
 ``sad_tile``    16.3 mW             the tile's own cells
 ==============  ==================  ====================================
 
+The release 1.1 top also drew 211.6 mW (run 09).
+
 
 2 Clocks
 ========
@@ -92,7 +102,16 @@ clock's own. Chip integration must keep the skew between the ``clk`` and
 ``axil_clk`` pins of each engine within 40 ps, at every corner and in both modes. A
 larger skew is not covered by the engine's timing sign-off. In run 07 the least slack
 between the two clocks was +9.2 ps of setup at SS and +90.0 ps of
-hold at FF.
+hold at FF. In release 1.1 (run 09) it was +6.3 ps of setup and +90.3 ps of hold,
+and the new paths from the result count into the read data register had +147.9 ps of
+setup and +180.8 ps of hold.
+
+Inside the engine the two clocks do not reach their registers together. At SS the
+``clk`` registers of the top are reached 430.6 ps after the pin on average and the
+``axil_clk`` registers 138.6 ps after it (run 09, ``make report-crossings``), so
+every path from the configuration registers into the core carries about 290 ps of
+hold delay (462 of the top's 2,911 hold buffers), and its setup margin is what is
+left. Section 8 lists this as open.
 
 
 3 Resets
@@ -165,6 +184,10 @@ Chains            Indices             Clock         Flops a chain, run 07
 11 of the top     96 to 106           ``clk``       475 to 485 (limit 500)
 1 of the top      107                 ``axil_clk``  70 (limit 250)
 ================  ==================  ============  ================================
+
+In release 1.1 the 16 flops of RESULTS stand in chain 106, which then holds 491 flops
+(run 09), between ``u_feeder.gen_copy[3].bits_x_q[9]`` and
+``u_feeder.gen_copy[3].lambda_q[5]``.
 
 Chip integration must hold ``scan_en`` low in the functional mode, where the
 sign-off holds it at 0. It may change only while ``clk`` runs at the shift rate. In
@@ -264,6 +287,15 @@ Analysis                           Setup, SS          Hold, FF
 Flat, both levels                  +6.6 ps            +8.4 ps
 =================================  =================  =================
 
+Release 1.1 (run 09) gave the figures below. The tile is that of release 1.0.
+
+=================================  =================  =================
+Analysis                           Setup, SS          Hold, FF
+=================================  =================  =================
+``callao_ime`` (ECO) sign-off      +3.3 ps            +10.1 ps
+Flat, ECO top and tiles            +6.4 ps            +8.4 ps
+=================================  =================  =================
+
 
 8 Estimates and open items
 ==========================
@@ -282,3 +314,9 @@ appear.
   assumes and cannot check.
 * The testbench's remaining weaknesses and the surviving mutants are listed in the
   specification, section 12.4.
+* The ``axil_clk`` registers are reached about 290 ps before the ``clk`` registers
+  at SS (section 2). Paths from the configuration registers into the core carry
+  hold buffers for it and keep +9.2 ps of setup in release 1.0 and +6.3 ps in 1.1.
+  Balancing the two trees within 41.6 ps, the rule that the specification sets for
+  port registers, would change the clock tree of the frozen top and is left open
+  (specification, section 15.5).

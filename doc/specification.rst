@@ -1059,3 +1059,80 @@ The ECO's sign-off configuration (``signoff/callao_ime_eco1.toml``, name
 ``callao_ime-eco1``) includes the locked limits of the top and names the routed
 1.0 top as the frozen start, whose ports, pins, pin order, outline, placement and
 clock tree are kept, with the 16 new flops allowed as new sinks of the clock tree.
+
+15.3 Results
+------------
+
+Run 09 signed off the ECO top (``callao_ime-eco1``) together with the tile and the
+1.0 top, from one clean checkout. The ECO added 113 cells (75 of the counter, 20 of
+the transfer gate, the decode and the read terms, 18 buffers of the repair), and no
+1.0 cell was moved, resized or removed. The sign-off counted 316 nets rerouted. The
+main figures are listed below against release 1.0.
+
+==============================  ==================  ==================
+Figure                          Release 1.0         Release 1.1
+==============================  ==================  ==================
+Setup, SS                       +4.8 ps             +3.3 ps
+Hold, FF                        +10.1 ps            +10.1 ps
+Flat timing, setup and hold     +6.6, +8.4 ps       +6.4, +8.4 ps
+Static drop, ``VDD``            1.13 %              1.13 %
+Power, TT                       211.6 mW            211.6 mW
+Chain 106                       475 flops           491 flops
+==============================  ==================  ==================
+
+The worst 1.0 paths lost 1.0 to 2.9 ps, because rerouted nets pass beside their
+wires. The counter's own worst path, from ``res_ready``, has +13.5 ps of setup, and
+its paths into the read data register +147.9 ps of setup at SS and +180.8 ps of hold
+at FF (``make report-crossings``). Run record 09 gives the paths.
+
+15.4 Tests
+----------
+
+The ECO's testbench is release 1.0's with ``eco/tb.patch``. It keeps its own count
+of result transfers with the clear edges of the interface document, checks every
+read of RESULTS against it, and reads RESULTS at the end of every pass and every
+test. The workload run compares the count with its 36 blocks. ``+test=results``
+holds the cases that the review asked for (design review, E1 to E5): reads at the
+same ``clk`` edge as a transfer and one and two edges after it, a read at each edge
+of 30 core resets of 1 to 4 cycles with a result transferred at edge 2, a core reset
+and a configuration reset alone in traffic, reads of 0x1C to 0xFC and writes to 0x0C
+during traffic. It takes the place of the second seed of ``+test=resets`` in the
+ECO's 12 runs. Three planted faults (word 3 reading 0, a count one edge late, a
+count also cleared by the configuration reset) each fail the bench in every whole
+sign-off run. The counter's width and wrap are checked by ``make
+check-result-count``, which runs the counter alone through 71,300 transfers and one
+wrap and fails a 9-bit copy. The mutant check drew one mutant in the new logic
+(``count_q[7]`` stuck at 0), which the bench caught.
+
+15.5 Clock arrivals (open)
+--------------------------
+
+The two clock trees of the top were balanced each on its own, so the registers of
+``clk`` and ``axil_clk`` are not reached together. ``make report-crossings`` on the
+parasitics of run 09 gave the arrivals and costs below, for both tops.
+
+=========================================  ==================  ==================
+Figure                                     Release 1.0         Release 1.1
+=========================================  ==================  ==================
+``clk`` registers, mean arrival, SS        430.6 ps            430.8 ps
+``axil_clk`` registers, mean arrival, SS   138.6 ps            138.7 ps
+Hold buffers, ``axil_clk`` to ``clk``      462 of 2,911        456 of 2,923
+Least setup, ``axil_clk`` to ``clk``       +9.2 ps             +6.3 ps
+Least hold, ``axil_clk`` to ``clk``, FF    +90.0 ps            +90.3 ps
+Least setup, ``clk`` to ``axil_clk``       +76.1 ps            +67.2 ps
+=========================================  ==================  ==================
+
+A hold buffer is counted by the clocks of the worst hold path through it. Paths from
+the configuration registers into the core (WEIGHT into the reference intake)
+launch about 290 ps before their capture, so they carry about 290 ps of hold
+delay (15 buffers on the worst of them), and at FF they still keep 90 ps more hold
+than they need. Their setup margin is what the buffers leave. Paths the other way,
+STATUS and RESULTS into the read data register, lose the same 290 ps of setup and
+keep more than 67 ps.
+
+Bringing the ``axil_clk`` registers to the ``clk`` registers' mean arrival within
+41.6 ps, the rule of section 10.5 for port registers, would add about 290 ps of
+delay to the ``axil_clk`` tree. That changes the clock tree of the frozen top, moves
+the AXI4-Lite port budgets with it, and leaves the hold buffers in place, so it was
+not made as part of the ECO. The ECO's new paths meet with the margins above, so the
+imbalance stays open for the next layout of the top.

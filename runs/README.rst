@@ -3,7 +3,9 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS for setup and at the worst
-corner for hold, in ps. Area is the placed cell area of the level's own cells (for runs 06 and 07, the top's). The
+corner for hold, in ps. Area is the placed cell area of the level's own cells (for runs 06 to 08, the top's, and
+for run 09 on, the ECO top's). Run 09 on signs off the tile, the 1.0 top and the
+release 1.1 ECO top, and their figures are the ECO top's. The
 record of each run is the file of the same number.
 
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
@@ -17,6 +19,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 06   both        sign-off        +22.2   0       +12.4   none      0      4,854     06-release-signoff.rst
 07   both        sign-off        +4.8    0       +10.1   206 gc    0      4,893     07-closure-signoff.rst
 08   both        release         +4.8    0       +10.1   206 gc    0      4,893     08-release-1.0.rst
+09   all three   sign-off (ECO)  +3.3    0       +10.1   206 gc    0      4,907     09-release-1.1-record.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

@@ -114,4 +114,15 @@ foreach {from to} {clk axil_clk axil_clk clk} {
   }
   puts [format "CROSSINGS %s to %s %s %+.1f ps at %s, %s" $from $to $side $slack $corner $endpoint]
 }
+# The RESULTS count of release 1.1 into the read data register
+set count_flops [get_cells -quiet u_result_count.count_q*]
+if {[llength $count_flops]} {
+  sta::redirect_string_begin
+  report_checks -path_delay $path -from $count_flops -to [get_clocks axil_clk] -format end -group_path_count 1 -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^(\S+)(?:\s+\(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> endpoint slack]} {
+    fail "no $side path from the result count to axil_clk"
+  }
+  puts [format "CROSSINGS result count to axil_clk %s %+.1f ps at %s, %s" $side $slack $corner $endpoint]
+}
 puts "CROSSINGS PASS $top_dir $corner"
