@@ -816,8 +816,8 @@ but ``check-flat-extracted``, ``check-bumps``, ``equivalence-<level>`` and
 must be seen to fail on a planted fault. The ``-fault`` targets, run by
 ``make check-faults``, plant the fault in a copy and pass only when the check fails
 on it with its own failing verdict. Besides, every whole sign-off run plants the
-``[[fault]]`` entries of ``signoff/sad_tile.toml`` and ``signoff/callao_ime.toml``
-in its own copy of the project, and its ``faults`` check passes only when each check
+``[[fault]]`` entries of ``signoff/sad_tile.toml``, ``signoff/callao_ime.toml`` and
+``signoff/callao_ime_eco1.toml`` in its own copy of the project, and its ``faults`` check passes only when each check
 passes on the clean copy and fails on the planted one. The checks and their faults
 are listed below.
 
@@ -853,9 +853,14 @@ Target                      Check                                 Planted faults
                             the RTL
 ``readback``                hand-off folder read as chip          ``readback-fault`` (a shorter clock, a
                             integration reads it: manifest, each  wider LEF, a pin missing from the LEF)
-                            level's timing by mode at the slow
-                            and fast corners, and LEF size and
-                            pins against the GDS
+                            level's timing by mode at the slow,
+                            typical and fast corners, and LEF
+                            size and pins against the GDS
+``checks-eco1``             latency and four-state reset on the   the ECO configuration's faults of the
+                            patched RTL, SLVT, scan shift,        same names, and
+                            floorplan and flat timing on the ECO  ``check-result-count-fault``
+                            top, and ``check-result-count``
+                            (the counter alone through its wrap)
 ==========================  ====================================  ==========================================
 
 ``make readback-fault`` plants its faults in a linked copy of the hand-off folder. It
@@ -958,6 +963,9 @@ Record                      Figures taken
                             both levels' sign-off figures, IR drop at the bump feed points,
                             flat timing, read-back of the hand-off
 08-release-1.0.rst          release 1.0 at the release bars, read-back of the hand-off
+09-release-1.1-record.rst   release 1.1: the ECO's figures, both tops' sign-off figures and
+                            paths, clock arrivals of both tops
+10-release-1.1.rst          release 1.1 at the release bars, read-back of its hand-off
 signoff.csv                 figures of the last recorded sign-off of each level
 ==========================  ===================================================================
 
