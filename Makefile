@@ -400,7 +400,7 @@ readback_run = ( rm -rf $(2); mkdir -p $(2); status=0; \
                  if ! ( cd $(1) && sha256sum --quiet -c MANIFEST.txt ); then \
                    echo "READBACK FAIL manifest: $(1)/MANIFEST.txt does not match the files"; status=1; fi; \
                  for pair in $(READBACK_PAIRS); do for mode in $(HANDOFF_MODES); do for corner in $(READBACK_CORNERS); do \
-                   level=$${pair%%:*}; run=$${pair##*:}; log=$(2)/$${level}_$${mode}_$${corner}.log; \
+                   level=$${pair%%:*}; run=$${pair\#\#*:}; log=$(2)/$${level}_$${mode}_$${corner}.log; \
                    $(call readback_timing,$(1),$$level,$$mode,$$corner,$$run) > $$log 2>&1 || status=1; \
                    grep -E '^READBACK (FAIL|NOTE|[a-z_]+ )' $$log; \
                    if ! grep -qE '^READBACK (PASS|FAIL)' $$log; then \

@@ -201,10 +201,12 @@ the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
 
 ``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
 lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
-``sha256sum -c`` checks from that folder. The views of release 1.0 come from run 08, on
-commit a0bb180, whose layout and figures equal run 07's, and go with
-both run records. Each level hands over the files
-below.
+``sha256sum -c`` checks from that folder. It hands over release 1.1: the tile, which
+is release 1.0's, and the ECO top under the top's own name (``callao_ime``). The
+manifest names the release and the build folder of each level. The views of release
+1.1 come from run 10, on commit 3d0ba9f. ``make handoff HANDOFF_RELEASE=1.0`` hands
+over the 1.0 top instead, whose views of run 08 (commit a0bb180) went with run
+records 07 and 08. Each level hands over the files below.
 
 ==========================  ==========================  ==============================================
 File                        Corner                      Rests on
@@ -246,9 +248,10 @@ corner. The register and its arrivals are listed at the head of each file.
 
 ``make readback`` reads the folder as chip integration would. It checks the
 manifest, times each level from its netlist, SPEF and SDC alone, setup at the slow
-corner and hold at the fast one, one session for each mode and corner, and holds
-each level's LEF outline and pins to its GDS. On the views of run 07 it gave the
-slack below.
+corner and hold at the fast one, both at the typical corner, one session for each
+mode and corner, and holds each level's LEF outline and pins to its GDS. Sign-off
+times no typical corner, so the typical files are held to a positive slack alone.
+On the release 1.0 views of run 07 it gave the slack below.
 
 ==============  =====  ==========================  ==========================
 Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
