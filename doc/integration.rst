@@ -262,7 +262,20 @@ Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
 ``callao_ime``  shift  +1,602.1 ps (+1,625.5 ps)   +10.3 ps (+10.1 ps)
 ==============  =====  ==========================  ==========================
 
-The layout comparison printed these lines::
+On the release 1.1 views of run 10 it gave the slack below. The typical corner gave
+setup +121.1 ps and hold +19.3 ps at the top, and +132.4 ps and +15.7 ps in the
+tile, in the functional mode.
+
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +25.6 ps (+30.5 ps)         +8.9 ps (+8.4 ps)
+``sad_tile``    shift  +2,658.9 ps (+2,671.7 ps)   +8.9 ps (+8.4 ps)
+``callao_ime``  func   +5.6 ps (+3.3 ps)           +10.3 ps (+10.1 ps)
+``callao_ime``  shift  +1,602.2 ps (+1,624.0 ps)   +10.3 ps (+10.1 ps)
+==============  =====  ==========================  ==========================
+
+The layout comparison of run 07 printed these lines, and run 10 the same::
 
     LAYOUT sad_tile   LEF 89.424 x 92.880 um, 629 pins; GDS box 89.424 x 92.880 um,
     boundary 89.424 x 92.880 um, 629 label names in 629 texts

@@ -20,6 +20,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 07   both        sign-off        +4.8    0       +10.1   206 gc    0      4,893     07-closure-signoff.rst
 08   both        release         +4.8    0       +10.1   206 gc    0      4,893     08-release-1.0.rst
 09   all three   sign-off (ECO)  +3.3    0       +10.1   206 gc    0      4,907     09-release-1.1-record.rst
+10   all three   release (ECO)   +3.3    0       +10.1   206 gc    0      4,907     10-release-1.1.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

@@ -35,7 +35,8 @@ The figures below are release 1.1's, from run 09, one `make signoff` with
 `--record` on a clean checkout of commit f5f8abb (`runs/09-release-1.1-record.rst`).
 The tile is release 1.0's, and the top is the ECO top (`callao_ime-eco1`). Slack is
 at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
-specification's uncertainty. Release 1.0's figures are in run record 07.
+specification's uncertainty. The release run 10, on commit 3d0ba9f, gave the same
+figures. Release 1.0's figures are in run record 07.
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime`, release 1.1 | From |
 |---|---|---|---|---|
@@ -59,12 +60,14 @@ specification's uncertainty. Release 1.0's figures are in run record 07.
 
 ## Status
 
-Release 1.1 is signed off by run 09 (`--record`): `sad_tile`, `callao_ime` and
-`callao_ime-eco1` each gave SIGNOFF PASS from one clean checkout beside the locked
-files, and every own check passed on both tops. Run 10, the `--release` run on
-commit 3d0ba9f, and the hand-off read-back of release 1.1 are recorded in
-`runs/10-release-1.1.rst` once they end; until that record stands, release 1.1 is
-signed off at the record bars only. `signoff/pending` holds no rows.
+Release 1.1 is commit 3d0ba9f. Run 10 (`runs/10-release-1.1.rst`) ran `make signoff`
+with `--release` on a clean checkout of it beside the locked files and gave SIGNOFF
+PASS for `sad_tile`, `callao_ime` (release 1.0) and `callao_ime-eco1` (release 1.1)
+at the release bars, with every figure equal to run 09's record and every own check
+passing on both tops. `make handoff`, `make readback` (typical corner included) and
+`make readback-fault` then passed on that checkout, after the read-back's loop was
+mended in commit ae98015. Later commits change documents, the read-back loop and the
+crossing report only. `signoff/pending` holds no rows.
 
 Closed in release 1.1:
 
