@@ -20,6 +20,7 @@
     "rtl/ime_sequencer.sv",
     "rtl/ime_row_feeder.sv",
     "rtl/ime_result_merge.sv",
+    "rtl/ime_result_count.sv",
     "rtl/callao_ime.sv"
   ],
   "inc": [],
@@ -61,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=row_change",
+      "+test=results +verilator+rand+reset+2 +verilator+seed+13",
       "+test=short_resets",
       "+test=weight_change",
       "+test=stalls",
@@ -68,7 +70,6 @@
       "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
       "+test=stalls +seed=3 +case=sweep_swapped",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+22"
     ]

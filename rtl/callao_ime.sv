@@ -100,6 +100,7 @@ module callao_ime #(
   logic        fill_waiting;
   logic        block_waiting;
   logic        search_running;
+  logic [15:0] result_count;
 
   assign status = {search_running, block_waiting, fill_waiting, fill_column, column_filled};
 
@@ -125,6 +126,7 @@ module callao_ime #(
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .status         (status),
+    .results        (result_count),
     .lambda         (lambda),
     .weight         (weight)
   );
@@ -647,6 +649,21 @@ module callao_ime #(
     .res_data      (res_data),
     .res_valid     (res_valid),
     .res_ready     (res_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Result count
+  // --------------------------------------------------------------------------
+
+  logic result_transfer;
+
+  assign result_transfer = res_valid & res_ready;
+
+  ime_result_count u_result_count (
+    .clk      (clk),
+    .reset    (reset_merge),
+    .transfer (result_transfer),
+    .count    (result_count)
   );
 
 endmodule

@@ -26,13 +26,15 @@ module ime_config (
   input  logic        s_axil_rready,
 
   input  logic [22:0] status,
+  input  logic [15:0] results,
   output logic [11:0] lambda,
   output logic [18:0] weight
 );
 
-  localparam logic [5:0] LAMBDA_WORD = 6'h00;
-  localparam logic [5:0] WEIGHT_WORD = 6'h01;
-  localparam logic [5:0] STATUS_WORD = 6'h02;
+  localparam logic [5:0] LAMBDA_WORD  = 6'h00;
+  localparam logic [5:0] WEIGHT_WORD  = 6'h01;
+  localparam logic [5:0] STATUS_WORD  = 6'h02;
+  localparam logic [5:0] RESULTS_WORD = 6'h03;
 
   logic port_closed;
 
@@ -116,14 +118,15 @@ module ime_config (
   assign s_axil_arready = read_ready_q & ~port_closed;
   assign read_fire      = s_axil_arvalid & s_axil_arready;
 
-  // STATUS comes straight from core flops; the clocks are related, so this
-  // is an ordinary timed path.
+  // STATUS and RESULTS come straight from core flops; the clocks are
+  // related, so these are ordinary timed paths.
   always_comb begin
     case (s_axil_araddr[7:2])
-      LAMBDA_WORD: read_value = {20'd0, lambda_q};
-      WEIGHT_WORD: read_value = {13'd0, weight_q};
-      STATUS_WORD: read_value = {9'd0, status};
-      default:     read_value = 32'd0;
+      LAMBDA_WORD:  read_value = {20'd0, lambda_q};
+      WEIGHT_WORD:  read_value = {13'd0, weight_q};
+      STATUS_WORD:  read_value = {9'd0, status};
+      RESULTS_WORD: read_value = {16'd0, results};
+      default:      read_value = 32'd0;
     endcase
   end
 

@@ -273,9 +273,9 @@ check-utilization-fault:
 #------------------------------------------------------------------------------
 
 checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level) check-$(level)) \
-        check-utilization check-flat
+        check-utilization check-flat check-result-count
 
-check-faults: check-latency-fault check-xreset-fault check-flat-fault check-utilization-fault \
+check-faults: check-latency-fault check-xreset-fault check-flat-fault check-utilization-fault check-result-count-fault \
               $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault check-$(level)-fault)
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
@@ -311,81 +311,51 @@ report-clock-pair:
 .PHONY: report-clock-pair
 
 #------------------------------------------------------------------------------
-# Release 1.1 ECO top
+# Result counter width and wrap
 #------------------------------------------------------------------------------
 
-# The same checks on the patched RTL and the ECO layout, with the 1.0 tiles.
-# Each reads what the ECO's build left and builds nothing but the patched
-# sources.
-ECO_CHECK_RTL   = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-ECO_NETLIST    ?= $(ECO_DIR)/final/final.v
-ECO_CHAINS     ?= $(ECO_DIR)/eco/chains.txt
+# No bench case reaches bit 9 of RESULTS, so the counter is simulated alone
+# through more than 2^16 transfers.
+COUNT_RTL      := rtl/ime_result_count.sv
+COUNT_SRC      := tests/result_count/harness.sv
+COUNT_SEED     ?= 1
 
-check-latency-eco1: $(ECO_SRC)/done
-	@mkdir -p $(CHECKS)/latency_eco1
-	@$(call latency_build,$(CHECKS)/latency_eco1,$(ECO_CHECK_RTL))
-	@$(call latency_run,$(CHECKS)/latency_eco1) 2>&1 | tee $(CHECKS)/latency_eco1/run.log | grep -v -e '^block ' -e '^- '
-	@grep -E '^LATENCY (PASS|FAIL)' $(CHECKS)/latency_eco1/run.log | tail -1
+# $(call count_run,DIR,RTL_FILE)
+count_run = { printf '%s\n' $(2) $(COUNT_SRC) > $(1)/files.f; \
+              $(call run_four_state,$(1)/files.f,result_count_harness,$(COUNT_SEED)); }
 
-check-xreset-eco1: $(ECO_SRC)/done
-	@mkdir -p $(CHECKS)/xreset_eco1
-	@$(call xreset_run,$(CHECKS)/xreset_eco1,$(ECO_CHECK_RTL)) 2>&1 | tee $(CHECKS)/xreset_eco1/run.log
-	@grep -E '^XRESET (PASS|FAIL)' $(CHECKS)/xreset_eco1/run.log | tail -1
+# A run that ends without its own verdict fails as well.
+check-result-count:
+	@mkdir -p $(CHECKS)/result_count
+	@$(call count_run,$(CHECKS)/result_count,$(COUNT_RTL)) > $(CHECKS)/result_count/run.log 2>&1; status=$$?; \
+	 grep '^COUNT' $(CHECKS)/result_count/run.log; \
+	 if [ $$status -ne 0 ] || ! grep -q '^COUNT PASS' $(CHECKS)/result_count/run.log; then \
+	   grep -q '^COUNT FAIL' $(CHECKS)/result_count/run.log || echo "COUNT FAIL no verdict, exit $$status, see $(CHECKS)/result_count/run.log"; \
+	   exit 1; \
+	 fi
 
-check-slvt-eco1:
-	@BUILD=$(BUILD) tclsh scripts/check_slvt.tcl callao_ime $(ECO_NETLIST)
+# The counter of a copy keeps 9 bits, so it wraps at 512.
+check-result-count-fault:
+	@rm -rf $(CHECKS)/result_count_fault
+	$(call plant,$(COUNT_RTL),$(CHECKS)/result_count_fault/ime_result_count.sv,s/logic \[15:0\] count_q;/logic [8:0]  count_q;/)
+	$(call expect_failure,$(call count_run,$(CHECKS)/result_count_fault,$(CHECKS)/result_count_fault/ime_result_count.sv),$(CHECKS)/result_count_fault/run.log,COUNT FAIL)
 
-check-scan-eco1:
-	@mkdir -p $(CHECKS)
-	@$(call scan_run,callao_ime,$(CHECKS)/scan_eco1,$(ECO_NETLIST),$(ECO_CHAINS)) 2>&1 | tee $(CHECKS)/scan_eco1.log
+.PHONY: check-result-count check-result-count-fault
 
-# The floorplan check reads a stage's DEF beside its chains, so the ECO's
-# final DEF and chains are linked into a folder of their own.
-ECO_FLOORPLAN  := $(CHECKS)/floorplan_eco1/final
-
-check-floorplan-eco1:
-	@rm -rf $(ECO_FLOORPLAN) && mkdir -p $(ECO_FLOORPLAN)
-	@ln -s $(abspath $(ECO_DIR)/final/final.def) $(ECO_FLOORPLAN)/final.def
-	@ln -s $(abspath $(ECO_CHAINS)) $(ECO_FLOORPLAN)/chains.txt
-	@FLOW_LEVEL=callao_ime CHECK_DIR=$(ECO_FLOORPLAN) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  2>&1 | tee $(CHECKS)/floorplan_eco1.log
-
-check-flat-eco1:
-	@mkdir -p $(CHECKS)/flat_eco1
-	@export FLAT_TOP=$(ECO); $(call flat_run,$(CHECKS)/flat_eco1,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_eco1.log
-
-# As check-flat-extracted, with the ECO top in place of the 1.0 top
-FLAT_EXTRACTED_ECO := $(CHECKS)/flat_parasitics_eco1
-
-check-flat-extracted-eco1: THREADS := $(CHECK_THREADS)
-check-flat-extracted-eco1:
-	@rm -rf $(FLAT_EXTRACTED_ECO) && mkdir -p $(FLAT_EXTRACTED_ECO)
-	@for pair in sad_tile:$(BUILD)/sad_tile callao_ime:$(ECO_DIR); do \
-	   level=$${pair%%:*}; dir=$${pair##*:}; \
-	   $(call run_stage,spef,$$level,$$dir/final/,$(FLAT_EXTRACTED_ECO)) > $(FLAT_EXTRACTED_ECO)/$$level.log 2>&1 \
-	     || { tail -5 $(FLAT_EXTRACTED_ECO)/$$level.log; echo "FLAT FAIL extraction of $$dir, see $(FLAT_EXTRACTED_ECO)/$$level.log"; exit 1; }; \
-	   tail -1 $(FLAT_EXTRACTED_ECO)/$$level.log; \
-	 done
-	@export FLAT_PARASITICS=$(FLAT_EXTRACTED_ECO) FLAT_TOP=$(ECO); \
-	 $(call flat_run,$(CHECKS)/flat_extracted_eco1,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_extracted_eco1.log
-
-checks-eco1: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 \
-             check-result-count
-
-.PHONY: check-latency-eco1 check-xreset-eco1 check-slvt-eco1 check-scan-eco1 check-floorplan-eco1 check-flat-eco1 \
-        check-flat-extracted-eco1 checks-eco1
+#------------------------------------------------------------------------------
+# Crossings between the clocks
+#------------------------------------------------------------------------------
 
 # Register arrivals of each clock, hold buffers sorted by the clocks of their
 # paths, and the worst paths between the clocks (setup at SS, hold at FF), on
-# the routed 1.0 top and on the ECO top, with the parasitics of their last
-# sign-off runs. The figures go into the specification.
+# the routed top with the parasitics of its last sign-off run
 report-crossings:
 	@mkdir -p $(CHECKS)/crossings
-	@status=0; for top in callao_ime $(ECO); do for corner in SS FF; do \
-	   CROSSING_TOP=$$top CROSSING_CORNER=$$corner BUILD=$(BUILD) \
+	@status=0; for corner in SS FF; do \
+	   CROSSING_TOP=callao_ime CROSSING_CORNER=$$corner BUILD=$(BUILD) \
 	     $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/crossing_buffers.tcl \
-	     > $(CHECKS)/crossings/$${top}_$$corner.log 2>&1 || status=1; \
-	   grep '^CROSSINGS' $(CHECKS)/crossings/$${top}_$$corner.log || status=1; \
-	 done; done; exit $$status
+	     > $(CHECKS)/crossings/callao_ime_$$corner.log 2>&1 || status=1; \
+	   grep '^CROSSINGS' $(CHECKS)/crossings/callao_ime_$$corner.log || status=1; \
+	 done; exit $$status
 
 .PHONY: report-crossings

@@ -33,7 +33,7 @@ proc elapsed {} {
 # Inputs
 #------------------------------------------------------------------------------
 
-# FLAT_TOP names the top's build folder, callao_ime or the ECO's.
+# FLAT_TOP names the top's build folder.
 set top_dir      [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "callao_ime"}]
 set tile_netlist $build/sad_tile/final/final.v
 set top_netlist  $build/$top_dir/final/final.v

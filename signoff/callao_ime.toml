@@ -78,6 +78,18 @@ fails = "bench"
 patch = "tests/faults/cost_bit_high.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/results_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/late_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_clear.patch"
+fails = "bench"
+
 # ------------------------------------------------------------------------------
 # Own checks, each failing once on a planted fault
 # ------------------------------------------------------------------------------
@@ -122,6 +134,12 @@ build   = '''perl -pi -e 's/^(\s*- u_tile1 sad_tile \+ FIXED \( )(\d+)/$1.($2 + 
 command = "make --no-print-directory check-callao_ime"
 says    = "FAIL  channels"
 needs   = ["build/callao_ime/place/place.def", "build/callao_ime/place/chains.txt"]
+
+[[fault]]
+name    = "count_nine_bits"
+build   = '''perl -pi -e 's/logic \[15:0\] count_q;/logic [8:0]  count_q;/' rtl/ime_result_count.sv && grep -q 'logic \[8:0\]  count_q;' rtl/ime_result_count.sv'''
+command = "make --no-print-directory check-result-count"
+says    = "COUNT FAIL"
 
 # ------------------------------------------------------------------------------
 # Supply feed points: the bump pads that the integration notes require

@@ -16,22 +16,29 @@ the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture
 
 ## Releases
 
-| Release | Commit | Runs | Content |
+| Release | Built from | Runs | Content |
 |---|---|---|---|
-| 1.0 | a0bb180 | 07 (record), 08 (release) | the engine as specified |
+| 1.0 | 3d0ba9f (first signed off at a0bb180) | 07 (record), 08 (release), 10 | the engine as specified |
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
+| 1.2 | main, in progress | | release 1.1's function in a new layout of the top, with its power and area recovered and its two clock trees balanced |
 
 The repository carries no release tags; each release is named by its commit and run
-records. Release 1.1 keeps release 1.0's RTL (`rtl/`) and layout scripts unchanged
-and holds its change in `eco/`, so one checkout builds both. `make gds-callao_ime`
-gives the 1.0 top, `make gds-callao_ime_eco1` the 1.1 top from it, and
-`make signoff` signs off the tile and both tops. `make handoff` collects release
-1.1's views, and `make handoff HANDOFF_RELEASE=1.0` release 1.0's. A checkout of
-a0bb180 builds release 1.0 alone, as run 08 did.
+records. Releases 1.0 and 1.1 are built from a checkout of commit 3d0ba9f, which
+holds release 1.0's RTL in `rtl/` and release 1.1's change in `eco/`:
+`make gds-callao_ime` gives the 1.0 top, `make gds-callao_ime_eco1` the 1.1 top
+from it, `make signoff` signs off the tile and both tops, and `make handoff`
+(1.1) or `make handoff HANDOFF_RELEASE=1.0` collects the views. Run 10 did this.
+
+On main, release 1.1's change is folded into the sources: `rtl/` is release 1.1's
+RTL, text for text, with `rtl/ime_result_count.sv`, and `tb/` is release 1.1's
+testbench. The ECO stage and its configuration have left main. The testbench keeps
+twelve runs, the most that the sign-off takes, so `+test=results` keeps the place
+of the second seed of `+test=resets`. Main builds the tile and the 1.2 top.
 
 ## Targets and results
 
-The figures below are release 1.1's, from run 09, one `make signoff` with
+Main's layout has not been signed off since the fold, so the figures below are still
+release 1.1's, from run 09, one `make signoff` with
 `--record` on a clean checkout of commit f5f8abb (`runs/09-release-1.1-record.rst`).
 The tile is release 1.0's, and the top is the ECO top (`callao_ime-eco1`). Slack is
 at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
