@@ -3,8 +3,15 @@
 #==============================================================================
 # Tile chains run straight from their ports to the tiles, so only the top's
 # own scan flops are stitched here. The flops of each clock are cut into
-# bands of equal count from west to east, one chain a band. A chain runs out along one half of its band and back
-# along the other, so it starts and ends at the edge where its ports stand.
+# bands of equal count from west to east, one chain a band. A chain runs out
+# along one half of its band and back along the other, so it starts and ends
+# at the edge where its ports stand.
+#
+# The branches behind clock gates reach their flops up to 40 ps apart, and a
+# scan link from one gate's flops to another's needed hold buffers on nearly
+# every such link (1,738 of 1,796 link buffers in the first 1.2 layout).
+# So a chain takes the flops of one gate one after the other, and only the
+# flops on no gate are stitched one by one.
 
 # Port that clocks a pin, through buffers and inverters.
 proc clock_port_of {iterm} {
@@ -31,22 +38,75 @@ proc clock_port_of {iterm} {
   return ""
 }
 
+# Clock gate that a flop's clock pin hangs on, through buffers, or {} for
+# a flop on the clock port's own net.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[regexp $::clock_gate_re [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set next "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set next [$pin getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
 # Out along the half nearer the port and back along the other, each half
-# in columns of column_width that the chain walks up one and down the next:
-# {inst ..}.
+# in columns of column_width that the chain walks up one and down the next.
+# The flops of a clock gate stand at their mean place as one entry and keep
+# that walk among themselves: {inst ..}.
 proc chain_order {flops port_x port_y column_width} {
   set ys     [lsort -real [lmap flop $flops { lindex $flop 2 }]]
   set median [lindex $ys [expr {[llength $ys] / 2}]]
-  set halves {near {} far {}}
+
+  set groups {}
+  set free   {}
   foreach flop $flops {
-    lassign $flop inst x y
+    set gate [clock_gate_of [[lindex $flop 0] findITerm CLK]]
+    if {$gate eq ""} {
+      lappend free [list $flop]
+    } else {
+      dict lappend groups $gate $flop
+    }
+  }
+  set entries [concat $free [dict values $groups]]
+
+  set halves {near {} far {}}
+  foreach entry $entries {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $entry { lindex $flop 1 }]] / [llength $entry]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $entry { lindex $flop 2 }]] / [llength $entry]}]
     set column [expr {int(abs($x - $port_x) / $column_width)}]
     set half   [expr {($y >= $median) == ($port_y >= $median) ? "near" : "far"}]
-    dict lappend halves $half [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+    set inner  [lmap flop $entry {
+      lassign $flop inst flop_x flop_y
+      set flop_column [expr {int(abs($flop_x - $port_x) / $column_width)}]
+      list $inst $flop_column [expr {$flop_column % 2 ? -$flop_y : $flop_y}]
+    }]
+    set inner  [lmap flop [lsort -integer -index 1 [lsort -real -index 2 $inner]] { lindex $flop 0 }]
+    dict lappend halves $half [list $inner $column [expr {$column % 2 ? -$y : $y}]]
   }
-  set order [lmap entry [lsort -integer -index 1 [lsort -real -index 2 [dict get $halves near]]] { lindex $entry 0 }]
-  set back  [lmap entry [lsort -integer -decreasing -index 1 [lsort -real -index 2 [dict get $halves far]]] { lindex $entry 0 }]
-  lappend order {*}$back
+  set order {}
+  foreach entry [lsort -integer -index 1 [lsort -real -index 2 [dict get $halves near]]] {
+    lappend order {*}[lindex $entry 0]
+  }
+  foreach entry [lsort -integer -decreasing -index 1 [lsort -real -index 2 [dict get $halves far]]] {
+    lappend order {*}[lreverse [lindex $entry 0]]
+  }
 
   # No chain may end on the first stage of a synchronizer.
   for {set turn 0} {$turn < [llength $order] && [string match $::sync_first [[lindex $order end] getName]]} {incr turn} {

@@ -148,6 +148,86 @@ dict for {name old_net} $sram_clocks {
 detailed_placement
 
 #------------------------------------------------------------------------------
+# axil_clk tree balanced against clk
+#------------------------------------------------------------------------------
+
+# The two trees are built one by one, so the small axil_clk tree reaches its
+# registers about 290 ps before clk reaches its own, and every path from the
+# configuration registers into the core needed hold buffers for it. A chain
+# of buffers at the root of the axil_clk tree brings its mean register
+# arrival to within the window after clk's, at both corners. A chain of the
+# tree's own cells scales with the clk tree between the corners.
+proc clock_means {} {
+  set means {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach clock {clk axil_clk} {
+      dict set means $corner $clock [mean_clock_arrival $clock $corner]
+    }
+  }
+  return $means
+}
+
+proc balance_offsets {means} {
+  lmap corner [dict keys $means] {
+    expr {[dict get $means $corner axil_clk] - [dict get $means $corner clk]}
+  }
+}
+
+set_propagated_clock [all_clocks]
+read_constraints_on_tree $flow_sdc
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+set root_net [[$block findBTerm axil_clk] getNet]
+set box      [[$block findBTerm axil_clk] getBBox]
+set root_x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set root_y   [expr {[ord::dbu_to_microns [$box yMax]] + $balance_inset}]
+set offsets  [balance_offsets [clock_means]]
+report_line $report [format "balance        before: axil_clk less clk %s ps at %s" \
+  [join [lmap offset $offsets { format %.1f $offset }] " and "] [join [lmap scene [sta::scenes] { $scene name }] " and "]]
+
+# Each buffer stands one pitch further along the edge, and is legalized
+# before the trees are timed again, since a stack of buffers legalized
+# later gains wire and overshoots. Buffers are added while the next one,
+# by the last one's delay, brings the farther corner nearer the middle of
+# the window.
+proc balance_distance {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $::balance_target)} }]
+}
+
+set delays 0
+set steps  [lmap offset $offsets { expr {0.0} }]
+while {[tcl::mathfunc::max {*}$offsets] < 0 ||
+       [balance_distance [lmap offset $offsets step $steps { expr {$offset + $step} }]] < [balance_distance $offsets]} {
+  if {$delays >= $balance_most} {
+    error "cts: $balance_most delay buffers leave axil_clk [lindex $offsets 0] ps from clk"
+  }
+  insert_buffer -buffer_cell $balance_buffer -net [$root_net getName] \
+    -location [list [expr {$root_x + $delays * $balance_pitch}] $root_y] \
+    -buffer_name axil_clk_delay -net_name axil_clk_delay
+  incr delays
+  detailed_placement
+  estimate_parasitics -placement
+  set previous $offsets
+  set offsets  [balance_offsets [clock_means]]
+  set steps    [lmap offset $offsets before $previous { expr {$offset - $before} }]
+}
+foreach inst [$block getInsts] {
+  if {[string match axil_clk_delay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set offsets [balance_offsets [clock_means]]
+report_line $report [format "balance        %d %s at the axil_clk root: axil_clk less clk %s ps, window 0 to %s ps" \
+  $delays $balance_buffer [join [lmap offset $offsets { format %.1f $offset }] " and "] $port_register_spread]
+foreach offset $offsets {
+  if {$offset < 0 || $offset > $port_register_spread} {
+    error "cts: axil_clk registers [format %.1f $offset] ps from clk's, outside 0 to $port_register_spread ps"
+  }
+}
+
+#------------------------------------------------------------------------------
 # Constraints on the tree
 #------------------------------------------------------------------------------
 

@@ -12,6 +12,8 @@ read_db $in_dir/scan.odb
 read_liberty_corner SS
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(FLOW_HOOKS)/repair.tcl
+limit_repairs_to_library
 
 set report $out_dir/place.rpt
 file delete $report

@@ -155,6 +155,17 @@ set port_buffer        BUFx2_ASAP7_75t_R
 # arrival.
 set port_register_spread 41.6
 
+# The axil_clk registers' mean arrival is held 0 to port_register_spread
+# after clk's at SS and FF, by buffers at its root, aimed at the middle.
+# An LVT chain lands 23 ps further from clk at SS than at FF, since its
+# delay falls more from SS to FF than the clk tree's. The SLVT buffer
+# falls less and keeps both corners inside.
+set balance_buffer     BUFx4_ASAP7_75t_SL
+set balance_target     20.8
+set balance_most       40
+set balance_inset      2.0
+set balance_pitch      1.08
+
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
