@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source $level_dir/timing.tcl
+source $level_dir/balance.tcl
 
 read_db $in_dir/place.odb
 read_liberty_corners $repair_corners
@@ -74,12 +75,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
 # SRAM clock pins onto the register tree
 #------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, of the same cell
-# as the leaf buffer nearest the pin and on that buffer's input, so it is
-# clocked with the registers of that leaf. Only leaves that clock registers
-# straight from the clock port, through buffers alone, serve: a leaf behind a
-# clock gate would stop the SRAM with its registers. Hung on the leaf net
-# itself, two SRAM clock pins of 25 fF slowed a leaf's edges to 99 ps.
+# Each SRAM gets a buffer of its own beside its clock pin, hung on the tree
+# sram_clock_lead levels above the leaf buffer nearest the pin. Only leaves
+# that clock registers straight from the clock port, through buffers alone,
+# serve: a leaf behind a clock gate would stop the SRAM with its registers.
+# Hung on the leaf net itself, two SRAM clock pins of 25 fF slowed a leaf's
+# edges to 99 ps.
+#
+# The SRAM's inputs need 50 ps of hold. Clocked with its leaf by a buffer of
+# the leaf's cell, an SRAM was reached 42 ps after the registers that write
+# it at FF, and 619 hold buffers stood before SRAM pins. Its write paths had
+# over 200 ps of setup to spare at SS and its read paths 129 ps, so the SRAM
+# is clocked ahead of its registers instead.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -137,13 +144,21 @@ dict for {name old_net} $sram_clocks {
     }
   }
   lassign $best leaf distance
-  set cell [[$leaf getMaster] getName]
-  $pin connect [[$leaf findITerm A] getNet]
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$sram_clock_pin] \
+  set tap [$leaf findITerm A]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set driver {}
+    foreach iterm [[$tap getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set tap [$driver findITerm A]
+  }
+  $pin connect [$tap getNet]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock -net_name sram_clock
-  report_line $report [format "sram clock     %-22s by a %s beside it, beside %s %.1f um away" \
-    $name $cell [$leaf getName] [ord::dbu_to_microns $distance]]
+  report_line $report [format "sram clock     %-22s by a %s beside it, on the input of %s, %d levels above %s %.1f um away" \
+    $name $sram_clock_buffer [[$tap getInst] getName] $level [$leaf getName] [ord::dbu_to_microns $distance]]
 }
 detailed_placement
 
@@ -151,81 +166,14 @@ detailed_placement
 # axil_clk tree balanced against clk
 #------------------------------------------------------------------------------
 
-# The two trees are built one by one, so the small axil_clk tree reaches its
-# registers about 290 ps before clk reaches its own, and every path from the
-# configuration registers into the core needed hold buffers for it. A chain
-# of buffers at the root of the axil_clk tree brings its mean register
-# arrival to within the window after clk's, at both corners. A chain of the
-# tree's own cells scales with the clk tree between the corners.
-proc clock_means {} {
-  set means {}
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
-    foreach clock {clk axil_clk} {
-      dict set means $corner $clock [mean_clock_arrival $clock $corner]
-    }
-  }
-  return $means
-}
-
-proc balance_offsets {means} {
-  lmap corner [dict keys $means] {
-    expr {[dict get $means $corner axil_clk] - [dict get $means $corner clk]}
-  }
-}
-
 set_propagated_clock [all_clocks]
 read_constraints_on_tree $flow_sdc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-
-set root_net [[$block findBTerm axil_clk] getNet]
-set box      [[$block findBTerm axil_clk] getBBox]
-set root_x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-set root_y   [expr {[ord::dbu_to_microns [$box yMax]] + $balance_inset}]
-set offsets  [balance_offsets [clock_means]]
-report_line $report [format "balance        before: axil_clk less clk %s ps at %s" \
-  [join [lmap offset $offsets { format %.1f $offset }] " and "] [join [lmap scene [sta::scenes] { $scene name }] " and "]]
-
-# Each buffer stands one pitch further along the edge, and is legalized
-# before the trees are timed again, since a stack of buffers legalized
-# later gains wire and overshoots. Buffers are added while the next one,
-# by the last one's delay, brings the farther corner nearer the middle of
-# the window.
-proc balance_distance {offsets} {
-  tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset - $::balance_target)} }]
-}
-
-set delays 0
-set steps  [lmap offset $offsets { expr {0.0} }]
-while {[tcl::mathfunc::max {*}$offsets] < 0 ||
-       [balance_distance [lmap offset $offsets step $steps { expr {$offset + $step} }]] < [balance_distance $offsets]} {
-  if {$delays >= $balance_most} {
-    error "cts: $balance_most delay buffers leave axil_clk [lindex $offsets 0] ps from clk"
-  }
-  insert_buffer -buffer_cell $balance_buffer -net [$root_net getName] \
-    -location [list [expr {$root_x + $delays * $balance_pitch}] $root_y] \
-    -buffer_name axil_clk_delay -net_name axil_clk_delay
-  incr delays
-  detailed_placement
-  estimate_parasitics -placement
-  set previous $offsets
-  set offsets  [balance_offsets [clock_means]]
-  set steps    [lmap offset $offsets before $previous { expr {$offset - $before} }]
-}
-foreach inst [$block getInsts] {
-  if {[string match axil_clk_delay* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
-set offsets [balance_offsets [clock_means]]
-report_line $report [format "balance        %d %s at the axil_clk root: axil_clk less clk %s ps, window 0 to %s ps" \
-  $delays $balance_buffer [join [lmap offset $offsets { format %.1f $offset }] " and "] $port_register_spread]
-foreach offset $offsets {
-  if {$offset < 0 || $offset > $port_register_spread} {
-    error "cts: axil_clk registers [format %.1f $offset] ps from clk's, outside 0 to $port_register_spread ps"
-  }
-}
+build_balance $report
+detailed_placement
+estimate_parasitics -placement
+check_balance $report "balanced"
 
 #------------------------------------------------------------------------------
 # Constraints on the tree

@@ -7,6 +7,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source $level_dir/crossings.tcl
 source $level_dir/chains.tcl
+source $level_dir/broadcast.tcl
 
 read_db $in_dir/scan.odb
 read_liberty_corner SS
@@ -25,6 +26,10 @@ file delete $report
 # Wire length alone, to give the chains their order.
 global_placement -density $place_density -random_seed $place_seed
 stitch_top_chains $report $out_dir/chains.txt
+
+# The tile nets get their drivers and repeaters by plan, ahead of the
+# timing-driven placement and its repairs.
+plan_broadcast $report
 
 #------------------------------------------------------------------------------
 # Timing-driven placement

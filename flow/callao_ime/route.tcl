@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source $level_dir/timing.tcl
+source $level_dir/balance.tcl
 
 read_db $in_dir/cts.odb
 read_liberty_corners $repair_corners
@@ -112,6 +113,7 @@ if {$short} {
   report_top_timing $report "rerouted"
 }
 
+check_balance $report "routed"
 report_clock_skew -digits 1 > $out_dir/skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt

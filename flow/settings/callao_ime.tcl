@@ -121,6 +121,22 @@ set sync_first         {*first_stage*}
 #------------------------------------------------------------------------------
 
 set place_density      0.35
+
+# Nets from the feeder's inverters into the tiles' pins, and from the tiles'
+# result pins to the capture register. Their wires run on M4 and M5, the
+# tiles' pins are on M5. A tile input may arrive 240 ps after the mean clock
+# arrival: less a flop's 45 ps clock to output at SS and 5 % derate, 185 ps
+# are left, of which the plan takes 150. A result has 200 ps, of which the
+# select and setup take 50. Each of these nets is held to the 100 ps edge
+# that the tile's own outputs keep.
+set broadcast_pins         {row_* cur_* cfg_*}
+set broadcast_results      {best_cost[0] best_*}
+set broadcast_layers       {M4 M5}
+set broadcast_drivers      {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+set broadcast_repeater     BUFx6f_ASAP7_75t_R
+set broadcast_delay        150
+set broadcast_result_delay 150
+set broadcast_slew         100
 set place_seed         1
 set setup_margin_ps    0
 set wns_limit_ps       -42
@@ -147,6 +163,8 @@ set clock_wire_layer   M5
 set clock_max_skew     20
 set clock_max_slew     50
 set sram_clock_pin     clk
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L
+set sram_clock_lead    2
 
 # Each switching port has a buffer of its own.
 set port_buffer        BUFx2_ASAP7_75t_R
