@@ -287,8 +287,9 @@ foreach domain $scan_domains {
 set longest [tcl::mathfunc::max 0 {*}[lmap chain [dict values $chains] { llength $chain }]]
 
 # Each chain is traced through the nets, port, SI and QN in turn to the
-# port. Buffers and pairs of inverters that repair put on the way are passed
-# through; a link through an odd number of inverters counts as broken.
+# port. Buffers and pairs of inverters (clock inverters among them) that
+# repair put on the way are passed through; a link through an odd number of
+# inverters counts as broken.
 proc buffered {net} {
   set reached [dict create $net 0]
   set queue [list $net]
@@ -297,8 +298,8 @@ proc buffered {net} {
     foreach iterm [$from getITerms] {
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $cell]} continue
-      set parity [expr {[dict get $reached $from] ^ [string match INV* $cell]}]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $cell]} continue
+      set parity [expr {[dict get $reached $from] ^ [regexp {^(CK)?INV} $cell]}]
       foreach out [$inst getITerms] {
         set to [$out getNet]
         if {![$out isOutputSignal] || $to eq "NULL" || [dict exists $reached $to]} continue
