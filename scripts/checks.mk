@@ -41,6 +41,15 @@ define plant
 	@if cmp -s $(1) $(2); then echo "FAULT NOT PLANTED $@: '$(3)' left $(1) unchanged"; exit 1; fi
 endef
 
+# $(call plant_by,SOURCE,COPY,COMMAND) writes the copy with COMMAND SOURCE
+# COPY and stops when the command failed or changed nothing.
+define plant_by
+	@if [ ! -f $(1) ]; then echo "FAULT NOT PLANTED $@: no $(1)"; exit 1; fi
+	@mkdir -p $(dir $(2))
+	@$(3) $(1) $(2) || { echo "FAULT NOT PLANTED $@: $(3) failed on $(1)"; exit 1; }
+	@if cmp -s $(1) $(2); then echo "FAULT NOT PLANTED $@: $(3) left $(1) unchanged"; exit 1; fi
+endef
+
 #------------------------------------------------------------------------------
 # Latency
 #------------------------------------------------------------------------------
@@ -273,9 +282,10 @@ check-utilization-fault:
 #------------------------------------------------------------------------------
 
 checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level) check-$(level)) \
-        check-utilization check-flat check-result-count
+        check-utilization check-flat check-result-count check-clock-balance
 
 check-faults: check-latency-fault check-xreset-fault check-flat-fault check-utilization-fault check-result-count-fault \
+              check-clock-balance-fault \
               $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault check-$(level)-fault)
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
@@ -343,19 +353,69 @@ check-result-count-fault:
 .PHONY: check-result-count check-result-count-fault
 
 #------------------------------------------------------------------------------
-# Crossings between the clocks
+# Clock balance and crossings between the clocks
 #------------------------------------------------------------------------------
 
-# Register arrivals of each clock, hold buffers sorted by the clocks of their
-# paths, and the worst paths between the clocks (setup at SS, hold at FF), on
-# the routed top with the parasitics of its last sign-off run
-report-crossings:
-	@mkdir -p $(CHECKS)/crossings
-	@status=0; for corner in SS FF; do \
-	   CROSSING_TOP=callao_ime CROSSING_CORNER=$$corner BUILD=$(BUILD) \
-	     $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/crossing_buffers.tcl \
-	     > $(CHECKS)/crossings/callao_ime_$$corner.log 2>&1 || status=1; \
-	   grep '^CROSSINGS' $(CHECKS)/crossings/callao_ime_$$corner.log || status=1; \
-	 done; exit $$status
+# At each corner the axil_clk registers' mean arrival must lie from 0 to
+# BALANCE_WINDOW ps after the clk registers' mean arrival. CROSSING_SPEF
+# holds % for the corner.
+BALANCE_WINDOW      := 41.6
+BALANCE_CORNERS     := SS FF
+CROSSING_BUILD      ?= $(BUILD)
+CROSSING_NETLIST    ?= $(CROSSING_BUILD)/callao_ime/final/final.v
+CROSSING_SPEF       ?= $(CROSSING_BUILD)/signoff/callao_ime/parasitics/%.spef
+CROSSING_TILE_VIEWS ?= $(CROSSING_BUILD)/sad_tile/views
 
-.PHONY: report-crossings
+# $(call balance_run,DIR,NETLIST,SPEF) times each corner in a session of its
+# own. The register arrivals, hold buffers by clocks, worst paths between the
+# clocks and, at FF, the crossing paths' hold need are printed, and the run
+# fails when a corner is outside the window or ended without its line.
+balance_run = ( mkdir -p $(1); outside=; broken=; \
+  for corner in $(BALANCE_CORNERS); do \
+    CROSSING_CORNER=$$corner CROSSING_NETLIST=$(2) CROSSING_SPEF=$(3) CROSSING_TILE_VIEWS=$(CROSSING_TILE_VIEWS) \
+    BALANCE_WINDOW=$(BALANCE_WINDOW) $(STA) -threads $(CHECK_THREADS) -no_init -exit scripts/crossing_buffers.tcl \
+      > $(1)/$$corner.log 2>&1; status=$$?; \
+    grep -E '^(CROSSINGS|HOLD NEED [a-z_]+ to|BALANCE)' $(1)/$$corner.log; \
+    line=$$(grep -E "^BALANCE $$corner  clk .* (inside|outside)$$" $(1)/$$corner.log | tail -1); \
+    if [ $$status -ne 0 ] || [ -z "$$line" ]; then \
+      error=$$(grep -m1 "^BALANCE $$corner error: " $(1)/$$corner.log | cut -d' ' -f2-); \
+      broken="$$broken, $${error:-$$corner ended without a verdict} (exit $$status, see $(1)/$$corner.log)"; \
+    elif [[ $$line == *outside ]]; then \
+      outside="$$outside, $$corner $$(echo "$$line" | grep -oE 'difference [-+0-9.]+ ps')"; \
+    fi; \
+  done; \
+  if [ -n "$$broken" ]; then echo "BALANCE FAIL $${broken\#, }$$outside"; exit 1; fi; \
+  if [ -n "$$outside" ]; then echo "BALANCE FAIL outside 0 to +$(BALANCE_WINDOW) ps: $${outside\#, }"; exit 1; fi; \
+  echo "BALANCE PASS" )
+
+check-clock-balance:
+	@mkdir -p $(CHECKS)/balance
+	@$(call balance_run,$(CHECKS)/balance,$(CROSSING_NETLIST),$(CROSSING_SPEF)) 2>&1 | tee $(CHECKS)/balance.log
+
+# The earlier name of the same run
+report-crossings: check-clock-balance
+
+# The sign-off plants its faults in a copy that lacks its own parasitics, so
+# this variant extracts the routed top with the hand-off's extraction stage,
+# whose one SPEF serves both corners, and then runs the check on it.
+BALANCE_EXTRACTED := $(CHECKS)/balance_parasitics
+
+check-clock-balance-extracted: THREADS := $(CHECK_THREADS)
+check-clock-balance-extracted:
+	@rm -rf $(BALANCE_EXTRACTED) && mkdir -p $(BALANCE_EXTRACTED)
+	@$(call run_stage,spef,callao_ime,$(CROSSING_BUILD)/callao_ime/final/,$(BALANCE_EXTRACTED)) > $(BALANCE_EXTRACTED)/extraction.log 2>&1 \
+	  || { tail -5 $(BALANCE_EXTRACTED)/extraction.log; echo "BALANCE FAIL extraction, see $(BALANCE_EXTRACTED)/extraction.log"; exit 1; }
+	@tail -1 $(BALANCE_EXTRACTED)/extraction.log
+	@$(call balance_run,$(CHECKS)/balance_extracted,$(CROSSING_NETLIST),$(BALANCE_EXTRACTED)/callao_ime.spef) 2>&1 \
+	  | tee $(CHECKS)/balance_extracted.log
+
+# Every axil_clk_delay buffer of a copy of the routed netlist is taken out
+# and its loads joined to its input net, so the axil_clk registers are
+# reached without the root delay. The copy is timed with the same
+# parasitics, in which the removed nets only warn.
+check-clock-balance-fault:
+	@rm -rf $(CHECKS)/balance_fault
+	$(call plant_by,$(CROSSING_NETLIST),$(CHECKS)/balance_fault/final.v,python3 scripts/remove_clock_delay.py)
+	$(call expect_failure,$(call balance_run,$(CHECKS)/balance_fault,$(CHECKS)/balance_fault/final.v,$(CROSSING_SPEF)),$(CHECKS)/balance_fault/run.log,BALANCE FAIL outside)
+
+.PHONY: check-clock-balance check-clock-balance-extracted check-clock-balance-fault report-crossings
