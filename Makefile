@@ -203,6 +203,7 @@ picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
 #------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/reports.mk
 
 #------------------------------------------------------------------------------
 # Supply feed points of the top
@@ -240,6 +241,25 @@ check-bumps: $(BUMPS_BLOCK)
 	 done; exit $$status
 
 .PHONY: bumps check-bumps
+
+#------------------------------------------------------------------------------
+# Release 1.1 outline for the frozen check
+#------------------------------------------------------------------------------
+
+# The top keeps release 1.1's die, rows, macros, pins and pin order. The
+# sign-off's [frozen] check compares them with a DEF cut down from the
+# release 1.1 top, which make outline-1.1 writes from the build of a
+# checkout of commit 3d0ba9f (make gds-callao_ime_eco1 there), given as
+# OUTLINE_FROM.
+OUTLINE_DEF  := signoff/start/callao_ime_1.1.def
+OUTLINE_FROM ?=
+
+outline-1.1:
+	@test -n "$(OUTLINE_FROM)" || { echo "OUTLINE_FROM names the release 1.1 build's callao_ime_eco1/final/final.def"; exit 1; }
+	@$(PYTHON) scripts/outline_def.py $(OUTLINE_FROM) $(OUTLINE_DEF) \
+	  "the release 1.1 top (commit 3d0ba9f, make gds-callao_ime_eco1)" sad_tile fakeram_256x64
+
+.PHONY: outline-1.1
 
 #------------------------------------------------------------------------------
 # Sign-off of every level

@@ -17,24 +17,6 @@ callao_ime,setup_slack_ns,0.004846
 callao_ime,synth_cells,16012
 callao_ime,timed_endpoints,37689
 callao_ime,wire_length_um,674587
-callao_ime-eco1,bench_blocks,36
-callao_ime-eco1,bench_cycles,6363
-callao_ime-eco1,bench_cycles_per_block,160.09
-callao_ime-eco1,bench_first_result_cycles,768
-callao_ime-eco1,bench_steady_end_ns,5497
-callao_ime-eco1,bench_steady_start_ns,1096.2
-callao_ime-eco1,cell_area_um2,4906.81
-callao_ime-eco1,core_area_um2,30132.3
-callao_ime-eco1,die_area_um2,105792
-callao_ime-eco1,excepted_endpoints,0
-callao_ime-eco1,exceptions,1
-callao_ime-eco1,hold_slack_ns,0.010078
-callao_ime-eco1,period_ns,0.833
-callao_ime-eco1,power_mw,211.561
-callao_ime-eco1,setup_slack_ns,0.003329
-callao_ime-eco1,synth_cells,16522
-callao_ime-eco1,timed_endpoints,37769
-callao_ime-eco1,wire_length_um,675757
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09

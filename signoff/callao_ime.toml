@@ -68,6 +68,63 @@ to     = ["u_merge.capture_q"]
 reason = "bits 16 to 19 of every tile's cost are constant zero, because no cost reaches 2^16, so the tile's timing model gives them no arc; the testbench asserts bits 19 to 16 of every result's cost zero"
 
 # ------------------------------------------------------------------------------
+# Die, pins and pin order of release 1.1
+# ------------------------------------------------------------------------------
+# The start is the release 1.1 top's routed DEF cut down to its outline, rows,
+# tiles, SRAMs and pins by scripts/outline_def.py (make outline-1.1), so
+# placement holds the macros in their places.
+[frozen]
+start = "signoff/start/callao_ime_1.1.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ------------------------------------------------------------------------------
+# Targets of release 1.2, against release 1.1 (run 09)
+# ------------------------------------------------------------------------------
+# Top logic power: the engine's power less the tiles' and the SRAMs' (21.5 mW)
+[[goal]]
+figure = "top_logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 19.4
+
+# Top placed cells (37,712 in the ECO top)
+[[goal]]
+figure = "placed_cells"
+max    = 31000
+
+# Setup at SS and hold at FF (+3.3 and +10.1 ps)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0048
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
+
+# axil_clk registers' mean arrival less the clk registers', in ps (-292 at SS)
+[[goal]]
+figure = "axil_clk_offset_ss_ps"
+value  = "1000 * (clock_arrival_axil_clk_func_SS_ns - clock_arrival_clk_func_SS_ns)"
+min    = 0.0
+max    = 41.6
+
+[[goal]]
+figure = "axil_clk_offset_ff_ps"
+value  = "1000 * (clock_arrival_axil_clk_func_FF_ns - clock_arrival_clk_func_FF_ns)"
+min    = 0.0
+max    = 41.6
+
+# Engine power and workload energy with each SRAM counted once: power_mw
+# holds both the SRAMs' Liberty power and the 4 mW each (32 mW for eight)
+# that the limits add for the drop analysis.
+[[goal]]
+figure = "engine_power_mw"
+value  = "power_mw - 32.0"
+
+[[goal]]
+figure = "engine_energy_nj"
+value  = "workload_energy_nj * (power_mw - 32.0) / power_mw"
+
+# ------------------------------------------------------------------------------
 # Deliberate test bugs
 # ------------------------------------------------------------------------------
 [[fault]]
@@ -140,6 +197,14 @@ name    = "count_nine_bits"
 build   = '''perl -pi -e 's/logic \[15:0\] count_q;/logic [8:0]  count_q;/' rtl/ime_result_count.sv && grep -q 'logic \[8:0\]  count_q;' rtl/ime_result_count.sv'''
 command = "make --no-print-directory check-result-count"
 says    = "COUNT FAIL"
+
+[[fault]]
+name    = "balance_delay_removed"
+build   = "python3 scripts/remove_clock_delay.py build/callao_ime/final/final.v build/callao_ime/final/final.v"
+command = "make --no-print-directory check-clock-balance-extracted"
+says    = "BALANCE FAIL outside"
+needs   = ["build/callao_ime/final/final.odb", "build/callao_ime/final/final.v",
+           "build/sad_tile/views/sad_tile_slow.lib", "build/sad_tile/views/sad_tile_fast.lib"]
 
 # ------------------------------------------------------------------------------
 # Supply feed points: the bump pads that the integration notes require
