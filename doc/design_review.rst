@@ -226,3 +226,71 @@ The review found the following sound: setup from ``clk`` to ``axil_clk`` into th
 read data register, the same-edge read against the 48 ps hold uncertainty between
 the clocks, the 16 new flops on the top's chain of 475, a configuration reset alone,
 and both resets together.
+
+
+Release 1.2 review
+==================
+
+The plan of release 1.2 (a new layout of the top with release 1.1's function, its
+cells and power recovered and its clock trees balanced) was reviewed against the
+requirements before it was built. Its findings are listed below (new in 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Balancing the clock trees moves the ``axil_clk`` registers from about 130 ps
+       to about 470 ps after the pin at SS. The block's sign-off passes, because
+       the AXI4-Lite port budgets count from that arrival, but a master timed to
+       release 1.1 sees each input sampled later and each output launched later.
+     - Serious
+     - The move is published in the integration notes (section 2.1) as a change
+       from release 1.1, with each clock's arrival at SS, TT and FF in both
+       releases. The hand-off timing models and SDC files carry the new arrivals.
+     - Integration notes, section 2.1; ``make readback`` of the AXI4-Lite ports
+       on the release 1.2 views (run 12)
+   * - P2
+     - A crossing hold need taken without the allowed skew, and a balance met at SS
+       alone: an ``axil_clk`` mean 41.6 ps before ``clk``'s adds 41.6 ps of hold
+       need on every configuration path, and a root delay that matches at SS drifts
+       at FF.
+     - Moderate
+     - The ``axil_clk`` mean lies 0 to 41.6 ps after the ``clk`` mean at SS and at
+       FF. The flow checks both corners, and each crossing path's need is taken from
+       its FF launch and capture arrivals.
+     - ``make check-clock-balance`` at SS and FF, with its planted fault
+       ``balance_delay_removed``; sign-off goals ``axil_clk_offset_ss_ps`` and
+       ``axil_clk_offset_ff_ps`` (runs 11 and 12)
+   * - P3
+     - The hold-buffer target had no basis beyond the crossings: removing all 462
+       crossing buffers still left 2,449.
+     - Moderate
+     - The 1.1 hold buffers were classed by cause first (scan links across clock
+       gates, crossings, SRAM inputs, ports), each class fixed at its cause, and
+       each class's need derived from its FF arrivals (specification, section 16.4).
+     - ``make report-hold`` on release 1.1 and on run 11's layout (run record 11)
+   * - P4
+     - The engine's power figure counts each SRAM twice, its Liberty power and the
+       4 mW allowance of the drop analysis, while the integration notes said 4 mW
+       each.
+     - Moderate
+     - Engine power and energy are recorded with each SRAM counted once, release
+       1.1's figures are corrected in the integration notes (section 1.2), and the
+       drop analysis keeps the allowance.
+     - Sign-off goals ``engine_power_mw`` and ``engine_energy_nj`` (runs 11 and 12)
+   * - P5
+     - Copying the broadcast registers, one set a tile, would add 1,880 flops,
+       about 2 mW and three or four more chains whose scan ports the kept pins do
+       not allow.
+     - Moderate
+     - No register is copied and no scan port is added. The broadcast nets are
+       planned instead (specification, section 16.3).
+     - ``make report-cells`` (5,411 flip-flops, as in the release 1.1 ECO top: the
+       1.0 top's 5,395 and the result counter's 16); the ``frozen`` check of ports
+       and pins (run 11)

@@ -10,11 +10,14 @@ Ports, registers and stream formats are defined in the interface document
 (``doc/interface.rst``). Figures name the run that produced them, and the run
 records are in ``runs/``.
 
-Two releases stand. Release 1.0 is commit a0bb180 (runs 07 and 08). Release 1.1
-adds the RESULTS register (interface document, section 4.3) as an ECO on the routed
-1.0 top, with the same ports, pins, outline, placement and tile (runs 09 and 10).
-Where the two differ, these notes give both, and the views handed over are release
-1.1's.
+Three releases stand. Release 1.0 (runs 07 and 08) and release 1.1, which adds the
+RESULTS register (interface document, section 4.3) as an ECO on the routed 1.0 top
+(runs 09 and 10), are built from commit 3d0ba9f. Release 1.2 (runs 11 and 12) is a
+new layout of the top with release 1.1's function, ports, pins, outline, tile and
+SRAM places and bump feed points, with fewer cells, less power and its two clock
+trees balanced. Its AXI4-Lite timing at the pins differs from release 1.1's
+(section 2.1). Where the releases differ, these notes give each, and the views
+handed over are release 1.2's.
 
 
 1 Supplies
@@ -68,16 +71,28 @@ smaller or farther apart are not covered by the engine's IR sign-off.
 ---------
 
 The power figures are taken from the testbench's workload run at the typical corner.
-The top's figure includes the eight tiles and 4 mW for each SRAM.
+The sign-off's figure for the top includes the eight tiles and counts each SRAM
+twice: its Liberty power at the workload (27.6 mW for eight) and the 4 mW each that
+the drop analysis adds (32.0 mW). The drop analysis keeps that allowance. The
+engine's power with each SRAM counted once is the sign-off figure less 32.0 mW, and
+the workload energy is scaled by the same ratio. Up to release 1.1 these notes said
+that the figure held 4 mW for each SRAM; the corrected figures are listed below.
 
-==============  ==================  ====================================
-Level           Power, run 07       Basis
-==============  ==================  ====================================
-``callao_ime``  211.6 mW            estimate, because of the SRAMs
-``sad_tile``    16.3 mW             the tile's own cells
-==============  ==================  ====================================
+==========================  ============  ============  ============  ====================
+Figure                      Release 1.0   Release 1.1   Release 1.2   Basis
+                            (run 07)      (run 09)      (run 11)
+==========================  ============  ============  ============  ====================
+Sign-off figure             211.6 mW      211.6 mW      207.3 mW      SRAMs counted twice
+Engine, each SRAM once      179.6 mW      179.6 mW      175.3 mW      estimate, because
+                                                                      of the SRAMs
+Workload energy, each       about         about         1,026 nJ      36 blocks
+SRAM once                   1,047 nJ      1,047 nJ
+Top's own cells             21.5 mW       21.5 mW       17.4 mW       top logic alone
+``sad_tile``                16.3 mW       16.3 mW       16.3 mW       the tile's own cells
+==========================  ============  ============  ============  ====================
 
-The release 1.1 top also drew 211.6 mW (run 09).
+For the chip's four engines, the corrected figures are 128 mW below those that
+release 1.1's notes gave.
 
 
 2 Clocks
@@ -106,12 +121,46 @@ hold at FF. In release 1.1 (run 09) it was +6.3 ps of setup and +90.3 ps of hold
 and the new paths from the result count into the read data register had +147.9 ps of
 setup and +180.8 ps of hold.
 
-Inside the engine the two clocks do not reach their registers together. At SS the
-``clk`` registers of the top are reached 430.6 ps after the pin on average and the
-``axil_clk`` registers 138.6 ps after it (run 09, ``make report-crossings``), so
-every path from the configuration registers into the core carries about 290 ps of
-hold delay (462 of the top's 2,911 hold buffers), and its setup margin is what is
-left. Section 8 lists this as open.
+In release 1.2 (run 11, ``make check-clock-balance``) the least slack between the
+two clocks was +87.1 ps of setup at SS, from ``clk`` into the read data register,
+and +47.6 ps of hold at FF, from the configuration registers into the core.
+
+2.1 Clock insertion delay (changed in 1.2)
+------------------------------------------
+
+In release 1.1 the two clock trees of the top were balanced each on its own, so the
+``axil_clk`` registers were reached about 290 ps before the ``clk`` registers. In
+release 1.2 a delay at the root of the ``axil_clk`` tree brings the ``axil_clk``
+registers' mean arrival to 0 to 41.6 ps after the ``clk`` registers', at SS and at
+FF. Both clocks then show about the same insertion delay, which the 40 ps pin-skew
+rule above assumes. The mean register arrivals after each pin are listed below
+(sign-off figures).
+
+=============  ======  ==============  ==============  ==============
+Clock          Corner  Release 1.1     Release 1.2     Change
+                       (run 09)        (run 11)
+=============  ======  ==============  ==============  ==============
+``clk``        SS      403.4 ps        450.2 ps        +46.8 ps
+``axil_clk``   SS      129.8 ps        468.8 ps        +339.0 ps
+``clk``        TT      294.3 ps        327.2 ps        +32.9 ps
+``axil_clk``   TT      89.4 ps         351.6 ps        +262.2 ps
+``clk``        FF      233.3 ps        258.9 ps        +25.6 ps
+``axil_clk``   FF      67.4 ps         286.0 ps        +218.6 ps
+=============  ======  ==============  ==============  ==============
+
+The AXI4-Lite port budgets (interface document) count from the ``axil_clk``
+registers' mean arrival, so they are unchanged, but their place at the pins moves
+with the tree. Against a master timed to release 1.1, at the pins of release 1.2:
+
+* every AXI4-Lite input is sampled later by the change above, so it must be held
+  218.6 ps longer at FF after the ``axil_clk`` edge at the pin,
+* every AXI4-Lite output is launched later by the same change, 339.0 ps at SS, so
+  the share of the 750 ps output budget that is left outside the engine falls by
+  that much,
+* the ``clk`` ports move by the ``clk`` tree's change alone (25.6 to 46.8 ps).
+
+The hand-off timing models and SDC files of release 1.2 carry these arrivals
+(section 6).
 
 
 3 Resets
@@ -201,12 +250,12 @@ the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
 
 ``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
 lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
-``sha256sum -c`` checks from that folder. It hands over release 1.1: the tile, which
-is release 1.0's, and the ECO top under the top's own name (``callao_ime``). The
-manifest names the release and the build folder of each level. The views of release
-1.1 come from run 10, on commit 3d0ba9f. ``make handoff HANDOFF_RELEASE=1.0`` hands
-over the 1.0 top instead, whose views of run 08 (commit a0bb180) went with run
-records 07 and 08. Each level hands over the files below.
+``sha256sum -c`` checks from that folder. It hands over release 1.2: the tile, which
+is release 1.0's, and the 1.2 top. The manifest names the release and the build
+folder of each level. The views of release 1.2 come from run 12. Releases 1.0 and
+1.1 are handed over from a checkout of commit 3d0ba9f (``make handoff`` there gives
+1.1, ``make handoff HANDOFF_RELEASE=1.0`` gives 1.0), whose views of run 10 went
+with run records 09 and 10. Each level hands over the files below.
 
 ==========================  ==========================  ==============================================
 File                        Corner                      Rests on
@@ -312,6 +361,15 @@ Analysis                           Setup, SS          Hold, FF
 Flat, ECO top and tiles            +6.4 ps            +8.4 ps
 =================================  =================  =================
 
+Release 1.2 (run 11) gave the figures below. The tile is that of release 1.0.
+
+=================================  =================  =================
+Analysis                           Setup, SS          Hold, FF
+=================================  =================  =================
+``callao_ime`` sign-off            +43.4 ps           +15.1 ps
+Flat, top and tiles                +20.4 ps           +8.4 ps
+=================================  =================  =================
+
 
 8 Estimates and open items
 ==========================
@@ -330,9 +388,6 @@ appear.
   assumes and cannot check.
 * The testbench's remaining weaknesses and the surviving mutants are listed in the
   specification, section 12.4.
-* The ``axil_clk`` registers are reached about 290 ps before the ``clk`` registers
-  at SS (section 2). Paths from the configuration registers into the core carry
-  hold buffers for it and keep +9.2 ps of setup in release 1.0 and +6.3 ps in 1.1.
-  Balancing the two trees within 41.6 ps, the rule that the specification sets for
-  port registers, would change the clock tree of the frozen top and is left open
-  (specification, section 15.5).
+* In releases 1.0 and 1.1 the ``axil_clk`` registers are reached about 290 ps
+  before the ``clk`` registers at SS. Release 1.2 balances the two trees, which
+  moves the AXI4-Lite timing at the pins (section 2.1).

@@ -816,8 +816,8 @@ but ``check-flat-extracted``, ``check-bumps``, ``equivalence-<level>`` and
 must be seen to fail on a planted fault. The ``-fault`` targets, run by
 ``make check-faults``, plant the fault in a copy and pass only when the check fails
 on it with its own failing verdict. Besides, every whole sign-off run plants the
-``[[fault]]`` entries of ``signoff/sad_tile.toml``, ``signoff/callao_ime.toml`` and
-``signoff/callao_ime_eco1.toml`` in its own copy of the project, and its ``faults`` check passes only when each check
+``[[fault]]`` entries of ``signoff/sad_tile.toml`` and ``signoff/callao_ime.toml``
+in its own copy of the project, and its ``faults`` check passes only when each check
 passes on the clean copy and fails on the planted one. The checks and their faults
 are listed below.
 
@@ -856,17 +856,25 @@ Target                      Check                                 Planted faults
                             level's timing by mode at the slow,
                             typical and fast corners, and LEF
                             size and pins against the GDS
-``checks-eco1``             latency and four-state reset on the   the ECO configuration's faults of the
-                            patched RTL, SLVT, scan shift,        same names, and
-                            floorplan and flat timing on the ECO  ``check-result-count-fault``
-                            top, and ``check-result-count``
-                            (the counter alone through its wrap)
+``check-result-count``      the result counter alone through      ``check-result-count-fault``, top
+                            71,300 transfers and its wrap         ``count_nine_bits``
+``check-clock-balance``     mean register arrival of              ``check-clock-balance-fault``, top
+                            ``axil_clk`` less ``clk``, 0 to       ``balance_delay_removed`` (the root delay
+                            41.6 ps at SS and FF, with the        taken out)
+                            sign-off's parasitics
+``report-cells``            cells and power of the top by class   ``report-cells-fault`` (a cell and a power
+                            (new in 1.2)                          row of no class)
+``report-hold``             hold buffers by class and need at FF  ``report-hold-fault`` (no parasitics)
+                            (new in 1.2)
 ==========================  ====================================  ==========================================
 
 ``make readback-fault`` plants its faults in a linked copy of the hand-off folder. It
 is run apart from ``make check-faults``, because it needs the hand-off views. The
-top's flat timing fault in the sign-off uses ``check-flat-extracted``, because the
-sign-off's own parasitics are not in that copy. ``check-bumps`` and the equivalence
+top's flat timing and clock balance faults in the sign-off use
+``check-flat-extracted`` and ``check-clock-balance-extracted``, because the
+sign-off's own parasitics are not in that copy. The ``report-`` targets give
+figures for the run records and fail only when a cell, a power row or a hold
+buffer cannot be classed. ``check-bumps`` and the equivalence
 targets have no planted fault. The equivalence proof passes only on the tool's exit
 code 0.
 
@@ -966,6 +974,9 @@ Record                      Figures taken
 09-release-1.1-record.rst   release 1.1: the ECO's figures, both tops' sign-off figures and
                             paths, clock arrivals of both tops
 10-release-1.1.rst          release 1.1 at the release bars, read-back of its hand-off
+11-release-1.2-record.rst   release 1.2: cell, power and hold classes of both tops, clock
+                            arrivals at SS and FF, the top's sign-off figures and paths
+12-release-1.2.rst          release 1.2 at the release bars, read-back of its hand-off
 signoff.csv                 figures of the last recorded sign-off of each level
 ==========================  ===================================================================
 
@@ -1014,7 +1025,9 @@ and a change to the architecture is reviewed again as the design review records.
 Release 1.1 adds the read-only register RESULTS (interface document, section 4.3),
 so that firmware can see that an engine still makes progress. It is made as an ECO
 on the routed top of release 1.0, and the tile is unchanged. Sections 1 to 14
-describe release 1.0 and stay true for it.
+describe release 1.0 and stay true for it. Releases 1.0 and 1.1 are built from
+commit 3d0ba9f, which this section describes. From release 1.2 on, the change is
+folded into ``rtl/`` and ``tb/`` and the ECO has left the main line (section 16).
 
 15.1 Result counter
 -------------------
@@ -1112,8 +1125,10 @@ check-result-count``, which runs the counter alone through 71,300 transfers and 
 wrap and fails a 9-bit copy. The mutant check drew one mutant in the new logic
 (``count_q[7]`` stuck at 0), which the bench caught.
 
-15.5 Clock arrivals (open)
---------------------------
+15.5 Clock arrivals
+-------------------
+
+This section records release 1.1. Release 1.2 balances the trees (section 16.5).
 
 The two clock trees of the top were balanced each on its own, so the registers of
 ``clk`` and ``axil_clk`` are not reached together. ``make report-crossings`` on the
@@ -1143,4 +1158,199 @@ Bringing the ``axil_clk`` registers to the ``clk`` registers' mean arrival withi
 delay to the ``axil_clk`` tree. That changes the clock tree of the frozen top, moves
 the AXI4-Lite port budgets with it, and leaves the hold buffers in place, so it was
 not made as part of the ECO. The ECO's new paths meet with the margins above, so the
-imbalance stays open for the next layout of the top.
+imbalance was left for the next layout of the top, release 1.2.
+
+
+16 Release 1.2 (new in 1.2)
+===========================
+
+Release 1.2 is a new layout of the top from synthesis, with release 1.1's function.
+Its ports, pins, pin order, die, rows, tile and SRAM places, power grid and bump feed
+points are release 1.1's, and the tile is release 1.0's, unchanged. It removes the
+cells and power that the 1.1 top carried without need, and it balances the two clock
+trees. Every figure of this section comes from run 11 (``runs/11-release-1.2-record.rst``)
+unless another run is named.
+
+16.1 Sources
+------------
+
+``rtl/`` is release 1.1's RTL, text for text, with ``rtl/ime_result_count.sv``, and
+``tb/callao_tb.sv`` is release 1.1's testbench (section 15.4). Both equal what
+``make eco-src`` writes on commit 3d0ba9f. The testbench keeps twelve runs, the most
+that the sign-off takes, so ``+test=results`` keeps the place of the second seed of
+``+test=resets``. The three bench faults of release 1.1 patch ``rtl/`` directly, and
+``make check-result-count`` checks the counter's width and wrap. No RTL changed
+beyond the fold.
+
+16.2 Where the 1.1 top's cells and power went
+---------------------------------------------
+
+``make report-cells`` sorts the top's placed cells by the step that made them and
+gives each class its power from the sign-off's power table (TT, workload run).
+``make report-hold`` sorts every hold buffer by the worst hold path through it at FF.
+On release 1.1's layout (the 1.0 top of run 10, which the ECO top follows within 113
+cells) they gave the figures below.
+
+=================================  ==========  ==========
+Class                              Cells       Power
+=================================  ==========  ==========
+Synthesized flip-flops             5,395       5.88 mW
+Synthesized logic                  10,440      1.69 mW
+Electrical repair                  11,082      6.51 mW
+Placer buffers (setup class)       6,938       3.99 mW
+Hold buffers                       2,911       0.21 mW
+Clock tree                         553         3.24 mW
+Port buffers and ties              280         0.01 mW
+Top's own cells                    37,599      21.53 mW
+=================================  ==========  ==========
+
+The causes were the following.
+
+* 10,914 of the electrical repair buffers came from the route stage's repair on
+  global routes, which buffers nets into and over hardened blocks and nets that
+  neighbours may disturb, for crosstalk. No limit of this specification asks for
+  that. 4,656 of them sat on the broadcast from the feeder copies to the tiles.
+* The buffers of the setup class were put in by the timing-driven placement before
+  any path was timed as failing. They are buffer trees of 1 to 2 cells on nets of
+  high fanout or long wire, and 435 of them make the ``scan_en`` tree.
+* 1,634 hold buffers sat on scan links. The top's chains were stitched by place,
+  and a link from the flops of one clock gate to those of another crossed branches
+  that are reached up to 40 ps apart (1,738 of the 1,796 link buffers of the first
+  folded layout).
+* 545 hold buffers sat on paths between the clocks, which launch about 180 ps
+  before their capture at FF.
+* 244 sat before SRAM pins, whose inputs need 50 ps of hold, because each SRAM was
+  clocked with its nearest leaf by a buffer of the leaf's cell, 17 to 42 ps after
+  the registers that write it.
+
+16.3 Layout
+-----------
+
+The top's flow changes in five places, each at the cause above.
+
+* The repairs keep to the library's slew, capacitance and fanout limits and to the
+  constraints. The crosstalk cures are turned off at placement, and the setting is
+  kept in the database for later stages (``tools/README.rst`` names the command).
+* The nets from the feeder's polarity inverters to the tiles' pins, and from the
+  tiles' result pins to the capture register, are planned by
+  ``flow/callao_ime/broadcast.tcl`` after the first placement. The wire's RC is the
+  mean of M4 and M5 from the kit's RC settings (0.0198 kohm and 0.181 fF a micron),
+  and each driver's resistance is the slope of its Liberty rise table near the
+  working point (BUFx6f 1.17 kohm, a tile result pin 2.19 kohm at SS). Each net
+  takes the smallest inverter whose Elmore delay to the farthest pin is at most
+  150 ps, with an edge of at most 100 ps. A net that no inverter serves gets BUFx6f
+  repeaters at equal steps towards its farthest pin. The 150 ps is what is left of
+  the tile's 240 ps input budget (section 10.6) after a flop's 45 ps clock to output
+  at SS and the 5 % derate, less a margin. A result has 200 ps, of which the select
+  and setup take 50 ps. Of 2,576 nets, 2,191 drivers were sized, 247 nets took 308
+  repeaters and 3 stayed over the aims.
+* The top's chains take the flops of each clock gate one after the other, ordered
+  by the mean place of each gate's flops. Only the flops on no gate are stitched
+  one by one. This lengthened the top's chain wire at placement from 12.1 mm to
+  25.1 mm.
+* Each SRAM's clock buffer is a BUFx12f hung two levels above the nearest leaf,
+  so that the SRAM is clocked ahead of the registers that write it. On the flow's
+  extraction its write paths keep 241 ps of setup at SS and its read paths 189 ps.
+* After the tree, a chain of SLVT BUFx4 at the root of the ``axil_clk`` tree brings
+  the ``axil_clk`` registers' mean arrival to within 0 to 41.6 ps after the ``clk``
+  registers', at both corners (section 16.5).
+
+16.4 Hold buffers
+-----------------
+
+The target is at most 1,460 hold buffers, half of release 1.1's. ``make report-hold``
+derives each class's need from its FF launch and capture arrivals, the uncertainty
+(8 ps, 48 ps between the clocks) and the hold times, as the delay that its paths
+would lack without the buffers. The count that a class calls for is each
+endpoint's need plus the 10 ps hold margin of the repair, in buffers of the class's
+mean delay. The 1.2 top gave the figures below.
+
+==================  ===========  ===========  =================  ===============
+Class               Placed       Called for   Capture less       Need, worst
+                                              launch, mean
+==================  ===========  ===========  =================  ===============
+Crossing            214          92           +46.4 ps           +43.9 ps
+Tile input          23           3            -87.1 ps           -8.2 ps
+SRAM input          8            0            -21.4 ps           -20.4 ps
+Port input          252          86           +34.6 ps           +28.8 ps
+Port output         7            0            +107.5 ps          -62.6 ps
+Scan link           253          68           +20.2 ps           +10.5 ps
+Tile output         1            0            +129.8 ps          -58.3 ps
+Internal            296          2            +33.8 ps           -5.4 ps
+Total               1,054        251
+==================  ===========  ===========  =================  ===============
+
+The design needs 251 of the 1,054. The rest are placed by the repairs on the
+placement and global-route estimates, which read hold at FF more pessimistic than
+the extracted wires do, and they cost 0.12 mW. Release 1.1's layout showed the same
+(1,596 called for of 2,911). The crossing paths need the most delay for each path
+because of the 48 ps uncertainty between the clocks, the 5 % derates over two
+insertion delays that share no clock path, and capture registers reached after the
+launch registers. ``make check-clock-balance`` derives each crossing path's need at
+FF from its launch and capture arrivals, the 48 ps and the flop's hold time. The 25
+paths from ``axil_clk`` into the core that carry hold buffers need 61.0 ps on
+average (65.3 ps at most), 16.1 ps less than their delay without the buffers on
+average and 6.8 ps more at most. The 23 paths the other way, into the read data
+register, need 113.1 ps on average, because their ``axil_clk`` capture registers
+are reached after the ``clk`` launch registers.
+
+16.5 Clock arrivals
+-------------------
+
+The ``axil_clk`` tree is built with the ``clk`` tree, and then a chain of buffers at
+its root delays it. The flow adds one SLVT BUFx4 at a time and legalizes it, while
+the next one, by the last one's step, brings the farther corner nearer the middle of
+the window (20.8 ps). A chain of LVT buffers landed 23 ps further from ``clk`` at SS
+than at FF, since its delay falls more from SS to FF than the ``clk`` tree's, so the
+SLVT buffer is used. The route stage checks the offset again on the extracted wires
+and stops outside the window. Sixteen buffers stand at the root.
+
+``make check-clock-balance`` times the routed netlist with the sign-off's parasitics
+at SS and at FF, one session a corner, and fails when either offset lies outside 0
+to 41.6 ps. Its planted fault takes the buffers out of a copy of the netlist. The
+figures below are the sign-off's mean arrivals of each clock's registers.
+
+=====================  ==================  ==================
+Figure                 Release 1.1         Release 1.2
+=====================  ==================  ==================
+``clk``, SS            403.4 ps            450.2 ps
+``axil_clk``, SS       129.8 ps            468.8 ps
+Offset, SS             -273.6 ps           +18.5 ps
+``clk``, FF            233.3 ps            258.9 ps
+``axil_clk``, FF       67.4 ps             286.0 ps
+Offset, FF             -165.9 ps           +27.2 ps
+=====================  ==================  ==================
+
+The own check counts every register of each clock and gave -292.0 ps at SS on
+release 1.1 and +16.0 ps at SS on release 1.2. The AXI4-Lite port budgets count from
+the ``axil_clk`` registers' mean arrival, so the block's sign-off holds, but at the
+pins every AXI4-Lite input is now sampled and every output launched about 340 ps
+later at SS and 220 ps later at FF than in release 1.1. The integration notes
+(section 2.1) give this as a change from release 1.1.
+
+16.6 Results
+------------
+
+The main figures are listed below against release 1.1 (run 09, ECO top).
+
+==================================  ==================  ==================  ==========
+Figure                              Release 1.1         Release 1.2         Target
+==================================  ==================  ==================  ==========
+Top placed cells, own               37,712              22,909              31,000
+Top logic power, TT                 21.5 mW             17.4 mW             19.4 mW
+Hold buffers                        2,923               1,054               1,460
+Setup, SS                           +3.3 ps             +43.4 ps            +4.8 ps
+Hold, FF                            +10.1 ps            +15.1 ps            +8.0 ps
+Shift setup, SS                     +1,624.0 ps         +1,794.3 ps
+Flat timing, setup and hold         +6.4, +8.4 ps       +20.4, +8.4 ps      met
+Static drop, ``VDD``                1.13 %              1.13 %              2 %
+Engine, sign-off figure             211.6 mW            207.3 mW
+Engine, each SRAM once              179.6 mW            175.3 mW
+Workload energy, each SRAM once     about 1,047 nJ      1,026 nJ
+==================================  ==================  ==================  ==========
+
+The sign-off's engine power counts each SRAM twice, its Liberty power at the
+workload (27.6 mW for eight) and the 4 mW each that the drop analysis adds (32.0 mW).
+The IR analysis keeps that allowance, which is conservative, and the engine figure
+with each SRAM counted once is the sign-off figure less 32.0 mW. The workload
+energy is scaled by the same ratio.

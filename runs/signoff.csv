@@ -1,22 +1,27 @@
 name,figure,value
+callao_ime,axil_clk_offset_ff_ps,27.1619
+callao_ime,axil_clk_offset_ss_ps,18.5366
 callao_ime,bench_blocks,36
 callao_ime,bench_cycles,6363
 callao_ime,bench_cycles_per_block,160.09
 callao_ime,bench_first_result_cycles,768
-callao_ime,bench_steady_end_ns,5492
-callao_ime,bench_steady_start_ns,1091.2
-callao_ime,cell_area_um2,4892.77
+callao_ime,bench_steady_end_ns,5497
+callao_ime,bench_steady_start_ns,1096.2
+callao_ime,cell_area_um2,3621.73
 callao_ime,core_area_um2,30132.3
 callao_ime,die_area_um2,105792
+callao_ime,engine_energy_nj,1025.72
+callao_ime,engine_power_mw,175.295
 callao_ime,excepted_endpoints,0
 callao_ime,exceptions,1
-callao_ime,hold_slack_ns,0.010078
+callao_ime,hold_slack_ns,0.015066
 callao_ime,period_ns,0.833
-callao_ime,power_mw,211.579
-callao_ime,setup_slack_ns,0.004846
-callao_ime,synth_cells,16012
-callao_ime,timed_endpoints,37689
-callao_ime,wire_length_um,674587
+callao_ime,power_mw,207.295
+callao_ime,setup_slack_ns,0.043364
+callao_ime,synth_cells,16522
+callao_ime,timed_endpoints,37769
+callao_ime,top_logic_power_mw,17.4315
+callao_ime,wire_length_um,649483
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09

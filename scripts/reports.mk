@@ -70,3 +70,4 @@ report-hold-fault:
 	$(call expect_failure,$(call hold_classes,$(REPORT_TOP_DIR),$(CHECKS)/hold_fault),$(CHECKS)/hold_fault/run.log,HOLD FAIL)
 
 .PHONY: report-cells report-cells-fault report-hold report-hold-fault
+check-faults: report-cells-fault report-hold-fault
