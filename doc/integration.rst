@@ -160,7 +160,12 @@ with the tree. Against a master timed to release 1.1, at the pins of release 1.2
 * the ``clk`` ports move by the ``clk`` tree's change alone (25.6 to 46.8 ps).
 
 The hand-off timing models and SDC files of release 1.2 carry these arrivals
-(section 6).
+(section 6). At a single pin the change can exceed the change of the mean, since
+each pin has its own register and path. At the first entry of each table, the hold
+requirement of ``s_axil_awvalid`` rose from -80.0 ps in release 1.1's fast model to
++225.4 ps in release 1.2's, and the clock to output of ``s_axil_rvalid`` from
+257.1 ps to 676.1 ps in the slow model (run 12). The AXI4-Lite master must be timed
+against release 1.2's models.
 
 
 3 Resets
@@ -324,7 +329,19 @@ Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
 ``callao_ime``  shift  +1,602.2 ps (+1,624.0 ps)   +10.3 ps (+10.1 ps)
 ==============  =====  ==========================  ==========================
 
-The layout comparison of run 07 printed these lines, and run 10 the same::
+On the release 1.2 views of run 12 it gave the slack below. The typical corner
+gave setup +145.9 ps and hold +24.8 ps at the top in the functional mode.
+
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +25.6 ps (+30.5 ps)         +8.9 ps (+8.4 ps)
+``sad_tile``    shift  +2,658.9 ps (+2,671.7 ps)   +8.9 ps (+8.4 ps)
+``callao_ime``  func   +39.1 ps (+43.4 ps)         +15.2 ps (+15.1 ps)
+``callao_ime``  shift  +1,766.8 ps (+1,794.3 ps)   +15.2 ps (+15.1 ps)
+==============  =====  ==========================  ==========================
+
+The layout comparison of run 07 printed these lines, and runs 10 and 12 the same::
 
     LAYOUT sad_tile   LEF 89.424 x 92.880 um, 629 pins; GDS box 89.424 x 92.880 um,
     boundary 89.424 x 92.880 um, 629 label names in 629 texts

@@ -23,6 +23,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 09   all three   sign-off (ECO)  +3.3    0       +10.1   206 gc    0      4,907     09-release-1.1-record.rst
 10   all three   release (ECO)   +3.3    0       +10.1   206 gc    0      4,907     10-release-1.1.rst
 11   both        sign-off        +43.4   0       +15.1   102 gc    0      3,622     11-release-1.2-record.rst
+12   both        release         +43.4   0       +15.1   102 gc    0      3,622     12-release-1.2.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

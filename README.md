@@ -20,7 +20,7 @@ the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture
 |---|---|---|---|
 | 1.0 | 3d0ba9f (first signed off at a0bb180) | 07 (record), 08 (release), 10 | the engine as specified |
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
-| 1.2 | the commit that run 12 names | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
+| 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -46,7 +46,8 @@ every AXI4-Lite input is sampled and every output launched that much later
 
 The figures below are release 1.2's, from run 11, one `make signoff` with
 `--record` on a clean checkout of commit 61ef495 (`runs/11-release-1.2-record.rst`),
-which the release run 12 (`runs/12-release-1.2.rst`) repeats on the release commit. The tile is release
+which the release run 12 (`runs/12-release-1.2.rst`) on commit 7bffb24 repeated
+exactly. The tile is release
 1.0's. Slack is at SS for setup and at FF for hold, with extracted parasitics, 5 %
 OCV and the specification's uncertainty. Release 1.1's figures are in run record
 09, release 1.0's in run record 07.
@@ -87,13 +88,13 @@ The specification's targets, for both levels:
 
 ## Status
 
-Release 1.2's layout is signed off: run 11 (`runs/11-release-1.2-record.rst`) ran
-`make signoff` with `--record` on a clean checkout of commit 61ef495 beside the
-locked files and gave SIGNOFF PASS for `sad_tile` and `callao_ime`, with every goal
-of release 1.2 met and every own check passing. Later commits change documents,
-run records and the report targets' fault list only. The release run with
-`--release`, the hand-off and its read-back are run 12. `signoff/pending` holds no
-rows.
+Release 1.2 is commit 7bffb24. Run 12 (`runs/12-release-1.2.rst`) ran
+`make signoff` with `--release` on a clean checkout of it beside the locked files
+and gave SIGNOFF PASS for `sad_tile` and `callao_ime` at the release bars, with
+every figure equal to run 11's record (`--record` on 61ef495), all ten goals of
+release 1.2 met and every own check passing. `make handoff`, `make readback` and
+`make readback-fault` then passed on that checkout. Later commits change documents
+and run records only. `signoff/pending` holds no rows.
 
 Closed in release 1.2:
 
@@ -152,8 +153,8 @@ generated cases are current, runs the sign-off command's lock, design and bench
 checks on both levels with coverage and mutants on the top, checks the result
 counter alone, takes the tile through global placement, holds it to the floorplan
 and scan targets, proves the placed netlist equal to the RTL, and runs the early
-sign-off on both levels. It ends with a line `N passed, N failed`, and took 690 s
-on a clean clone of release 1.1 (JOBS=12); its time on release 1.2 is in run record 12.
+sign-off on both levels. It ends with a line `N passed, N failed`, and took 914 s
+on a clean clone of 7bffb24 (JOBS=4, beside a sign-off run).
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
 
