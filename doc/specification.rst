@@ -1211,8 +1211,10 @@ The causes were the following.
   neighbours may disturb, for crosstalk. No limit of this specification asks for
   that. 4,656 of them sat on the broadcast from the feeder copies to the tiles.
 * The buffers of the setup class were put in by the timing-driven placement before
-  any path was timed as failing. They are buffer trees of 1 to 2 cells on nets of
-  high fanout or long wire, and 435 of them make the ``scan_en`` tree.
+  any path was timed as failing (the stage logs and netlists of the build). In
+  release 1.2 the same class is trees of 1 to 2 cells on 1,896 nets and 435 cells
+  of the ``scan_en`` tree, none of which a driver or placement change was found to
+  remove.
 * 1,634 hold buffers sat on scan links. The top's chains were stitched by place,
   and a link from the flops of one clock gate to those of another crossed branches
   that are reached up to 40 ps apart (1,738 of the 1,796 link buffers of the first
