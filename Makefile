@@ -20,7 +20,7 @@ export FLOW_HOME
 LEVELS            := sad_tile
 
 sad_tile_RTL      ?= $(sort $(wildcard rtl/tile_*.sv)) rtl/clock_gate.sv rtl/sad_tile.sv
-sad_tile_STAGES   := floorplan scan place cts route finish
+sad_tile_STAGES   := floorplan scan place spares cts route finish
 
 # The floorplan check, the picture and equivalence take the placed tile, as
 # CI runs them.
@@ -196,7 +196,13 @@ ROUTED_PICTURE := doc/images/callao_ime_routed.png
 picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
 	@$(PYTHON) flow/layout_picture.py $< $(ROUTED_PICTURE) 900
 
-.PHONY: picture
+# The specification's picture of the tile with its spare clusters marked
+SPARES_PICTURE := doc/images/sad_tile_spares.png
+
+picture-spares: $(BUILD)/sad_tile/final/final.odb flow/picture.py
+	@$(PYTHON) flow/picture.py sad_tile $(BUILD)/sad_tile/final/final.def $(SPARES_PICTURE)
+
+.PHONY: picture picture-spares
 
 #------------------------------------------------------------------------------
 # Own checks
@@ -204,6 +210,7 @@ picture: $(BUILD)/callao_ime/final/callao_ime.gds flow/layout_picture.py
 
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/spares.mk
 
 #------------------------------------------------------------------------------
 # Supply feed points of the top

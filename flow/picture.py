@@ -22,6 +22,7 @@ KINDS = {
     "flop":  (0x10a040, 0),
     "cell":  (0xe0a020, 0),
     "pin":   (0x800080, 0),
+    "spare": (0xe00000, 0),
 }
 
 
@@ -90,6 +91,11 @@ def main(level, def_file, png):
         width, height = sizes[master]
         if placed.group(3) in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if name.startswith("spare_"):
+            # Grown so that a cluster shows at the picture's scale
+            grow = (die[2] - die[0]) / 400
+            box("spare", x - grow, y - grow, x + width + grow, y + height + grow)
+            continue
         box(kind_of(master, blocks), x, y, x + width, y + height)
 
     # Ports, drawn larger than their pins so that they show at this scale

@@ -6,7 +6,7 @@ source flow/lib/common.tcl
 source $level_dir/timing.tcl
 source $level_dir/balance.tcl
 
-read_db $in_dir/place.odb
+read_db $in_dir/spares.odb
 read_liberty_corners $repair_corners
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -210,3 +210,60 @@ set tile_gds           [expr {[info exists ::env(TILE_GDS)] ? $::env(TILE_GDS) :
 set cell_gds           [concat [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ ${tag} _220121a.gds }] \
                          [list $tile_gds]]
 set empty_cells        {fakeram_*}
+
+#------------------------------------------------------------------------------
+# Spares
+#------------------------------------------------------------------------------
+
+# Design case of a metal-only change in one unit: {reach_um gates flops}
+set spare_cases          {{30 16 4}}
+
+# One cluster: {role master tie}, LVT at the drives that the logic uses,
+# each input tied low through tie cell 0 or 1 of its cluster.
+set spare_cluster_roles {
+  {inv_x1   INVx1_ASAP7_75t_L    0}
+  {inv_x2   INVx2_ASAP7_75t_L    0}
+  {nand2_x1 NAND2x1_ASAP7_75t_L  0}
+  {nand2_x2 NAND2x2_ASAP7_75t_L  0}
+  {nor2_x1  NOR2x1_ASAP7_75t_L   0}
+  {nor2_x2  NOR2x2_ASAP7_75t_L   0}
+  {aoi22    AOI22x1_ASAP7_75t_L  0}
+  {buf      BUFx2_ASAP7_75t_L    0}
+  {oai22    OAI22x1_ASAP7_75t_L  1}
+  {xor2     XOR2x2_ASAP7_75t_L   1}
+  {flop0    SDFHx1_ASAP7_75t_L   1}
+  {flop1    SDFHx1_ASAP7_75t_L   1}
+}
+set spare_cluster_gates  10
+set spare_cluster_flops  2
+set spare_tie            TIELOx1_ASAP7_75t_L
+set spare_clock_gate     ICGx1_ASAP7_75t_L
+
+# Units by register name, first match first. Each unit gets a cluster of
+# its own with a spare clock gate, and so do both ends of the spine.
+set spare_regions {
+  ref        {u_ref_intake.*}
+  block      {u_block_intake.*}
+  feeder0    {u_feeder.gen_copy\[0\]*}
+  feeder1    {u_feeder.gen_copy\[1\]*}
+  feeder2    {u_feeder.gen_copy\[2\]*}
+  feeder3    {u_feeder.gen_copy\[3\]*}
+  feeder     {u_feeder.*}
+  merge      {u_merge.*}
+  config     {u_config.*}
+  window     {u_window.*}
+  sequencer  {u_sequencer.*}
+  reset      {u_reset.*}
+  count      {u_result_count.*}
+}
+set spare_seed_regions   {ref 1 block 1 feeder0 1 feeder1 1 feeder2 1 feeder3 1 feeder 1 merge 1 config 1
+                          window 1 sequencer 1 reset 1 count 1}
+set spare_zones          {{west 0 40} {east 369 409.104}}
+
+# Sites keep clear of the SRAMs' sides, where the spine's crossings crowd
+# the routing most.
+set spare_margin         1.5
+set spare_bin            1.0
+set spare_site_step      2.0
+set spare_keep_out       4.32
+set spare_edge           1.0

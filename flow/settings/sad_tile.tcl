@@ -124,3 +124,56 @@ set route_wns_limit   -10
 
 set klayout_tech      $platform_dir/KLayout/asap7.lyt
 set cell_gds          [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ ${tag} _220121a.gds }]
+
+#------------------------------------------------------------------------------
+# Spares
+#------------------------------------------------------------------------------
+
+# Design cases of a metal-only change: {reach_um gates flops}, the reach as
+# wire length from the logic that the change touches.
+set spare_cases          {{15 8 1} {30 16 2}}
+
+# One cluster serves the smaller case and two the larger: eight LVT gates
+# at the drives that the logic uses and a scan flop, each input tied low
+# through tie cell 0 or 1 of its cluster. {role master tie}
+set spare_cluster_roles {
+  {inv_x1   INVx1_ASAP7_75t_L    0}
+  {inv_x2   INVx2_ASAP7_75t_L    0}
+  {nand2_x1 NAND2x1_ASAP7_75t_L  0}
+  {nand2_x2 NAND2x2_ASAP7_75t_L  0}
+  {nor2_x1  NOR2x1_ASAP7_75t_L   0}
+  {aoi22    AOI22x1_ASAP7_75t_L  0}
+  {oai22    OAI22x1_ASAP7_75t_L  1}
+  {xor2     XOR2x2_ASAP7_75t_L   1}
+  {flop0    SDFHx1_ASAP7_75t_L   1}
+}
+set spare_cluster_gates  8
+set spare_cluster_flops  1
+set spare_tie            TIELOx1_ASAP7_75t_L
+set spare_clock_gate     ICGx1_ASAP7_75t_L
+
+# Regions by register name, first match first. Each region gets a cluster
+# of its own, and the control logic's carries two spare clock gates.
+set spare_regions {
+  sad      {g_column*}
+  rate     {u_rate.*}
+  result   {u_minimum.best_*}
+  minimum  {u_minimum.*}
+  store    {u_store.*}
+  control  {u_control.*}
+  control  {t[0-9]_*}
+  control  {u_tag_gate.*}
+  intake   {row_*_copy*}
+  intake   {u_row_gate.*}
+}
+set spare_seed_regions   {control 2 sad 0 rate 0 minimum 0 result 0 store 0 intake 0}
+set spare_zones          {}
+
+# A cluster spreads about 1.3 um about its site and the cover bins cells
+# to 1 um, so the sites aim 1 um inside each reach. The stage then counts
+# the spares within reach of every cell by its legal place.
+set spare_margin         1.0
+set spare_bin            1.0
+set spare_site_step      2.0
+set spare_keep_out       0.0
+set spare_edge           1.0

@@ -7,7 +7,7 @@ source flow/lib/ports.tcl
 source flow/lib/scan.tcl
 source $::env(FLOW_HOOKS)/clock_tree.tcl
 
-read_db $in_dir/place.odb
+read_db $in_dir/spares.odb
 read_liberty_corners $repair_corners
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -611,7 +611,11 @@ def main():
 
     faults = []
     chains = {}
-    total_flops = sum(1 for each in module.instances if tracer.flops.get(each[0]))
+    # Spare flops stay out of every chain until a metal-only change uses one,
+    # so they are counted apart by their names.
+    own_flops = [each[1] for each in module.instances if tracer.flops.get(each[0])]
+    spares = [name for name in own_flops if plain(name).startswith('spare_')]
+    total_flops = len(own_flops) - len(spares)
     for index in sorted(expected):
         start = '%s[%d]' % (arguments.scan_in, index)
         names = expected[index]
@@ -682,6 +686,7 @@ def main():
         for fault in faults:
             report.write('fault: %s\n' % fault)
     print('traced %d chains, %d flops listed, macros: %s' % (len(chains), listed, ', '.join(macros) or 'none'))
+    print('outside the chains: %d spare flops (spare_*), unused and tied' % len(spares))
     for fault in faults[:10]:
         print('SCAN TRACE %s' % fault)
     if faults:
