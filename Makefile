@@ -266,7 +266,20 @@ outline-1.1:
 	@$(PYTHON) scripts/outline_def.py $(OUTLINE_FROM) $(OUTLINE_DEF) \
 	  "the release 1.1 top (commit 3d0ba9f, make gds-callao_ime_eco1)" sad_tile fakeram_256x64
 
-.PHONY: outline-1.1
+# The tile's ports, pins, pin order and outline stay release 1.0's, which
+# the top's floorplan rests on. Its [frozen] start is cut from the release
+# 1.2 tile, built on a checkout of commit 7bffb24 (make gds-sad_tile there),
+# given as OUTLINE_TILE_FROM. The taps stay in it, since the check reads a
+# start without cells as broken.
+OUTLINE_TILE_DEF  := signoff/start/sad_tile_1.2.def
+OUTLINE_TILE_FROM ?=
+
+outline-tile-1.2:
+	@test -n "$(OUTLINE_TILE_FROM)" || { echo "OUTLINE_TILE_FROM names the release 1.2 build's sad_tile/final/final.def"; exit 1; }
+	@$(PYTHON) scripts/outline_def.py $(OUTLINE_TILE_FROM) $(OUTLINE_TILE_DEF) \
+	  "the release 1.2 tile (the sources of commit 7bffb24, make gds-sad_tile)" TAPCELL_ASAP7_75t_L
+
+.PHONY: outline-1.1 outline-tile-1.2
 
 #------------------------------------------------------------------------------
 # Sign-off of every level

@@ -188,6 +188,10 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 FLAT_SDC     ?= constraints/callao_ime_func.sdc
 FLAT_CORNERS := SS FF
 
+# Floors of release 1.3 in ps: setup at SS and hold at FF
+export FLAT_SETUP_FLOOR ?= 10
+export FLAT_HOLD_FLOOR  ?= 5
+
 # $(call flat_run,DIR,SDC) times each corner in a session of its own and
 # fails when either corner failed or stopped without a verdict.
 flat_run = ( mkdir -p $(1); status=0; SECONDS=0; \

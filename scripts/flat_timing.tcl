@@ -10,6 +10,8 @@ set tile_count 8
 
 # Loaded nets without parasitics that are tolerated before the run fails
 set unannotated_limit [expr {[info exists ::env(FLAT_UNANNOTATED_LIMIT)] ? $::env(FLAT_UNANNOTATED_LIMIT) : 0}]
+set setup_floor [expr {[info exists ::env(FLAT_SETUP_FLOOR)] ? $::env(FLAT_SETUP_FLOOR) : 0}]
+set hold_floor  [expr {[info exists ::env(FLAT_HOLD_FLOOR)] ? $::env(FLAT_HOLD_FLOOR) : 0}]
 
 set start [clock milliseconds]
 file mkdir $out_dir
@@ -242,5 +244,13 @@ if {$corner eq "FF"} {
 }
 if {$setup < 0 || $hold < 0} {
   fail "negative slack, setup $setup ps, hold $hold ps"
+}
+
+# The release's floors: setup at the slow corner, hold at the fast one
+if {$corner eq "SS" && $setup < $setup_floor} {
+  fail "setup $setup ps, below the floor of $setup_floor ps"
+}
+if {$corner eq "FF" && $hold < $hold_floor} {
+  fail "hold $hold ps, below the floor of $hold_floor ps"
 }
 puts "FLAT PASS $corner: setup $setup ps, hold $hold ps"

@@ -78,29 +78,30 @@ start = "signoff/start/callao_ime_1.1.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ------------------------------------------------------------------------------
-# Targets of release 1.2, against release 1.1 (run 09)
+# Targets of release 1.3, against release 1.2 (run 12)
 # ------------------------------------------------------------------------------
-# Top logic power: the engine's power less the tiles' and the SRAMs' (21.5 mW)
+# Top logic power: the engine's power less the tiles' and the SRAMs' (17.4 mW)
 [[goal]]
 figure = "top_logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 19.4
+max    = 18.0
 
-# Top placed cells (37,712 in the ECO top)
+# Top placed cells, spares included (22,909)
 [[goal]]
 figure = "placed_cells"
-max    = 31000
+max    = 24500
 
-# Setup at SS and hold at FF (+3.3 and +10.1 ps)
+# Setup at SS and hold at FF (+43.4 and +15.1 ps)
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0048
+min    = 0.030
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.008
 
-# axil_clk registers' mean arrival less the clk registers', in ps (-292 at SS)
+# axil_clk registers' mean arrival less the clk registers', in ps (+18.5 at
+# SS, +27.2 at FF)
 [[goal]]
 figure = "axil_clk_offset_ss_ps"
 value  = "1000 * (clock_arrival_axil_clk_func_SS_ns - clock_arrival_clk_func_SS_ns)"
@@ -1178,3 +1179,11 @@ sources.VSS = [
   ["M9", 349.110, 258.000]
 ]
 # <<< end of generated feed points
+
+[[fault]]
+name    = "spares_region_removed"
+build   = "python3 scripts/plant_spares.py remove --netlist build/callao_ime/final/final.v build/callao_ime/final/final.v build/callao_ime/final/final.def build/callao_ime/final/final.def"
+command = "make --no-print-directory check-spares-callao_ime"
+says    = "SPARES FAIL callao_ime: reach"
+needs   = ["build/callao_ime/final/final.def", "build/callao_ime/final/final.v",
+           "build/sad_tile/views/sad_tile.lef"]

@@ -119,6 +119,34 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The top's floorplan rests on the tile's die, core, pins and pin order,
+# which stay release 1.0's. The start is cut from the release 1.2 tile by
+# make outline-tile-1.2.
+[frozen]
+start = "signoff/start/sad_tile_1.2.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ------------------------------------------------------------------------------
+# Targets of release 1.3, against release 1.2 (run 12)
+# ------------------------------------------------------------------------------
+# Setup at SS and hold at FF (+30.5 and +8.4 ps). The hold floor is the
+# repair's own margin of 5 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# Power on the workload at TT (16.3 mW)
+[[goal]]
+figure = "power_mw"
+max    = 16.6
+
+# ------------------------------------------------------------------------------
 # Own checks, each failing once on a planted fault
 # ------------------------------------------------------------------------------
 [[fault]]
@@ -148,3 +176,10 @@ build   = '''perl -pi -e 's/^(ROW .* DO )(\d+)/$1.(2 * $2)/e; s/^(DIEAREA \( 0 0
 command = "make --no-print-directory check-utilization"
 says    = "UTILIZATION FAIL"
 needs   = ["build/sad_tile/final/final.def"]
+
+[[fault]]
+name    = "spares_region_removed"
+build   = "python3 scripts/plant_spares.py remove --netlist build/sad_tile/final/final.v build/sad_tile/final/final.v build/sad_tile/final/final.def build/sad_tile/final/final.def"
+command = "make --no-print-directory check-spares-sad_tile"
+says    = "SPARES FAIL sad_tile: reach"
+needs   = ["build/sad_tile/final/final.def", "build/sad_tile/final/final.v"]
