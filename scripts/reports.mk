@@ -1,5 +1,5 @@
 #==============================================================================
-# reports.mk : cell, power and hold-buffer classes of a top
+# reports.mk : cell, power, hold-buffer and spare slack reports
 #==============================================================================
 # Included by the top Makefile after checks.mk, which gives expect_failure
 # and plant.
@@ -71,3 +71,86 @@ report-hold-fault:
 
 .PHONY: report-cells report-cells-fault report-hold report-hold-fault
 check-faults: report-cells-fault report-hold-fault
+
+#------------------------------------------------------------------------------
+# Slack against one spare gate
+#------------------------------------------------------------------------------
+
+# SPARE_PARASITICS picks the parasitics: signoff reads the SS and FF files
+# of the level's sign-off run in SPARE_SIGNOFF, extraction runs the flow's
+# extraction stage on the routed level, and auto takes the sign-off run's
+# when it finished (its report.json is there). SPARE_REGIONS picks the
+# region table: settings, script, or auto for the level's spare_regions
+# setting where it is given and the script's own table where not.
+SPARE_SIGNOFF    ?= $(BUILD)/signoff
+SPARE_PARASITICS ?= auto
+SPARE_REGIONS    ?= auto
+SPARE_DATA       ?= $(CHECKS)/spare_slack
+SPARE_EXTRACTED  ?= $(CHECKS)/spare_parasitics
+SPARE_CORNERS    := SS FF
+
+# $(call spare_session,LEVEL,CORNER,SPEF,FROM,SDC,OUT_DIR)
+spare_session = SPARE_LEVEL=$(1) SPARE_CORNER=$(2) SPARE_SPEF=$(3) SPARE_SPEF_FROM="$(4)" SPARE_SDC=$(5) \
+                SPARE_OUT=$(6) SPARE_REGIONS=$(SPARE_REGIONS) SPARE_THREADS=$(REPORT_THREADS) BUILD=$(BUILD) \
+                $(STA) -threads $(REPORT_THREADS) -no_init -no_splash -exit scripts/spare_slack.tcl
+
+# $(call spare_extract,LEVEL,OUT_DIR) leaves OUT_DIR/LEVEL.spef.
+spare_extract = mkdir -p $(2) && $(call run_stage,spef,$(1),$(BUILD)/$(1)/final/,$(2)) > $(2)/extraction.log 2>&1 \
+                && test -s $(2)/$(1).spef
+
+# Each corner is timed in a session of its own, both run even when one
+# fails, and the table is written only from two finished sessions.
+define spare_rules
+report-spare-slack-$(1): THREADS := $(REPORT_THREADS)
+report-spare-slack-$(1):
+	@mkdir -p $(SPARE_DATA) $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/$(1)_spare_slack.txt
+	@SECONDS=0; case "$(SPARE_PARASITICS)" in \
+	   auto) if [ -f $(SPARE_SIGNOFF)/$(1)/report.json ]; then from=signoff; else from=extraction; fi ;; \
+	   signoff|extraction) from=$(SPARE_PARASITICS) ;; \
+	   *) echo "SPARE FAIL $(1): SPARE_PARASITICS must be auto, signoff or extraction"; exit 1 ;; \
+	 esac; \
+	 if [ $$$$from = signoff ]; then \
+	   spef=$(SPARE_SIGNOFF)/$(1)/parasitics/%.spef; label="sign-off run $(SPARE_SIGNOFF)/$(1)"; \
+	 else \
+	   rm -rf $(SPARE_EXTRACTED)/$(1); \
+	   $$(call spare_extract,$(1),$(SPARE_EXTRACTED)/$(1)) \
+	     || { tail -5 $(SPARE_EXTRACTED)/$(1)/extraction.log; echo "SPARE FAIL $(1): extraction, see $(SPARE_EXTRACTED)/$(1)/extraction.log"; exit 1; }; \
+	   spef=$(SPARE_EXTRACTED)/$(1)/$(1).spef; label="extraction stage on $(BUILD)/$(1)/final"; \
+	 fi; \
+	 echo "parasitics of $(1): $$$$label"; \
+	 status=0; \
+	 for corner in $(SPARE_CORNERS); do \
+	   log=$(SPARE_DATA)/$(1)_$$$$corner.log; \
+	   $$(call spare_session,$(1),$$$$corner,$$$${spef//%/$$$$corner},$$$$label,constraints/$(1)_func.sdc,$(SPARE_DATA)) \
+	     > $$$$log 2>&1 || status=1; \
+	   grep -E '^SPARE (threshold|regions|unmatched|PASS|FAIL|$(1) )' $$$$log; \
+	   if ! grep -qE '^SPARE (PASS|FAIL)' $$$$log; then tail -5 $$$$log; echo "SPARE FAIL $(1) $$$$corner: no verdict, see $$$$log"; status=1; fi; \
+	 done; \
+	 if [ $$$$status -ne 0 ]; then echo "SPARE FAIL $(1): a corner failed, no table written"; exit 1; fi; \
+	 tclsh scripts/spare_table.tcl $(1) $(SPARE_DATA)/$(1)_SS.tsv $(SPARE_DATA)/$(1)_FF.tsv $(REPORT_DIR)/$(1)_spare_slack.txt \
+	   || exit 1; \
+	 echo "spare slack of $(1) took $$$$SECONDS s"
+
+.PHONY: report-spare-slack-$(1)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_rules,$(level))))
+
+report-spare-slack: $(foreach level,$(CHECK_LEVELS),report-spare-slack-$(level))
+
+# A copy of the tile's constraints without its clock, and parasitics that
+# are not there
+SPARE_FAULT := $(CHECKS)/spare_fault
+
+report-spare-slack-fault: THREADS := $(REPORT_THREADS)
+report-spare-slack-fault:
+	@rm -rf $(SPARE_FAULT)
+	$(call plant,constraints/sad_tile_func.sdc,$(SPARE_FAULT)/sad_tile_func.sdc,s/^create_clock .*$$//)
+	@$(call spare_extract,sad_tile,$(SPARE_FAULT)/parasitics) \
+	  || { tail -5 $(SPARE_FAULT)/parasitics/extraction.log; echo "FAULT RUN BROKEN $@: extraction failed"; exit 1; }
+	$(call expect_failure,$(call spare_session,sad_tile,SS,$(SPARE_FAULT)/parasitics/sad_tile.spef,extraction,$(SPARE_FAULT)/sad_tile_func.sdc,$(SPARE_FAULT)/clock),$(SPARE_FAULT)/clock.log,SPARE FAIL sad_tile SS)
+	$(call expect_failure,$(call spare_session,sad_tile,FF,$(SPARE_FAULT)/absent.spef,extraction,constraints/sad_tile_func.sdc,$(SPARE_FAULT)/absent),$(SPARE_FAULT)/absent.log,SPARE FAIL sad_tile FF: cannot read)
+
+.PHONY: report-spare-slack report-spare-slack-fault
+check-faults: report-spare-slack-fault
