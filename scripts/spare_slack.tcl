@@ -412,10 +412,14 @@ set_propagated_clock [all_clocks]
 
 # axil_clk is declared on its own port with no path from clk, so the
 # timer's warning 1062 about it is passed by.
-set gaps [printed { check_setup -no_clock -unconstrained_endpoints -loops }]
+# Unused spare flops have their clocks tied low, so their own clock and
+# data pins are passed by, and any other pin so listed fails.
+set gaps [printed { check_setup -verbose -no_clock -unconstrained_endpoints -loops }]
 puts -nonewline $gaps
 regsub -all -line {^Warning 1062: generated clock axil_clk source pin axil_clk missing paths from master clock clk\.$} $gaps {} gaps
-if {[regexp {[Ww]arning|[Ee]rror} $gaps]} {
+regsub -all -line {^Warning: There (is|are) \d+ (unclocked register/latch pins?|unconstrained endpoints?)\.$} $gaps {} gaps
+regsub -all -line {^\s*spare_\S+/\S+$} $gaps {} gaps
+if {[regexp {\S} $gaps]} {
   fail "unclocked registers, unconstrained endpoints or loops"
 }
 

@@ -174,6 +174,12 @@ set layers [horizontal_layers {*}[split $signal_layers -]]
 set rows   [crossing_table $nets $cuts $trial_spine $spine_macros $halo_y $layers $crossing_share]
 set spine  [snap_up [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 4 }]] $die_step_y]
 
+# A frozen outline keeps its spine whatever the trial placement asks for.
+set derived_spine $spine
+if {[info exists spine_frozen]} {
+  set spine $spine_frozen
+}
+
 #------------------------------------------------------------------------------
 # Final outline
 #------------------------------------------------------------------------------
@@ -190,5 +196,6 @@ report_line $report [format "tile           %.3f x %.3f um, channel %.3f um" $ti
 set sram_left [tcl::mathfunc::min {*}[lmap {name placement} $sram_x { lindex $placement 0 }]]
 report_line $report [format "spine          %.3f um, SRAMs %.3f to %.3f um, feeder gap %.3f um" $spine \
   $sram_left [expr {$sram_left + $row_span}] $feeder]
-report_line $report [format "nets counted   %d, after a trial placement" [dict size $nets]]
+report_line $report [format "nets counted   %d, after a trial placement, which asks for a spine of %.3f um" \
+  [dict size $nets] $derived_spine]
 report_crossings $report $rows $spine

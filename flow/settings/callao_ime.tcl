@@ -61,6 +61,10 @@ set tile_columns       4
 # their own wiring, the grid's vias and the router's detours. Rows beside a
 # macro need 14 um to get taps, which sets the feeder's width.
 set crossing_share     0.50
+
+# The outline is release 1.1's from release 1.2 on, by the frozen start, so
+# the spine stays at 79.920 um and the trial's crossings are only reported.
+set spine_frozen       79.920
 set sram_halo          {1.080 1.080}
 set feeder_rows        14.0
 set pair_gap           2.160
