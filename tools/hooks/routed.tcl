@@ -14,3 +14,14 @@ proc repair_routed {setup_margin hold_margin rules top_layer} {
 proc wiring_faults {} {
   check_wiring
 }
+
+# Small edits on a routed design: begin_edits before them, route_edits
+# after, which places the changed cells, routes the changed nets and
+# extracts again.
+proc begin_edits {} {
+  follow_edits
+}
+
+proc route_edits {rules top_layer} {
+  follow_edits -detailed -route_args [list -top_routing_layer $top_layer] -extract_args [list -ext_model_file $rules]
+}
