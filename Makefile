@@ -211,6 +211,7 @@ picture-spares: $(BUILD)/sad_tile/final/final.odb flow/picture.py
 include scripts/checks.mk
 include scripts/reports.mk
 include scripts/spares.mk
+include scripts/coupling.mk
 
 #------------------------------------------------------------------------------
 # Supply feed points of the top
@@ -332,8 +333,8 @@ spef-$(1): $$($(1)_SPEF_DIR)/$$($(1)_TOP).spef
 .PHONY: spef-$(1)
 endef
 
-# Releases 1.0 and 1.1 are handed over from their release commit.
-HANDOFF_RELEASE  := 1.2
+# Releases 1.0, 1.1 and 1.2 are handed over from their release commits.
+HANDOFF_RELEASE  := 1.3
 HANDOFF_LEVELS   := sad_tile callao_ime
 HANDOFF_MODES    := func shift
 HANDOFF_DIR      := $(BUILD)/handoff
@@ -368,10 +369,11 @@ endef
 $(foreach level,sad_tile callao_ime,$(eval $(call sdc_rules,$(level))))
 
 # $(call handoff_files,LEVEL): layout, abstract, netlist, a timing model a
-# corner, parasitics and the constraints of every mode and corner
+# corner, parasitics, the constraints of every mode and corner, and the
+# list of spare cells
 handoff_files = $($(1)_DIR)/final/$($(1)_TOP).gds $($(1)_VIEWS_DIR)/$($(1)_TOP).lef $($(1)_VIEWS_DIR)/$($(1)_TOP).v \
                 $(foreach corner,$(VIEW_CORNERS),$($(1)_VIEWS_DIR)/$($(1)_TOP)_$(corner).lib) \
-                $($(1)_SPEF_DIR)/$($(1)_TOP).spef $($(1)_SDC_FILES)
+                $($(1)_SPEF_DIR)/$($(1)_TOP).spef $($(1)_SDC_FILES) $(BUILD)/$(1)/spares/$(1)_spares.txt
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 	@echo "hand-off views in $(@D)"

@@ -1,0 +1,72 @@
+#==============================================================================
+# coupling.mk : coupling-aware timing of the routed top
+#==============================================================================
+# Included by the top Makefile after checks.mk and reports.mk, which give
+# expect_failure, REPORT_DIR and CHECKS.
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+BUILD             ?= build
+CHECKS            ?= build/checks
+REPORT_DIR        ?= $(BUILD)/reports
+
+COUPLING_TOP_DIR  ?= $(BUILD)/callao_ime
+COUPLING_DB       ?= $(COUPLING_TOP_DIR)/final/final.odb
+COUPLING_VIEWS    ?= $(or $(TILE_VIEWS),$(BUILD)/sad_tile/views)
+COUPLING_NAME     ?= $(notdir $(COUPLING_TOP_DIR))
+COUPLING_THREADS  ?= 4
+COUPLING_MODE     ?= func
+COUPLING_CORNERS  := SS FF
+
+# Release 1.3's targets of the top, setup at SS and hold at FF, in ps
+COUPLING_SETUP_TARGET ?= 30
+COUPLING_HOLD_TARGET  ?= 8
+
+# $(call coupling_timing,CORNER,DATABASE,REPORT_FILE)
+coupling_timing = FLOW_LEVEL=callao_ime FLOW_IN=$(dir $(2)) FLOW_OUT=$(dir $(3)) FLOW_HOOKS=tools/hooks \
+                  THREADS=$(COUPLING_THREADS) TILE_VIEWS=$(COUPLING_VIEWS) \
+                  COUPLING_CORNER=$(1) COUPLING_DB=$(2) COUPLING_OUT=$(3) COUPLING_MODE=$(COUPLING_MODE) \
+                  COUPLING_SETUP_TARGET=$(COUPLING_SETUP_TARGET) COUPLING_HOLD_TARGET=$(COUPLING_HOLD_TARGET) \
+                  $(PNR) -threads $(COUPLING_THREADS) -no_init -no_splash -exit scripts/coupling_timing.tcl
+
+#------------------------------------------------------------------------------
+# Report
+#------------------------------------------------------------------------------
+
+# One session a corner. The joined report is written only when both
+# sessions end with their figures.
+COUPLING_REPORT := $(REPORT_DIR)/$(COUPLING_NAME)_coupling.txt
+
+report-coupling:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(COUPLING_REPORT)
+	@status=0; \
+	 for corner in $(COUPLING_CORNERS); do \
+	   log=$(REPORT_DIR)/$(COUPLING_NAME)_coupling_$$corner.log; \
+	   $(call coupling_timing,$$corner,$(COUPLING_DB),$(REPORT_DIR)/$(COUPLING_NAME)_coupling_$$corner.txt) > $$log 2>&1 || status=1; \
+	   grep '^COUPLING' $$log; \
+	   grep -q "^COUPLING DONE $$corner" $$log || { status=1; grep -q '^COUPLING FAIL' $$log || \
+	     { tail -5 $$log; echo "COUPLING FAIL $$corner: no verdict, see $$log"; }; }; \
+	 done; \
+	 if [ $$status = 0 ]; then \
+	   cat $(foreach corner,$(COUPLING_CORNERS),$(REPORT_DIR)/$(COUPLING_NAME)_coupling_$(corner).txt) > $(COUPLING_REPORT); \
+	   echo "coupling report in $(COUPLING_REPORT)"; \
+	 fi; \
+	 exit $$status
+
+#------------------------------------------------------------------------------
+# Planted faults
+#------------------------------------------------------------------------------
+
+# The timer asked for a coupling factor of 1, so that no arc moves, and the
+# top's clock tree stage, which has no signal wires to couple.
+report-coupling-fault:
+	@rm -rf $(CHECKS)/coupling_fault
+	@mkdir -p $(CHECKS)/coupling_fault
+	$(call expect_failure,COUPLING_FACTOR=1 $(call coupling_timing,SS,$(COUPLING_DB),$(CHECKS)/coupling_fault/factor.txt),$(CHECKS)/coupling_fault/factor.log,COUPLING FAIL)
+	$(call expect_failure,$(call coupling_timing,SS,$(COUPLING_TOP_DIR)/cts/cts.odb,$(CHECKS)/coupling_fault/unrouted.txt),$(CHECKS)/coupling_fault/unrouted.log,COUPLING FAIL)
+
+.PHONY: report-coupling report-coupling-fault
+check-faults: report-coupling-fault
