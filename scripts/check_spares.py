@@ -644,6 +644,20 @@ def check(args, say, offences):
     for name in sorted(used - set(spares)):
         offences.append('the used list names %s, which is no spare of the level' % name)
 
+    # Every spare with its place, for the hand-off
+    if args.list:
+        rows = []
+        for name, (region, cluster, kind) in spares.items():
+            component = design.components[name]
+            x, y = centre(component, masters[component[0]], units)
+            rows.append([name, component[0], kind, region, '%.3f' % (x / units), '%.3f' % (y / units),
+                         component[3], 'used' if name in used else 'unused'])
+        with open(args.list, 'w') as handle:
+            handle.write('# Spare cells of %s, written by scripts/check_spares.py from %s\n' % (level, args.def_file))
+            handle.write('# centre of each cell in um; inputs of an unused spare are on its cluster\'s tie net\n')
+            for line in table(rows, ['instance', 'master', 'kind', 'region', 'x', 'y', 'orient', 'state'], indent=''):
+                handle.write(line + '\n')
+
     # By kind, master and region
     by_kind = defaultdict(int)
     by_master = defaultdict(int)
@@ -842,9 +856,10 @@ def check(args, say, offences):
     say('')
 
     # Logic that a change can touch. Port buffers are the buffers and
-    # inverters on a port's own net, and every buffer or inverter of a path
-    # of such cells alone that joins a port to a macro pin or another port
-    # (the scan links between the tiles and the die edge).
+    # inverters of a port's buffer tree: every such cell that a path of
+    # buffers and inverters alone joins to a port, up to the first other
+    # cell or macro pin (the scan links between the tiles and the die edge,
+    # the scan enable tree, and the repeaters behind the stream ports).
     port_nets = {net for net, pins in design.nets.items() if any(instance == 'PIN' for instance, _ in pins)}
     buffers = {name for name, component in components.items()
                if BUFFER.match(masters[component[0]].name) and not name.startswith('spare_')}
@@ -876,8 +891,7 @@ def check(args, say, offences):
                 kind = 'logic'
             for member in members:
                 reaches[member].add(kind)
-    feedthrough = {name for name in buffers
-                   if 'port' in reaches[root(name)] and 'logic' not in reaches[root(name)]}
+    feedthrough = {name for name in buffers if 'port' in reaches[root(name)]}
 
     counted = []
     excluded = defaultdict(int)
@@ -972,6 +986,7 @@ def main():
     parser.add_argument('--used', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--flops', required=True)
+    parser.add_argument('--list', help='file for every spare with its place')
     args = parser.parse_args()
 
     lines = []

@@ -44,6 +44,14 @@ define spares_rules
 SPARES_FAULT_$(1) := $(CHECKS)/spares_fault/$(1)
 SPARES_USE_$(1)   := $(CHECKS)/spares_used/$(1)
 
+# The hand-off's list of spares, written by a passing check of the final
+# layout
+$(BUILD)/$(1)/spares/$(1)_spares.txt: $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.v flow/$(1)/spares_used.txt
+	@mkdir -p $$(@D)
+	@$$(call spares_run,$(1),$(BUILD)/$(1)/final/final.def,$(BUILD)/$(1)/final/final.v,flow/$(1)/spares_used.txt,$$(@D)) \
+	  --list $$@.new > $$(@D)/check.log 2>&1 || { tail -5 $$(@D)/check.log; rm -f $$@.new; exit 1; }
+	@mv -f $$@.new $$@
+
 check-spares-$(1):
 	@mkdir -p $(CHECKS)/spares_$(1)
 	@$$(call spares_run,$(1),$$(call spares_def,$(1)),$$(call spares_netlist,$(1)),$$(call spares_used,$(1)), \

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source $level_dir/timing.tcl
+source $::env(FLOW_HOOKS)/routed.tcl
 
 read_db $in_dir/route.odb
 read_liberty_corners $repair_corners
@@ -33,7 +34,7 @@ set misplaced [expr {[file exists $out_dir/placement.rpt] ?
 report_line $report [format "placement      %d faults" $misplaced]
 incr faults $misplaced
 
-set wiring [check_wiring]
+set wiring [wiring_faults]
 report_line $report [format "wiring         %d faults" $wiring]
 incr faults $wiring
 

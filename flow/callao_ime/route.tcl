@@ -5,6 +5,9 @@
 source flow/lib/common.tcl
 source $level_dir/timing.tcl
 source $level_dir/balance.tcl
+source $::env(FLOW_HOOKS)/routed.tcl
+source $::env(FLOW_HOOKS)/coupling.tcl
+source $level_dir/crosstalk.tcl
 
 read_db $in_dir/cts.odb
 read_liberty_corners $repair_corners
@@ -104,14 +107,24 @@ foreach corner [dict keys $timing] {
 }
 if {$short} {
   set start [clock milliseconds]
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -top_routing_layer $top_layer]
+  repair_routed $setup_margin $hold_margin $rcx_rules $top_layer
   step_time $report "routed repair" $start
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   read_constraints_on_tree $flow_sdc
   report_top_timing $report "rerouted"
 }
+
+#------------------------------------------------------------------------------
+# Hold under coupling
+#------------------------------------------------------------------------------
+
+# The sign-off times no crosstalk, and the router's cures are off at the
+# top, so the endpoints that coupling would take under the hold target
+# are found with the router's coupling-aware timing and cured one by one.
+set start [clock milliseconds]
+cure_coupled_hold $report $rcx_rules $coupled_hold_margin $coupled_hold_buffer $coupled_hold_rounds $top_layer
+step_time $report "coupled hold" $start
+report_top_timing $report "cured"
 
 check_balance $report "routed"
 report_clock_skew -digits 1 > $out_dir/skew.rpt

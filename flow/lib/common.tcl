@@ -126,9 +126,9 @@ proc report_stage_timing {file label} {
     }
   }
   with_output_to_variable text { report_tns -max -digits 1 }
-  regexp {(-?[0-9.]+)} $text -> setup_tns
+  regexp -line {^tns max (-?[0-9.]+)$} $text -> setup_tns
   with_output_to_variable text { report_tns -min -digits 1 }
-  regexp {(-?[0-9.]+)} $text -> hold_tns
+  regexp -line {^tns min (-?[0-9.]+)$} $text -> hold_tns
   report_line $file [format "%-10s tns setup %s ps, hold %s ps" $label $setup_tns $hold_tns]
   return $result
 }

@@ -196,6 +196,12 @@ set repair_corners     {slow fast}
 set setup_margin       5
 set hold_margin        10
 
+# Hold at the fast corner under the router's coupling-aware timing: the
+# top's target of 8 ps and 2 ps for the sign-off's own extraction.
+set coupled_hold_margin  10.0
+set coupled_hold_buffer  BUFx4_ASAP7_75t_R
+set coupled_hold_rounds  2
+
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
