@@ -124,7 +124,7 @@ report-spare-slack-$(1):
 	   log=$(SPARE_DATA)/$(1)_$$$$corner.log; \
 	   $$(call spare_session,$(1),$$$$corner,$$$${spef//%/$$$$corner},$$$$label,constraints/$(1)_func.sdc,$(SPARE_DATA)) \
 	     > $$$$log 2>&1 || status=1; \
-	   grep -E '^SPARE (threshold|regions|unmatched|PASS|FAIL|$(1) )' $$$$log; \
+	   grep -E '^SPARE (threshold|regions|unmatched|clock|PASS|FAIL|$(1) )' $$$$log; \
 	   if ! grep -qE '^SPARE (PASS|FAIL)' $$$$log; then tail -5 $$$$log; echo "SPARE FAIL $(1) $$$$corner: no verdict, see $$$$log"; status=1; fi; \
 	 done; \
 	 if [ $$$$status -ne 0 ]; then echo "SPARE FAIL $(1): a corner failed, no table written"; exit 1; fi; \
@@ -139,9 +139,13 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call spare_rules,$(level))))
 
 report-spare-slack: $(foreach level,$(CHECK_LEVELS),report-spare-slack-$(level))
 
-# A copy of the tile's constraints without its clock, and parasitics that
-# are not there
+# A copy of the tile's constraints without its clock, parasitics that are
+# not there, and data of both corners without register clock pins
 SPARE_FAULT := $(CHECKS)/spare_fault
+SPARE_FAULT_HEADER := threshold 50.0 threshold_raw 50.0 threshold_path planted netlist planted.v \
+                      constraints planted.sdc parasitics planted.spef parasitics_from planted \
+                      regions_from planted order sad unloaded_outputs 0 clocks clk clock_gates ICG \
+                      clock_arrival planted macro_clock_pins 0
 
 report-spare-slack-fault: THREADS := $(REPORT_THREADS)
 report-spare-slack-fault:
@@ -151,6 +155,13 @@ report-spare-slack-fault:
 	  || { tail -5 $(SPARE_FAULT)/parasitics/extraction.log; echo "FAULT RUN BROKEN $@: extraction failed"; exit 1; }
 	$(call expect_failure,$(call spare_session,sad_tile,SS,$(SPARE_FAULT)/parasitics/sad_tile.spef,extraction,$(SPARE_FAULT)/sad_tile_func.sdc,$(SPARE_FAULT)/clock),$(SPARE_FAULT)/clock.log,SPARE FAIL sad_tile SS)
 	$(call expect_failure,$(call spare_session,sad_tile,FF,$(SPARE_FAULT)/absent.spef,extraction,constraints/sad_tile_func.sdc,$(SPARE_FAULT)/absent),$(SPARE_FAULT)/absent.log,SPARE FAIL sad_tile FF: cannot read)
+	@mkdir -p $(SPARE_FAULT)/table
+	@for corner in SS FF; do \
+	   if [ $$corner = SS ]; then side=setup; else side=hold; fi; \
+	   { printf '%s\t%s\n' level sad_tile corner $$corner side $$side $(SPARE_FAULT_HEADER); \
+	     printf 'endpoint\tsad\tu_planted/D\t60.0\nend\t1\t0\n'; } > $(SPARE_FAULT)/table/sad_tile_$$corner.tsv; \
+	 done
+	$(call expect_failure,tclsh scripts/spare_table.tcl sad_tile $(SPARE_FAULT)/table/sad_tile_SS.tsv $(SPARE_FAULT)/table/sad_tile_FF.tsv $(SPARE_FAULT)/table/sad_tile_spare_slack.txt,$(SPARE_FAULT)/table.log,holds no register clock pins)
 
 .PHONY: report-spare-slack report-spare-slack-fault
 check-faults: report-spare-slack-fault

@@ -427,6 +427,13 @@ if {[regexp {\S} $gaps]} {
 # Endpoints by region
 #------------------------------------------------------------------------------
 
+proc table_match {instance} {
+  foreach {region_name pattern} $::regions {
+    if {[string match $pattern $instance]} { return [list $region_name $pattern] }
+  }
+  return {}
+}
+
 # Output pins of cells that drive nothing stand among the timer's endpoints
 # and are left out here.
 set pattern_hits [dict create]
@@ -452,13 +459,8 @@ foreach pin [sta::endpoints] {
     } elseif {[string match $spare_pattern $instance]} {
       set region spare
     } else {
-      foreach {region_name pattern} $regions {
-        if {[string match $pattern $instance]} {
-          set region $region_name
-          dict incr pattern_hits $pattern
-          break
-        }
-      }
+      lassign [table_match $instance] region pattern
+      if {$region ne ""} { dict incr pattern_hits $pattern }
     }
     if {$region eq ""} {
       lappend unmatched $name
@@ -490,6 +492,105 @@ if {$timed == 0} {
 }
 
 #------------------------------------------------------------------------------
+# Clock arrivals of registers
+#------------------------------------------------------------------------------
+
+# Rising edge of each clock and the ports it is declared on
+set properties [printed { report_clock_properties }]
+set edges [dict create]
+foreach line [split $properties \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> clock_name period rise fall]} {
+    dict set edges $clock_name $rise
+  }
+}
+set clock_names {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  if {![dict exists $edges $clock_name]} { fail "no rising edge of $clock_name in: $properties" }
+  set clock_ports($clock_name) [lmap source [get_property $clock sources] { get_full_name $source }]
+  lappend clock_names $clock_name
+}
+
+# A register is on a gated leaf when a clock gate stands between its clock
+# pin and the clock port. The tree is traced back through the one input of
+# each driver that the clock reaches, and each net is traced once.
+set gate_pattern ICG*
+proc trace_net {net} {
+  set name [get_full_name $net]
+  if {[info exists ::traced($name)]} { return $::traced($name) }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set ports   [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $drivers] + [llength $ports] != 1} {
+    fail "clock net $name has [llength $drivers] cell and [llength $ports] port drivers"
+  }
+  if {[llength $ports]} {
+    set ::traced($name) [list 0 [get_full_name $ports]]
+    return $::traced($name)
+  }
+  set cell   [get_cells -of_objects $drivers]
+  set master [get_property $cell ref_name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]]} { lappend inputs $pin }
+  }
+  if {[llength $inputs] != 1} {
+    fail "clock tree cell [get_full_name $cell] ($master) has [llength $inputs] clock inputs"
+  }
+  set input_net [get_nets -quiet -of_objects [lindex $inputs 0]]
+  if {$input_net eq ""} { fail "clock input [get_full_name [lindex $inputs 0]] has no net" }
+  lassign [trace_net $input_net] gates root
+  if {[string match $::gate_pattern $master]} { incr gates }
+  set ::traced($name) [list $gates $root]
+  return $::traced($name)
+}
+
+# Spare flops and macro clock pins are left out, since a used spare takes
+# a leaf among the level's own flops.
+set registers {}
+set unmatched {}
+set macro_pins 0
+foreach pin [all_registers -clock_pins] {
+  set cell     [get_cells -of_objects $pin]
+  set instance [get_full_name $cell]
+  set name     [get_full_name $pin]
+  if {[string match $spare_pattern $instance]} continue
+  if {[dict exists $macro_regions [get_property $cell ref_name]]} {
+    incr macro_pins
+    continue
+  }
+  set region [lindex [table_match $instance] 0]
+  if {$region eq ""} {
+    lappend unmatched $name
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $clocks] != 1} { fail "register clock pin $name takes [llength $clocks] clocks: $clocks" }
+  set clock_name [lindex $clocks 0]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { fail "register clock pin $name has no net" }
+  lassign [trace_net $net] gates root
+  if {$root ni $clock_ports($clock_name)} { fail "$name takes $clock_name, but its tree starts at $root" }
+  set arrival [get_property $pin arrival_${path}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    fail "register clock pin $name has clock arrival '$arrival'"
+  }
+  set leaf [expr {$gates ? "gated" : "ungated"}]
+  set latency [expr {$arrival - [dict get $edges $clock_name]}]
+  lappend registers [list $region $clock_name $leaf $name [format %.3f $latency]]
+}
+if {[llength $unmatched]} {
+  foreach name [lrange $unmatched 0 19] { puts "SPARE unmatched $name" }
+  fail "[llength $unmatched] register clock pins match no region pattern of the $table_from"
+}
+if {![llength $registers]} { fail "no register clock pin found" }
+foreach clock_name $clock_names {
+  set gated   [llength [lsearch -all -exact -index 2 [lsearch -all -inline -exact -index 1 $registers $clock_name] gated]]
+  set clocked [llength [lsearch -all -exact -index 1 $registers $clock_name]]
+  puts [format "SPARE clock %s %s %s: %d registers, %d on gated leaves, %d on ungated leaves" \
+    $level $corner $clock_name $clocked $gated [expr {$clocked - $gated}]]
+}
+
+#------------------------------------------------------------------------------
 # Data for the report
 #------------------------------------------------------------------------------
 
@@ -518,17 +619,24 @@ set header [list \
   regions_from        $table_from \
   order               [join $order ,] \
   unloaded_outputs    $unloaded \
-  unannotated_drivers $unannotated_drivers]
+  unannotated_drivers $unannotated_drivers \
+  clocks              [join $clock_names ,] \
+  clock_gates         $gate_pattern \
+  clock_arrival       "rise, $path, less the clock's rising edge" \
+  macro_clock_pins    $macro_pins]
 
 set output [open $data_file.new w]
-puts $output "# spare_slack.tcl: [llength $rows] endpoints of $level, $side at $corner"
+puts $output "# spare_slack.tcl: [llength $rows] endpoints and [llength $registers] register clock pins of $level, $side at $corner"
 foreach {key value} $header {
   puts $output "$key\t$value"
 }
 foreach row $rows {
   puts $output "endpoint\t[join $row \t]"
 }
-puts $output "end\t[llength $rows]"
+foreach register $registers {
+  puts $output "register\t[join $register \t]"
+}
+puts $output "end\t[llength $rows]\t[llength $registers]"
 close $output
 file rename -force $data_file.new $data_file
 

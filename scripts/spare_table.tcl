@@ -22,11 +22,13 @@ lassign $argv level setup_file hold_file report_file
 # Data of each corner
 #------------------------------------------------------------------------------
 
-# Returns the header as a dict and fills slack(CORNER,PIN) and region(PIN).
+# Returns the header as a dict and fills slack(CORNER,PIN), region(PIN),
+# arrival(CORNER,PIN) and leaf(PIN).
 proc read_data {file corner} {
   if {![file readable $file]} { fail "cannot read $file" }
   set header [dict create]
   set count 0
+  set registers 0
   set ended 0
   set input [open $file]
   while {[gets $input line] >= 0} {
@@ -44,8 +46,24 @@ proc read_data {file corner} {
         set ::region($pin) $region_name
         incr count
       }
+      register {
+        if {[llength $fields] != 6} { fail "$file: cannot read '$line'" }
+        lassign $fields -> region_name clock_name leaf_name pin latency
+        if {![string is double -strict $latency]} { fail "$file: clock arrival '$latency' of $pin" }
+        if {$leaf_name ni {gated ungated}} { fail "$file: leaf '$leaf_name' of $pin" }
+        if {[info exists ::arrival($corner,$pin)]} { fail "$file: $pin is listed twice" }
+        set ::arrival($corner,$pin) $latency
+        set entry [list $region_name $clock_name $leaf_name]
+        if {[info exists ::leaf($pin)] && $::leaf($pin) ne $entry} {
+          fail "$pin is [join $::leaf($pin) {, }] at one corner and [join $entry {, }] at the other"
+        }
+        set ::leaf($pin) $entry
+        incr registers
+      }
       end {
+        if {[llength $fields] != 3} { fail "$file: cannot read '$line'" }
         if {[lindex $fields 1] != $count} { fail "$file: [lindex $fields 1] endpoints announced, $count read" }
+        if {[lindex $fields 2] != $registers} { fail "$file: [lindex $fields 2] register clock pins announced, $registers read" }
         set ended 1
       }
       default {
@@ -57,13 +75,16 @@ proc read_data {file corner} {
   close $input
   if {!$ended} { fail "$file ends before its last endpoint" }
   foreach key {level corner side threshold threshold_raw threshold_path netlist constraints parasitics
-               parasitics_from regions_from order unloaded_outputs} {
+               parasitics_from regions_from order unloaded_outputs clocks clock_gates clock_arrival
+               macro_clock_pins} {
     if {![dict exists $header $key]} { fail "$file has no $key" }
   }
   if {[dict get $header level] ne $::level || [dict get $header corner] ne $corner} {
     fail "$file holds [dict get $header level] at [dict get $header corner], not $::level at $corner"
   }
+  if {$registers == 0} { fail "$file holds no register clock pins" }
   dict set header count $count
+  dict set header registers $registers
   return $header
 }
 
@@ -72,13 +93,17 @@ set hold  [read_data $hold_file FF]
 if {[dict get $setup side] ne "setup" || [dict get $hold side] ne "hold"} {
   fail "the SS data must hold setup and the FF data hold"
 }
-foreach key {netlist constraints regions_from order} {
+foreach key {netlist constraints regions_from order clocks clock_gates macro_clock_pins} {
   if {[dict get $setup $key] ne [dict get $hold $key]} {
     fail "the corners differ in $key: [dict get $setup $key] and [dict get $hold $key]"
   }
 }
 if {[dict get $setup count] != [dict get $hold count] || [array size region] != [dict get $setup count]} {
   fail "the corners time different endpoints: [dict get $setup count] at SS, [dict get $hold count] at FF"
+}
+
+if {[dict get $setup registers] != [dict get $hold registers] || [array size leaf] != [dict get $setup registers]} {
+  fail "the corners list different register clock pins: [dict get $setup registers] at SS, [dict get $hold registers] at FF"
 }
 
 set setup_limit [dict get $setup threshold]
@@ -120,6 +145,34 @@ foreach {pin region_name} [array get region] {
     }
   }
 }
+
+#------------------------------------------------------------------------------
+# Clock arrivals by clock, region and leaf
+#------------------------------------------------------------------------------
+
+set clock_names [split [dict get $setup clocks] ,]
+foreach {pin entry} [array get leaf] {
+  lassign $entry region_name clock_name leaf_name
+  if {$region_name ni $order} { fail "region $region_name of $pin is not in the order" }
+  if {$clock_name ni $clock_names} { fail "clock $clock_name of $pin is not among [join $clock_names {, }]" }
+  foreach group [list $region_name level] {
+    set key $clock_name,$group,$leaf_name
+    incr leaf_count($key)
+    foreach corner {SS FF} {
+      set value $arrival($corner,$pin)
+      if {![info exists total($key,$corner)]} {
+        set total($key,$corner) 0.0
+        set lowest($key,$corner) $value
+        set highest($key,$corner) $value
+      }
+      set total($key,$corner) [expr {$total($key,$corner) + $value}]
+      set lowest($key,$corner) [expr {min($lowest($key,$corner), $value)}]
+      set highest($key,$corner) [expr {max($highest($key,$corner), $value)}]
+    }
+  }
+}
+
+proc mean {key corner} { expr {$::total($key,$corner) / $::leaf_count($key)} }
 
 #------------------------------------------------------------------------------
 # Report
@@ -164,6 +217,53 @@ foreach region_name $order {
 lappend lines [format $row_format total {*}$sums [slack_text $worst_setup] [slack_text $worst_hold]]
 set table_end [llength $lines]
 
+# Clock arrivals, one table a clock
+proc leaf_figures {key} {
+  if {![info exists ::leaf_count($key)]} { return {0 - - - - - -} }
+  set figures [list $::leaf_count($key)]
+  foreach corner {SS FF} {
+    lappend figures [format %.1f [mean $key $corner]] [format %.1f $::lowest($key,$corner)] [format %.1f $::highest($key,$corner)]
+  }
+  return $figures
+}
+
+lappend lines ""
+lappend lines "The clock tables give the arrival of the propagated clock's rising edge at every register clock pin,"
+lappend lines "late at SS and early at FF, with the spare flops and macros left out. A leaf is gated when a clock"
+lappend lines "gate ([dict get $setup clock_gates]) stands between the clock port and the pin. Setup lost at SS and hold lost at FF are"
+lappend lines "the region's gated mean less the ungated mean of the region, or of the level where marked (*)"
+lappend lines "because the region has no ungated register. They are what a used spare flop on an ungated leaf"
+lappend lines "gives up when it captures from the gated flops (setup) or launches into them (hold). A negative"
+lappend lines "figure is a gain on those paths and the same loss on paths the other way."
+set clock_format "%-10s %-8s %9s %8s %8s %8s %8s %8s %8s %12s %11s"
+foreach clock_name $clock_names {
+  lappend lines ""
+  lappend lines [format "Clock arrivals of %s in ps, %d register clock pins" $clock_name \
+    [expr {[lindex [leaf_figures $clock_name,level,gated] 0] + [lindex [leaf_figures $clock_name,level,ungated] 0]}]]
+  lappend lines [format $clock_format region leaf registers "mean SS" "min SS" "max SS" "mean FF" "min FF" "max FF" \
+    "setup lost" "hold lost"]
+  foreach group [concat $order level] {
+    if {![info exists leaf_count($clock_name,$group,gated)] && ![info exists leaf_count($clock_name,$group,ungated)]} continue
+    set gated   $clock_name,$group,gated
+    set ungated $clock_name,$group,ungated
+    set mark    ""
+    if {![info exists leaf_count($ungated)]} {
+      set ungated $clock_name,level,ungated
+      set mark    *
+    }
+    set costs {"- " "- "}
+    if {[info exists leaf_count($gated)] && [info exists leaf_count($ungated)]} {
+      set costs [lmap corner {SS FF} { format %.1f%1s [expr {[mean $gated $corner] - [mean $ungated $corner]}] $mark }]
+    }
+    lappend lines [string trimright [format $clock_format $group gated {*}[leaf_figures $gated] {*}$costs]]
+    lappend lines [string trimright [format $clock_format "" ungated {*}[leaf_figures $clock_name,$group,ungated] "" ""]]
+  }
+  if {![info exists leaf_count($clock_name,level,ungated)]} {
+    lappend lines "No register of $clock_name is on an ungated leaf, so no cost is given."
+  }
+}
+set clock_end [llength $lines]
+
 foreach side {setup hold} corner {SS FF} limit [list $setup_limit $hold_limit] {
   lappend lines ""
   lappend lines [format "Endpoints with %s slack at %s under %.1f ps, by bus, least slack first" $side $corner $limit]
@@ -183,6 +283,6 @@ puts $output [join $lines \n]
 close $output
 file rename -force $report_file.new $report_file
 
-puts [join [lrange $lines 0 [expr {$table_end - 1}]] \n]
+puts [join [lrange $lines 0 [expr {$clock_end - 1}]] \n]
 puts [format "SPARE PASS %s: %d endpoints, %d under %.1f ps of setup at SS, %d under %.1f ps of hold at FF, see %s" \
   $level [dict get $setup count] [lindex $sums 2] $setup_limit [lindex $sums 3] $hold_limit $report_file]
