@@ -156,9 +156,13 @@ foreach clock [all_clocks] {
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1
 
-with_output_to_variable setup_gaps { check_setup -no_clock -generated_clocks -loops }
+# Unused spare flops have their clocks tied low, so their clock pins are
+# the only unclocked pins allowed, and any other pin so listed fails.
+with_output_to_variable setup_gaps { check_setup -verbose -no_clock -generated_clocks -loops }
 puts -nonewline $setup_gaps
-if {[regexp {[Ww]arning|[Ee]rror} $setup_gaps]} {
+regsub -all -line {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $setup_gaps {} setup_gaps
+regsub -all -line {^\s*(\S+/)?spare_\S+/CLK$} $setup_gaps {} setup_gaps
+if {[regexp {[Ww]arning|[Ee]rror} $setup_gaps] || [regexp -line {^\s+\S+/\S+$} $setup_gaps]} {
   fail "unclocked registers, loose generated clocks or loops"
 }
 

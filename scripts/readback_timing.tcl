@@ -124,10 +124,14 @@ set checks {-no_clock -loops}
 if {$mode eq "func"} {
   lappend checks -unconstrained_endpoints
 }
-set gaps [printed { check_setup {*}$checks }]
+# Unused spare flops have their clocks tied low, so their clock pins are
+# the only unclocked pins allowed, and any other pin so listed fails.
+set gaps [printed { check_setup -verbose {*}$checks }]
 puts -nonewline $gaps
 regsub -all -line {^Warning 1062: generated clock axil_clk source pin axil_clk missing paths from master clock clk\.$} $gaps {} gaps
-if {[regexp {[Ww]arning|[Ee]rror} $gaps]} {
+regsub -all -line {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $gaps {} gaps
+regsub -all -line {^\s*(\S+/)?spare_\S+/CLK$} $gaps {} gaps
+if {[regexp {[Ww]arning|[Ee]rror} $gaps] || [regexp -line {^\s+\S+/\S+$} $gaps]} {
   fail "unclocked registers, unconstrained endpoints or loops"
 }
 
