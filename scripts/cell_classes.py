@@ -24,7 +24,8 @@ TIE = re.compile(r'^TIE(HI|LO)')
 # Name rules in order. The prefixes are those that the layout steps give
 # their cells; the table in the run record says which step made each.
 NAME_RULES = [
-    ('hold',       re.compile(r'^hold\d+$')),
+    ('spare',      re.compile(r'^spare_\w+$')),
+    ('hold',       re.compile(r'^(hold|coupling_hold)\d+$')),
     ('electrical', re.compile(r'^(load_slew|max_length|wire|broadcast_repeater)\d+$')),
     ('setup',      re.compile(r'^(rebuffer|split|remap|clone)\d+$')),
     ('clock',      re.compile(r'^(clkbuf\w*|clkload\d+|sram_clock\d+|axil_clk_delay\d+)$')),
@@ -40,6 +41,7 @@ CLASS_TITLES = [
     ('hold',       'hold repair'),
     ('clock',      'clock tree'),
     ('port',       'port buffers'),
+    ('spare',      'spare cells'),
     ('other',      'other'),
 ]
 
