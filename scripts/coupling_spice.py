@@ -7,11 +7,11 @@ import argparse
 import concurrent.futures
 import gzip
 import itertools
-import math
 import os
 import re
 import subprocess
 import sys
+import textwrap
 import time
 
 
@@ -64,7 +64,8 @@ def read_listing(path):
                     net = victim(values[0], number)
                     net['driver'], net['driver_cell'], net['driver_kind'] = values[1:]
                 elif key == 'window' and len(values) == 3:
-                    victim(values[0], number)['window'] = (float(values[1]), float(values[2]))
+                    window = None if values[1] == 'none' else (float(values[1]), float(values[2]))
+                    victim(values[0], number)['window'] = window
                 elif key == 'stage' and len(values) == 2 + len(STAGE_FIELDS):
                     stage = dict(zip(STAGE_FIELDS, values[2:]))
                     for field in NUMBER_FIELDS:
@@ -423,6 +424,12 @@ def read_spef(path, wanted):
 #------------------------------------------------------------------------------
 
 class Kit:
+    """Cells of the kit in two views: extracted, with the cell's own wiring
+    (the victim's driver), and schematic, transistors alone (the neighbours'
+    drivers, which would otherwise take most of the simulation time)."""
+
+    VIEWS = {'extracted': '.sp', 'schematic': '.cdl'}
+
     def __init__(self, kit_dir, corner):
         self.netlists = {}
         self.models = os.path.join(kit_dir, 'models', 'ngspice', f'7nm_{corner}.pm')
@@ -430,45 +437,50 @@ class Kit:
         for path in (self.models, self.osdi):
             if not os.path.isfile(path):
                 fail(f'no {path} in the kit')
-        for flavour in ('R', 'L', 'SL'):
-            path = os.path.join(kit_dir, 'netlist', f'asap7sc7p5t_28_{flavour}.sp')
-            if not os.path.isfile(path):
-                fail(f'no cell netlist {path}')
-            self.netlists[flavour] = path
+        for view, suffix in self.VIEWS.items():
+            for flavour in ('R', 'L', 'SL'):
+                path = os.path.join(kit_dir, 'netlist', f'asap7sc7p5t_28_{flavour}{suffix}')
+                if not os.path.isfile(path):
+                    fail(f'no cell netlist {path}')
+                self.netlists[view, flavour] = path
         self.texts = {}
         self.subckts = {}
         self.copies = {}
 
-    def text(self, flavour):
-        if flavour not in self.texts:
-            with open(self.netlists[flavour]) as handle:
+    def text(self, view, flavour):
+        if (view, flavour) not in self.texts:
+            with open(self.netlists[view, flavour]) as handle:
                 text = handle.read()
-            self.texts[flavour] = text
-            for match in re.finditer(r'^\.subckt\s+(\S+)(.*)$', text, re.M | re.I):
-                self.subckts[match.group(1)] = (flavour, match.start())
-        return self.texts[flavour]
+            self.texts[view, flavour] = text
+            for match in re.finditer(r'^\.subckt\s+(\S+)', text, re.M | re.I):
+                self.subckts[view, match.group(1)] = match.start()
+        return self.texts[view, flavour]
 
-    def has(self, cell):
+    def has(self, cell, view='schematic'):
         flavour = flavour_of(cell)
         if flavour is None:
             return False
-        self.text(flavour)
-        return cell in self.subckts
+        self.text(view, flavour)
+        return (view, cell) in self.subckts
 
-    def subckt(self, cell):
-        """The cell and its parasitic subcircuits, with the devices renamed for
-        the compiled model and the width dropped, which it does not take."""
-        if cell in self.copies:
-            return self.copies[cell]
-        flavour = flavour_of(cell)
-        if not self.has(cell):
-            fail(f'no cell {cell} in the kit netlists')
-        text = self.text(flavour)
+    @staticmethod
+    def name(cell, view):
+        return cell if view == 'extracted' else f'{cell}_sch'
+
+    def subckt(self, cell, view):
+        """The cell's subcircuit and the parasitic ones it calls, renamed for
+        the schematic view, with the devices renamed for the compiled model
+        and the width dropped, which it does not take. Returns (text, ports)."""
+        if (cell, view) in self.copies:
+            return self.copies[cell, view]
+        if not self.has(cell, view):
+            fail(f'no cell {cell} in the kit netlists ({view})')
+        text = self.text(view, flavour_of(cell))
         blocks = []
-        for name, (_, start) in self.subckts.items():
-            if name == cell or name.startswith(f'PM_{cell}%'):
-                end = text.index('\n.ends', start)
-                blocks.append(text[start:end + 6])
+        for (kind, name), start in self.subckts.items():
+            if kind == view and (name == cell or name.startswith(f'PM_{cell}%')):
+                end = re.compile(r'^\.ends\b.*$', re.M | re.I).search(text, start).end()
+                blocks.append(text[start:end])
         lines = []
         for raw in '\n'.join(blocks).split('\n'):
             if raw.startswith('+') and lines:
@@ -479,13 +491,27 @@ class Kit:
         result = []
         for line in lines:
             line = re.sub(r'\s\$\S+', '', line)
-            if re.match(r'^M\w*\s', line):
+            fields = line.split()
+            if re.match(r'^M\w*$', fields[0], re.I):
                 line = 'N' + re.sub(r'\s[Ww]=\S+', '', line)
-            if line.lower().startswith(f'.subckt {cell.lower()} '):
-                ports = line.split()[2:]
+            # The extraction joins some nodes by 10 micro-ohm resistors, on
+            # which the simulator's time step collapses. They are raised to
+            # 10 milli-ohm, still far below any wire.
+            elif re.match(r'^R\w*$', fields[0], re.I) and len(fields) >= 4 and float(fields[3]) < SMALLEST_OHMS:
+                line = ' '.join(fields[:3] + [f'{SMALLEST_OHMS:g}'] + fields[4:])
+            elif fields[0].lower() == '.subckt' and fields[1] == cell:
+                ports = fields[2:]
+                line = ' '.join(['.subckt', self.name(cell, view)] + ports)
+            elif fields[0].lower() == '.ends':
+                line = '.ends'
             result.append(line)
-        self.copies[cell] = ('\n'.join(result), ports)
-        return self.copies[cell]
+        if ports is None:
+            fail(f'no port list for {cell} in the kit netlists')
+        self.copies[cell, view] = ('\n'.join(result), ports)
+        return self.copies[cell, view]
+
+
+SMALLEST_OHMS = 0.01
 
 
 def flavour_of(cell):
@@ -531,7 +557,7 @@ class Deck:
         self.lines.append(f'{kind}{self.count} {first} {second} {value:.6g}')
 
     def resistor(self, first, second, ohms):
-        self.element('R', first, second, max(ohms, 1e-3))
+        self.element('R', first, second, max(ohms, SMALLEST_OHMS))
 
     def capacitor(self, first, second, femtofarads):
         if femtofarads > 0:
@@ -541,6 +567,12 @@ class Deck:
         self.lines.append(line)
 
 
+def tick(time_ps):
+    """Source corners on a 0.1 ps grid. Two corners of different sources a
+    few femtoseconds apart stop the simulator with a time step too small."""
+    return f'{round(time_ps, 1):.1f}p'
+
+
 def ramp(start_level, end_level, middle, full, vdd):
     """Piecewise-linear ramp whose 50 % point is at middle (ps)."""
     low = start_level * vdd
@@ -548,7 +580,7 @@ def ramp(start_level, end_level, middle, full, vdd):
     begin = middle - full / 2
     if begin <= 1:
         fail(f'a ramp would start at {begin:.1f} ps')
-    return f'pwl(0 {low:.4g} {begin:.4f}p {low:.4g} {begin + full:.4f}p {high:.4g})'
+    return f'pwl(0 {low:.4g} {tick(begin)} {low:.4g} {tick(begin + full)} {high:.4g})'
 
 
 def level_source(node, level, vdd, name):
@@ -558,8 +590,9 @@ def level_source(node, level, vdd, name):
 class Stage:
     """Victim and neighbour lines of one net, ready to be written as decks."""
 
-    def __init__(self, victim, spef, liberty, kit, options):
+    def __init__(self, victim, factor, spef, liberty, kit, options):
         self.victim = victim
+        self.factor = factor
         self.options = options
         self.spef = spef
         self.liberty = liberty
@@ -578,15 +611,14 @@ class Stage:
         self.slew_share = (upper - lower) / header['slew_derate_from_library']
         self.thresholds = (lower, upper)
         self.middle = header['input_threshold_pct_rise'] / 100
-        self.header = header
 
         net = spef[victim['name']]
         self.net = net
         self.driver_node = self.conn_node(net, victim['driver'])
         self.load_node = self.conn_node(net, plain['load'])
-        self.loads = [item for item in net['conn'] if item['direction'] == 'I' and not item['port']]
+        loads = [item for item in net['conn'] if item['direction'] == 'I' and not item['port']]
         load_edge = 'rise' if self.rises else 'fall'
-        self.load_caps = {item['node']: self.pin_cap(item, load_edge) for item in self.loads}
+        self.load_caps = {item['node']: self.pin_cap(item, load_edge) for item in loads}
 
         self.victim_flavour = flavour_of(driver_cell) or 'R'
         self.neighbours = []
@@ -622,7 +654,7 @@ class Stage:
         return self.owners[node]
 
     def pin_cap(self, item, edge=None):
-        instance, _, pin = item['node'].rpartition(':')
+        pin = item['node'].rpartition(':')[2]
         if item['cell'] is None:
             fail(f'no cell for {item["node"]} in the parasitics')
         return self.liberty.pin_capacitance(item['cell'], pin, edge)
@@ -674,19 +706,23 @@ class Stage:
     def ladder_shares(segments):
         return [(0.5 if index in (0, segments) else 1.0) / segments for index in range(segments + 1)]
 
-    def victim_line(self, deck, network, grounded, modelled):
-        """Victim wires; returns its driver node, far node and coupling points."""
+    def victim_line(self, deck, network, grounded, scale, modelled):
+        """Victim wires, with the couplings grounded at scale or left to the
+        modelled neighbours; returns its driver node, far node and coupling
+        points."""
         victim = self.victim
         net = self.net
         segments = self.options.segments
         wire_total = net['total']
-        named_total = sum(item['coupling'] for item in self.neighbours)
         points = {}
         if network == 'ladder':
-            ground = wire_total - (0 if grounded else sum(item['coupling'] for item in self.neighbours if item['net'] in modelled))
+            coupled = sum(item['coupling'] for item in self.neighbours)
+            if grounded:
+                ground = wire_total + (scale - 1) * coupled
+            else:
+                ground = wire_total - sum(item['coupling'] for item in self.neighbours if item['net'] in modelled)
             nodes = self.ladder(deck, 'v', sum(value for _, _, value in net['resistors']), ground, segments)
-            for node, cap in ((nodes[-1], sum(self.load_caps.values())),):
-                deck.capacitor(node, '0', cap)
+            deck.capacitor(nodes[-1], '0', sum(self.load_caps.values()))
             shares = self.ladder_shares(segments)
             for item in self.neighbours:
                 if item['net'] in modelled and not grounded:
@@ -696,22 +732,26 @@ class Stage:
 
         # Extracted network: the couplings that the file keeps stay where
         # they are, the small ones it grounded are spread by ground capacitance.
-        kept = {name: sum(value for _, _, value in pairs) for name, pairs in self.pairs.items()}
         small = {item['net']: item['coupling'] for item in self.neighbours if item['net'] not in self.pairs}
         ground_total = sum(net['ground'].values())
-        moved = 0 if grounded else sum(value for name, value in small.items() if name in modelled)
+        if grounded:
+            moved = (1 - scale) * sum(small.values())
+        else:
+            moved = sum(value for name, value in small.items() if name in modelled)
         if moved > ground_total:
             fail(f'{victim["name"]}: the small couplings exceed the ground capacitance')
-        scale = 1 - moved / ground_total
+        share = 1 - moved / ground_total
         for first, second, ohms in net['resistors']:
             deck.resistor(spice_node(first), spice_node(second), ohms)
         for node, cap in net['ground'].items():
-            deck.capacitor(spice_node(node), '0', cap * scale)
+            deck.capacitor(spice_node(node), '0', cap * share)
         for node, cap in self.load_caps.items():
             deck.capacitor(spice_node(node), '0', cap)
         for name, pairs in self.pairs.items():
             for first, second, value in pairs:
-                if grounded or name not in modelled:
+                if grounded:
+                    deck.capacitor(spice_node(first), '0', value * scale)
+                elif name not in modelled:
                     deck.capacitor(spice_node(first), '0', value)
                 else:
                     points.setdefault(name, []).append((spice_node(first), value, spice_node(second)))
@@ -766,10 +806,8 @@ class Stage:
     # Drivers
     #--------------------------------------------------------------------------
 
-    def instance(self, deck, name, cell, pins):
-        _, ports = self.kit.subckt(cell)
-        if ports is None:
-            fail(f'no port list for {cell}')
+    def instance(self, deck, name, cell, view, pins):
+        _, ports = self.kit.subckt(cell, view)
         nodes = []
         for port in ports:
             if port.upper() == 'VSS':
@@ -780,7 +818,7 @@ class Stage:
                 nodes.append(pins[port])
             else:
                 fail(f'no connection for {cell}/{port}')
-        deck.add(f'X{name} {" ".join(nodes)} {cell}')
+        deck.add(f'X{name} {" ".join(nodes)} {self.kit.name(cell, view)}')
 
     def victim_driver(self, deck, output, launch, held):
         """The victim's driver cell with its input edge at launch (ps); returns
@@ -797,15 +835,15 @@ class Stage:
             data_pin, first, second, others = register_setting(cell, output_pin, input_pin, self.rises)
             capture = launch - self.options.capture_lead
             if held:
-                deck.add(f'Vclk vin 0 0')
+                deck.add('Vclk vin 0 0')
             else:
-                deck.add(f'Vclk vin 0 pwl(0 0 {capture - full / 2:.4f}p 0 {capture + full / 2:.4f}p {self.vdd:.4g} '
-                         f'{capture + self.options.capture_lead / 2 - full / 2:.4f}p {self.vdd:.4g} '
-                         f'{capture + self.options.capture_lead / 2 + full / 2:.4f}p 0 '
-                         f'{launch - full / 2:.4f}p 0 {launch + full / 2:.4f}p {self.vdd:.4g})')
+                fall = capture + self.options.capture_lead / 2
+                deck.add(f'Vclk vin 0 pwl(0 0 {tick(capture - full / 2)} 0 {tick(capture + full / 2)} {self.vdd:.4g} '
+                         f'{tick(fall - full / 2)} {self.vdd:.4g} {tick(fall + full / 2)} 0 '
+                         f'{tick(launch - full / 2)} 0 {tick(launch + full / 2)} {self.vdd:.4g})')
             change = capture + self.options.capture_lead / 4
-            deck.add(f'Vdata vdata 0 pwl(0 {first * self.vdd:.4g} {change:.4f}p {first * self.vdd:.4g} '
-                     f'{change + full:.4f}p {second * self.vdd:.4g})')
+            deck.add(f'Vdata vdata 0 pwl(0 {first * self.vdd:.4g} {tick(change)} {first * self.vdd:.4g} '
+                     f'{tick(change + full)} {second * self.vdd:.4g})')
             pins[input_pin] = 'vin'
             pins[data_pin] = 'vdata'
         else:
@@ -818,7 +856,7 @@ class Stage:
             pins[input_pin] = 'vin'
         for pin, level in others.items():
             pins[pin] = 'vdd' if level else '0'
-        self.instance(deck, 'victim', cell['name'], pins)
+        self.instance(deck, 'victim', cell['name'], 'extracted', pins)
         return 'vin'
 
     def aggressor_driver(self, deck, item, index, output, start_level, end_level, middle):
@@ -839,7 +877,7 @@ class Stage:
         else:
             full = item['model_slew'] / self.slew_share
             deck.add(f'Va{index} {node} 0 {ramp(first, last, middle, full, self.vdd)}')
-        self.instance(deck, f'a{index}', cell['name'], {inputs[0]: node, outputs[0]: output})
+        self.instance(deck, f'a{index}', cell['name'], 'schematic', {inputs[0]: node, outputs[0]: output})
         return node
 
     #--------------------------------------------------------------------------
@@ -847,18 +885,20 @@ class Stage:
     #--------------------------------------------------------------------------
 
     def deck(self, network, case, launch, offset=None, delays=None, stop=None):
-        """Deck of one case. Case is grounded, quiet, opposite, same, or
-        probe_opposite and probe_same, which time the neighbours alone."""
+        """Deck of one case: grounded or static (couplings grounded at 1x or at
+        the factor), quiet, opposite, same, or probe_opposite and probe_same,
+        which time the neighbours' drivers with the victim held."""
         victim = self.victim
         deck = Deck(f'{victim["name"]} {network} {case}')
-        grounded = case == 'grounded'
+        grounded = case in ('grounded', 'static')
+        scale = float(self.factor) if case == 'static' else 1.0
         modelled = set() if grounded else {item['net'] for item in self.neighbours}
         probing = case.startswith('probe_')
         direction = case.replace('probe_', '')
         vdd = self.vdd
         deck.add(f'Vdd vdd 0 {vdd:.4g}')
 
-        driver_node, far_node, points = self.victim_line(deck, network, grounded, modelled)
+        driver_node, far_node, points = self.victim_line(deck, network, grounded, scale, modelled)
         self.victim_driver(deck, driver_node, launch, held=probing)
 
         victim_start = 0 if self.rises else 1
@@ -897,14 +937,12 @@ class Stage:
             first, second = (lower, upper) if self.rises else (upper, lower)
             measures.append(f'.measure tran slew trig v({far_node}) val={first:.4g} {edge}=LAST '
                             f'targ v({far_node}) val={second:.4g} {edge}=LAST')
-            measures.append(f'.measure tran driven trig v(vin) val={half:.4g} td={launch - full:.4f}p {input_edge}=1 '
-                            f'targ v({driver_node}) val={half:.4g} {edge}=LAST')
 
         text = [f'* {deck.title}',
                 f'.include {self.kit.models}',
                 '.include cells.sp',
                 f'.temp {self.temperature:g}',
-                '.option reltol=1e-4 method=gear',
+                '.option reltol=1e-4 method=gear klu',
                 *deck.lines,
                 f'.tran 0.5p {stop:.1f}p 0 {self.options.max_step}p',
                 *measures,
@@ -913,8 +951,8 @@ class Stage:
         return '\n'.join(text) + '\n', names, stop
 
     def cells(self):
-        names = {self.victim['driver_cell']} | {item['model_cell'] for item in self.neighbours}
-        return sorted(names)
+        return [(self.victim['driver_cell'], 'extracted')] + \
+               [(cell, 'schematic') for cell in sorted({item['model_cell'] for item in self.neighbours})]
 
 
 #------------------------------------------------------------------------------
@@ -960,6 +998,15 @@ def simulate(ngspice, folder, name, text, measures):
 class Runner:
     def __init__(self, ngspice, threads):
         self.ngspice = ngspice
+        try:
+            result = subprocess.run([ngspice, '--version'], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                    text=True, timeout=60)
+        except (FileNotFoundError, PermissionError, subprocess.TimeoutExpired):
+            fail(f'cannot run {ngspice}')
+        match = re.search(r'ngspice-\S+', result.stdout)
+        if result.returncode != 0 or not match:
+            fail(f'{ngspice} --version gives no version')
+        self.version = match.group()
         self.pool = concurrent.futures.ThreadPoolExecutor(max_workers=threads)
         self.runs = 0
 
@@ -967,32 +1014,40 @@ class Runner:
         """jobs: list of (folder, name, text, measures); returns values in order."""
         futures = [self.pool.submit(simulate, self.ngspice, *job) for job in jobs]
         self.runs += len(jobs)
-        return [future.result() for future in futures]
+        try:
+            return [future.result() for future in futures]
+        except Failure:
+            for future in futures:
+                future.cancel()
+            raise
 
 
 #------------------------------------------------------------------------------
 # Sweeps
 #------------------------------------------------------------------------------
 
-def sweep(stage, runner, folder, network, case, launch, delays, window, worse, settle_stop):
+def sweep(stage, runner, folder, network, case, launch, delays, window, worse, stop):
     """Common offset of the neighbours' output edges from the victim's input
-    edge, coarse and then fine; returns (offset, values) of the worst case."""
+    edge, coarse and then twice finer; returns (offset, values, at_edge) of
+    the worst case."""
     low, high = window
-    coarse = max(2.0, (high - low) / stage.options.points)
-    offsets = [low + index * coarse for index in range(int(round((high - low) / coarse)) + 1)]
+    step = (high - low) / stage.options.points
+    offsets = [low + index * step for index in range(stage.options.points + 1)]
 
     def batch(values):
+        values = [value for value in values if low <= value <= high]
         jobs = []
         for offset in values:
-            text, names, _ = stage.deck(network, case, launch, offset, delays, settle_stop)
+            text, names, _ = stage.deck(network, case, launch, offset, delays, stop)
             jobs.append((folder, f'{case}_{offset:+.1f}'.replace('+', 'p').replace('-', 'm'), text, names))
         return list(zip(values, runner.run(jobs)))
 
     results = batch(offsets)
-    best = worse(results, key=lambda item: item[1]['delay'])
-    fine = [best[0] + fraction * coarse for fraction in (-0.75, -0.5, -0.25, 0.25, 0.5, 0.75)]
-    results += batch(fine)
-    return worse(results, key=lambda item: item[1]['delay'])
+    for fractions in ((-0.5, -0.25, 0.25, 0.5), (-0.125, 0.125)):
+        best = worse(results, key=lambda item: item[1]['delay'])[0]
+        results += batch([best + fraction * step for fraction in fractions])
+    offset, values = worse(results, key=lambda item: item[1]['delay'])
+    return offset, values, offset in (low, high)
 
 
 def analyse(stage, runner, work, network):
@@ -1000,40 +1055,38 @@ def analyse(stage, runner, work, network):
     folder = os.path.join(work, name, network)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, '.spiceinit'), 'w') as handle:
-        handle.write(f'osdi {stage.kit.osdi}\n')
+        handle.write(f'osdi {stage.kit.osdi}\nset num_threads=1\n')
     with open(os.path.join(folder, 'cells.sp'), 'w') as handle:
         handle.write(f'* Kit cells of {name}, copied from the kit netlists\n')
-        for cell in stage.cells():
-            handle.write(stage.kit.subckt(cell)[0] + '\n\n')
+        for cell, view in stage.cells():
+            handle.write(stage.kit.subckt(cell, view)[0] + '\n\n')
 
     launch = stage.options.launch
     result = {}
+    cases = ('grounded', 'static', 'quiet', 'probe_opposite', 'probe_same')
     jobs = []
-    for case in ('grounded', 'quiet', 'probe_opposite', 'probe_same'):
+    for case in cases:
         text, names, _ = stage.deck(network, case, launch)
         jobs.append((folder, case, text, names))
-    grounded, quiet, probe_opposite, probe_same = runner.run(jobs)
-    result['grounded'] = grounded
-    result['quiet'] = quiet
+    result.update(zip(cases, runner.run(jobs)))
+    quiet = result['quiet']
 
     delays = {}
-    for direction, probe in (('opposite', probe_opposite), ('same', probe_same)):
-        delays[direction] = {}
-        for index, item in enumerate(stage.neighbours):
-            if item['switching']:
-                key = f'd{index}'
-                delays[direction][item['net']] = probe[key] - launch
-    result['neighbour_delays'] = delays
+    for direction in ('opposite', 'same'):
+        probe = result[f'probe_{direction}']
+        delays[direction] = {item['net']: probe[f'd{index}'] - launch
+                             for index, item in enumerate(stage.neighbours) if item['switching']}
 
-    # The neighbours' edges are swept from before the victim's input edge to
-    # past its far end settling, and the simulation runs long enough for the
-    # victim to settle behind the latest of them.
+    # The neighbours' edges are swept from before the victim's input ramp to
+    # past its far end settling, and each run lasts until the victim has
+    # settled behind the latest of them.
     full = stage.plain['input_slew'] / stage.slew_share
     window = (-full - stage.options.lead, quiet['delay'] + 2 * quiet['slew'])
     latest = max([0.0] + [value for values in delays.values() for value in values.values()])
-    if launch + window[0] - latest - 200 < 0:
+    slowest = max([full] + [item['model_slew'] / stage.slew_share for item in stage.neighbours])
+    if launch + window[0] - latest - slowest < 10:
         fail(f'{name}: a neighbour takes {latest:.0f} ps, more than the launch time allows')
-    stop = launch + window[1] + 2 * (quiet['delay'] + quiet['slew']) + stage.options.settle / 2
+    stop = launch + window[1] + quiet['delay'] + 2 * quiet['slew'] + stage.options.tail
     result['window'] = window
     result['opposite'] = sweep(stage, runner, folder, network, 'opposite', launch, delays['opposite'], window, max, stop)
     result['same'] = sweep(stage, runner, folder, network, 'same', launch, delays['same'], window, min, stop)
@@ -1043,6 +1096,11 @@ def analyse(stage, runner, work, network):
 #------------------------------------------------------------------------------
 # Report
 #------------------------------------------------------------------------------
+
+def span(values):
+    low, high = min(values), max(values)
+    return f'{low:.0f}' if round(low) == round(high) else f'{low:.0f} to {high:.0f}'
+
 
 def write_report(path, listing, stages, results, runner, seconds, options):
     lines = []
@@ -1056,128 +1114,150 @@ def write_report(path, listing, stages, results, runner, seconds, options):
         line(f'# {text}')
         line('#' + '-' * 78)
 
-    corner = listing['corner']
     factor = listing['factor']
     first = stages[listing['order'][0]]
+    library = os.path.basename(first.liberty.cell(first.victim['driver_cell'])['library'])
+    netlists = ', '.join(sorted(set(os.path.basename(path) for path in first.kit.netlists.values())))
     line('#' + '=' * 78)
-    line(f'# Circuit simulation of crosstalk on victim nets at {corner}')
+    line(f'# Circuit simulation of crosstalk on victim nets at {listing["corner"]}')
     line('#' + '=' * 78)
     line(f'{"database":<14} {listing["database"]}')
-    line(f'{"parasitics":<14} {listing["spef"]}, couplings kept by pairs of nets')
-    line(f'{"models":<14} {first.kit.models}, {first.kit.osdi}')
-    line(f'{"cells":<14} kit transistor netlists with cell parasitics ({", ".join(sorted(set(os.path.basename(p) for p in first.kit.netlists.values())))})')
-    line(f'{"supply":<14} {first.vdd:g} V, {first.temperature:g} C, the nom_voltage and nom_temperature of '
-         f'{os.path.basename(first.liberty.cell(first.victim["driver_cell"])["library"])}')
-    line(f'{"simulator":<14} {options.ngspice} in batch mode, {runner.runs} runs on {options.threads} threads, {seconds:.0f} s')
-    line(f'{"networks":<14} ladder: {options.segments} segments of the net\'s total resistance and ground capacitance, '
-         f'loads at the end;')
-    line(f'{"":<14} extracted: the nets\' own resistor and capacitor networks, loads at their pins')
-    line(f'{"not modelled":<14} inductance, the supply grid\'s own noise, the timer\'s windows (every switching')
-    line(f'{"":<14} neighbour is aligned), couplings among the neighbours (grounded), drivers of cells that')
-    line(f'{"":<14} are no inverter or buffer (an inverter of their strength stands in)')
+    line(f'{"parasitics":<14} {listing["spef"]}, the router\'s extraction with couplings kept by pairs')
+    line(f'{"models":<14} {first.kit.models}')
+    line(f'{"cells":<14} {netlists}')
+    line(f'{"":<14} victim drivers with their cell parasitics, neighbour drivers as transistors alone')
+    line(f'{"supply":<14} {first.vdd:g} V at {first.temperature:g} C, nom_voltage and nom_temperature of {library}')
+    line(f'{"simulator":<14} {runner.version} in batch mode, {runner.runs} runs on {options.threads} threads, {seconds:.0f} s')
+    times = ', '.join(f'{name} {network} {results[name][network]["seconds"]:.0f} s'
+                      for name in listing['order'] for network in options.networks)
+    line(f'{"":<14} {times}')
+    line(f'{"networks":<14} ladder: {options.segments} segments of each net\'s total resistance and ground capacitance,')
+    line(f'{"":<14} loads at its end; extracted: each net\'s own resistors and capacitors, loads at their pins')
+    line(f'{"not analysed":<14} the timer\'s windows (every switching neighbour is aligned), couplings among')
+    line(f'{"":<14} the neighbours (grounded), their own drivers where they are no inverter or buffer,')
+    line(f'{"":<14} inductance and supply noise')
 
-    title('Stage delay from the driver\'s input to the path\'s load, ps')
-    line('Plain, coupled and static are the timer\'s cell and wire delay of the stage on the worst setup path:')
-    line(f'without crosstalk, with the router\'s crosstalk, and with every kept coupling grounded at {factor}x.')
-    line('Grounded, quiet, opposite and same are simulated: couplings grounded at 1x, neighbours held,')
-    line('neighbours switching against the victim at the worst alignment, and with it at the best one.')
-    line()
-    columns = '%-9s %-10s %8s %8s %8s %9s %8s %9s %8s %8s %8s'
-    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', 'quiet', 'opposite', 'same',
-                    'offset', 'check'))
-    verdicts = []
-    checks = []
+    timers = {}
     for name in listing['order']:
-        victim = stages[name].victim
-        timer = {state: victim['stages'][state]['cell'] + victim['stages'][state]['wire']
-                 for state in ('plain', 'coupled', 'static')}
+        stages_of = stages[name].victim['stages']
+        timers[name] = {state: stages_of[state]['cell'] + stages_of[state]['wire'] for state in ('plain', 'coupled', 'static')}
+
+    title('1 Stage delay, ps')
+    line('The stage runs from the driver\'s input pin to the load on the worst setup path. The timer\'s figures')
+    line(f'are plain, coupled (the router\'s crosstalk) and static (kept couplings grounded at {factor}x). The')
+    line(f'simulated ones are grounded (every coupling at 1x), {factor}x (every coupling at {factor}x), quiet')
+    line('(neighbours held), opposite (neighbours switching against the victim at the worst alignment) and')
+    line('same (with it, at the best one). Offset is the neighbours\' 50 % output time after the victim\'s')
+    line('input edge at the worst opposite alignment.')
+    line()
+    columns = '%-9s %-10s %7s %8s %7s  %9s %7s %7s %9s %7s %7s'
+    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', f'{factor}x', 'quiet',
+                    'opposite', 'same', 'offset'))
+    for name in listing['order']:
+        timer = timers[name]
         for network in options.networks:
             result = results[name][network]
-            grounded = result['grounded']['delay']
-            error = grounded / timer['plain'] - 1
-            checks.append((name, network, grounded, timer['plain'], error))
-            line(columns % (name, network, f'{timer["plain"]:.1f}', f'{timer["coupled"]:.1f}', f'{timer["static"]:.1f}',
-                            f'{grounded:.1f}', f'{result["quiet"]["delay"]:.1f}',
-                            f'{result["opposite"][1]["delay"]:.1f}', f'{result["same"][1]["delay"]:.1f}',
-                            f'{result["opposite"][0]:+.0f}', f'{100 * error:+.0f} %'))
+            offset, values, at_edge = result['opposite']
+            line(columns % (name, network, f'{timer["plain"]:.1f}', f'{timer["coupled"]:.1f}',
+                            f'{timer["static"]:.1f}', f'{result["grounded"]["delay"]:.1f}',
+                            f'{result["static"]["delay"]:.1f}', f'{result["quiet"]["delay"]:.1f}',
+                            f'{values["delay"]:.1f}', f'{result["same"][1]["delay"]:.1f}',
+                            f'{offset:+.0f}' + (' edge' if at_edge else '')))
+
+    title('2 Crosstalk push, ps')
+    line('Push is the delay that crosstalk adds to the stage: coupled or static less plain for the timer,')
+    line(f'opposite less quiet and {factor}x less grounded for the simulation. Pull is quiet less same.')
+    line()
+    columns = '%-9s %-10s %8s %8s  %9s %8s %8s  %12s %12s'
+    line(columns % ('net', 'network', 'router', 'static', 'simulated', f'sim {factor}x', 'pull',
+                    'sim/router', 'sim/static'))
+    pushes = []
+    for name in listing['order']:
+        timer = timers[name]
+        router = timer['coupled'] - timer['plain']
+        static = timer['static'] - timer['plain']
+        for network in options.networks:
+            result = results[name][network]
             push = result['opposite'][1]['delay'] - result['quiet']['delay']
-            verdicts.append((name, network, push, timer['coupled'] - timer['plain'], timer['static'] - timer['plain']))
-    line()
-    line('Offset is the time of the neighbours\' 50 % output edges after the victim\'s input edge at the worst')
-    line('opposite alignment. Check is the grounded simulation against the timer\'s plain stage.')
+            doubled = result['static']['delay'] - result['grounded']['delay']
+            pull = result['quiet']['delay'] - result['same'][1]['delay']
+            pushes.append({'net': name, 'network': network, 'router': router, 'static': static,
+                           'push': push, 'doubled': doubled})
+            line(columns % (name, network, f'{router:.1f}', f'{static:.1f}', f'{push:.1f}', f'{doubled:.1f}',
+                            f'{pull:.1f}', f'{push / router:.2f}' if router > 0 else '-',
+                            f'{push / static:.2f}' if static > 0 else '-'))
 
-    title('Far-end slew, 10 to 90 %, ps')
-    slews = '%-9s %-10s %8s %8s %8s %9s %8s %9s %8s'
-    line(slews % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', 'quiet', 'opposite', 'same'))
+    title('3 Far-end slew, 10 to 90 %, ps')
+    line('The timer\'s slews are at the path\'s load, the simulated ones at the same pin or the ladder\'s end.')
+    line('The router\'s crosstalk moves delays only, so its coupled slews are the plain ones.')
+    line()
+    columns = '%-9s %-10s %7s %8s %7s  %9s %7s %7s %9s %7s'
+    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', f'{factor}x', 'quiet', 'opposite', 'same'))
     for name in listing['order']:
-        victim = stages[name].victim
+        stages_of = stages[name].victim['stages']
         for network in options.networks:
             result = results[name][network]
-            line(slews % (name, network, *(f'{victim["stages"][state]["load_slew"]:.1f}'
-                                                   for state in ('plain', 'coupled', 'static')),
-                                  f'{result["grounded"]["slew"]:.1f}', f'{result["quiet"]["slew"]:.1f}',
-                                  f'{result["opposite"][1]["slew"]:.1f}', f'{result["same"][1]["slew"]:.1f}'))
+            line(columns % (name, network, *(f'{stages_of[state]["load_slew"]:.1f}' for state in ('plain', 'coupled', 'static')),
+                            *(f'{result[case]["slew"]:.1f}' for case in ('grounded', 'static', 'quiet')),
+                            f'{result["opposite"][1]["slew"]:.1f}', f'{result["same"][1]["slew"]:.1f}'))
 
-    title('Victims and their neighbours')
-    line('Couplings are from the router\'s extraction, in fF. Own drivers are the neighbours\' own inverters')
-    line('and buffers; the others are stood in for by an inverter of their strength, or an INVx1 where the')
-    line('driver is a port or macro. Overlap is the coupling of neighbours whose timing window meets the victim\'s.')
+    title('4 Victims and neighbours')
+    line('Capacitance is in fF. Kept is the coupling that the parasitics file keeps by pairs of nets. It')
+    line('grounds the smaller pairs, so the static timing sees them at 1x, while the router and the')
+    line('simulation see every pair. Lines counts the neighbours that are simulated, own those driven by')
+    line('their own inverter or buffer, held those that never switch in this mode, and overlap is the')
+    line('coupling of neighbours whose timing window meets the victim\'s.')
     line()
-    line('%-9s %-44s %7s %7s %7s %6s %5s %5s %5s %6s %8s' % ('net', 'driver', 'wire', 'coupled', 'R ohm', 'lines',
-                                                           'own', 'inv', 'held', 'kept', 'overlap'))
+    columns = '%-9s %-20s %6s %8s %6s %7s %6s %5s %5s %8s  %s'
+    line(columns % ('net', 'driver cell', 'wire', 'coupled', 'kept', 'R ohm', 'lines', 'own', 'held', 'overlap',
+                    'driver pin'))
     for name in listing['order']:
         stage = stages[name]
         victim = stage.victim
         neighbours = stage.neighbours
-        own = sum(1 for item in neighbours if item['model_source'] == 'own')
-        held = sum(1 for item in neighbours if not item['switching'])
-        kept = sum(sum(value for _, _, value in pairs) for pairs in stage.pairs.values())
-        early, late = victim['window']
-        margin = victim['stages']['plain']['output_slew']
-        overlap = sum(item['coupling'] for item in neighbours if item['window'] is not None and
-                      item['window'][0] <= late + margin and item['window'][1] >= early - margin)
-        ohms = sum(value for _, _, value in stage.net['resistors'])
-        line('%-9s %-44s %7.2f %7.2f %7.0f %6d %5d %5d %5d %6.2f %8.2f' % (
-            name, f'{victim["driver"]} ({victim["driver_cell"]})', victim['wire'], victim['coupled'], ohms,
-            len(neighbours), own, len(neighbours) - own, held, kept, overlap))
-    line()
-    line('Kept is the coupling that the parasitics file keeps by pairs; the rest of the coupled capacitance')
-    line('lies in pairs too small for the file, which grounds them, and which the static timing therefore')
-    line('sees at 1x.')
+        overlap = '-'
+        if victim['window'] is not None:
+            early, late = victim['window']
+            margin = victim['stages']['plain']['output_slew']
+            overlap = '%.2f' % sum(item['coupling'] for item in neighbours if item['window'] is not None and
+                                   item['window'][0] <= late + margin and item['window'][1] >= early - margin)
+        kept = sum(value for pairs in stage.pairs.values() for _, _, value in pairs)
+        line(columns % (name, victim['driver_cell'], f'{victim["wire"]:.2f}',
+                        f'{victim["coupled"]:.2f}', f'{kept:.2f}',
+                        f'{sum(value for _, _, value in stage.net["resistors"]):.0f}', len(neighbours),
+                        sum(1 for item in neighbours if item['model_source'] == 'own'),
+                        sum(1 for item in neighbours if not item['switching']), overlap, victim['driver']))
 
-    title('Deck check')
-    line(f'With the couplings grounded and no neighbours the deck must come within {100 * options.tolerance:.0f} % of the')
-    line('timer\'s plain stage.')
+    title('5 Deck check')
+    line(f'With every coupling grounded at 1x the deck must come within {100 * options.tolerance:.0f} % of the timer\'s plain stage.')
     line()
     failures = []
-    for name, network, simulated, plain, error in checks:
-        state = 'pass' if abs(error) <= options.tolerance else 'FAIL'
-        if state == 'FAIL':
-            failures.append(f'{name} {network} {100 * error:+.0f} %')
-        line(f'{name:<9} {network:<10} simulated {simulated:7.1f} ps, timer {plain:7.1f} ps, {100 * error:+5.1f} %  {state}')
+    for name in listing['order']:
+        for network in options.networks:
+            simulated = results[name][network]['grounded']['delay']
+            plain = timers[name]['plain']
+            error = simulated / plain - 1
+            state = 'pass' if abs(error) <= options.tolerance else 'FAIL'
+            if state == 'FAIL':
+                failures.append(f'{name} {network} {100 * error:+.0f} %')
+            line(f'{name:<9} {network:<10} simulated {simulated:7.1f} ps, timer {plain:7.1f} ps, {100 * error:+6.1f} %  {state}')
 
-    title('Verdict')
-    line('Push is the delay that crosstalk adds: opposite less quiet for the simulation, coupled or static')
-    line('less plain for the timer.')
-    line()
-    line('%-9s %-10s %9s %9s %9s  %s' % ('net', 'network', 'simulated', 'router', 'static', 'nearer'))
-    supports = set()
-    for name, network, push, router, static in verdicts:
-        nearer = 'static' if abs(push - static) <= abs(push - router) else 'router'
-        supports.add(nearer)
-        line('%-9s %-10s %9.1f %9.1f %9.1f  %s' % (name, network, push, router, static, nearer))
-    line()
-    if supports == {'static'}:
-        summary = (f'The simulation supports the static figure: grounding the couplings at {factor}x bounds the '
-                   f'crosstalk delay, and the router\'s coupled delay is pessimistic.')
-    elif supports == {'router'}:
-        summary = 'The simulation supports the router\'s coupled figure, and the static bound is optimistic.'
+    title('6 Verdict')
+    margin = 2.0
+    if all(item['push'] <= item['static'] + margin for item in pushes):
+        summary = (f'The simulation supports the static switch-factor-{factor} figure. The router\'s coupled '
+                   f'delay is pessimistic.')
+    elif all(item['push'] <= item['router'] + margin for item in pushes):
+        summary = (f'The simulation supports the router\'s coupled figure as a bound, not as an estimate. The '
+                   f'static switch-factor-{factor} figure is optimistic.')
     else:
-        summary = 'The simulation supports neither figure on every net: see the verdict table.'
-    line(summary)
-    over = [f'{name} {network}' for name, network, push, router, static in verdicts if push > static + 0.5]
-    if over:
-        line(f'The simulated push exceeds the static push on: {", ".join(over)}.')
+        summary = 'The simulation supports neither timer figure. Its push exceeds both.'
+    paragraph = (f'{summary} At the worst alignment crosstalk adds {span([item["push"] for item in pushes])} ps '
+                 f'to a stage in simulation, against {span([item["router"] for item in pushes])} ps from the router '
+                 f'and {span([item["static"] for item in pushes])} ps from the static analysis. Every coupling '
+                 f'grounded at {factor}x adds {span([item["doubled"] for item in pushes])} ps in simulation.')
+    for text in textwrap.wrap(paragraph, 100):
+        line(text)
 
     text = '\n'.join(lines) + '\n'
     with open(path, 'w') as handle:
@@ -1200,12 +1280,13 @@ def main():
     parser.add_argument('--threads', type=int, default=2)
     parser.add_argument('--networks', default='ladder,extracted')
     parser.add_argument('--segments', type=int, default=20)
-    parser.add_argument('--points', type=int, default=24, help='coarse steps of each alignment sweep')
+    parser.add_argument('--points', type=int, default=10, help='coarse steps of each alignment sweep')
     parser.add_argument('--launch', type=float, default=800.0, help='input edge of the victim, ps')
     parser.add_argument('--capture-lead', type=float, default=400.0, help='first clock edge before the launch, ps')
     parser.add_argument('--lead', type=float, default=60.0, help='sweep start before the input ramp, ps')
-    parser.add_argument('--settle', type=float, default=2500.0, help='simulated time after the launch, ps')
-    parser.add_argument('--max-step', type=float, default=2.0, help='largest time step, ps')
+    parser.add_argument('--settle', type=float, default=1500.0, help='simulated time after the launch, ps')
+    parser.add_argument('--tail', type=float, default=300.0, help='simulated time after a sweep run settles, ps')
+    parser.add_argument('--max-step', type=float, default=5.0, help='largest time step, ps')
     parser.add_argument('--tolerance', type=float, default=0.20, help='deck check against plain timing')
     options = parser.parse_args()
     options.networks = [item for item in options.networks.split(',') if item]
@@ -1214,6 +1295,7 @@ def main():
             fail(f'network must be ladder or extracted, not {network}')
 
     start = time.time()
+    runner = Runner(options.ngspice, options.threads)
     listing = read_listing(options.listing)
     liberty = Liberty(listing['libraries'])
     kit = Kit(options.kit, listing['corner'])
@@ -1222,16 +1304,16 @@ def main():
         wanted.update(item['net'] for item in victim['neighbours'])
     spef = read_spef(listing['spef'], wanted)
 
-    runner = Runner(options.ngspice, options.threads)
     stages = {}
     results = {}
     for name in listing['order']:
-        stage = Stage(listing['victims'][name], spef, liberty, kit, options)
+        stage = Stage(listing['victims'][name], listing['factor'], spef, liberty, kit, options)
         stages[name] = stage
         results[name] = {}
         for network in options.networks:
             begin = time.time()
             results[name][network] = analyse(stage, runner, options.work, network)
+            results[name][network]['seconds'] = time.time() - begin
             print(f'COUPLING SPICE {name} {network}: {time.time() - begin:.0f} s')
     seconds = time.time() - start
     summary, failures = write_report(options.report, listing, stages, results, runner, seconds, options)
