@@ -294,3 +294,74 @@ requirements before it was built. Its findings are listed below (new in 1.2).
      - ``make report-cells`` (5,411 flip-flops, as in the release 1.1 ECO top: the
        1.0 top's 5,395 and the result counter's 16); the ``frozen`` check of ports
        and pins (run 11)
+
+Release 1.3 review
+==================
+
+The plan of release 1.3 (spare cells in the base layers of both levels, with release
+1.2's function) was reviewed against the requirements before it was built. Its
+findings are listed below (new in 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A used spare flop had no clock that works at 1.2 GHz. 5,599 of the tile's
+       5,614 flops are behind its 65 clock gates, enabled by the stage valids. A
+       status bit on the nearest gated leaf gets no edge while its stage is idle,
+       so its reset never acts, and an ungated leaf is early by the gate and a
+       buffer level against the +20 and +8 ps margins.
+     - Serious
+     - The specification states, for each region, which clock nets a used flop may
+       take and what setup and hold that costs (section 17.6). Spare clock gates
+       stand at the tile's control logic and at each unit of the top.
+     - ``make check-spares`` (each spare flop's wire distance to the nearest gated
+       and ungated leaf) and ``make report-spare-slack`` (the leaves' arrivals by
+       region), run 14; the first metal-only change's reset simulation and
+       sign-off in both modes
+   * - S2
+     - RVT spares of the smallest drives cost 49 to 79 ps a gate at SS, and an
+       extra enable about 85 ps, against a tile floor of +20 ps, and a metal-only
+       change can neither resize a cell nor change its threshold.
+     - Serious
+     - Spares are LVT at the x1 and x2 drives. A report gives, by tile stage and top
+       unit, the endpoints with less slack than one spare gate and its wire, and the
+       specification names which endpoints a metal-only change can serve
+       (section 17.7).
+     - ``make report-spare-slack`` (threshold 51.3 ps at SS, computed by the timer),
+       run 14
+   * - S3
+     - The reach guaranteed one cluster while the largest change needed two, and
+       two clusters everywhere do not fit the tile's utilization band.
+     - Serious
+     - Two design cases, 8 gates and 1 flop within 15 um and 16 gates and 2 flops
+       within 30 um, with reach as wire length. A tile cluster holds the smaller
+       case, and 30 clusters take 40.3 um2 of the band (section 17.3).
+     - ``make check-spares`` (spares of each kind within reach of every cell) and
+       ``make check-utilization`` on the 1.3 tile, run 14
+   * - S4
+     - The spare check failed by construction: the port buffers of the top's scan
+       pins lie far from any unit's cluster, and a used spare has untied inputs and
+       a connected output.
+     - Minor
+     - The check counts the cells that a change can touch by rule (section 17.1).
+       A list of used spares is skipped by the tie, tree and chain rules, and reach
+       counts unused spares only.
+     - ``make check-spares`` on both 1.3 levels, ``check-spares-LEVEL-used`` (a copy
+       with one spare connected, passing with the list and failing without it) and
+       the planted fault ``spares_region_removed`` of each level, run 14
+   * - S5
+     - The tile and flat hold targets of +8.0 ps rested on 0.4 ps, since release
+       1.2's tile and flat hold were both +8.4 ps and the tile's repair aims at 5 ps.
+     - Minor
+     - The tile and flat hold targets are at least +5.0 ps, the tile's repair
+       margin. Hold buffers beyond release 1.2's are charged to the band with the
+       spares.
+     - The tile's sign-off goal ``hold_slack_ns``, ``make check-flat`` (its floors
+       of 10 ps setup and 5 ps hold) and ``make check-utilization``, run 14

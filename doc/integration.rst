@@ -10,14 +10,16 @@ Ports, registers and stream formats are defined in the interface document
 (``doc/interface.rst``). Figures name the run that produced them, and the run
 records are in ``runs/``.
 
-Three releases stand. Release 1.0 (runs 07 and 08) and release 1.1, which adds the
+Four releases stand. Release 1.0 (runs 07 and 08) and release 1.1, which adds the
 RESULTS register (interface document, section 4.3) as an ECO on the routed 1.0 top
 (runs 09 and 10), are built from commit 3d0ba9f. Release 1.2 (runs 11 and 12) is a
 new layout of the top with release 1.1's function, ports, pins, outline, tile and
 SRAM places and bump feed points, with fewer cells, less power and its two clock
 trees balanced. Its AXI4-Lite timing at the pins differs from release 1.1's
-(section 2.1). Where the releases differ, these notes give each, and the views
-handed over are release 1.2's.
+(section 2.1). Release 1.3 (runs 14 and 15) is a new layout of both levels with
+release 1.2's function, ports, pins, outlines and places, and spare cells in the
+base layers for a later metal-only change (section 9). Where the releases differ,
+these notes give each, and the views handed over are release 1.3's.
 
 
 1 Supplies
@@ -78,18 +80,18 @@ engine's power with each SRAM counted once is the sign-off figure less 32.0 mW, 
 the workload energy is scaled by the same ratio. Up to release 1.1 these notes said
 that the figure held 4 mW for each SRAM; the corrected figures are listed below.
 
-==========================  ============  ============  ============  ====================
-Figure                      Release 1.0   Release 1.1   Release 1.2   Basis
-                            (run 07)      (run 09)      (run 11)
-==========================  ============  ============  ============  ====================
-Sign-off figure             211.6 mW      211.6 mW      207.3 mW      SRAMs counted twice
-Engine, each SRAM once      179.6 mW      179.6 mW      175.3 mW      estimate, because
-                                                                      of the SRAMs
-Workload energy, each       about         about         1,026 nJ      36 blocks
+==========================  ============  ============  ============  ============  ====================
+Figure                      Release 1.0   Release 1.1   Release 1.2   Release 1.3   Basis
+                            (run 07)      (run 09)      (run 11)      (run 14)
+==========================  ============  ============  ============  ============  ====================
+Sign-off figure             211.6 mW      211.6 mW      207.3 mW      204.7 mW      SRAMs counted twice
+Engine, each SRAM once      179.6 mW      179.6 mW      175.3 mW      172.7 mW      estimate, because
+                                                                                    of the SRAMs
+Workload energy, each       about         about         1,026 nJ      1,011 nJ      36 blocks
 SRAM once                   1,047 nJ      1,047 nJ
-Top's own cells             21.5 mW       21.5 mW       17.4 mW       top logic alone
-``sad_tile``                16.3 mW       16.3 mW       16.3 mW       the tile's own cells
-==========================  ============  ============  ============  ====================
+Top's own cells             21.5 mW       21.5 mW       17.4 mW       17.4 mW       top logic alone
+``sad_tile``                16.3 mW       16.3 mW       16.3 mW       15.9 mW       the tile's own cells
+==========================  ============  ============  ============  ============  ====================
 
 For the chip's four engines, the corrected figures are 128 mW below those that
 release 1.1's notes gave.
@@ -124,6 +126,8 @@ setup and +180.8 ps of hold.
 In release 1.2 (run 11, ``make check-clock-balance``) the least slack between the
 two clocks was +87.1 ps of setup at SS, from ``clk`` into the read data register,
 and +47.6 ps of hold at FF, from the configuration registers into the core.
+Release 1.3 keeps release 1.2's balance, with the ``axil_clk`` registers'
+mean arrival 29.0 ps after the ``clk`` registers' at SS and 29.3 ps at FF (run 14).
 
 2.1 Clock insertion delay (changed in 1.2)
 ------------------------------------------
@@ -165,7 +169,9 @@ each pin has its own register and path. At the first entry of each table, the ho
 requirement of ``s_axil_awvalid`` rose from -80.0 ps in release 1.1's fast model to
 +225.4 ps in release 1.2's, and the clock to output of ``s_axil_rvalid`` from
 257.1 ps to 676.1 ps in the slow model (run 12). The AXI4-Lite master must be timed
-against release 1.2's models.
+against release 1.2's models, or release 1.3's, whose mean arrivals are 443.1 ps
+(``clk``) and 472.1 ps (``axil_clk``) at SS, 323.3 and 352.6 ps at TT, and 256.3
+and 285.6 ps at FF (run 14).
 
 
 3 Resets
@@ -255,12 +261,13 @@ the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
 
 ``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
 lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
-``sha256sum -c`` checks from that folder. It hands over release 1.2: the tile, which
-is release 1.0's, and the 1.2 top. The manifest names the release and the build
-folder of each level. The views of release 1.2 come from run 12. Releases 1.0 and
-1.1 are handed over from a checkout of commit 3d0ba9f (``make handoff`` there gives
-1.1, ``make handoff HANDOFF_RELEASE=1.0`` gives 1.0), whose views of run 10 went
-with run records 09 and 10. Each level hands over the files below.
+``sha256sum -c`` checks from that folder. It hands over release 1.3, the tile and
+the top with their spares. The manifest names the release and the build folder of
+each level. The views of release 1.3 come from run 15. Release 1.2 is handed over
+from a checkout of commit 7bffb24 (run 12), and releases 1.0 and 1.1 from a checkout
+of commit 3d0ba9f (``make handoff`` there gives 1.1, ``make handoff
+HANDOFF_RELEASE=1.0`` gives 1.0), whose views of run 10 went with run records 09
+and 10. Each level hands over the files below.
 
 ==========================  ==========================  ==============================================
 File                        Corner                      Rests on
@@ -278,6 +285,8 @@ File                        Corner                      Rests on
                             ``fast``                    routed level and its SPEF, ``scan_en`` at 0
 ``<level>_shift_<c>.sdc``   ``slow``, ``typical``,      the level's shift constraints on the routed
                             ``fast``                    level and its SPEF
+``<level>_spares.txt``                                  every spare cell with its master, kind,
+                                                        region, centre and orientation (new in 1.3)
 ==========================  ==========================  ==============================================
 
 The top's timing models and SDC files rest on the tile's timing models, and on the
@@ -387,6 +396,21 @@ Analysis                           Setup, SS          Hold, FF
 Flat, top and tiles                +20.4 ps           +8.4 ps
 =================================  =================  =================
 
+Release 1.3 (run 14) gave the figures below, the tile's own among them.
+
+=================================  =================  =================
+Analysis                           Setup, SS          Hold, FF
+=================================  =================  =================
+``sad_tile`` sign-off              +33.1 ps           +7.7 ps
+``callao_ime`` sign-off            +34.6 ps           +11.9 ps
+Flat, top and tiles                +33.0 ps           +7.8 ps
+=================================  =================  =================
+
+The sign-off analyses no crosstalk delay and no glitch noise. The router's own
+coupling-aware timing of the routed 1.3 top gives -160.3 ps of setup at SS and
++10.3 ps of hold at FF, where the sign-off's timing gives +34.6 and +11.9 ps
+(``make report-coupling``, specification, section 17.8).
+
 
 8 Estimates and open items
 ==========================
@@ -405,6 +429,43 @@ appear.
   assumes and cannot check.
 * The testbench's remaining weaknesses and the surviving mutants are listed in the
   specification, section 12.4.
+* The sign-off analyses no crosstalk. Under the router's coupling-aware timing
+  the 1.3 top misses setup at SS by far (section 7), and this is open. Glitch
+  noise is analysed by no tool here.
 * In releases 1.0 and 1.1 the ``axil_clk`` registers are reached about 290 ps
   before the ``clk`` registers at SS. Release 1.2 balances the two trees, which
   moves the AXI4-Lite timing at the pins (section 2.1).
+
+9 Spare cells (new in 1.3)
+==========================
+
+Release 1.3 carries spare cells in the base layers of both levels, so that a later
+change of a few gates and flops can be made in the metal layers alone. The LEF
+outlines, pins and pin order of both levels are those of release 1.2, which the
+sign-off's ``frozen`` check holds against each level's start (runs 14 and 15), so
+the chip's floorplan and routing to the engine are unchanged.
+
+Every spare is an ordinary instance of the hand-off netlist (``<level>.v``), named
+``spare_<region>_<NN>_<role>``, with each input on its cluster's tie net
+(``spare_<region>_<NN>_low0`` or ``low1``, driven by a TIELOx1) and each output
+unconnected. The spare flops' clock pins are tied low as well, so the spares draw
+leakage only and stand in no clock tree and no scan chain. Each level's folder of
+the hand-off holds ``<level>_spares.txt``, which lists every spare with its master,
+kind, region, centre and orientation. The spares are placed and fixed, and no tool
+of the chip's flow may size, move or remove them.
+
+==============  ========  =====  =====  ===========  ====  ========================
+Level           Clusters  Gates  Flops  Clock gates  Ties  Regions
+==============  ========  =====  =====  ===========  ====  ========================
+``sad_tile``    30        240    30     2            60    7 (specification, 17.4)
+``callao_ime``  63        630    126    13           126   15 (specification, 17.4)
+==============  ========  =====  =====  ===========  ====  ========================
+
+Gates are LVT INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1, AOI22x1, OAI22x1 and XOR2x2,
+and at the top also NOR2x2 and BUFx2. Flops are SDFHx1 (LVT), and clock gates
+ICGx1 (LVT). A used spare flop takes the clock of the logic that it joins, a data
+bit the gated leaf of its stage and a control or status bit that must reset an
+ungated leaf (specification, section 17.6). A used spare flop joins a scan chain
+through its scan pins, and a used clock gate takes ``scan_en`` on its test enable.
+A metal-only change on release 1.3 is signed off with the ``frozen`` check's
+``base_layers`` kept against release 1.3's layout.

@@ -259,7 +259,7 @@ Total                         5,614
 ============================  =======  ==================================================
 
 At most 500 flops a chain gives at least 12 chains. The tile has 12, of
-452 to 477 flops each (run 07).
+447 to 478 flops each in release 1.3 (run 15).
 
 The chains are stitched by location after the first placement and ordered again
 behind the clock tree (``scan_order_by_tree`` in ``flow/lib/scan.tcl``). The two
@@ -866,6 +866,18 @@ Target                      Check                                 Planted faults
                             (new in 1.2)                          row of no class)
 ``report-hold``             hold buffers by class and need at FF  ``report-hold-fault`` (no parasitics)
                             (new in 1.2)
+``check-spares``            spares of each level: tied inputs,    ``check-spares-<level>-fault``, both
+                            open outputs, outside trees and       levels ``spares_region_removed`` (a
+                            chains, reach of every cell that a    region's clusters removed), and
+                            change can touch (new in 1.3)         ``check-spares-<level>-used``
+``report-spare-slack``      endpoints with less slack than one    ``report-spare-slack-fault`` (no clock,
+                            spare gate, clock arrivals of gated   no SPEF, no register)
+                            and ungated leaves, by region (new
+                            in 1.3)
+``report-coupling``         the top's worst setup and hold with   ``report-coupling-fault`` (a coupling
+                            the router's coupling-aware timing    factor of 1, an unrouted database)
+                            and the nets that coupling moves
+                            most (new in 1.3)
 ==========================  ====================================  ==========================================
 
 ``make readback-fault`` plants its faults in a linked copy of the hand-off folder. It
@@ -877,6 +889,9 @@ figures for the run records and fail only when a cell, a power row or a hold
 buffer cannot be classed. ``check-bumps`` and the equivalence
 targets have no planted fault. The equivalence proof passes only on the tool's exit
 code 0.
+
+``check-flat`` also holds the release's floors, setup of at least 10 ps at SS and
+hold of at least 5 ps at FF (new in 1.3).
 
 The routed utilization counts every cell but fillers and decaps over the rows'
 extent, as the sign-off's utilization figure does. It must be at least 62 % and at
@@ -1356,3 +1371,322 @@ workload (27.6 mW for eight) and the 4 mW each that the drop analysis adds (32.0
 The IR analysis keeps that allowance, which is conservative, and the engine figure
 with each SRAM counted once is the sign-off figure less 32.0 mW. The workload
 energy is scaled by the same ratio.
+
+
+17 Spare cells (new in 1.3)
+===========================
+
+Release 1.3 is a new layout of both levels with release 1.2's function. It carries
+spare cells in the base layers, so that a later change of a few gates and flops can be
+made in the metal layers alone, on every copy of the tile at once or in one unit of the
+top. A metal-only change re-wires existing cells. It adds no cell, moves none, and can
+neither resize a cell nor change its threshold. The RTL, testbench, modes, clocks and
+port budgets are release 1.2's. The top's die, core, pins, pin order, tile and SRAM
+places, power grid and bump feed points are release 1.1's by the top's ``[frozen]``
+start, and the tile's die, core, pins and pin order are release 1.0's by the tile's
+``[frozen]`` start (``signoff/start/sad_tile_1.2.def``, cut from the release 1.2 tile
+by ``make outline-tile-1.2``). Every figure of this section comes from run 14
+(``runs/14-release-1.3-record.rst``) unless another run is named.
+
+17.1 Design cases
+-----------------
+
+A spare must serve the changes that a metal-only release usually carries: a changed
+condition, a missed term, an extra enable or a status bit. Reach is wire length
+(Manhattan distance) from the cell of the logic that the change touches.
+
+====================  ===============================  ==========
+Level                 Largest change served            Reach
+====================  ===============================  ==========
+Tile                  8 gates and 1 flip-flop          15 um
+Tile                  16 gates and 2 flip-flops        30 um
+Top, in one unit      16 gates and 4 flip-flops        30 um
+====================  ===============================  ==========
+
+The logic that a change can touch is every standard cell but the physical cells
+(taps, fillers, ties), the spares, the clock network (every cell from a clock port to
+the clock pins of flops, clock gates and macros) and the port buffers (every buffer
+and inverter that a path of buffers and inverters alone joins to a port, which takes
+in the scan links between the tiles and the die edge, the ``scan_en`` tree and the
+repeaters behind the stream ports). This rule, not a list, sets the cells that
+``make check-spares`` counts (section 17.5).
+
+17.2 Clusters
+-------------
+
+Spares are grouped in clusters of the kinds and drives that the level's logic uses.
+They are LVT and of the x1 and x2 drives, because a metal-only change can change
+neither. Each input is tied low through one of the cluster's two tie cells, which
+drive at most 16 inputs (tile) and 17 (top), under the fanout limit of 20 that the
+flow keeps. Outputs are left unconnected. The flops are scan flops, so that a used one
+can join a chain through its scan pins, and their clock pins are tied low too, so they
+draw no clock power and stay out of the clock trees.
+
+==================  =================================================  ===========
+Level               Cells of one cluster                               Area
+==================  =================================================  ===========
+Tile                INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1, AOI22x1,   1.327 um2
+                    OAI22x1, XOR2x2, SDFHx1, 2 TIELOx1
+Top                 the tile's, and NOR2x2, BUFx2 and a second SDFHx1  1.910 um2
+==================  =================================================  ===========
+
+A tile cluster holds exactly the smaller tile case, eight gates and a flop, so one
+cluster within 15 um serves it and two within 30 um serve the larger case. A top
+cluster holds ten gates and two flops, so two within 30 um serve the top's case with
+four gates to spare. The spare clock gates are ICGx1, two at the tile's control logic
+and one at each unit of the top, with their enable and test enable tied low until a
+change connects the test enable to ``scan_en``.
+
+17.3 Counts
+-----------
+
+The tile core is 87.264 x 90.720 um (7,916.6 um2). Diamonds of 15 um reach cover
+450 um2 each, so a cover of the tile takes at least 18 clusters. The sites aim 1 um
+inside each reach, for the spread of a cluster about its site (about 1.3 um) and the
+1 um bins of the cover, which leaves 392 um2 a cluster and 21 clusters for the inner
+core. The clusters that reach past the core's edges and one cluster of each region's
+own bring this to 30. The larger case needs no more, since every site of the diamond
+lattice has four neighbours 28 um away.
+
+The tile may stand within 62.00 to 63.48 % of its core (section 10.1), 4,908.3 to
+5,025.5 um2 of cells, and release 1.2 stood at 62.74 % (4,966.9 um2). The 30
+clusters and two clock gates take 40.3 um2, which leaves 18.3 um2 of the band for
+hold buffers beyond release 1.2's. The rebuilt tile needed none: it stands at
+63.16 % (5,000.0 um2), and its other cells take 7.2 um2 less than release 1.2's.
+
+The top's case asks for two clusters within 30 um, which a square grid of the reach
+gives. The top's spine is not tight, so its 63 clusters sit at every unit and at both ends
+of the spine, 895 cells in all with the 13 clock gates. The top's own cells stay
+under the target of 24,500 (section 17.9).
+
+17.4 Placement
+--------------
+
+The spares are placed by the stage ``flow/stages/spares.tcl`` after global placement,
+from a query of the data flow. Each cell that a change can touch takes the region of
+the registers that it feeds (the nearest downstream flop by name, or for a cell that
+feeds only ports and macros, the cell that drives it).
+
+=======  ==========================================================================
+Level    Regions, by register name
+=======  ==========================================================================
+Tile     ``sad`` (the 16 candidate columns' SAD trees), ``rate`` and ``minimum`` (the
+         cost reduction), ``result`` (the ``best_`` registers), ``store``,
+         ``control`` and ``intake`` (the row registers and their gate)
+Top      ``ref`` (reference intake and weighting), ``block``, ``feeder0`` to
+         ``feeder3`` (the four feeder copies), ``feeder``, ``merge``, ``config``,
+         ``window`` (the SRAM wrapper logic), ``sequencer``, ``reset``, ``count``,
+         and the zones ``west`` and ``east`` (the last 40 um at each end of the spine)
+=======  ==========================================================================
+
+Each region and zone first gets the site where one cluster serves most of its own
+cells. A lattice of the reach then covers the rest of the logic, at the offset that
+needs the fewest sites once the sites that no cell needs are dropped, and sites are
+added where cells are still short. Sites stand in rows, clear of the SRAMs by
+4.32 um at the top, where the spine's crossings crowd the routing most. Each cluster
+is legalized in the rows beside its site and locked there, so that the legalizer moves
+the logic around it and no later step moves a spare. Gates, ties and tie nets are
+``dont_touch``, and the flops too, since the tree builder takes them as they are, so
+no repair uses, sizes or removes a spare. Instances are named
+``spare_<region>_<NN>_<role>`` and tie nets ``spare_<region>_<NN>_low<k>``. The stage
+counts the spares within reach of every cell by its legal place and stops if a cell
+is short.
+
+.. figure:: images/sad_tile_spares.png
+   :width: 90 %
+
+   The 1.3 tile with its spare clusters in red (run 14), flops in green, the pins on
+   the bottom edge.
+
+The clusters of each region are listed below.
+
+=======  ================================================================  ========
+Level    Region and clusters                                               Clusters
+=======  ================================================================  ========
+Tile     ``sad`` 19, ``rate`` 5, ``store`` 2, ``control`` 1 (with the      30
+         two clock gates), ``minimum`` 1, ``result`` 1, ``intake`` 1
+Top      ``ref`` 9, ``block`` 9, ``feeder0`` 9, ``feeder3`` 8,             63
+         ``west`` 5, ``window`` 5, ``feeder`` 4, ``feeder2`` 4,
+         ``east`` 2, ``feeder1`` 2, ``merge`` 2, ``config`` 1,
+         ``count`` 1, ``reset`` 1, ``sequencer`` 1
+=======  ================================================================  ========
+
+17.5 Spare check
+----------------
+
+``make check-spares`` reads each level's final DEF and netlist, which must agree on
+every spare's name, master and pins, and reports the spares by kind, master and
+region. It fails if an unused spare has an input that no tie drives, an output on a
+net with another pin, a pin on the clock network or a scan pin shared with another
+flop, if a tie drives more than 20 inputs, or if a cell that a change can touch has
+fewer unused spare gates or flops within reach than a design case needs. Spares named
+in ``flow/LEVEL/spares_used.txt`` (empty in release 1.3) are skipped by the tie, tree
+and chain rules and count for no reach. The check also gives each spare flop's wire
+distance to the nearest pin of a gated and of an ungated clock leaf. Its planted fault
+removes every cluster of the region with most clusters (the ``[[fault]]``
+``spares_region_removed`` of each level), and ``make check-spares-LEVEL-used`` connects
+one spare gate in a copy and passes only when the check passes with a used list that
+names it and fails without it. CI runs the check and both targets on the tile.
+
+The scan check counts the unused spare flops apart, by their ``spare_`` names, as
+outside the chains, and every other flop is still in a chain of at most 500 flops
+(the tile's 12 chains hold 447 to 478 flops and the top's own 481 to 486, run 15).
+
+17.6 Clock of a used flop
+-------------------------
+
+A used spare flop takes the clock of the logic that it joins. A data bit takes the
+gated leaf of its stage, which every spare flop of the tile has within 2.9 um of
+wire, so it is clocked as the stage's own flops and costs nothing beyond its own
+path. A control or status bit that must reset takes an ungated leaf, which keeps
+running while the stage is idle. The tile's only ungated leaf serves the 15
+control and valid flops of ``u_control``, and it lies 5.1 um from the control
+cluster's flop and up to 81.5 um from the farthest ``sad`` flop. A new gated clock
+of its own comes from a spare clock gate, two at the tile's control cluster and one in
+each unit of the top, with its test enable on ``scan_en``.
+
+``make report-spare-slack`` gives the mean clock arrival of each region's registers on
+gated and ungated leaves, with the sign-off's parasitics. The tree builder padded the tile's ungated leaf to the
+gated ones, so taking it costs little. The cost below is the region's gated mean
+less the ungated mean: setup lost at SS when the used flop captures from the
+region's flops, and hold lost at FF when it launches into them.
+
+=============  ============  ============  ==============  ==============
+Tile           Gated mean,   Gated mean,   Setup lost at   Hold lost at
+region         SS            FF            SS, ungated     FF, ungated
+=============  ============  ============  ==============  ==============
+``sad``        223.2 ps      112.5 ps      2.7 ps          0.5 ps
+``rate``       221.7 ps      111.9 ps      1.2 ps          0 ps
+``result``     226.7 ps      115.1 ps      6.2 ps          3.1 ps
+``minimum``    222.5 ps      115.0 ps      2.0 ps          3.0 ps
+``store``      224.3 ps      116.5 ps      3.8 ps          4.5 ps
+``control``    226.0 ps      115.1 ps      5.5 ps          3.1 ps
+``intake``     221.6 ps      115.7 ps      1.1 ps          3.7 ps
+=============  ============  ============  ==============  ==============
+
+The ungated leaf arrives at 220.5 ps at SS and 112.0 ps at FF. A flop in a far
+region wired to it adds its own wire, about 5 ps for each 10 um at SS, which these
+figures leave out. At the top 3,920 ``clk`` registers stand on gated leaves and
+1,421 on ungated ones, and the ungated leaves arrive 3.1 ps later at SS and 1.9 ps
+later at FF on the mean, so an ungated leaf gains setup into a gated region (up to
+10.4 ps in ``block``) and loses as much hold the other way. ``ref``, ``feeder``,
+``merge``, ``sequencer``, ``reset`` and ``count`` have only ungated registers, and
+their used flops take their own leaves at no cost. The 70 ``axil_clk`` registers are
+all ungated, and a used flop on ``axil_clk`` takes a leaf of the ``config`` unit.
+
+17.7 Slack for a metal-only change
+----------------------------------
+
+A spare gate costs its own delay on a path that was closed without it. The report
+takes the delay of an LVT NAND2x1 and an LVT INVx1 with 15 um of wire between them,
+driving two NAND2x1 loads, timed by the timer with the 5 % derates: 51.3 ps at SS
+and 19.7 ps at FF. It counts, by region, the endpoints whose setup at SS is under
+the first figure and whose hold at FF is under the second, with the sign-off's
+parasitics.
+
+=============  =========  ================  ===============  ============  ===========
+Region         Endpoints  Setup < 51.3 ps   Hold < 19.7 ps   Least setup   Least hold
+=============  =========  ================  ===============  ============  ===========
+``sad``        6,448      61                139 (137 SI)     33.1 ps       10.1 ps
+``rate``       1,243      21                61 (38 SI)       35.5 ps       11.0 ps
+``result``     84         0                 9 (2 SI)         133.9 ps      15.5 ps
+``minimum``    679        36                13 (9 SI)        40.2 ps       13.8 ps
+``store``      2,057      0                 130 (82 SI)      81.8 ps       7.7 ps
+``control``    45         0                 2                149.9 ps      16.6 ps
+``intake``     737        0                 36 (17 SI)       89.4 ps       8.4 ps
+outputs        55         0                 0                75.4 ps       48.2 ps
+=============  =========  ================  ===============  ============  ===========
+
+At the top, 95 of 16,160 endpoints have less setup than one spare gate: 46 of
+``u_merge.head_data`` (least 35.0 ps), 6 of ``u_merge.minimum_q`` and 2 other merge
+registers, 28 of ``u_window.gen_entry[*].weighted_q``, 9 of
+``u_result_count.count_q`` and 4 of ``u_ref_intake.stage2_high``. Of its 147
+endpoints under 19.7 ps of hold, 143 are scan links. Every other unit, the tiles'
+and SRAMs' pins and the outputs keep more than one spare gate of setup.
+
+A metal-only change can therefore serve every endpoint of the tile's ``result``,
+``store``, ``control`` and ``intake`` stages and its outputs, every endpoint of the
+``sad``, ``rate`` and ``minimum`` stages but the 118 listed in the report (28 of
+the columns' ``cost`` and 33 of their ``row_sum`` registers, 21 of
+``u_rate.rate_x`` and 36 of ``u_minimum.t4_sad``), and every unit of the top but
+the 95 endpoints above. A change that adds logic on the path to one of those needs a base-layer
+change, since a metal-only change can neither resize a cell nor change its
+threshold. A change that takes logic off the path to an endpoint with less hold
+than 19.7 ps needs a spare buffer for hold on the same path, within reach.
+
+17.8 Crosstalk
+--------------
+
+The sign-off analyses no crosstalk delay and no glitch noise. ``make report-coupling``
+times the routed top with the router's own coupling-aware timing, its extraction
+keeping the couplings by pairs of nets, and checks that the timer with its crosstalk
+terms off times exactly as the plain timer. On release 1.2 (run 12's layout)
+coupling took the worst setup at SS from +36.2 to -172.6 ps, with 2,837 endpoints
+below zero, and the worst hold at FF from +15.2 to +4.2 ps. The nets that coupling
+moves most are the broadcast nets from the feeder copies to the tiles, 40 to 55 um
+of M2, M4 and M6 with 50 to 75 % of their capacitance coupled and x1 drivers.
+
+The top's route stage now cures hold that coupling takes at its cause, net by net:
+each endpoint under 10 ps of hold at FF under coupling gets a BUFx4 before its pin,
+and the change is placed and routed. On the 1.3 top 26 endpoints took one (the
+``ref_data`` inputs of ``u_ref_intake.stage1_raw`` and scan links), and coupled hold
+at FF is +10.3 ps. Coupled setup at SS is -160.3 ps on the 1.3 top. Fixes at cause
+were tried on the routed 1.2 top and measured with the same report: stronger drivers
+of the broadcast (SDFHx2 to SDFHx4 copy registers and INVx3 repeaters), a double
+spacing rule on the broadcast and result nets, and the broadcast on M5 to M7. None
+met the +30 ps target, and spacing and the upper layers made coupled setup worse on
+the finished layout. The best combination, stronger drivers with sizing under
+coupled timing, reached -125.7 ps for 4.6 % more power. The router has no cure
+limited to listed nets, and turning its cures back on for the whole top is what
+release 1.2 removed. Coupled setup stays open (section 17.9).
+
+``make report-coupling-spice`` simulates two of the worst victim nets of the routed
+1.2 top in ngspice with the kit's transistor models at SS: ``_08856_``, the INVx1
+stage of the worst path, and ``_02671_``, a broadcast net from a feeder copy
+register. Each neighbour is a line of its own with its extracted coupling and a
+driver of its strength. With the couplings grounded the decks come within 6 % of
+the timer's plain stage. With every neighbour switching against the victim at the
+worst alignment, coupling adds 72 to 100 ps to the stage, 0.6 to 0.7 of the router's
+figure and 2.2 to 2.5 times the static figure with the couplings grounded at twice
+their value. The router's coupled timing is therefore a bound about 35 to 65 ps a
+stage pessimistic, the static figure is optimistic, and coupled setup lies below
+zero on either reading. The decks align every neighbour at one time, which the
+timing windows allow but do not force, and stand an inverter in for 40 of the 164
+neighbour drivers that are gates, flops or macro pins.
+
+17.9 Results
+------------
+
+The targets of release 1.3 are listed below against release 1.2 (run 11).
+
+=====================================  ==================  ==================  ==================
+Figure                                 Release 1.2         Release 1.3         Target
+=====================================  ==================  ==================  ==================
+Tile spares                            none                30 clusters, 332    design cases met
+                                                           cells
+Top spares                             none                63 clusters, 895    design cases met
+                                                           cells
+Tile utilization, routed               62.74 %             63.16 %             62.00 to 63.48 %
+Tile setup SS, hold FF                 +30.5, +8.4 ps      +33.1, +7.7 ps      +20.0, +5.0 ps
+Tile power, TT                         16.3 mW             15.9 mW             at most 16.6 mW
+Top setup SS, hold FF                  +43.4, +15.1 ps     +34.6, +11.9 ps     +30.0, +8.0 ps
+Flat timing, setup SS, hold FF         +20.4, +8.4 ps      +33.0, +7.8 ps      +10.0, +5.0 ps
+Top logic power, TT                    17.4 mW             17.4 mW             at most 18.0 mW
+Top placed cells, own                  22,909              23,189              at most 24,500
+Hold buffers of the top                1,054               737                 at most 1,160
+``axil_clk`` less ``clk``, SS, FF      +18.5, +27.2 ps     +29.0, +29.3 ps     0 to +41.6 ps
+Engine, each SRAM once                 175.3 mW            172.7 mW            recorded
+Workload energy, each SRAM once        1,025.7 nJ          1,010.5 nJ          recorded
+Coupled setup SS, hold FF of the top   -172.6, +4.2 ps     -160.3, +10.3 ps    reported
+=====================================  ==================  ==================  ==================
+
+Every target is met but the coupled setup, which the sign-off does not judge and
+which stays open in ``signoff/pending`` (section 17.8). The 737 hold buffers of the
+top hold 711 of the layout's hold repair and the 26 that cure coupled hold. The
+tile's hold, +7.7 ps against +8.4 ps in release 1.2, falls on the scan link from
+``u_store.cur_row[304]`` to ``cur_row[305]``. Its setup, +33.1 ps, is on
+``g_column[4]``'s accumulator into its ``cost[14]`` register. The tile's power at
+the workload fell from 16.3 to 15.9 mW. The spares switch nothing and draw 1 uW of
+leakage at the top, so the change lies in the rebuilt tile's other cells, which no
+report here breaks down against release 1.2.
+

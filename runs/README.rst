@@ -4,10 +4,10 @@ Runs
 
 Each row is a run that decided something. Slack is at SS for setup and at the worst
 corner for hold, in ps. Area is the placed cell area of the level's own cells (for
-runs 06 to 08 the top's, for runs 09 and 10 the ECO top's, from run 11 the 1.2
-top's). Runs 09 and 10 sign off the tile, the 1.0 top and the release 1.1 ECO top,
-and their figures are the ECO top's. From run 11 the runs sign off the tile and the
-release 1.2 top. The record of each run is the file of the same number.
+runs 06 to 08 the top's, for runs 09 and 10 the ECO top's, for runs 11 and 12 the
+1.2 top's, from run 13 the 1.3 top's). Runs 09 and 10 sign off the tile, the 1.0 top and the release 1.1 ECO top,
+and their figures are the ECO top's. Runs 11 and 12 sign off the tile and the release 1.2
+top, and from run 13 the runs sign off the 1.3 tile and top with their spares. The record of each run is the file of the same number.
 
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area um2  Record
@@ -24,11 +24,14 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 10   all three   release (ECO)   +3.3    0       +10.1   206 gc    0      4,907     10-release-1.1.rst
 11   both        sign-off        +43.4   0       +15.1   102 gc    0      3,622     11-release-1.2-record.rst
 12   both        release         +43.4   0       +15.1   102 gc    0      3,622     12-release-1.2.rst
+13   both        sign-off        +34.6   0       +11.9   119 gc    0      3,708     13-release-1.3-first-record.rst
+14   both        sign-off        +34.6   0       +11.9   119 gc    0      3,708     14-release-1.3-record.rst
+15   both        release         +34.6   0       +11.9   119 gc    0      3,708     15-release-1.3.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of
-run 07, which detailed routing cleared with no violation, and "102 gc" the top of
-run 11, likewise.
+run 07, which detailed routing cleared with no violation, "102 gc" the top of
+run 11 and "119 gc" that of run 13, likewise.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
 which the sign-off command compares with every later run.

@@ -9,10 +9,11 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.2 (run 11) on M3 to M7: the eight
+The picture shows the routed top of release 1.3 (run 14) on M3 to M7: the eight
 tiles in two rows of four, the south row mirrored, and the spine between them, where
 the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
-(`flow/layout_picture.py`) from the top's GDS.
+(`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
+shows the tile with its spare clusters marked (`make picture-spares`).
 
 ## Releases
 
@@ -21,6 +22,7 @@ the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture
 | 1.0 | 3d0ba9f (first signed off at a0bb180) | 07 (record), 08 (release), 10 | the engine as specified |
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
+| 1.3 | @RELEASE@ | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -28,102 +30,113 @@ commit 3d0ba9f, which holds release 1.0's RTL in `rtl/` and release 1.1's change
 `eco/`: there `make gds-callao_ime` gives the 1.0 top, `make gds-callao_ime_eco1`
 the 1.1 top from it, `make signoff` signs off the tile and both tops, and
 `make handoff` (1.1) or `make handoff HANDOFF_RELEASE=1.0` collects the views, as
-run 10 did.
+run 10 did. Release 1.2 is built, signed off and handed over by the same targets
+on a checkout of commit 7bffb24 (runs 11 and 12). Main builds release 1.3, whose
+RTL and testbench are release 1.2's (release 1.1's function), unchanged.
 
-On main, release 1.1's change is folded into the sources: `rtl/` is release 1.1's
-RTL, text for text, with `rtl/ime_result_count.sv`, and `tb/` is release 1.1's
-testbench. The ECO stage and its configuration have left main. The testbench keeps
-twelve runs, the most that the sign-off takes, so `+test=results` keeps the place
-of the second seed of `+test=resets`. Main builds the tile (release 1.0's,
-unchanged) and the 1.2 top.
-
-Release 1.2 moves the AXI4-Lite timing at the pins: the `axil_clk` registers are
-now reached 339 ps later at SS and 219 ps later at FF than in release 1.1, so
-every AXI4-Lite input is sampled and every output launched that much later
-(`doc/integration.rst`, section 2.1).
+Release 1.3 carries spare cells in the base layers of both levels, so that a later
+change of a few gates and flops can be made in the metal layers alone: 30 clusters
+in the tile and 63 at the top, of LVT gates, scan flops and clock gates, each input
+tied low (specification, section 17; integration notes, section 9). The top's die,
+core, pins, pin order, tile and SRAM places, grid and bump feed points stay release
+1.1's, and the tile's die, core, pins and pin order release 1.0's, both proved by
+the sign-off's `frozen` check. The AXI4-Lite timing at the pins is that of release
+1.2, which moved it from release 1.1 (`doc/integration.rst`, section 2.1).
 
 ## Targets and results
 
-The figures below are release 1.2's, from run 11, one `make signoff` with
-`--record` on a clean checkout of commit 61ef495 (`runs/11-release-1.2-record.rst`),
-which the release run 12 (`runs/12-release-1.2.rst`) on commit 7bffb24 repeated
-exactly. The tile is release
-1.0's. Slack is at SS for setup and at FF for hold, with extracted parasitics, 5 %
-OCV and the specification's uncertainty. Release 1.1's figures are in run record
-09, release 1.0's in run record 07.
+The figures below are release 1.3's, from run 14, one `make signoff` with
+`--record` on a clean checkout of commit 505a38c beside the locked files
+(`runs/14-release-1.3-record.rst`), which the release run 15
+(`runs/15-release-1.3.rst`) on commit @RELEASE@ repeated. Slack is at SS for setup and
+at FF for hold, with extracted parasitics, 5 % OCV and the specification's
+uncertainty. Release 1.2's figures are in run records 11 and 12, release 1.1's in
+09, release 1.0's in 07.
 
-The targets of release 1.2 (specification, section 16), each against release 1.1:
+The targets of release 1.3 (specification, section 17), each against release 1.2:
 
-| Target | Release 1.1 (run 09) | Release 1.2 (run 11) | Bound | From |
+| Target | Release 1.2 (run 11) | Release 1.3 (run 14) | Bound | From |
 |---|---|---|---|---|
-| Top logic power, `power_mw - macro_power_mw`, TT | 21.5 mW | 17.4 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
-| Top placed cells, own | 37,712 | 22,909 | at most 31,000 | sign-off goal `placed_cells` |
-| Hold buffers of the top | 2,923 | 1,054 (251 called for) | at most 1,460 | `make report-hold` |
-| `axil_clk` registers' mean arrival less `clk`'s, SS | -273.6 ps | +18.5 ps | 0 to +41.6 ps | sign-off goal `axil_clk_offset_ss_ps`, `make check-clock-balance` |
-| The same at FF | -165.9 ps | +27.2 ps | 0 to +41.6 ps | sign-off goal `axil_clk_offset_ff_ps` |
-| Top setup at SS / hold at FF | +3.3 / +10.1 ps | +43.4 / +15.1 ps | at least +4.8 / +8.0 ps | sign-off goals |
-| Engine power, each SRAM counted once | 179.6 mW | 175.3 mW | recorded | sign-off goal `engine_power_mw` |
-| Workload energy, each SRAM counted once | about 1,047 nJ | 1,026 nJ | recorded | sign-off goal `engine_energy_nj` |
+| Spares, tile and top | none | tile 30 clusters (240 gates, 30 flops, 2 clock gates), top 63 (630 gates, 126 flops, 13 clock gates); every cell within reach of the design cases | the design cases met | `make check-spares` |
+| Endpoints that a metal-only change can serve | not reported | all but 118 of 11,348 in the tile and 95 of 16,160 at the top (setup under one spare gate, 51.3 ps at SS) | reported by stage and unit | `make report-spare-slack` |
+| Tile utilization, routed | 62.74 % | 63.16 % | 62.00 to 63.48 % | `make check-utilization` |
+| Tile setup SS / hold FF | +30.5 / +8.4 ps | +33.1 / +7.7 ps | at least +20.0 / +5.0 ps | sign-off goals |
+| Tile power, workload at TT | 16.3 mW | 15.9 mW | at most 16.6 mW | sign-off goal `power_mw` |
+| Top setup SS / hold FF | +43.4 / +15.1 ps | +34.6 / +11.9 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| Flat timing, setup SS / hold FF | +20.4 / +8.4 ps | +33.0 / +7.8 ps | at least +10.0 / +5.0 ps | `make check-flat` |
+| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 17.4 mW | at most 18.0 mW | sign-off goal `top_logic_power_mw` |
+| Top placed cells, own | 22,909 | 23,189 (895 spares) | at most 24,500 | sign-off goal `placed_cells` |
+| Hold buffers of the top | 1,054 | 737 (26 of them for coupled hold) | at most 1,160 | `make report-cells` |
+| `axil_clk` less `clk` mean arrival, SS / FF | +18.5 / +27.2 ps | +29.0 / +29.3 ps | 0 to +41.6 ps at both | sign-off goals |
+| Engine power and workload energy, each SRAM counted once | 175.3 mW, 1,025.7 nJ | 172.7 mW, 1,010.5 nJ | recorded | sign-off goals |
+| Coupling-aware worst setup SS / hold FF of the routed top | not reported (run 12's layout: -172.6 / +4.2 ps) | -160.3 / +10.3 ps, hold fixed net by net | reported, with any net fixed | `make report-coupling`; setup open |
 
 The specification's targets, for both levels:
 
-| Target | Required | Tile `sad_tile` | Top `callao_ime`, release 1.2 | From |
+| Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps | setup +30.5 ps, hold +8.4 ps | setup +43.4 ps, hold +15.1 ps | sign-off `slack` |
-| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | setup +87.1 ps, hold +47.6 ps between the clocks | `make check-clock-balance` |
-| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +2,671.7 ps | shift setup +1,794.3 ps | sign-off `slack`, mode `shift` |
-| Flat timing across the hierarchy | met at SS and FF | | setup +20.4 ps, hold +8.4 ps | `make check-flat` |
+| Core clock, SS 0.63 V 100 C | 833 ps | setup +33.1 ps, hold +7.7 ps | setup +34.6 ps, hold +11.9 ps | sign-off `slack` |
+| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | offset +27.5 ps at SS, +29.2 ps at FF, inside 0 to 41.6 ps | `make check-clock-balance` |
+| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +2,547.2 ps | shift setup +1,836.0 ps | sign-off `slack`, mode `shift` |
+| Flat timing across the hierarchy | met at SS and FF | | setup +33.0 ps, hold +7.8 ps | `make check-flat` |
 | Throughput | at most 185 cycles a block | | 160.09 cycles a block | bench `+test=workload` |
 | Latency, last SRAM read to result | at most 17, same in every tile | | 11 cycles, 7 in every tile | `make check-latency` |
-| Cells | tile 27,000, top 15,000 own | 26,099 synthesized | 16,522 synthesized | sign-off `size` |
-| Tile utilization | 62 % | 62.74 % (band 62.0 to 63.48 %) | | `make check-utilization` |
-| Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um, 8,306 um2 | 391.824 x 270.000 um, 105,792 um2, release 1.1's outline, pins and macro places | sign-off `goals`, `frozen` |
+| Cells | tile 27,000, top 15,000 own | 26,099 synthesized | 16,039 synthesized | sign-off `size` |
+| Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um, 8,306 um2, release 1.0's | 391.824 x 270.000 um, 105,792 um2, release 1.1's | sign-off `goals`, `frozen` |
 | Channels between tiles | at most 10 um | | 9.936 um | `make check-callao_ime` |
-| SLVT share | at most 25 % a level | 10.9 % | 9.7 % | `make check-slvt-callao_ime` |
-| Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.13 % (estimate) | sign-off `ir`, bump feed points |
+| SLVT share | at most 25 % a level | 10.0 % | 7.6 % | `make check-slvt-callao_ime` |
+| Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.11 % (estimate) | sign-off `ir`, bump feed points |
 | Datapath flop fanout after placement | at most 20 | 0 flops over 20 | | `make check-sad_tile` |
-| Scan chains | at most 500 flops, 250 on `axil_clk` | 12 of 452 to 477 | 11 of 481 to 486, 1 of 70 | `make check-scan-callao_ime` |
+| Scan chains | at most 500 flops, 250 on `axil_clk` | 12 of 447 to 478 | 11 of 481 to 486, 1 of 70 | `make check-scan-LEVEL` |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | M1-M6 | M1-M7, grid to M9 | sign-off `routing` |
 | DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off `drc`, `lvs` |
 
 ## Status
 
-Release 1.2 is commit 7bffb24. Run 12 (`runs/12-release-1.2.rst`) ran
-`make signoff` with `--release` on a clean checkout of it beside the locked files
-and gave SIGNOFF PASS for `sad_tile` and `callao_ime` at the release bars, with
-every figure equal to run 11's record (`--record` on 61ef495), all ten goals of
-release 1.2 met and every own check passing. `make handoff`, `make readback` and
-`make readback-fault` then passed on that checkout. Later commits change documents
-and run records only. `signoff/pending` holds no rows.
+@STATUS@
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-* Release 1.1 is folded into `rtl/` and `tb/`, which the lock now holds; the ECO
-  leaves main, and releases 1.0 and 1.1 are built from commit 3d0ba9f.
-* The top's cells and power are classed (`make report-cells`, `make report-hold`)
-  on release 1.1 and on 1.2, and each class was fixed at its cause: the router's
-  crosstalk cures are off (10,914 buffers in 1.1), the broadcast and result nets are
-  planned from the wire's RC (`flow/callao_ime/broadcast.tcl`), scan chains keep
-  each clock gate's flops together, and the SRAMs are clocked ahead of their
-  registers (specification, section 16).
-* The two clock trees are balanced at SS and FF by a delay at the `axil_clk` root,
-  checked by `make check-clock-balance` with a planted fault, and the AXI4-Lite
-  timing change is published in the integration notes (section 2.1).
-* The die, rows, pins, pin order and tile and SRAM places are proved release 1.1's
-  by the sign-off's `frozen` check against `signoff/start/callao_ime_1.1.def`,
-  which `make outline-1.1` cuts from release 1.1's routed top.
-* Engine power and energy are recorded with each SRAM counted once, and release
-  1.1's figures are corrected in the integration notes (section 1.2).
-* The review of the plan (design review, P1 to P5) is covered as
+* Spare clusters stand in the base layers of both levels, placed by a stage of
+  their own after global placement at the logic that a change can touch, region by
+  region, and kept from every repair (specification, sections 17.1 to 17.4).
+* `make check-spares` judges them on each level's final DEF and netlist, with the
+  planted fault `spares_region_removed` of each level and a copy with one spare
+  connected that passes with the used list and fails without it (run 14). CI runs
+  it on the tile.
+* `make report-spare-slack` gives, by tile stage and top unit, the endpoints with
+  less slack than one spare gate, and the clock arrivals of gated and ungated
+  leaves, and the specification names the endpoints that a metal-only change can
+  serve (sections 17.6 and 17.7).
+* The tile's ports, pins, pin order and outline are proved release 1.0's by a
+  `frozen` table against `signoff/start/sad_tile_1.2.def` (`make outline-tile-1.2`).
+* The router's coupling-aware timing is reported beside the sign-off's on the
+  routed tops of releases 1.2 and 1.3 (`make report-coupling`), and the top's route
+  stage cures the hold that coupling takes, endpoint by endpoint.
+* The review of the plan (design review, S1 to S5) is covered as
   `doc/design_review.rst` lists.
 
 Open items and known weaknesses:
 
-* Of the 1,054 hold buffers, the classification calls for 251; the rest come from
-  the repairs' pessimism on the placement and global-route estimates.
-* The largest class left is the timing-driven placement's buffers (4,510 cells,
-  3.8 mW), trees of one or two cells on 1,896 nets and 435 in the `scan_en` tree,
-  none of which a placement or driver change was found to remove.
+* The sign-off analyses no crosstalk delay and no glitch noise. The router's
+  coupling-aware timing gives -160.3 ps of setup at SS on the 1.3 top (+33.0 ps
+  without coupling). Stronger drivers, wider spacing and upper layers for the
+  broadcast nets, which coupling moves most, were tried and missed the +30 ps
+  target (best -125.7 ps on the 1.2 top for 4.6 % more power), and the router has no
+  cure limited to listed nets. The item stands in `signoff/pending`
+  (specification, section 17.8). A circuit simulation of two of the worst nets (`make report-coupling-spice`)
+  puts the push that coupling adds at 0.6 to 0.7 of the router's and 2.2 to 2.5
+  times the static bound's, so the miss is real, if smaller than the router's figure.
+* The router's coupling-aware hold at FF is +10.3 ps after the cure; glitch noise is
+  not analysed by any tool here.
+* A used spare flop far from the tile's only ungated leaf (up to 81.5 um in the
+  `sad` region) needs that wire, which the clock costs of section 17.6 leave out.
+* Of the hold buffers, the classification calls for far fewer than are placed; the
+  rest come from the repairs' pessimism on the placement and global-route
+  estimates.
+* The largest class left at the top is the timing-driven placement's buffers
+  (4,553 cells, 3.9 mW), none of which a placement or driver change was found to
+  remove.
 * `fakeram_256x64` has a typical timing view only, which stands in at every
   corner with a 10 % derate, so every path through an SRAM and the SRAM power
   (4 mW each, also in the IR drop) are estimates.
@@ -152,27 +165,31 @@ The test command is `bash .ci/run`. It runs the model's self-test, checks that t
 generated cases are current, runs the sign-off command's lock, design and bench
 checks on both levels with coverage and mutants on the top, checks the result
 counter alone, takes the tile through global placement, holds it to the floorplan
-and scan targets, proves the placed netlist equal to the RTL, and runs the early
-sign-off on both levels. It ends with a line `N passed, N failed`, and took 914 s
-on a clean clone of 7bffb24 (JOBS=4, beside a sign-off run).
+and scan targets, proves the placed netlist equal to the RTL, builds the tile to its
+views and runs the spare check with its planted fault and used spare on it, and runs
+the early sign-off on both levels. It ends with a line `N passed, N failed`, and
+took 1,083 s on a clean clone of 479bb44 (JOBS=4, beside a sign-off run).
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
 
     make synth-sad_tile floorplan-sad_tile scan-sad_tile place-sad_tile
-    make cts-sad_tile route-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
-    make synth-callao_ime floorplan-callao_ime scan-callao_ime place-callao_ime
+    make spares-sad_tile cts-sad_tile route-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
+    make synth-callao_ime floorplan-callao_ime scan-callao_ime place-callao_ime spares-callao_ime
     make cts-callao_ime route-callao_ime finish-callao_ime gds-callao_ime
     make bumps             # supply feed points of the top into its configuration
     make checks            # latency, reset, SLVT, scan shift, floorplan, utilization,
-                           # flat timing, result counter, clock balance
+                           # flat timing, result counter, clock balance, spares
     make check-faults      # each of those checks on a planted fault, which it must fail
     make equivalence-LEVEL # placed netlist against the RTL
     make report-cells      # the top's cells and power by class
     make report-hold       # the top's hold buffers by class, with each class's need
+    make report-spare-slack  # endpoints with less slack than one spare gate, by region
+    make report-coupling   # the routed top's timing with the router's coupling-aware timer
     make signoff           # both levels to GDS, sign-off of the tile and the top, own checks
-    make handoff           # GDS, LEF, Liberty, netlist, SPEF and SDC of release 1.2 into build/handoff
+    make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.3 into build/handoff
     make readback          # the hand-off folder timed and compared as chip integration reads it
-    make outline-1.1 OUTLINE_FROM=...  # the frozen start, from release 1.1's routed top
+    make outline-1.1 OUTLINE_FROM=...  # the top's frozen start, from release 1.1's routed top
+    make outline-tile-1.2 OUTLINE_TILE_FROM=...  # the tile's frozen start, from release 1.2's tile
 
 A stage is redone when the content of its inputs changes, not their dates. `THREADS`
 sets the threads of every tool (default 6).
@@ -199,5 +216,5 @@ KLayout with its Python module, Verilator and Python 3. The ASAP7 kit is read fr
 | `flow/` | Tcl stage scripts, settings by level and stage, floorplans, grids, the top's tile-net plan and clock balance, pictures |
 | `tools/` | synthesis script, tool commands, hooks and tool versions |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, open items (`pending`), the frozen start of release 1.1 |
+| `signoff/` | sign-off configuration, locked limits, open items (`pending`), the frozen starts of the top (release 1.1) and the tile (release 1.2) |
 | `runs/` | run table and run records |
