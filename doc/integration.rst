@@ -350,7 +350,20 @@ Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
 ``callao_ime``  shift  +1,766.8 ps (+1,794.3 ps)   +15.2 ps (+15.1 ps)
 ==============  =====  ==========================  ==========================
 
-The layout comparison of run 07 printed these lines, and runs 10 and 12 the same::
+On the release 1.3 views of run 15 it gave the slack below. The typical corner
+gave setup +151.3 ps and hold +18.4 ps at the top in the functional mode.
+
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +27.9 ps (+33.1 ps)         +7.9 ps (+7.7 ps)
+``sad_tile``    shift  +2,528.9 ps (+2,547.2 ps)   +7.9 ps (+7.7 ps)
+``callao_ime``  func   +33.2 ps (+34.6 ps)         +12.6 ps (+11.9 ps)
+``callao_ime``  shift  +1,816.9 ps (+1,836.0 ps)   +12.6 ps (+11.9 ps)
+==============  =====  ==========================  ==========================
+
+The layout comparison of run 07 printed these lines, and runs 10, 12 and 15 the
+same::
 
     LAYOUT sad_tile   LEF 89.424 x 92.880 um, 629 pins; GDS box 89.424 x 92.880 um,
     boundary 89.424 x 92.880 um, 629 label names in 629 texts

@@ -1528,6 +1528,11 @@ removes every cluster of the region with most clusters (the ``[[fault]]``
 one spare gate in a copy and passes only when the check passes with a used list that
 names it and fails without it. CI runs the check and both targets on the tile.
 
+The sign-off takes the spares as they are, and no entry of its configurations names
+them. Its structure, equivalence, RTL comparison, power and ``constrained``
+checks passed with them in run 14. The project's own timing scripts list the
+unclocked pins and pass those of ``spare_`` flops alone.
+
 The scan check counts the unused spare flops apart, by their ``spare_`` names, as
 outside the chains, and every other flop is still in a chain of at most 500 flops
 (the tile's 12 chains hold 447 to 478 flops and the top's own 481 to 486, run 15).

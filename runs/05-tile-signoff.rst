@@ -61,3 +61,7 @@ deck ran on 36 of the die's 100 windows; one set of RC rules serves the slow and
 the fast corner; 17 of 16,889 equivalence points rest on random cycles; the
 activity comes from a run without cell delays. The clock tree has 600 buffers and
 about 2,200 hold buffers were added, most of the growth from 30,211 to 32,004 cells.
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

@@ -58,3 +58,7 @@ at SS and +60 ps of hold at FF.
 Not shown by this run: the top's drop is fed over every M9 pin shape rather than over
 bump positions, the SRAM has a typical timing view only, and the DRC deck judged a
 sample of windows (230 of 1,148 at the top).
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

@@ -140,3 +140,7 @@ outside the deck's sample of windows. The top's setup margin of 4.8 ps is the
 smallest of the run. The narrower top left 226 tracks over capacity on 206 gcell
 edges after global routing (none in run 06), which detailed routing cleared with no
 violation.
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

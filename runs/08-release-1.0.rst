@@ -77,3 +77,7 @@ the metal to the cells' pins and extracts no device, and the DRC deck judged a s
 of windows. The RTL comparison left 19 compare points of the tile and 34 of the top
 resting on 20,000 random cycles. The typical-corner SDC files were written but not
 read back.
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

@@ -124,3 +124,7 @@ RTL, equivalence and RTL comparison. The ECO's RTL comparison rests on 20,000 ra
 cycles at 35 of 21,737 compare points, as the 1.0 top's does at 34. ASAP7 has no
 antenna rules or LVS deck, and the DRC deck ran on 216 of the top's 1,080 windows.
 Every SRAM path and the SRAM power remain estimates, as in release 1.0.
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

@@ -70,3 +70,7 @@ Unchecked
 As in run 09: no LVS device extraction and sampled DRC windows on ASAP7, the SRAM
 paths and power are estimates, the ECO's bench did not run on its netlists, and the
 imbalance of the two clocks' arrivals stays open (specification, section 15.5).
+
+The sign-off analyses no crosstalk delay and no glitch noise, and this run's
+layout was not timed with coupling. From release 1.3 the router's coupling-aware
+timing is reported beside the sign-off's (run 14; specification, section 17.8).

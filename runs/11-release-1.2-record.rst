@@ -179,3 +179,8 @@ Not checked
   sign-off's slack check covers both modes at every corner.
 * The sign-off's ``record`` check was not applicable, since this run wrote the
   figures.
+* The sign-off analyses no crosstalk delay and no glitch noise. The router's
+  coupling-aware timing, run later on this layout (the same final DEF, 4af017be...)
+  by ``make report-coupling``, gave -172.6 ps of setup at SS and +4.2 ps of hold at
+  FF against +36.2 and +15.2 ps without coupling (run 14; specification, section
+  17.8).

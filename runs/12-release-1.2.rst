@@ -104,3 +104,8 @@ Not checked
   sign-off times no typical corner.
 * The AXI4-Lite change was read from the hand-off models; no master timed to
   release 1.1 was simulated against them.
+* The sign-off analyses no crosstalk delay and no glitch noise. The router's
+  coupling-aware timing, run later on this layout (the same final DEF, 4af017be...)
+  by ``make report-coupling``, gave -172.6 ps of setup at SS and +4.2 ps of hold at
+  FF against +36.2 and +15.2 ps without coupling (run 14; specification, section
+  17.8).

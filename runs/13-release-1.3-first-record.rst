@@ -28,3 +28,6 @@ layout ``check-flat`` then passed with +33.0 ps of setup at SS and +7.8 ps of ho
 at FF. The layout is unchanged by the fix, and run 14 records it again on a clean
 checkout. Every other check of both levels and every other own check passed here,
 with the figures of run 14.
+
+The sign-off analyses no crosstalk delay and no glitch noise. The router's
+coupling-aware timing of this layout is that of run 14, whose layout is the same.

@@ -22,7 +22,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.0 | 3d0ba9f (first signed off at a0bb180) | 07 (record), 08 (release), 10 | the engine as specified |
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
-| 1.3 | @RELEASE@ | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
+| 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -48,7 +48,7 @@ the sign-off's `frozen` check. The AXI4-Lite timing at the pins is that of relea
 The figures below are release 1.3's, from run 14, one `make signoff` with
 `--record` on a clean checkout of commit 505a38c beside the locked files
 (`runs/14-release-1.3-record.rst`), which the release run 15
-(`runs/15-release-1.3.rst`) on commit @RELEASE@ repeated. Slack is at SS for setup and
+(`runs/15-release-1.3.rst`) on commit 01d9f9b repeated. Slack is at SS for setup and
 at FF for hold, with extracted parasitics, 5 % OCV and the specification's
 uncertainty. Release 1.2's figures are in run records 11 and 12, release 1.1's in
 09, release 1.0's in 07.
@@ -93,7 +93,15 @@ The specification's targets, for both levels:
 
 ## Status
 
-@STATUS@
+Release 1.3 is commit 01d9f9b. Run 15 (`runs/15-release-1.3.rst`) ran
+`make signoff` with `--release` on a clean checkout of it beside the locked files,
+with an empty build folder, and gave SIGNOFF PASS for `sad_tile` and `callao_ime`
+at the release bars, with every figure equal to run 14's record (`--record` on
+505a38c), every goal of release 1.3 met and every own check passing.
+`make handoff`, `make readback` and `make readback-fault` then passed on that
+checkout. Later commits change documents and run records only. `signoff/pending`
+holds one row of the project's own, the coupled setup of the top (below), which
+the sign-off does not judge.
 
 Closed in release 1.3:
 
