@@ -8,37 +8,45 @@ proc extract_with_couplings {rules} {
   extract_parasitics -for_timing -pairs -ext_model_file $rules
 }
 
-# Timer states: plain (no aim, as the sign-off times), control (the aim
-# with its crosstalk terms off) and coupled (crosstalk terms on). The aim's
-# fitted terms stay off in both aimed states, so that control times exactly
-# as plain and coupled differs from it by crosstalk alone; a factor of 1
-# times no crosstalk. A part stays set when the aim ends, so plain timing
-# puts back the parts that the database holds. Returns the aim and parts.
-proc coupling_terms {state {factor 2}} {
-  if {![info exists ::coupling_stored_parts]} {
-    set ::coupling_stored_parts [get_signoff_parts]
+# Timer states: plain (no aim, as the sign-off times), control (the
+# repairs' aim with its crosstalk terms off) and coupled (crosstalk terms
+# on), each from the flow's coupled_timer setting. The aim's fitted terms
+# stay off in both aimed states, so that control times exactly as plain and
+# coupled differs from it by crosstalk alone; a factor of 1 times no
+# crosstalk. The aim and its parts are kept in the database. Returns the
+# aim and parts in force.
+proc coupling_terms {state {factor ""}} {
+  set timer $::coupled_timer
+  if {$factor ne ""} {
+    dict set timer coupling $factor
   }
   switch -- $state {
     plain {
       set_signoff_aim -off
       set_signoff_parts -reset
-      if {[llength $::coupling_stored_parts]} {
-        set_signoff_parts {*}$::coupling_stored_parts
-      }
+      set_signoff_parts -noise_cures [dict get $timer noise_cures]
     }
-    control {
-      set_signoff_aim -coupling $factor
-      set_signoff_parts -fitted_terms 0 -crosstalk_terms 0
-    }
+    control -
     coupled {
-      set_signoff_aim -coupling $factor
-      set_signoff_parts -fitted_terms 0 -crosstalk_terms 1
+      set_signoff_aim -coupling [dict get $timer coupling] -ports [dict get $timer ports]
+      set_signoff_parts -reset
+      set_signoff_parts -layout [dict get $timer layout] -noise_cures [dict get $timer noise_cures] \
+        -fitted_terms [dict get $timer fitted_terms] \
+        -crosstalk_terms [expr {$state eq "coupled" ? [dict get $timer crosstalk_terms] : 0}]
     }
     default {
       error "unknown timer state $state"
     }
   }
   list aim [get_signoff_aim] parts [get_signoff_parts]
+}
+
+# Whether the timer counts crosstalk now, and whether the noise cures are
+# off: {aimed 0|1 cures 0|1}
+proc timer_settings {} {
+  set parts [get_signoff_parts]
+  set cures [expr {[dict exists $parts -noise_cures] ? [dict get $parts -noise_cures] : 1}]
+  list aimed [expr {[llength [get_signoff_aim]] > 0}] cures $cures
 }
 
 # Totals over the design: {nets listed wire_ff coupled_ff unnamed_ff}
@@ -76,4 +84,9 @@ proc net_couplings {net count} {
 proc write_coupled_parasitics {rules spef} {
   extract_parasitics -pairs -ext_model_file $rules
   write_spef $spef
+}
+
+# The aim and parts that the timer has now, as the database brought them.
+proc timer_in_force {} {
+  list aim [get_signoff_aim] parts [get_signoff_parts]
 }

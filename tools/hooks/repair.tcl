@@ -9,3 +9,12 @@
 proc limit_repairs_to_library {} {
   set_signoff_parts -noise_cures 0
 }
+
+# What setup repair may spend for time: the share of area that 1 % of the
+# period is worth, whether ends within reach are closed when the worst one
+# stays missed, and whether slack past the margin goes back for area.
+# Kept in the database.
+proc set_repair_prices {area_per_period close_reachable spend_slack} {
+  set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable \
+    -spend_slack $spend_slack
+}
