@@ -212,6 +212,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 include scripts/spares.mk
 include scripts/coupling.mk
+include scripts/coupling_spice.mk
 
 #------------------------------------------------------------------------------
 # Supply feed points of the top

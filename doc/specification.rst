@@ -1695,3 +1695,83 @@ the workload fell from 16.3 to 15.9 mW. The spares switch nothing and draw 1 uW 
 leakage at the top, so the change lies in the rebuilt tile's other cells, which no
 report here breaks down against release 1.2.
 
+
+18 Crosstalk closure (new in 1.4)
+=================================
+
+Release 1.4 is a new layout of both levels with release 1.3's function and spares.
+Its repairs time with the router's coupling-aware timer, so that sizing and
+buffering meet setup and hold with the delay that switching neighbours add. The
+sign-off still times no crosstalk, and the coupling check (section 18.4) holds the
+result.
+
+18.1 Timer state
+----------------
+
+The state is named once in the flow (``coupled_timer`` in the platform settings) and
+is the coupling report's: coupling factor 2 (a neighbour switching the other way
+counts twice on a late edge, none on an early one), port factor 0, the router's
+layout parts, noise cures and fitted terms off, crosstalk terms on. Each stage that
+repairs sets it after reading its database and checks, at every corner, that the
+same state with the crosstalk terms off times exactly as the plain timer; the stage
+stops otherwise. The stage puts the plain timer back before it writes its database,
+so that views, parasitics and reports downstream time as the sign-off does.
+
+The tile's placement turns the noise cures off before the aim is set, as the top's
+does, and the coupling check reports the setting that each final database holds. At
+the top the state is set after the port buffers are placed, since under the aim a
+port with a delay and a driver would get none. Stage reports give each figure twice,
+coupled and plain.
+
+18.2 Classes and causes
+-----------------------
+
+The routed 1.3 levels were timed with the coupling report before any change.
+
+=======  =================  =================  ===================================================
+Level    Coupled setup      Coupled hold       Worst class
+         at SS              at FF
+=======  =================  =================  ===================================================
+Tile     -62.3 ps, 774      +2.6 ps, 7         tile fan-out: ``u_store`` row registers and
+         endpoints < 0      endpoints < 5      ``row_wgt_copy`` to every column, 35 to 50 um of
+                                               M3 and M5, 70 to 80 % of the wire coupled
+Top      -160.3 ps, 2,272   +10.3 ps           broadcast from the feeder copies, configuration
+         endpoints < 0                         reads, block intake, port inputs
+=======  =================  =================  ===================================================
+
+The victims share one cause. Each long net was driven by an SDFHx1 or a BUFx2:
+synthesis and layout barred every scan flop from sizing (the scan flops stood in the
+don't-use list), the top's port buffers were BUFx2 and kept from repair, and every
+repair timed plain wires. An SDFHx1 on 50 um of M2 to M5 takes about 150 ps at SS
+plain and 100 to 190 ps more under coupling. The largest changes of the 1.3 tile are
+113 to 129 ps, all on ``u_store`` row registers.
+
+The three fixes that release 1.3 tried on the finished 1.2 top (stronger broadcast
+drivers, double spacing, the broadcast on M5 to M7) left no databases or run records,
+and why spacing and the upper layers made coupled setup worse was not found. Neither
+was used again.
+
+18.3 Fixes
+----------
+
+* Repairs of both levels, from the tile's placement and the top's clock tree stage
+  on, time in the state of section 18.1.
+* Layout may size the scan flops (SDFHx1 to SDFHx4). A flop of the next size is one
+  site wider, a buffer four.
+* The top's port buffers are BUFx4 in SLVT, since repairs leave them as placed.
+* The top's setup repair prices 1 % of the period at 10 % of area and closes the ends
+  within reach when the worst stays missed. The tile's gives slack past its margin
+  back for area.
+* The top's detailed route starts from a coupled setup of -70 ps at global route or
+  better, since coupled setup read 20 to 40 ps worse there than after extraction.
+
+18.4 Coupling check
+-------------------
+
+``make check-coupling-sad_tile`` and ``make check-coupling-callao_ime`` run the
+coupling report on each level's final database, one session a corner, and fail when
+coupled setup at SS is under 0.0 ps or coupled hold at FF under +5.0 ps, when the
+database holds the noise cures on, or on anything that the report fails on. Both
+are in ``make checks``, and the tile's runs in CI. The sign-off's fault
+``coupling_slowest_flavour`` swaps every cell of the final database to RVT, and the
+check fails on it.

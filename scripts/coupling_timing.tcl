@@ -17,6 +17,7 @@ set factor        [setting COUPLING_FACTOR 2]
 set setup_target  [setting COUPLING_SETUP_TARGET 30]
 set hold_target   [setting COUPLING_HOLD_TARGET 8]
 set net_count     [setting COUPLING_NETS 20]
+set check         [setting COUPLING_CHECK 0]
 set path_count    [setting COUPLING_PATHS 10]
 set neighbour_count 3
 
@@ -175,10 +176,14 @@ proc stage_changes {plain coupled side} {
 #------------------------------------------------------------------------------
 
 proc is_tile_pin {pin} {
-  if {[get_property $pin is_port]} {
+  if {![info exists ::tile_master] || [get_property $pin is_port]} {
     return 0
   }
   expr {[get_property [get_property $pin instance] ref_name] eq $::tile_master}
+}
+
+proc level_list {name} {
+  expr {[info exists ::$name] ? [set ::$name] : {}}
 }
 
 proc port_of {pin} {
@@ -269,11 +274,11 @@ proc net_class {net} {
   if {[llength [get_property $driver clocks]]} {
     return [list clock $source_name]
   }
-  if {[is_tile_pin $source] && [matches_any [port_of $source] $::broadcast_results]} {
+  if {[is_tile_pin $source] && [matches_any [port_of $source] [level_list broadcast_results]]} {
     return [list result $source_name]
   }
   foreach sink [signal_sinks $net] {
-    if {[is_tile_pin $sink] && [matches_any [port_of $sink] $::broadcast_pins]} {
+    if {[is_tile_pin $sink] && [matches_any [port_of $sink] [level_list broadcast_pins]]} {
       return [list broadcast $source_name]
     }
   }
@@ -355,6 +360,11 @@ if {[catch {
   #----------------------------------------------------------------------------
 
   read_db $database
+  set stored_state [timer_in_force]
+  lassign [timer_settings] stored_aimed stored_cures
+  if {$stored_cures} {
+    fail "the noise cures are on in $database"
+  }
   lassign [unrouted_nets] unrouted examples
   if {$unrouted} {
     fail "$unrouted nets of $database have no routed wire, such as [join $examples {, }]"
@@ -539,13 +549,15 @@ if {[catch {
   line "#[string repeat = 78]"
   line [format "%-14s %s" database $database]
   line [format "%-14s %s" libraries "[llength [corner_libs $corner]] files of the $corner corner, the tile's and the SRAM's models among them"]
-  foreach file [macro_libs $corner] {
+  foreach file [expr {[llength [info procs macro_libs]] ? [macro_libs $corner] : {}}] {
     line [format "%-14s %s" "" $file]
   }
   line [format "%-14s %s, mode %s" constraints $flow_sdc $mode_text]
   line [format "%-14s %s, couplings kept by pairs of nets" extraction $rcx_rules]
   line [format "%-14s %d of %d nets, wire %.1f fF, coupled %.1f fF (%.0f %%), to no net %.1f fF" couplings \
     $listed $nets $wire_ff $coupled_ff [expr {100.0 * $coupled_ff / $wire_ff}] $unnamed_ff]
+  line [format "%-14s aim {%s}, parts {%s}, noise cures %s" "timer stored" [dict get $stored_state aim] \
+    [dict get $stored_state parts] [expr {$stored_cures ? "on" : "off"}]]
   foreach state {plain control coupled} {
     line [format "%-14s aim {%s}, parts {%s}" "timer $state" [dict get $states($state) aim] [dict get $states($state) parts]]
   }
@@ -629,8 +641,17 @@ if {[catch {
   set top [lindex $ranked 0]
   puts [format "COUPLING %s largest change: %s (%s) %s ps" $corner [dict get $top net] [dict get $top class] [ps [dict get $top change]]]
 
+  # As a check, the corner's own side must meet its target.
+  set missed [expr {[dict get $worst(coupled) $main all] < [dict get $targets $main]}]
+
 } message]} {
   fail $message
+}
+
+if {$check && $missed} {
+  puts [format "COUPLING FAIL %s: coupled %s %s ps below the target of %s ps, see %s" $corner $main \
+    [ps [dict get $worst(coupled) $main all]] [ps [dict get $targets $main]] $report]
+  exit 1
 }
 
 puts [format "COUPLING DONE %s: %s, %.1f s" $corner $report [expr {([clock milliseconds] - $start) / 1000.0}]]

@@ -78,20 +78,20 @@ start = "signoff/start/callao_ime_1.1.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ------------------------------------------------------------------------------
-# Targets of release 1.3, against release 1.2 (run 12)
+# Targets of release 1.4, against release 1.3 (run 14)
 # ------------------------------------------------------------------------------
 # Top logic power: the engine's power less the tiles' and the SRAMs' (17.4 mW)
 [[goal]]
 figure = "top_logic_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 18.0
+max    = 19.4
 
-# Top placed cells, spares included (22,909)
+# Top placed cells, spares included (23,189)
 [[goal]]
 figure = "placed_cells"
-max    = 24500
+max    = 27000
 
-# Setup at SS and hold at FF (+43.4 and +15.1 ps)
+# Setup at SS and hold at FF (+34.6 and +11.9 ps)
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.030
@@ -100,8 +100,8 @@ min    = 0.030
 figure = "hold_slack_ns"
 min    = 0.008
 
-# axil_clk registers' mean arrival less the clk registers', in ps (+18.5 at
-# SS, +27.2 at FF)
+# axil_clk registers' mean arrival less the clk registers', in ps (+29.0 at
+# SS, +29.3 at FF)
 [[goal]]
 figure = "axil_clk_offset_ss_ps"
 value  = "1000 * (clock_arrival_axil_clk_func_SS_ns - clock_arrival_clk_func_SS_ns)"
@@ -1187,3 +1187,10 @@ command = "make --no-print-directory check-spares-callao_ime"
 says    = "SPARES FAIL callao_ime: reach"
 needs   = ["build/callao_ime/final/final.def", "build/callao_ime/final/final.v",
            "build/sad_tile/views/sad_tile.lef"]
+
+[[fault]]
+name    = "coupling_slowest_flavour"
+build   = "make --no-print-directory check-coupling-callao_ime-plant"
+command = "make --no-print-directory check-coupling-callao_ime"
+says    = "COUPLING FAIL SS: coupled setup"
+needs   = ["build/callao_ime/final/final.odb"]

@@ -129,9 +129,9 @@ start = "signoff/start/sad_tile_1.2.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
-# Targets of release 1.3, against release 1.2 (run 12)
+# Targets of release 1.4, against release 1.3 (run 14)
 # ------------------------------------------------------------------------------
-# Setup at SS and hold at FF (+30.5 and +8.4 ps). The hold floor is the
+# Setup at SS and hold at FF (+33.1 and +7.7 ps). The hold floor is the
 # repair's own margin of 5 ps.
 [[goal]]
 figure = "setup_slack_ns"
@@ -141,10 +141,10 @@ min    = 0.020
 figure = "hold_slack_ns"
 min    = 0.005
 
-# Power on the workload at TT (16.3 mW)
+# Power on the workload at TT (15.9 mW)
 [[goal]]
 figure = "power_mw"
-max    = 16.6
+max    = 17.0
 
 # ------------------------------------------------------------------------------
 # Own checks, each failing once on a planted fault
@@ -183,3 +183,10 @@ build   = "python3 scripts/plant_spares.py remove --netlist build/sad_tile/final
 command = "make --no-print-directory check-spares-sad_tile"
 says    = "SPARES FAIL sad_tile: reach"
 needs   = ["build/sad_tile/final/final.def", "build/sad_tile/final/final.v"]
+
+[[fault]]
+name    = "coupling_slowest_flavour"
+build   = "make --no-print-directory check-coupling-sad_tile-plant"
+command = "make --no-print-directory check-coupling-sad_tile"
+says    = "COUPLING FAIL SS: coupled setup"
+needs   = ["build/sad_tile/final/final.odb"]

@@ -3,7 +3,7 @@
 #==============================================================================
 
 # Endpoints whose hold at the fast corner is under the margin once the
-# timer counts coupling. The timer is left in its plain state.
+# timer counts coupling. The timer is left coupled.
 proc coupled_hold_endpoints {rules margin} {
   extract_with_couplings $rules
   read_constraints_on_tree $::flow_sdc
@@ -13,7 +13,6 @@ proc coupled_hold_endpoints {rules margin} {
                  -group_path_count 100000 -endpoint_path_count 1] {
     lappend pins [get_property $end endpoint]
   }
-  coupling_terms plain
   return $pins
 }
 

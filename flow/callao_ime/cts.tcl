@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source $level_dir/timing.tcl
 source $level_dir/balance.tcl
+source flow/lib/timer.tcl
 
 read_db $in_dir/spares.odb
 read_liberty_corners $repair_corners
@@ -48,6 +49,12 @@ foreach bterm [$block getBTerms] {
 }
 report_line $report [format "port buffers   %d" $port_buffers]
 detailed_placement
+
+# The repairs count coupling only from here, since under the timer's aim a
+# port with a delay and a driver would get no buffer.
+time_with_coupling $report
+source $::env(FLOW_HOOKS)/repair.tcl
+set_repair_prices $repair_area_per_period $repair_close_reachable $repair_spend_slack
 
 #------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -258,8 +265,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_tree $report "repaired"
-report_top_timing $report "repaired"
+report_coupled_and_plain $report "repaired"
 report_stage_cells $report
 
+coupling_terms plain
 write_verilog -remove_cells [list $tap_cell] $out_dir/cts.v
 write_stage cts

@@ -6,7 +6,7 @@ source flow/lib/common.tcl
 source $level_dir/timing.tcl
 source $level_dir/balance.tcl
 source $::env(FLOW_HOOKS)/routed.tcl
-source $::env(FLOW_HOOKS)/coupling.tcl
+source flow/lib/timer.tcl
 source $level_dir/crosstalk.tcl
 
 read_db $in_dir/cts.odb
@@ -48,7 +48,8 @@ step_time $report "global route" $start
 report_overflow $report "overflow" $out_dir/congestion.rpt
 
 estimate_parasitics -global_routing
-report_top_timing $report "global"
+time_with_coupling $report
+report_coupled_and_plain $report "global"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/global_setup.rpt
 
 #------------------------------------------------------------------------------
@@ -67,7 +68,7 @@ step_time $report "repair" $start
 report_overflow $report "overflow" $out_dir/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
-set timing [report_top_timing $report "repaired"]
+set timing [report_coupled_and_plain $report "repaired"]
 report_stage_cells $report
 check_placement
 
@@ -99,7 +100,7 @@ report_line $report [format "antennas       %d" $antennas]
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 read_constraints_on_tree $flow_sdc
-set timing [report_top_timing $report "routed"]
+set timing [report_coupled_and_plain $report "routed"]
 
 set short 0
 foreach corner [dict keys $timing] {
@@ -111,7 +112,7 @@ if {$short} {
   step_time $report "routed repair" $start
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   read_constraints_on_tree $flow_sdc
-  report_top_timing $report "rerouted"
+  report_coupled_and_plain $report "rerouted"
 }
 
 #------------------------------------------------------------------------------
@@ -124,7 +125,10 @@ if {$short} {
 set start [clock milliseconds]
 cure_coupled_hold $report $rcx_rules $coupled_hold_margin $coupled_hold_buffer $coupled_hold_rounds $top_layer
 step_time $report "coupled hold" $start
-report_top_timing $report "cured"
+report_coupled_and_plain $report "cured"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/coupled_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/coupled_hold.rpt
+coupling_terms plain
 
 check_balance $report "routed"
 report_clock_skew -digits 1 > $out_dir/skew.rpt
@@ -133,5 +137,6 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_stage_cells $report
 
+report_top_timing $report "plain"
 write_verilog -remove_cells [list $tap_cell] $out_dir/route.v
 write_stage route

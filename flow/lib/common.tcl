@@ -60,7 +60,7 @@ proc read_constraints {file} {
     error "$file: [llength $misses] constraint(s) match nothing"
   }
   source $::rc_script
-  set_dont_use $::dont_use
+  set_dont_use $::layout_dont_use
 }
 
 # Port budgets count from the mean arrival of the clock tree, so behind the

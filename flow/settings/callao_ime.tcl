@@ -39,6 +39,10 @@ if {[info commands kit_corner_libs] eq ""} {
 
 set synth_corner       SS
 set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* DFFASRHQN*}
+
+# Layout may size a scan flop to drive its wire, since a flop of the next
+# size is one site wider and a buffer four. The other scan flops stay out.
+set layout_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL* DFFASRHQN*}
 set clock_ports        {clk axil_clk}
 set scan_enable_port   scan_en
 set scan_in_port       scan_in
@@ -170,8 +174,10 @@ set sram_clock_pin     clk
 set sram_clock_buffer  BUFx12f_ASAP7_75t_L
 set sram_clock_lead    2
 
-# Each switching port has a buffer of its own.
-set port_buffer        BUFx2_ASAP7_75t_R
+# Each switching port has a buffer of its own. An input's buffer drives the
+# wire into the spine, which switching neighbours slow by half again on a
+# BUFx2, and repairs leave it as it is.
+set port_buffer        BUFx4_ASAP7_75t_R
 
 # Registers on port paths must lie within 5 % of the period of the mean
 # arrival.
@@ -196,6 +202,12 @@ set repair_corners     {slow fast}
 set setup_margin       5
 set hold_margin        10
 
+# Coupling takes a fifth of the period on the broadcast, where the repair's
+# default prices give up, and the spine has room for the cells.
+set repair_area_per_period  10
+set repair_close_reachable  1
+set repair_spend_slack      0
+
 # Hold at the fast corner under the router's coupling-aware timing: the
 # top's target of 8 ps and 2 ps for the sign-off's own extraction.
 set coupled_hold_margin  10.0
@@ -206,8 +218,10 @@ set coupled_hold_rounds  2
 # Routing
 #------------------------------------------------------------------------------
 
+# The limit holds coupled setup at the slow corner, which read 20 to 40 ps
+# worse on global routes than after detailed routing and extraction.
 set route_adjustment   0.25
-set route_wns_limit    -10
+set route_wns_limit    -70
 
 #------------------------------------------------------------------------------
 # Layout stream

@@ -61,3 +61,14 @@ set filler_cells  {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L 
 # reset, so DFFASRHQN stays and is reported.
 set scan_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_gate_re {^ICGx}
+
+#------------------------------------------------------------------------------
+# Timer of the repairs
+#------------------------------------------------------------------------------
+
+# Repairs of both levels time as the coupling check does: a neighbour that
+# switches the other way counts twice its coupling on a late edge and none
+# on an early one. Port delays stay as the constraints give them (port
+# factor 0), and the router's own layout parts, noise cures and fitted
+# terms stay off.
+set coupled_timer {coupling 2 ports 0 layout 0 noise_cures 0 fitted_terms 0 crosstalk_terms 1}

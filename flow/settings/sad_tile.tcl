@@ -14,6 +14,10 @@ set clock_ports       {clk}
 set synth_corner      SS
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* DFFASRHQN*}
 
+# Layout may size a scan flop to drive its wire, since a flop of the next
+# size is one site wider and a buffer four. The other scan flops stay out.
+set layout_dont_use   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL* DFFASRHQN*}
+
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
@@ -102,6 +106,12 @@ set clock_max_slew    50
 set repair_corners    {slow fast}
 set setup_margin      5
 set hold_margin       5
+
+# Coupled repairs grow the tile past its utilization band, so slack past
+# the margin goes back for area.
+set repair_area_per_period   1.2
+set repair_close_reachable   0
+set repair_spend_slack       1
 
 # Sign-off wants a buffer at each switching port.
 set port_buffer       BUFx2_ASAP7_75t_L

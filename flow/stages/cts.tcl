@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/ports.tcl
 source flow/lib/scan.tcl
+source flow/lib/timer.tcl
 source $::env(FLOW_HOOKS)/clock_tree.tcl
 
 read_db $in_dir/spares.odb
@@ -17,6 +18,7 @@ file delete $report
 
 buffer_bare_ports $port_buffer $report
 detailed_placement
+time_with_coupling $report
 
 #------------------------------------------------------------------------------
 # Clock tree
@@ -60,8 +62,9 @@ report_clock_skew -digits 1 > $out_dir/skew.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
-report_stage_timing $report "repaired"
+report_coupled_and_plain $report "repaired"
 report_stage_cells $report
 
 write_verilog -remove_cells [list $tap_cell] $out_dir/cts.v
+coupling_terms plain
 write_stage cts

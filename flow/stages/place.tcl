@@ -5,6 +5,8 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/timer.tcl
+source $::env(FLOW_HOOKS)/repair.tcl
 
 read_db $in_dir/scan.odb
 read_liberty_corner SS
@@ -13,6 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report $out_dir/place.rpt
 file delete $report
+
+# The noise cures go off before the timer counts coupling, since under it
+# they would buffer every net that a neighbour can throw.
+limit_repairs_to_library
+set_repair_prices $repair_area_per_period $repair_close_reachable $repair_spend_slack
+time_with_coupling $report
 
 #------------------------------------------------------------------------------
 # First placement and chains
@@ -37,6 +45,7 @@ repair_design
 #------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+set timing [report_coupled_and_plain $report "placed"]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
@@ -76,6 +85,7 @@ report_line $report [format "wns target     %s ps, %s" $wns_limit_ps [expr {$wns
 
 write_verilog -remove_cells [list $tap_cell] $out_dir/place.v
 
+coupling_terms plain
 write_stage place
 
 if {$faults} {

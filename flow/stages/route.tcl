@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source $::env(FLOW_HOOKS)/extraction.tcl
 source $::env(FLOW_HOOKS)/routed.tcl
+source flow/lib/timer.tcl
 
 read_db $in_dir/cts.odb
 read_liberty_corners $repair_corners
@@ -25,7 +26,8 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 report_line $report "overflow       none"
 
 estimate_parasitics -global_routing
-report_stage_timing $report "global"
+time_with_coupling $report
+report_coupled_and_plain $report "global"
 
 #------------------------------------------------------------------------------
 # Repair on global routes
@@ -40,7 +42,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-set timing [report_stage_timing $report "repaired"]
+set timing [report_coupled_and_plain $report "repaired"]
 report_stage_cells $report
 check_placement
 
@@ -67,7 +69,7 @@ report_line $report [format "antennas       %d" $antennas]
 
 extract_for_timing $rcx_rules
 read_constraints_on_tree $flow_sdc
-set timing [report_stage_timing $report "routed"]
+set timing [report_coupled_and_plain $report "routed"]
 
 set short 0
 foreach corner [dict keys $timing] {
@@ -77,7 +79,7 @@ if {$short} {
   repair_routed $setup_margin $hold_margin $rcx_rules $top_layer
   extract_for_timing $rcx_rules
   read_constraints_on_tree $flow_sdc
-  report_stage_timing $report "rerouted"
+  report_coupled_and_plain $report "rerouted"
 }
 
 report_clock_skew -digits 1 > $out_dir/skew.rpt
@@ -86,5 +88,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_stage_cells $report
 
+coupling_terms plain
+report_stage_timing $report "plain"
 write_verilog -remove_cells [list $tap_cell] $out_dir/route.v
 write_stage route
