@@ -365,3 +365,63 @@ findings are listed below (new in 1.3).
        spares.
      - The tile's sign-off goal ``hold_slack_ns``, ``make check-flat`` (its floors
        of 10 ps setup and 5 ps hold) and ``make check-utilization``, run 14
+
+Release 1.4 review
+==================
+
+The plan of release 1.4 (crosstalk closure of both levels, with release 1.3's function
+and spares) was reviewed against the requirements before it was built. Its findings
+are listed below (new in 1.4), each with what covers it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The tile's views and its 240 ps input budget are plain figures, so a path
+       closed under coupling at the top can fail across the boundary by the push
+       on its tile part while both level checks pass.
+     - Serious
+     - The top's coupled timing holds every tile input within 240 ps and every tile
+       output within its 200 ps budget, with the 20 ps least input delay, and flat
+       timing is run with each level's coupled parasitics.
+     - Not covered yet. Neither the tile-pin figures nor coupled flat timing are
+       measured; both stay open in the README.
+   * - X2
+     - Under the router's aim, set at placement, the top's port buffers (402 in 1.3)
+       would not be made, and port delays would grow with a missed period.
+     - Serious
+     - The timer state is named once (coupling 2, port factor 0, layout parts,
+       noise cures and fitted terms off), set at the top after the port buffers,
+       and each stage checks that without crosstalk terms it times as plain.
+     - The ``timer`` lines of each stage report and the port-buffer count of the
+       top's clock tree stage (specification, section 18.1)
+   * - X3
+     - The tile's noise cures were never turned off, and under the aim they would
+       buffer the whole tile.
+     - Serious
+     - The tile's placement turns them off before the aim is set, and the coupling
+       check reports the setting of each final database.
+     - ``make check-coupling-sad_tile`` (``timer stored`` line) and
+       ``make check-utilization``
+   * - X4
+     - The coupled hold target rested on the router's hold figure, which no
+       simulation had checked.
+     - Serious
+     - Coupled hold of at least +5.0 ps at each level, and a circuit simulation at
+       FF of the worst hold victims with neighbours switching the same way.
+     - Coupled hold by ``make check-coupling-LEVEL``. The simulation at FF is not
+       done; ``make report-coupling-spice`` still covers setup at SS on the 1.2 top.
+   * - X5
+     - Global-route estimates hold one capacitance a layer and no spacing term, so
+       they cannot judge the layer and spacing ideas that failed in 1.2.
+     - Minor
+     - Layer and spacing ideas are judged on a detailed route; global route screens
+       sizing and buffering.
+     - Release 1.4 uses sizing and buffering only (specification, section 18.3); no
+       layer or spacing idea was tried.

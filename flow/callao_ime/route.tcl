@@ -125,7 +125,21 @@ if {$short} {
 set start [clock milliseconds]
 cure_coupled_hold $report $rcx_rules $coupled_hold_margin $coupled_hold_buffer $coupled_hold_rounds $top_layer
 step_time $report "coupled hold" $start
+
+# The coupled repairs leave the plain slack where the coupled paths end, and
+# the sign-off's setup target is plain, so ends under the plain floor get a
+# plain repair of their own.
 report_coupled_and_plain $report "cured"
+coupling_terms plain
+if {[dict get [corner_slacks] slow setup] < $plain_setup_margin} {
+  set start [clock milliseconds]
+  repair_routed $plain_setup_margin $hold_margin $rcx_rules $top_layer
+  step_time $report "plain repair" $start
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  read_constraints_on_tree $flow_sdc
+  report_coupled_and_plain $report "plain floor"
+}
+coupling_terms coupled
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/coupled_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/coupled_hold.rpt
 coupling_terms plain

@@ -204,6 +204,10 @@ set hold_margin        10
 
 # Coupling takes a fifth of the period on the broadcast, where the repair's
 # default prices give up, and the spine has room for the cells.
+# Plain setup after the coupled repairs, for the sign-off's target of 30 ps
+# and the 1 to 2 ps by which the router's extraction reads it differently.
+set plain_setup_margin      36
+
 set repair_area_per_period  10
 set repair_close_reachable  1
 set repair_spend_slack      0
