@@ -482,3 +482,22 @@ ungated leaf (specification, section 17.6). A used spare flop joins a scan chain
 through its scan pins, and a used clock gate takes ``scan_en`` on its test enable.
 A metal-only change on release 1.3 is signed off with the ``frozen`` check's
 ``base_layers`` kept against release 1.3's layout.
+
+10 Crosstalk (new in 1.4)
+=========================
+
+Release 1.4's repairs time with the router's coupling-aware timer at both levels
+(specification, section 18). The sign-off times no crosstalk, so chip integration
+must time the crosstalk delay of the wires that it adds and of the wires that run
+beside the engine's own.
+
+The SPEF of each level keeps its couplings as capacitors between named nets, so
+that a crosstalk analysis at the chip can pair each victim with its aggressors. A
+timer that reads the file without crosstalk analysis grounds them, which gives the
+plain figures of section 7.
+
+The tiles are routed on M1 to M6 and the top on M1 to M7, with the grid on M8 and
+M9. A chip wire must not cross the engine below M8, and a chip wire on M8 or M9
+over the engine is a neighbour of the top's M7 wires that neither level's
+extraction holds. Coupling between the top's wires and a tile's wires below them is
+also in neither level's extraction, and was not measured.

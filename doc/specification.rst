@@ -1775,3 +1775,55 @@ database holds the noise cures on, or on anything that the report fails on. Both
 are in ``make checks``, and the tile's runs in CI. The sign-off's fault
 ``coupling_slowest_flavour`` swaps every cell of the final database to RVT, and the
 check fails on it.
+
+18.5 Results
+------------
+
+The figures of release 1.4's layout (run 16) are listed below against release 1.3
+(run 14). Coupled figures come from the coupling check on the same layout, hold
+buffers from ``make report-cells`` on run 16's power.
+
+=====================================  ==================  ==================  ==================
+Figure                                 Release 1.3         Release 1.4         Target
+=====================================  ==================  ==================  ==================
+Coupled setup SS, tile                 -62.3 ps            +27.5 ps            at least 0.0 ps
+Coupled hold FF, tile                  +2.6 ps             +5.8 ps             at least +5.0 ps
+Coupled setup SS, top                  -160.3 ps           -20.1 ps            at least 0.0 ps
+Coupled hold FF, top                   +10.3 ps            +11.9 ps            at least +5.0 ps
+Tile setup SS, hold FF                 +33.1, +7.7 ps      +62.6, +7.3 ps      +20.0, +5.0 ps
+Top setup SS, hold FF                  +34.6, +11.9 ps     +30.4, +12.3 ps     +30.0, +8.0 ps
+Tile utilization, routed               63.16 %             64.25 %             62.00 to 63.48 %
+Tile power, TT                         15.9 mW             16.8 mW             at most 17.0 mW
+Top logic power, TT                    17.4 mW             18.7 mW             at most 19.4 mW
+Top placed cells, own                  23,189              24,686              at most 27,000
+Hold buffers of the top                737                 1,716               at most 1,160
+SLVT share of the top                  7.6 %               26.4 %              at most 25 %
+axil_clk less clk, SS, FF              +29.0, +29.3 ps     +37.3, +29.6 ps     0 to +41.6 ps
+=====================================  ==================  ==================  ==================
+
+Coupled setup at the top misses on four ends, each a scan-in port into a tile's
+scan pin (``scan_in[30]`` to ``u_tile2/scan_in[6]`` is the worst). The port's
+budget is half the period in the functional mode, and the last of four repeaters
+drives 48 um of M6 into the tile's pin, where coupling adds 20 ps to the wire. A
+plain repair after the coupled ones holds the top's plain setup over the
+sign-off's 30 ps target, which the coupled repairs alone left at +29.3 ps.
+
+The tile grew from 63.16 to 64.25 % of its core, over the band. Against release
+1.3 it holds about 290 more setup buffers, 360 more hold buffers and larger scan
+flops (+12.5 um2). Five attempts at that cause ended at 64.2 %: slack past the
+margin given back for area, area priced twice as high in setup repair, setup
+repair by sizing alone, a hold margin of 4 ps and a setup margin of 0. The coupled
+hold at FF needs the hold buffers, and the repairs' own padding of ends that meet
+hold narrowly under coupling adds to them.
+
+18.6 Unchecked
+--------------
+
+* Glitch noise, which no tool here reports.
+* The tile pins under the top's coupled timing, and flat timing with each level's
+  coupled parasitics (review X1).
+* The circuit simulation at FF of the worst hold victims with neighbours switching
+  the same way, and at SS on the 1.4 levels (review X4). The top's static hold
+  with the couplings left out is -6.2 ps at FF.
+* Coupling between the top's wires and a tile's wires below them, which neither
+  level's extraction holds.

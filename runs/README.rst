@@ -27,6 +27,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 13   both        sign-off        +34.6   0       +11.9   119 gc    0      3,708     13-release-1.3-first-record.rst
 14   both        sign-off        +34.6   0       +11.9   119 gc    0      3,708     14-release-1.3-record.rst
 15   both        release         +34.6   0       +11.9   119 gc    0      3,708     15-release-1.3.rst
+16   both        sign-off        +30.4   0       +12.3   n/a       0      n/a       16-release-1.4-record.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

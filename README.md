@@ -9,7 +9,7 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.3 (run 14) on M3 to M7: the eight
+The picture shows the routed top of release 1.4's layout (run 16) on M3 to M7: the eight
 tiles in two rows of four, the south row mirrored, and the spine between them, where
 the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
 (`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
@@ -23,6 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
+| 1.4 (not released) | main | 16 (record) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -31,8 +32,9 @@ commit 3d0ba9f, which holds release 1.0's RTL in `rtl/` and release 1.1's change
 the 1.1 top from it, `make signoff` signs off the tile and both tops, and
 `make handoff` (1.1) or `make handoff HANDOFF_RELEASE=1.0` collects the views, as
 run 10 did. Release 1.2 is built, signed off and handed over by the same targets
-on a checkout of commit 7bffb24 (runs 11 and 12). Main builds release 1.3, whose
-RTL and testbench are release 1.2's (release 1.1's function), unchanged.
+on a checkout of commit 7bffb24 (runs 11 and 12), and release 1.3 on a checkout of
+commit 01d9f9b (runs 14 and 15). Main builds release 1.4's layout, whose RTL and
+testbench are release 1.2's (release 1.1's function), unchanged.
 
 Release 1.3 carries spare cells in the base layers of both levels, so that a later
 change of a few gates and flops can be made in the metal layers alone: 30 clusters
@@ -43,35 +45,44 @@ core, pins, pin order, tile and SRAM places, grid and bump feed points stay rele
 the sign-off's `frozen` check. The AXI4-Lite timing at the pins is that of release
 1.2, which moved it from release 1.1 (`doc/integration.rst`, section 2.1).
 
+Release 1.4 closes crosstalk delay in the layout. The repairs of both levels time
+with the router's coupling-aware timer, layout may size the scan flops, and the
+top's port buffers are BUFx4 (specification, section 18). `make check-coupling-LEVEL`
+holds each routed level to coupled setup of at least 0.0 ps at SS and coupled hold
+of at least +5.0 ps at FF. The sign-off itself times no crosstalk.
+
 ## Targets and results
 
-The figures below are release 1.3's, from run 14, one `make signoff` with
-`--record` on a clean checkout of commit 505a38c beside the locked files
-(`runs/14-release-1.3-record.rst`), which the release run 15
-(`runs/15-release-1.3.rst`) on commit 01d9f9b repeated. Slack is at SS for setup and
-at FF for hold, with extracted parasitics, 5 % OCV and the specification's
-uncertainty. Release 1.2's figures are in run records 11 and 12, release 1.1's in
-09, release 1.0's in 07.
+The figures below are release 1.4's layout, from run 16, one `make signoff` with
+`--record` on a clean checkout of commit 6652335 beside the locked files
+(`runs/16-release-1.4-record.rst`). No release run of 1.4 has been made. Slack is at
+SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
+specification's uncertainty. Coupled figures are the router's coupling-aware timing
+(`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
+release 1.2's in 11 and 12, release 1.1's in 09, release 1.0's in 07.
 
-The targets of release 1.3 (specification, section 17), each against release 1.2:
+The targets of release 1.4 (specification, section 18), each against release 1.3:
 
-| Target | Release 1.2 (run 11) | Release 1.3 (run 14) | Bound | From |
+| Target | Release 1.3 (run 14) | Release 1.4 (run 16) | Bound | From |
 |---|---|---|---|---|
-| Spares, tile and top | none | tile 30 clusters (240 gates, 30 flops, 2 clock gates), top 63 (630 gates, 126 flops, 13 clock gates); every cell within reach of the design cases | the design cases met | `make check-spares` |
-| Endpoints that a metal-only change can serve | not reported | all but 118 of 11,348 in the tile and 95 of 16,160 at the top (setup under one spare gate, 51.3 ps at SS) | reported by stage and unit | `make report-spare-slack` |
-| Tile utilization, routed | 62.74 % | 63.16 % | 62.00 to 63.48 % | `make check-utilization` |
-| Tile setup SS / hold FF | +30.5 / +8.4 ps | +33.1 / +7.7 ps | at least +20.0 / +5.0 ps | sign-off goals |
-| Tile power, workload at TT | 16.3 mW | 15.9 mW | at most 16.6 mW | sign-off goal `power_mw` |
-| Top setup SS / hold FF | +43.4 / +15.1 ps | +34.6 / +11.9 ps | at least +30.0 / +8.0 ps | sign-off goals |
-| Flat timing, setup SS / hold FF | +20.4 / +8.4 ps | +33.0 / +7.8 ps | at least +10.0 / +5.0 ps | `make check-flat` |
-| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 17.4 mW | at most 18.0 mW | sign-off goal `top_logic_power_mw` |
-| Top placed cells, own | 22,909 | 23,189 (895 spares) | at most 24,500 | sign-off goal `placed_cells` |
-| Hold buffers of the top | 1,054 | 737 (26 of them for coupled hold) | at most 1,160 | `make report-cells` |
-| `axil_clk` less `clk` mean arrival, SS / FF | +18.5 / +27.2 ps | +29.0 / +29.3 ps | 0 to +41.6 ps at both | sign-off goals |
-| Engine power and workload energy, each SRAM counted once | 175.3 mW, 1,025.7 nJ | 172.7 mW, 1,010.5 nJ | recorded | sign-off goals |
-| Coupling-aware worst setup SS / hold FF of the routed top | not reported (run 12's layout: -172.6 / +4.2 ps) | -160.3 / +10.3 ps, hold fixed net by net | reported, with any net fixed | `make report-coupling`; setup open |
+| Coupled setup SS, tile / top | -62.3 / -160.3 ps | +27.5 / -20.1 ps (4 scan-in ends) | at least 0.0 ps | `make check-coupling-LEVEL`; top open |
+| Coupled hold FF, tile / top | +2.6 / +10.3 ps | +5.8 / +11.9 ps | at least +5.0 ps | `make check-coupling-LEVEL` |
+| Tile pins under the top's coupled timing | not measured | not measured | inputs within 240 ps, outputs within 200 ps | open |
+| Coupled flat timing, setup SS / hold FF | not measured | not measured | at least 0.0 / +5.0 ps | open |
+| Simulated coupled push, two victims a level | setup only, 1.2 top | not run | beside the router's at both levels | open |
+| Tile setup SS / hold FF | +33.1 / +7.7 ps | +62.6 / +7.3 ps | at least +20.0 / +5.0 ps | sign-off goals |
+| Top setup SS / hold FF | +34.6 / +11.9 ps | +30.4 / +12.3 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | not recorded | at least +10.0 / +5.0 ps | `make check-flat` |
+| Tile utilization, routed | 63.16 % | 64.25 % | 62.00 to 63.48 % | `make check-utilization`; open |
+| Tile power, workload at TT | 15.9 mW | 16.8 mW | at most 17.0 mW | sign-off goal `power_mw` |
+| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.7 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
+| Top placed cells, own | 23,189 | 24,686 | at most 27,000 | sign-off goal `placed_cells` |
+| Hold buffers of the top | 737 | 1,716, over the bound; open | at most 1,160 | `make report-cells` |
+| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +37.3 / +29.6 ps | 0 to +41.6 ps at both | sign-off goals |
+| Spares, tile and top | design cases met | tile met; top short at 1 of 21,211 cells (3 flops within 30 um, 4 needed) | design cases met | `make check-spares` |
+| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 180.7 mW, 1,057.1 nJ | recorded | sign-off goals |
 
-The specification's targets, for both levels:
+The specification's targets, for both levels, with release 1.3's figures (run 14):
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
 |---|---|---|---|---|
@@ -93,15 +104,58 @@ The specification's targets, for both levels:
 
 ## Status
 
+Release 1.4 is not closed. Main (commit 6652335 for its layout and pending list)
+builds its layout of both levels, and run 16 (`runs/16-release-1.4-record.rst`)
+signed it off with `--record` on a clean checkout: SIGNOFF OPEN for `sad_tile` (the fault of its utilization check can't be shown, a pending row) and SIGNOFF FAIL for `callao_ime`, whose `faults` check fails because its SLVT, spare and coupling checks fail on the top itself, so their planted faults can't be shown; its `levels` check is open behind the tile, and its 10 goals pass. No release run of
+1.4 has been made, and `make handoff` and `make readback` have not been run on it.
+
 Release 1.3 is commit 01d9f9b. Run 15 (`runs/15-release-1.3.rst`) ran
 `make signoff` with `--release` on a clean checkout of it beside the locked files,
 with an empty build folder, and gave SIGNOFF PASS for `sad_tile` and `callao_ime`
 at the release bars, with every figure equal to run 14's record (`--record` on
 505a38c), every goal of release 1.3 met and every own check passing.
 `make handoff`, `make readback` and `make readback-fault` then passed on that
-checkout. Later commits change documents and run records only. `signoff/pending`
-holds one row of the project's own, the coupled setup of the top (below), which
-the sign-off does not judge.
+checkout.
+
+Done for release 1.4:
+
+* The routed 1.3 tile was timed with the coupling report (-62.3 ps of coupled
+  setup at SS, +2.6 ps of coupled hold at FF), and the victims of both levels were
+  classed and their cause written down (specification, section 18.2).
+* The repairs of both levels time with one named timer state, which each stage
+  checks against the plain timer, and the tile's noise cures are off (section 18.1).
+* Scan flops may be sized in layout, and the top's port buffers are BUFx4. Coupled
+  setup went from -62.3 to +27.5 ps in the tile and from -160.3 to -20.1 ps at
+  the top; coupled hold is +5.8 and +11.9 ps.
+* `make check-coupling-LEVEL` is an own check of each level with a planted fault,
+  in `make checks`, and in CI for the tile.
+* The SPEF of each level keeps its couplings (integration notes, section 10).
+* The design review lists X1 to X5 with what covers each.
+
+Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
+
+* Coupled setup at the top is -20.1 ps at SS on four ends, scan-in ports into tile
+  scan pins over 48 um of M6. The top's coupling check fails, and its planted
+  fault cannot be shown.
+* The tile stands at 64.25 % routed, over the band's 63.48 %. Five attempts at the
+  cause ended at 64.2 % (specification, section 18.5). `make check-utilization`
+  fails, and its planted fault cannot be shown.
+* Not done: the tile-pin figures under the top's coupled timing and coupled flat
+  timing (review X1), the circuit simulation at FF of hold victims and at both
+  levels (X4), a class table by unit in the check itself, a scripted ECO stage for
+  the last coupled ends, the clock cost of a used spare flop with its wire counted,
+  and the release run, hand-off and read-back of 1.4.
+* The three fixes tried on the 1.2 top left no databases or records, and why
+  spacing and the upper layers made coupled setup worse was not found.
+* The top's SLVT share is 26.4 %, over the 25 % limit, and its hold buffers 1,716,
+  over the 1,160 bound, both taken by the coupled repairs. `make check-slvt-callao_ime`
+  fails, and its planted fault cannot be shown.
+* The top's spare check misses the design case at one cell of 21,211 (3 spare
+  flops within 30 um, 4 needed), a cell that repair moved after the spares stage.
+  Its planted fault cannot be shown.
+* Flat timing was not recorded for 1.4.
+* The top's static coupled hold at FF (couplings left out) is -6.2 ps, against the
+  router's +11.9 ps. Which is nearer is not settled without the simulation of X4.
 
 Closed in release 1.3:
 
@@ -124,19 +178,12 @@ Closed in release 1.3:
 * The review of the plan (design review, S1 to S5) is covered as
   `doc/design_review.rst` lists.
 
-Open items and known weaknesses:
+Other open items and known weaknesses:
 
-* The sign-off analyses no crosstalk delay and no glitch noise. The router's
-  coupling-aware timing gives -160.3 ps of setup at SS on the 1.3 top (+33.0 ps
-  without coupling). Stronger drivers, wider spacing and upper layers for the
-  broadcast nets, which coupling moves most, were tried and missed the +30 ps
-  target (best -125.7 ps on the 1.2 top for 4.6 % more power), and the router has no
-  cure limited to listed nets. The item stands in `signoff/pending`
-  (specification, section 17.8). A circuit simulation of two of the worst nets (`make report-coupling-spice`)
-  puts the push that coupling adds at 0.6 to 0.7 of the router's and 2.2 to 2.5
-  times the static bound's, so the miss is real, if smaller than the router's figure.
-* The router's coupling-aware hold at FF is +10.3 ps after the cure; glitch noise is
-  not analysed by any tool here.
+* The sign-off analyses no crosstalk delay and no glitch noise; no tool here
+  reports glitch peaks. A circuit simulation of two of the worst nets of the 1.2
+  top (`make report-coupling-spice`) put the push that coupling adds at 0.6 to 0.7
+  of the router's and 2.2 to 2.5 times the static bound's.
 * A used spare flop far from the tile's only ungated leaf (up to 81.5 um in the
   `sad` region) needs that wire, which the clock costs of section 17.6 leave out.
 * Of the hold buffers, the classification calls for far fewer than are placed; the
@@ -174,9 +221,11 @@ generated cases are current, runs the sign-off command's lock, design and bench
 checks on both levels with coverage and mutants on the top, checks the result
 counter alone, takes the tile through global placement, holds it to the floorplan
 and scan targets, proves the placed netlist equal to the RTL, builds the tile to its
-views and runs the spare check with its planted fault and used spare on it, and runs
-the early sign-off on both levels. It ends with a line `N passed, N failed`, and
-took 1,083 s on a clean clone of 479bb44 (JOBS=4, beside a sign-off run).
+views and runs the spare check with its planted fault and used spare on it and the
+coupling check on it, and runs the early sign-off on both levels. It ends with a
+line `N passed, N failed`, and took 996 s on a clean clone of 40a3849 (13 passed,
+JOBS=4, beside a sign-off run). The top's coupling check runs in `make signoff`
+only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
 
@@ -186,13 +235,14 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make cts-callao_ime route-callao_ime finish-callao_ime gds-callao_ime
     make bumps             # supply feed points of the top into its configuration
     make checks            # latency, reset, SLVT, scan shift, floorplan, utilization,
-                           # flat timing, result counter, clock balance, spares
+                           # flat timing, result counter, clock balance, spares, coupling
     make check-faults      # each of those checks on a planted fault, which it must fail
     make equivalence-LEVEL # placed netlist against the RTL
     make report-cells      # the top's cells and power by class
     make report-hold       # the top's hold buffers by class, with each class's need
     make report-spare-slack  # endpoints with less slack than one spare gate, by region
     make report-coupling   # the routed top's timing with the router's coupling-aware timer
+    make check-coupling-LEVEL  # a routed level's coupled setup and hold against release 1.4's targets
     make signoff           # both levels to GDS, sign-off of the tile and the top, own checks
     make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.3 into build/handoff
     make readback          # the hand-off folder timed and compared as chip integration reads it
