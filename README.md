@@ -104,7 +104,7 @@ The specification's targets, for both levels, with release 1.3's figures (run 14
 
 ## Status
 
-Release 1.4 is not closed. Main (commit 6652335 for its layout and pending list)
+Release 1.4 is not closed. Main (layout unchanged since commit 5552ef3)
 builds its layout of both levels, and run 16 (`runs/16-release-1.4-record.rst`)
 signed it off with `--record` on a clean checkout: SIGNOFF OPEN for `sad_tile` (the fault of its utilization check can't be shown, a pending row) and SIGNOFF FAIL for `callao_ime`, whose `faults` check fails because its SLVT, spare and coupling checks fail on the top itself, so their planted faults can't be shown; its `levels` check is open behind the tile, and its 10 goals pass. No release run of
 1.4 has been made, and `make handoff` and `make readback` have not been run on it.
