@@ -18,3 +18,17 @@ proc set_repair_prices {area_per_period close_reachable spend_slack} {
   set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable \
     -spend_slack $spend_slack
 }
+
+# Timing repair that moves no cell, for the stages after the spares are
+# placed, so that every cell keeps the spares that its place was given.
+# Legalization still moves the cells that new ones crowd.
+proc repair_timing_in_place {args} {
+  repair_timing {*}$args -skip_cell_moves
+}
+
+# Hold repair that pads only the ends that miss the margin. Left to itself
+# the repair also pads ends that meet it, and under the coupled timer that
+# reserve comes on top of a margin that already holds the crosstalk.
+proc repair_hold_misses {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}

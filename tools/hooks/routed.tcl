@@ -10,6 +10,15 @@ proc repair_routed {setup_margin hold_margin rules top_layer} {
     -route_args [list -top_routing_layer $top_layer]
 }
 
+# The same, but hold repair pads only the ends that miss the margin, so
+# that ends that meet it keep what they have.
+proc repair_routed_misses {setup_margin hold_margin rules top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -top_routing_layer $top_layer]
+}
+
 # Opens, dead ends and rings in the wiring; returns the fault count.
 proc wiring_faults {} {
   check_wiring
