@@ -20,7 +20,7 @@ export FLOW_HOME
 LEVELS            := sad_tile
 
 sad_tile_RTL      ?= $(sort $(wildcard rtl/tile_*.sv)) rtl/clock_gate.sv rtl/sad_tile.sv
-sad_tile_STAGES   := floorplan scan place spares cts route finish
+sad_tile_STAGES   := floorplan scan place spares cts route eco finish
 
 # The floorplan check, the picture and equivalence take the placed tile, as
 # CI runs them.

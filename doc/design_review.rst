@@ -390,8 +390,11 @@ are listed below (new in 1.4), each with what covers it so far.
      - The top's coupled timing holds every tile input within 240 ps and every tile
        output within its 200 ps budget, with the 20 ps least input delay, and flat
        timing is run with each level's coupled parasitics.
-     - Not covered yet. Neither the tile-pin figures nor coupled flat timing are
-       measured; both stay open in the README.
+     - The tile-pin figures and the failing-end table of
+       ``make check-coupling-callao_ime`` and ``make check-flat-coupled``, with their
+       planted faults (specification, section 18.4). Coupled flat timing passes. The
+       tile pins miss their budgets even in plain timing, which is open (section
+       18.6).
    * - X2
      - Under the router's aim, set at placement, the top's port buffers (402 in 1.3)
        would not be made, and port delays would grow with a missed period.
@@ -415,13 +418,16 @@ are listed below (new in 1.4), each with what covers it so far.
      - Serious
      - Coupled hold of at least +5.0 ps at each level, and a circuit simulation at
        FF of the worst hold victims with neighbours switching the same way.
-     - Coupled hold by ``make check-coupling-LEVEL``. The simulation at FF is not
-       done; ``make report-coupling-spice`` still covers setup at SS on the 1.2 top.
+     - ``make report-coupling-spice`` at FF and SS on both 1.4 levels (specification,
+       section 18.7). It put the top's input port nets past the router's figure, so
+       the top's hold closes to the static bound in the routed recovery stage and
+       ``make check-coupling-callao_ime`` judges hold on both.
    * - X5
      - Global-route estimates hold one capacitance a layer and no spacing term, so
        they cannot judge the layer and spacing ideas that failed in 1.2.
      - Minor
      - Layer and spacing ideas are judged on a detailed route; global route screens
        sizing and buffering.
-     - Release 1.4 uses sizing and buffering only (specification, section 18.3); no
-       layer or spacing idea was tried.
+     - Double spacing and width were judged on detailed routes: on the tile's 1,400
+       fan-out nets (coupled setup from +17.8 to -15.1 ps) and on the top's scan-in
+       nets (-23.1 to -24.6 ps). Neither was kept (specification, section 18.3).

@@ -675,7 +675,7 @@ Ports                                                   Max,      Min,      Max,
 ======================================================  ========  ========  =========  =========  ============
 ``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps    20 ps     1.5 ns     20 ps      input delay
 ``best_``                                               200 ps    0 ps      1.5 ns     0 ps       output delay
-``scan_in``                                             520 ps    0 ps      1.5 ns     0 ps       input delay
+``scan_in``                                             520 ps    20 ps     1.5 ns     20 ps      input delay
 ``scan_en``                                             held 0    held 0    1.5 ns     0 ps       input delay
 ``scan_out``                                            542 ps    0 ps      1.5 ns     0 ps       output delay
 ======================================================  ========  ========  =========  =========  ============
@@ -696,8 +696,14 @@ budgets, and the top times the tiles through their timing views.
 
 The least delays are the real ones in both modes. The data inputs come from the same
 spine registers in the shift mode as in ``func``, so they keep 20 ps there. Run 06's
-flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_in``
-and ``scan_en`` come from the top's pins through buffers alone and take 0 ps.
+flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_en``
+comes from the top's pin through buffers alone and takes 0 ps. ``scan_in`` takes
+20 ps from release 1.4 on: the top's hold timing through the tile's views holds it,
+since a view's hold requirement at the pin carries the tile's own 20 ps, and the
+top's port buffer and repeaters give it at every tile. With 0 ps the tile padded
+each chain's first flop with up to three BUFx4 (130 ps at SS), which the top's
+scan-in paths, 180 um of spine behind a half-period budget, could not afford
+under coupling (section 18.3).
 ``scan_en`` is held at 0 in the functional sign-off and timed in the shift mode
 (section 7.3). Up to run 06 the shift mode and the layout flow gave the data inputs
 0 ps, which cost hold buffers that the real delays do not need (section 4.4).
@@ -1541,37 +1547,51 @@ outside the chains, and every other flop is still in a chain of at most 500 flop
 -------------------------
 
 A used spare flop takes the clock of the logic that it joins. A data bit takes the
-gated leaf of its stage, which every spare flop of the tile has within 2.9 um of
-wire, so it is clocked as the stage's own flops and costs nothing beyond its own
-path. A control or status bit that must reset takes an ungated leaf, which keeps
-running while the stage is idle. The tile's only ungated leaf serves the 15
-control and valid flops of ``u_control``, and it lies 5.1 um from the control
-cluster's flop and up to 81.5 um from the farthest ``sad`` flop. A new gated clock
-of its own comes from a spare clock gate, two at the tile's control cluster and one in
-each unit of the top, with its test enable on ``scan_en``.
+nearest gated leaf of its region. Every spare flop of the tile but the control
+cluster's has one within 7.9 um of routed wire, so it is clocked within 3.0 ps of its
+region at SS and 4.3 ps at FF. The control region's only gated leaf serves the seven
+``t3_`` flops behind ``u_tag_gate``, 55 um from the control cluster, so a control data
+bit takes the ungated leaf of the control flops instead. A control or status bit that
+must reset takes an ungated leaf, which keeps running while the stage is idle. The
+tile's 15 ungated flops of ``u_control`` stand on two leaves, ``clknet_leaf_58_clk``
+(10 flops) and ``clknet_leaf_59_clk`` (5 flops), 7.2 um of wire from the control
+cluster's flop and up to 79.6 um from the farthest ``sad`` flop (run 16). A new gated
+clock of its own comes from a spare clock gate, two at the tile's control cluster and
+one in each unit of the top, with its test enable on ``scan_en``.
 
-``make report-spare-slack`` gives the mean clock arrival of each region's registers on
-gated and ungated leaves, with the sign-off's parasitics. The tree builder padded the tile's ungated leaf to the
-gated ones, so taking it costs little. The cost below is the region's gated mean
-less the ungated mean: setup lost at SS when the used flop captures from the
-region's flops, and hold lost at FF when it launches into them.
+``make report-spare-clock`` connects each spare flop's clock pin, in memory, to its
+nearest ungated leaf and to its region's nearest gated leaf, estimates the new wire
+with the tree's M5 resistance and capacitance, and times the flop at SS and FF. The
+arrival is the routed leaf's mean with the sign-off's parasitics plus the flop's
+estimated offset from it, which holds the added wire and load. The cost is that
+arrival less the region's gated mean. A late flop loses setup at SS when it launches
+into the region and hold at FF when it captures from it, and an early flop the other
+way. The table below gives a status bit at the farthest spare flop of each region on
+run 16's tile, with the mean change at the leaf's own flops.
 
-=============  ============  ============  ==============  ==============
-Tile           Gated mean,   Gated mean,   Setup lost at   Hold lost at
-region         SS            FF            SS, ungated     FF, ungated
-=============  ============  ============  ==============  ==============
-``sad``        223.2 ps      112.5 ps      2.7 ps          0.5 ps
-``rate``       221.7 ps      111.9 ps      1.2 ps          0 ps
-``result``     226.7 ps      115.1 ps      6.2 ps          3.1 ps
-``minimum``    222.5 ps      115.0 ps      2.0 ps          3.0 ps
-``store``      224.3 ps      116.5 ps      3.8 ps          4.5 ps
-``control``    226.0 ps      115.1 ps      5.5 ps          3.1 ps
-``intake``     221.6 ps      115.7 ps      1.1 ps          3.7 ps
-=============  ============  ============  ==============  ==============
+============  ========  ================  ============  ============  ===========  ===========
+Tile region   Wire to   Arrival, SS / FF  Setup lost    Hold lost     Leaf flops,  Leaf flops,
+              the leaf                    at SS         at FF         SS           FF
+============  ========  ================  ============  ============  ===========  ===========
+``sad``       79.6 um   247.4 / 136.2 ps  30.7 ps into  26.0 ps from  +8.8 ps      +4.6 ps
+``rate``      48.4 um   231.9 / 122.1 ps  15.5 ps into  11.6 ps from  +12.3 ps     +4.8 ps
+``result``    28.9 um   223.2 / 117.0 ps  5.7 ps into   5.2 ps from   +8.2 ps      +3.4 ps
+``minimum``   17.0 um   221.6 / 115.9 ps  4.4 ps into   4.4 ps from   +2.8 ps      +1.3 ps
+``store``     10.9 um   218.8 / 114.0 ps  0.3 ps from   1.4 ps from   +1.9 ps      +0.9 ps
+``control``   7.2 um    218.2 / 113.9 ps  0.7 ps from   0.8 ps into   +0.9 ps      +0.5 ps
+``intake``    48.9 um   232.5 / 123.9 ps  13.9 ps into  11.3 ps from  +6.3 ps      +3.0 ps
+============  ========  ================  ============  ============  ===========  ===========
 
-The ungated leaf arrives at 220.5 ps at SS and 112.0 ps at FF. A flop in a far
-region wired to it adds its own wire, about 5 ps for each 10 um at SS, which these
-figures leave out. At the top 3,920 ``clk`` registers stand on gated leaves and
+The ungated leaves arrive at 216.4 and 211.9 ps at SS and at 112.8 and 111.0 ps at FF.
+The added wire costs about 4 ps for each 10 um at SS and 3 ps at FF, with its load. A
+status bit more than about 25 um from the leaf therefore loses more hold than the
+tile's 5 ps target, so such a change must be timed with that wire and may need a hold
+buffer from a spare cluster on the paths that it captures. The added load also makes
+the leaf's own control flops later, by up to 17.2 ps at SS (``spare_sad_28_flop0`` on
+``clknet_leaf_59_clk``), and their paths must be timed again with it. The figures rest
+on a placement estimate of the new wire and are not a routed result.
+
+At the top 3,920 ``clk`` registers stand on gated leaves and
 1,421 on ungated ones, and the ungated leaves arrive 3.1 ps later at SS and 1.9 ps
 later at FF on the mean, so an ungated leaf gains setup into a gated region (up to
 10.4 ps in ``block``) and loses as much hold the other way. ``ref``, ``feeder``,
@@ -1758,7 +1778,9 @@ was used again.
   on, time in the state of section 18.1.
 * Layout may size the scan flops (SDFHx1 to SDFHx4). A flop of the next size is one
   site wider, a buffer four.
-* The top's port buffers are BUFx4 in SLVT, since repairs leave them as placed.
+* The top's port buffers are BUFx4 in RVT (``BUFx4_ASAP7_75t_R``), since repairs leave
+  them as placed. SLVT port buffers were tried and dropped, since they unbalanced the
+  clock tree's port registers by 46.5 ps.
 * The top's setup repair prices 1 % of the period at 10 % of area and closes the ends
   within reach when the worst stays missed. The tile's gives slack past its margin
   back for area.

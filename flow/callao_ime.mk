@@ -6,7 +6,7 @@ LEVELS             += callao_ime
 
 callao_ime_RTL     ?= rtl/callao_ime.sv $(sort $(wildcard rtl/ime_*.sv)) rtl/reset_sync.sv \
                       rtl/sram_256x64.sv rtl/clock_gate.sv
-callao_ime_STAGES  := floorplan scan place spares cts route finish
+callao_ime_STAGES  := floorplan scan place spares cts route eco finish
 
 # The floorplan check, the picture and equivalence take the placed top, as
 # CI runs them.
@@ -26,7 +26,7 @@ $(BUILD)/callao_ime/floorplan/floorplan.odb: $(TILE_VIEWS)/sad_tile.lef
 
 # Placement and the stages after it time the tiles by their models, so new
 # models redo them even where the netlist and the outline stay the same.
-$(foreach stage,place spares cts route finish,$(BUILD)/callao_ime/$(stage)/$(stage).odb): \
+$(foreach stage,place spares cts route eco finish,$(BUILD)/callao_ime/$(stage)/$(stage).odb): \
   $(TILE_VIEWS)/sad_tile_slow.lib $(TILE_VIEWS)/sad_tile_fast.lib
 
 #------------------------------------------------------------------------------

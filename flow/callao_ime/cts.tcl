@@ -246,8 +246,10 @@ report_top_timing $report "tree"
 #------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Cells stay where the spares stage found them.
+repair_timing_in_place -setup -setup_margin $setup_margin
+repair_timing_in_place -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -6,7 +6,7 @@ source flow/lib/common.tcl
 source $level_dir/timing.tcl
 source $::env(FLOW_HOOKS)/routed.tcl
 
-read_db $in_dir/route.odb
+read_db $in_dir/eco.odb
 read_liberty_corners $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -198,9 +198,12 @@ set balance_pitch      1.08
 # Timing repair
 #------------------------------------------------------------------------------
 
+# The repairs of the clock tree and routing stages time with coupling, so
+# their hold margin is the coupled target of 5 ps and 1 ps for the
+# reroutes. The routed recovery holds the plain floor.
 set repair_corners     {slow fast}
 set setup_margin       5
-set hold_margin        10
+set hold_margin        6
 
 # Coupling takes a fifth of the period on the broadcast, where the repair's
 # default prices give up, and the spine has room for the cells.
@@ -213,8 +216,8 @@ set repair_close_reachable  1
 set repair_spend_slack      0
 
 # Hold at the fast corner under the router's coupling-aware timing: the
-# top's target of 8 ps and 2 ps for the sign-off's own extraction.
-set coupled_hold_margin  10.0
+# coupled target of 5 ps and 1 ps for the reroutes.
+set coupled_hold_margin  6.0
 set coupled_hold_buffer  BUFx4_ASAP7_75t_R
 set coupled_hold_rounds  2
 
@@ -286,7 +289,7 @@ set spare_regions {
 }
 set spare_seed_regions   {ref 1 block 1 feeder0 1 feeder1 1 feeder2 1 feeder3 1 feeder 1 merge 1 config 1
                           window 1 sequencer 1 reset 1 count 1}
-set spare_zones          {{west 0 40} {east 369 409.104}}
+set spare_zones          {{west 0 40} {midwest 40 64} {mideast 345 369} {east 369 409.104}}
 
 # Sites keep clear of the SRAMs' sides, where the spine's crossings crowd
 # the routing most.
@@ -295,3 +298,31 @@ set spare_bin            1.0
 set spare_site_step      2.0
 set spare_keep_out       4.32
 set spare_edge           1.0
+
+#------------------------------------------------------------------------------
+# Routed recovery
+#------------------------------------------------------------------------------
+
+# Floors that the recoveries keep, in ps: the sign-off's setup target of
+# 30 ps and hold target of 8 ps, which the router's extraction read 1.4 ps
+# under and 0.2 ps over the sign-off's on run 16, and the coupled targets
+# of 0 and 5 ps, with 2 ps of setup and 1 ps of hold for the reroutes.
+set eco_plain_setup    32
+set eco_coupled_setup  2
+set eco_plain_hold     9
+set eco_coupled_hold   6
+set eco_hold_guard     1.0
+set eco_vt_slowdown    0.5
+set eco_rounds         3
+set eco_area_recovery  0
+set eco_area_guard     0
+
+# Hold repair alone takes none of the kit's delay cells at the top, whose
+# spine has the room for buffers.
+set hold_cells         {}
+
+# Hold at the fast corner with the couplings left out, which the circuit
+# simulation found the nearer bound on the top's input port nets: the
+# coupled target of 5 ps and 1 ps for the reroutes.
+set eco_static_hold    6
+set eco_static_buffer  BUFx4_ASAP7_75t_R

@@ -104,8 +104,16 @@ set clock_max_slew    50
 # read the same worst hold (+10.6 ps at FF) in the tile and in the top's flat
 # timing.
 set repair_corners    {slow fast}
-set setup_margin      5
 set hold_margin       5
+
+# Setup repair times with coupling, whose target is 0 ps, and keeps a
+# reserve of its own for the wires to come, which leaves the routed tile
+# about 20 ps above the target.
+set setup_margin      0
+
+# Hold repair alone takes the kit's delay cells, which give about twice the
+# delay of a buffer of the same area. Setup repair would use them as buffers.
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Coupled repairs grow the tile past its utilization band, so slack past
 # the margin goes back for area.
@@ -180,10 +188,38 @@ set spare_seed_regions   {control 2 sad 0 rate 0 minimum 0 result 0 store 0 inta
 set spare_zones          {}
 
 # A cluster spreads about 1.3 um about its site and the cover bins cells
-# to 1 um, so the sites aim 1 um inside each reach. The stage then counts
-# the spares within reach of every cell by its legal place.
+# to 0.5 um, so the sites aim 1 um inside each reach. The stage then counts
+# the spares within reach of every cell by its legal place. With 1 um bins
+# a placement of release 1.4 left one cell short at 15 um, and a wider
+# margin took nine more clusters.
 set spare_margin         1.0
-set spare_bin            1.0
+set spare_bin            0.5
 set spare_site_step      2.0
 set spare_keep_out       0.0
 set spare_edge           1.0
+
+#------------------------------------------------------------------------------
+# Routed recovery
+#------------------------------------------------------------------------------
+
+# Floors that the recoveries keep, in ps: the sign-off's setup target of
+# 20 ps and hold target of 5 ps, which the router's extraction read within
+# 3.9 and 0.1 ps of it on run 16, and the coupled targets of 0 and 5 ps,
+# with 2 ps of setup and 1 ps of hold for the reroutes.
+set eco_plain_setup    22
+set eco_coupled_setup  2
+set eco_plain_hold     6
+set eco_coupled_hold   6
+set eco_hold_guard     1.0
+set eco_vt_slowdown    0.5
+set eco_rounds         3
+
+# The tile's area has a band of its own, so cells are also made smaller
+# where coupled setup is this far above its floor.
+set eco_area_recovery  1
+set eco_area_guard     3
+
+# In the tile the circuit simulation put the hold push within the router's,
+# so its coupled timing holds and the static bound is only reported.
+set eco_static_hold    {}
+set eco_static_buffer  {}

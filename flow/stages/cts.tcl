@@ -7,6 +7,7 @@ source flow/lib/ports.tcl
 source flow/lib/scan.tcl
 source flow/lib/timer.tcl
 source $::env(FLOW_HOOKS)/clock_tree.tcl
+source $::env(FLOW_HOOKS)/repair.tcl
 
 read_db $in_dir/spares.odb
 read_liberty_corners $repair_corners
@@ -49,7 +50,10 @@ estimate_parasitics -placement
 report_stage_timing $report "tree"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+unset_dont_use $hold_cells
+repair_hold_misses $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

@@ -7,7 +7,7 @@ source flow/lib/ports.tcl
 source $::env(FLOW_HOOKS)/extraction.tcl
 source $::env(FLOW_HOOKS)/routed.tcl
 
-read_db $in_dir/route.odb
+read_db $in_dir/eco.odb
 read_liberty_corners $repair_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

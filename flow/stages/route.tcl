@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source $::env(FLOW_HOOKS)/extraction.tcl
 source $::env(FLOW_HOOKS)/routed.tcl
+source $::env(FLOW_HOOKS)/repair.tcl
 source flow/lib/timer.tcl
 
 read_db $in_dir/cts.odb
@@ -35,7 +36,9 @@ report_coupled_and_plain $report "global"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_hold_misses $hold_margin
+set_dont_use $hold_cells
 
 global_route -start_incremental
 detailed_placement
@@ -76,7 +79,9 @@ foreach corner [dict keys $timing] {
   if {[dict get $timing $corner setup] < 0 || [dict get $timing $corner hold] < $hold_margin} { set short 1 }
 }
 if {$short} {
-  repair_routed $setup_margin $hold_margin $rcx_rules $top_layer
+  unset_dont_use $hold_cells
+  repair_routed_misses $setup_margin $hold_margin $rcx_rules $top_layer
+  set_dont_use $hold_cells
   extract_for_timing $rcx_rules
   read_constraints_on_tree $flow_sdc
   report_coupled_and_plain $report "rerouted"
