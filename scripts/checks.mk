@@ -232,6 +232,62 @@ check-flat-fault:
 	$(call plant,$(FLAT_SDC),$(CHECKS)/flat_fault/callao_ime_func.sdc,s/^set clk_period 833$$/set clk_period 733/)
 	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault,$(CHECKS)/flat_fault/callao_ime_func.sdc),$(CHECKS)/flat_fault/run.log,FLAT FAIL)
 
+# The same flat design with each level's parasitics as the hand-off's
+# extraction stage writes them, couplings kept, timed with the router's
+# crosstalk terms against release 1.4's coupled targets in ps. Both levels
+# are extracted from their final databases into the check's folder, unless
+# FLAT_COUPLED_TILE_SPEF or FLAT_COUPLED_TOP_SPEF names a file already made.
+FLAT_COUPLED_TILE_SPEF ?=
+FLAT_COUPLED_TOP_SPEF  ?=
+FLAT_COUPLED_EXTRACTED := $(CHECKS)/flat_coupled_parasitics
+export FLAT_COUPLED_SETUP_TARGET ?= 0
+export FLAT_COUPLED_HOLD_TARGET  ?= 5
+
+# $(call flat_coupled_run,DIR,TILE_SPEF,TOP_SPEF) times each corner in a
+# session of its own and fails when either corner failed or stopped without
+# a verdict.
+flat_coupled_run = ( mkdir -p $(1); status=0; SECONDS=0; \
+  for corner in $(FLAT_CORNERS); do \
+    FLOW_HOOKS=tools/hooks FLAT_COUPLED=1 FLAT_TILE_SPEF=$(2) FLAT_TOP_SPEF=$(3) \
+      $(call run_flat_timing,$$corner,$(FLAT_SDC),$(1)) > $(1)/$$corner.log 2>&1 || status=1; \
+    grep -E '^(unannotated|couplings|FLAT|FIGURE|(SS|FF) )' $(1)/$$corner.log; \
+    if ! grep -qE '^FLAT COUPLED (PASS|FAIL)' $(1)/$$corner.log; then \
+      tail -5 $(1)/$$corner.log; echo "FLAT COUPLED BROKEN $$corner: no verdict, see $(1)/$$corner.log"; status=1; \
+    fi; \
+  done; \
+  echo "coupled flat timing took $$SECONDS s"; exit $$status )
+
+# $(call flat_coupled_extraction,DIR) writes the files that are not given
+# into DIR, and the spef functions name the file of each level.
+flat_coupled_extraction = \
+  for level in $(if $(FLAT_COUPLED_TILE_SPEF),,sad_tile) $(if $(FLAT_COUPLED_TOP_SPEF),,callao_ime); do \
+    $(call run_stage,spef,$$level,$(BUILD)/$$level/final/,$(1)) > $(1)/$$level.log 2>&1 \
+      || { tail -5 $(1)/$$level.log; echo "FLAT COUPLED FAIL extraction of $$level, see $(1)/$$level.log"; exit 1; }; \
+    tail -1 $(1)/$$level.log; \
+  done
+flat_coupled_tile_spef = $(or $(FLAT_COUPLED_TILE_SPEF),$(1)/sad_tile.spef)
+flat_coupled_top_spef  = $(or $(FLAT_COUPLED_TOP_SPEF),$(1)/callao_ime.spef)
+
+check-flat-coupled: THREADS := $(CHECK_THREADS)
+check-flat-coupled:
+	@rm -rf $(FLAT_COUPLED_EXTRACTED) && mkdir -p $(FLAT_COUPLED_EXTRACTED) $(CHECKS)/flat_coupled
+	@$(call flat_coupled_extraction,$(FLAT_COUPLED_EXTRACTED))
+	@$(call flat_coupled_run,$(CHECKS)/flat_coupled,$(call flat_coupled_tile_spef,$(FLAT_COUPLED_EXTRACTED)),$(call flat_coupled_top_spef,$(FLAT_COUPLED_EXTRACTED))) \
+	  2>&1 | tee $(CHECKS)/flat_coupled.log
+
+# A copy of the tile's parasitics loses its coupling capacitors, as a file
+# written without couplings would be, and must not pass for coupled.
+FLAT_PLAIN_EDIT := $$section = $$1 if /^\*(CAP|RES|CONN|END)/; $$_ = "" if $$section eq "CAP" && /^\d+ \S+ \S+ \S+\s*$$/
+
+FLAT_FAULT_EXTRACTED := $(CHECKS)/flat_coupled_fault/parasitics
+
+check-flat-coupled-fault: THREADS := $(CHECK_THREADS)
+check-flat-coupled-fault:
+	@rm -rf $(CHECKS)/flat_coupled_fault && mkdir -p $(FLAT_FAULT_EXTRACTED)
+	@$(call flat_coupled_extraction,$(FLAT_FAULT_EXTRACTED))
+	$(call plant,$(call flat_coupled_tile_spef,$(FLAT_FAULT_EXTRACTED)),$(CHECKS)/flat_coupled_fault/sad_tile.spef,$(FLAT_PLAIN_EDIT))
+	$(call expect_failure,$(call flat_coupled_run,$(CHECKS)/flat_coupled_fault,$(CHECKS)/flat_coupled_fault/sad_tile.spef,$(call flat_coupled_top_spef,$(FLAT_FAULT_EXTRACTED))),$(CHECKS)/flat_coupled_fault/run.log,hold no couplings)
+
 #------------------------------------------------------------------------------
 # Floorplan and fanout
 #------------------------------------------------------------------------------
@@ -286,14 +342,14 @@ check-utilization-fault:
 #------------------------------------------------------------------------------
 
 checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level) check-$(level)) \
-        check-utilization check-flat check-result-count check-clock-balance
+        check-utilization check-flat check-flat-coupled check-result-count check-clock-balance
 
-check-faults: check-latency-fault check-xreset-fault check-flat-fault check-utilization-fault check-result-count-fault \
+check-faults: check-latency-fault check-xreset-fault check-flat-fault check-flat-coupled-fault check-utilization-fault check-result-count-fault \
               check-clock-balance-fault \
               $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault check-$(level)-fault)
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \
-        check-flat check-flat-extracted check-flat-fault check-utilization check-utilization-fault
+        check-flat check-flat-extracted check-flat-fault check-flat-coupled check-flat-coupled-fault check-utilization check-utilization-fault
 
 #------------------------------------------------------------------------------
 # scan_en in the shift mode

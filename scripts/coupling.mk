@@ -26,10 +26,22 @@ COUPLING_HOLD_TARGET  ?= 5
 
 # $(call coupling_timing,CORNER,DATABASE,REPORT_FILE,LEVEL)
 coupling_timing = FLOW_LEVEL=$(or $(4),callao_ime) FLOW_IN=$(dir $(2)) FLOW_OUT=$(dir $(3)) FLOW_HOOKS=tools/hooks \
-                  THREADS=$(COUPLING_THREADS) TILE_VIEWS=$(COUPLING_VIEWS) \
+                  THREADS=$(COUPLING_THREADS) TILE_VIEWS=$(COUPLING_VIEWS) COUPLING_TILE_CLOCK=$$tile \
                   COUPLING_CORNER=$(1) COUPLING_DB=$(2) COUPLING_OUT=$(3) COUPLING_MODE=$(COUPLING_MODE) \
                   COUPLING_SETUP_TARGET=$(COUPLING_SETUP_TARGET) COUPLING_HOLD_TARGET=$(COUPLING_HOLD_TARGET) \
                   $(PNR) -threads $(COUPLING_THREADS) -no_init -no_splash -exit scripts/coupling_timing.tcl
+
+# The top's sessions judge the tile's pins against the tile's port budgets,
+# which count from the mean clock arrival of the tile's own registers.
+# $(call tile_clock,CORNER,LOG) measures it on the routed tile and leaves it
+# in the shell's tile, empty when the measurement failed.
+COUPLING_TILE_DB  ?= $(BUILD)/sad_tile/final/final.odb
+
+tile_clock = FLOW_LEVEL=sad_tile FLOW_IN=$(dir $(COUPLING_TILE_DB)) FLOW_OUT=$(dir $(2)) FLOW_HOOKS=tools/hooks \
+             THREADS=$(COUPLING_THREADS) TILE_CLOCK_CORNER=$(1) TILE_CLOCK_DB=$(COUPLING_TILE_DB) \
+             $(PNR) -threads $(COUPLING_THREADS) -no_init -no_splash -exit scripts/tile_clock.tcl > $(2) 2>&1; \
+             grep '^TILE CLOCK' $(2); \
+             tile=$$(sed -n "s/^TILE CLOCK $(1) mean \([0-9.]*\) ps.*/\1/p" $(2))
 
 #------------------------------------------------------------------------------
 # Report
@@ -45,6 +57,7 @@ report-coupling:
 	@status=0; \
 	 for corner in $(COUPLING_CORNERS); do \
 	   log=$(REPORT_DIR)/$(COUPLING_NAME)_coupling_$$corner.log; \
+	   $(call tile_clock,$$corner,$(REPORT_DIR)/$(COUPLING_NAME)_tile_clock_$$corner.log); \
 	   $(call coupling_timing,$$corner,$(COUPLING_DB),$(REPORT_DIR)/$(COUPLING_NAME)_coupling_$$corner.txt) > $$log 2>&1 || status=1; \
 	   grep '^COUPLING' $$log; \
 	   grep -q "^COUPLING DONE $$corner" $$log || { status=1; grep -q '^COUPLING FAIL' $$log || \
@@ -65,8 +78,20 @@ report-coupling:
 report-coupling-fault:
 	@rm -rf $(CHECKS)/coupling_fault
 	@mkdir -p $(CHECKS)/coupling_fault
-	$(call expect_failure,COUPLING_FACTOR=1 $(call coupling_timing,SS,$(COUPLING_DB),$(CHECKS)/coupling_fault/factor.txt),$(CHECKS)/coupling_fault/factor.log,COUPLING FAIL)
-	$(call expect_failure,$(call coupling_timing,SS,$(COUPLING_TOP_DIR)/cts/cts.odb,$(CHECKS)/coupling_fault/unrouted.txt),$(CHECKS)/coupling_fault/unrouted.log,COUPLING FAIL)
+	$(call expect_failure,$(call tile_clock,SS,$(CHECKS)/coupling_fault/tile_clock_SS.log); \
+	  COUPLING_FACTOR=1 $(call coupling_timing,SS,$(COUPLING_DB),$(CHECKS)/coupling_fault/factor.txt),$(CHECKS)/coupling_fault/factor.log,COUPLING FAIL)
+	$(call expect_failure,$(call tile_clock,SS,$(CHECKS)/coupling_fault/tile_clock_SS.log); \
+	  $(call coupling_timing,SS,$(COUPLING_TOP_DIR)/cts/cts.odb,$(CHECKS)/coupling_fault/unrouted.txt),$(CHECKS)/coupling_fault/unrouted.log,COUPLING FAIL)
+
+# The tile's registers taken as clocked 500 ps later than its database
+# gives, as by views and a database of different layouts, which puts the
+# earliest tile inputs at FF under their least delay.
+check-coupling-pins-fault:
+	@rm -rf $(CHECKS)/coupling_fault_pins
+	@mkdir -p $(CHECKS)/coupling_fault_pins
+	$(call expect_failure,$(call tile_clock,FF,$(CHECKS)/coupling_fault_pins/tile_clock_FF.log); \
+	  tile=$$(awk -v mean="$$tile" 'BEGIN { if (mean != "") print mean + 500 }'); \
+	  COUPLING_CHECK=1 $(call coupling_timing,FF,$(COUPLING_DB),$(CHECKS)/coupling_fault_pins/FF.txt),$(CHECKS)/coupling_fault_pins/FF.log,tile pins miss their budgets)
 
 #------------------------------------------------------------------------------
 # Check of each level
@@ -82,6 +107,7 @@ check-coupling-$(1):
 	@status=0; \
 	 for corner in $$(COUPLING_CORNERS); do \
 	   log=$$(CHECKS)/coupling_$(1)/$$$$corner.log; \
+	   $(if $(filter callao_ime,$(1)),$$(call tile_clock,$$$$corner,$$(CHECKS)/coupling_$(1)/tile_clock_$$$$corner.log);) \
 	   COUPLING_CHECK=1 $$(call coupling_timing,$$$$corner,$$(BUILD)/$(1)/final/final.odb,$$(CHECKS)/coupling_$(1)/$$$$corner.txt,$(1)) \
 	     > $$$$log 2>&1 || status=1; \
 	   grep '^COUPLING' $$$$log; \
@@ -107,5 +133,5 @@ $(foreach level,sad_tile callao_ime,$(eval $(call coupling_check,$(level))))
 
 checks: check-coupling-sad_tile check-coupling-callao_ime
 
-.PHONY: report-coupling report-coupling-fault
-check-faults: report-coupling-fault
+.PHONY: report-coupling report-coupling-fault check-coupling-pins-fault
+check-faults: report-coupling-fault check-coupling-pins-fault

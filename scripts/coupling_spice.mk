@@ -1,72 +1,134 @@
 #==============================================================================
 # coupling_spice.mk : circuit simulation of coupled victim nets
 #==============================================================================
-# Included by the top Makefile after coupling.mk, which gives the database,
-# views and report folder.
+# Included by the top Makefile after coupling.mk, which gives the databases,
+# views, hold target and report folder.
 
 #------------------------------------------------------------------------------
 # Circuit simulation of victim nets
 #------------------------------------------------------------------------------
 
-PYTHON                  ?= python3
-NGSPICE                 ?= ngspice
-PDK_ROOT                ?= /opt/pdk
-COUPLING_SPICE_KIT      ?= $(PDK_ROOT)/asap7
-COUPLING_SPICE_THREADS  ?= 2
+PYTHON                   ?= python3
+NGSPICE                  ?= ngspice
+PDK_ROOT                 ?= /opt/pdk
+COUPLING_SPICE_KIT       ?= $(PDK_ROOT)/asap7
+COUPLING_SPICE_THREADS   ?= 4
 
-# The victims of release 1.2's worst setup paths under coupling: the weight
-# inverter of the intake and a broadcast flop of the feeder.
-COUPLING_SPICE_NETS     ?= _08856_ _02671_
-COUPLING_SPICE_DIR      ?= $(REPORT_DIR)/$(COUPLING_NAME)_coupling_spice
-COUPLING_SPICE_REPORT   := $(REPORT_DIR)/$(COUPLING_NAME)_coupling_spice.txt
+# Setup is simulated at SS with the neighbours switching against the victim,
+# hold at FF with them switching the same way.
+COUPLING_SPICE_LEVELS    ?= sad_tile callao_ime
+COUPLING_SPICE_EDGES     ?= setup hold
+COUPLING_SPICE_DB_sad_tile   ?= $(BUILD)/sad_tile/final/final.odb
+COUPLING_SPICE_DB_callao_ime ?= $(COUPLING_DB)
 
-# $(call coupling_victims,NETS,DATABASE,OUT_DIR)
-coupling_victims = FLOW_LEVEL=callao_ime FLOW_IN=$(dir $(2)) FLOW_OUT=$(3) FLOW_HOOKS=tools/hooks \
-                   THREADS=$(COUPLING_SPICE_THREADS) TILE_VIEWS=$(COUPLING_VIEWS) COUPLING_CORNER=SS \
-                   COUPLING_DB=$(2) COUPLING_OUT=$(3)/victims.txt COUPLING_SPEF=$(3)/victims.spef \
-                   COUPLING_VICTIMS='$(1)' \
+# Victims named for one level and edge, or else picked from the worst
+# endpoints of the router's coupled timing and of the static bound.
+COUPLING_SPICE_NETS      ?=
+COUPLING_SPICE_PICK      ?= 2
+COUPLING_SPICE_ENDPOINTS ?= 20
+
+# A simulated hold push beyond the router's by more than this sends hold
+# back to the static figure.
+COUPLING_SPICE_MARGIN    ?= $(COUPLING_HOLD_TARGET)
+
+# The deck with every coupling grounded must come this close to the timer's
+# plain stage, as a share.
+COUPLING_SPICE_TOLERANCE ?= 0.20
+
+COUPLING_SPICE_DIR       ?= $(REPORT_DIR)/coupling_spice
+COUPLING_SPICE_REPORT    := $(REPORT_DIR)/coupling_spice.txt
+COUPLING_SPICE_CASES     := $(foreach level,$(COUPLING_SPICE_LEVELS),$(foreach edge,$(COUPLING_SPICE_EDGES),$(level):$(edge):$(COUPLING_SPICE_DB_$(level))))
+
+# $(call coupling_victims,LEVEL,CORNER,EDGE,NETS,DATABASE,OUT_DIR)
+coupling_victims = FLOW_LEVEL=$(1) FLOW_IN=$$(dirname $(5))/ FLOW_OUT=$(6) FLOW_HOOKS=tools/hooks \
+                   THREADS=$(COUPLING_SPICE_THREADS) TILE_VIEWS=$(COUPLING_VIEWS) \
+                   COUPLING_CORNER=$(2) COUPLING_EDGE=$(3) COUPLING_VICTIMS='$(4)' \
+                   COUPLING_PICK=$(COUPLING_SPICE_PICK) COUPLING_ENDPOINTS=$(COUPLING_SPICE_ENDPOINTS) \
+                   COUPLING_DB=$(5) COUPLING_OUT=$(6)/victims.txt COUPLING_SPEF=$(6)/victims.spef \
                    $(PNR) -threads $(COUPLING_SPICE_THREADS) -no_init -no_splash -exit scripts/coupling_victims.tcl
 
 # $(call coupling_spice,LISTING,WORK_DIR,REPORT_FILE,OPTIONS)
 coupling_spice = $(PYTHON) scripts/coupling_spice.py --listing $(1) --kit $(COUPLING_SPICE_KIT) --work $(2) \
-                 --report $(3) --threads $(COUPLING_SPICE_THREADS) --ngspice $(NGSPICE) $(4)
+                 --report $(3) --threads $(COUPLING_SPICE_THREADS) --ngspice $(NGSPICE) \
+                 --margin $(COUPLING_SPICE_MARGIN) --tolerance $(COUPLING_SPICE_TOLERANCE) $(4)
 
-# The timing step lists the stages and neighbours and writes the parasitics,
-# then the simulator runs the decks. The report stays only when both end
-# with their verdicts.
+# Each case of level and edge lists its stages and neighbours and writes
+# the parasitics, then the simulator runs its decks. Every case runs even
+# when one fails, and the joined report is written only when each ended
+# with its figures. A case whose decks miss the deck check keeps its figures
+# for the joined report, which lists the miss, and the target fails.
 report-coupling-spice:
-	@rm -rf $(COUPLING_SPICE_DIR) $(COUPLING_SPICE_REPORT)
+	@rm -f $(COUPLING_SPICE_REPORT)
 	@mkdir -p $(COUPLING_SPICE_DIR)
-	@log=$(COUPLING_SPICE_DIR)/victims.log; \
-	 $(call coupling_victims,$(COUPLING_SPICE_NETS),$(COUPLING_DB),$(COUPLING_SPICE_DIR)) > $$log 2>&1; status=$$?; \
-	 grep '^VICTIMS' $$log; \
-	 if [ $$status != 0 ] || ! grep -q '^VICTIMS DONE' $$log; then \
-	   grep -q '^VICTIMS FAIL' $$log || { tail -5 $$log; echo "VICTIMS FAIL: no verdict, see $$log"; }; exit 1; \
+	@if [ -n "$(strip $(COUPLING_SPICE_NETS))" ] && [ $(words $(COUPLING_SPICE_CASES)) != 1 ]; then \
+	   echo "COUPLING SPICE FAIL: nets are named for $(words $(COUPLING_SPICE_CASES)) cases, name one level and one edge"; exit 1; \
 	 fi
-	@log=$(COUPLING_SPICE_DIR)/spice.log; \
-	 $(call coupling_spice,$(COUPLING_SPICE_DIR)/victims.txt,$(COUPLING_SPICE_DIR)/decks,$(COUPLING_SPICE_REPORT)) > $$log 2>&1; \
-	 status=$$?; grep '^COUPLING SPICE' $$log; \
-	 if [ $$status != 0 ] || ! grep -q '^COUPLING SPICE DONE' $$log; then \
-	   grep -q '^COUPLING SPICE FAIL' $$log || { tail -5 $$log; echo "COUPLING SPICE FAIL: no verdict, see $$log"; }; \
+	@status=0; reports=; \
+	 for case in $(COUPLING_SPICE_CASES); do \
+	   set -- $$(echo $$case | tr : ' '); level=$$1; edge=$$2; database=$$3; \
+	   corner=SS; [ $$edge = hold ] && corner=FF; \
+	   name=$${level}_$$edge; dir=$(COUPLING_SPICE_DIR)/$$name; report=$(COUPLING_SPICE_DIR)/$$name.txt; \
+	   rm -rf $$dir $$report $(COUPLING_SPICE_DIR)/$$name.json; mkdir -p $$dir; \
+	   log=$$dir/victims.log; \
+	   $(call coupling_victims,$$level,$$corner,$$edge,$(COUPLING_SPICE_NETS),$$database,$$dir) > $$log 2>&1; result=$$?; \
+	   grep '^VICTIMS' $$log; \
+	   if [ $$result != 0 ] || ! grep -q '^VICTIMS DONE' $$log; then \
+	     grep -q '^VICTIMS FAIL' $$log || { tail -5 $$log; echo "VICTIMS FAIL $$level $$corner $$edge: no verdict, see $$log"; }; \
+	     status=1; continue; \
+	   fi; \
+	   log=$$dir/spice.log; \
+	   $(call coupling_spice,$$dir/victims.txt,$$dir/decks,$$report) > $$log 2>&1; result=$$?; \
+	   grep '^COUPLING SPICE' $$log; \
+	   if [ $$result != 0 ] && grep -q '^COUPLING SPICE FAIL: the deck check failed' $$log && [ -f $(COUPLING_SPICE_DIR)/$$name.json ]; then \
+	     : deck check missed, figures kept; \
+	   elif [ $$result != 0 ]; then \
+	     grep -q '^COUPLING SPICE FAIL' $$log || { tail -5 $$log; echo "COUPLING SPICE FAIL $$name: no verdict, see $$log"; }; \
+	     rm -f $$report $(COUPLING_SPICE_DIR)/$$name.json; status=1; continue; \
+	   fi; \
+	   reports="$$reports $$report"; \
+	 done; \
+	 if [ $$status != 0 ] || [ -z "$$reports" ]; then \
+	   echo "COUPLING SPICE FAIL: a case gave no figures, so no joined report"; exit 1; \
+	 fi; \
+	 log=$(COUPLING_SPICE_DIR)/join.log; \
+	 $(PYTHON) scripts/coupling_spice.py --join $$reports --report $(COUPLING_SPICE_REPORT) > $$log 2>&1; result=$$?; \
+	 grep '^COUPLING SPICE' $$log; \
+	 if ! grep -q '^COUPLING SPICE DONE' $$log; then \
+	   grep -q '^COUPLING SPICE FAIL' $$log || { tail -5 $$log; echo "COUPLING SPICE FAIL: the reports were not joined, see $$log"; }; \
 	   rm -f $(COUPLING_SPICE_REPORT); exit 1; \
-	 fi
-	@echo "coupling simulation report in $(COUPLING_SPICE_REPORT)"
+	 fi; \
+	 echo "coupling simulation report in $(COUPLING_SPICE_REPORT)"; \
+	 exit $$result
+
+#------------------------------------------------------------------------------
+# Planted faults
+#------------------------------------------------------------------------------
 
 # A net that the design does not have; the simulator replaced by a command
-# that fails; a listing without a victim's static stage; and runs too short
-# for the victim's far end to switch, so that no delay is measured.
+# that fails; a listing without a victim's static stage; runs too short for
+# the victim's far end to switch, so that no delay is measured, at SS and at
+# FF; a hold listing whose neighbours never switch; and a join of a case
+# that left no figures. The hold faults take the tile, whose session is the
+# shortest.
 COUPLING_SPICE_FAULT := $(CHECKS)/coupling_spice_fault
 
+report-coupling-spice-fault: COUPLING_SPICE_PICK = 1
 report-coupling-spice-fault:
 	@rm -rf $(COUPLING_SPICE_FAULT)
-	@mkdir -p $(COUPLING_SPICE_FAULT)/missing
-	$(call expect_failure,$(call coupling_victims,no_such_net,$(COUPLING_DB),$(COUPLING_SPICE_FAULT)/missing),$(COUPLING_SPICE_FAULT)/missing.log,VICTIMS FAIL)
-	@$(call coupling_victims,$(firstword $(COUPLING_SPICE_NETS)),$(COUPLING_DB),$(COUPLING_SPICE_FAULT)) \
-	  > $(COUPLING_SPICE_FAULT)/victims.log 2>&1 || { tail -5 $(COUPLING_SPICE_FAULT)/victims.log; exit 1; }
-	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/victims.txt,$(COUPLING_SPICE_FAULT)/simulator,$(COUPLING_SPICE_FAULT)/simulator.txt,--ngspice false),$(COUPLING_SPICE_FAULT)/simulator.log,COUPLING SPICE FAIL)
-	$(call plant,$(COUPLING_SPICE_FAULT)/victims.txt,$(COUPLING_SPICE_FAULT)/stage/victims.txt,$$_ = "" if /^stage \S+ static /)
+	@mkdir -p $(COUPLING_SPICE_FAULT)/missing $(COUPLING_SPICE_FAULT)/setup $(COUPLING_SPICE_FAULT)/hold
+	$(call expect_failure,$(call coupling_victims,callao_ime,SS,setup,no_such_net,$(COUPLING_SPICE_DB_callao_ime),$(COUPLING_SPICE_FAULT)/missing),$(COUPLING_SPICE_FAULT)/missing.log,VICTIMS FAIL)
+	@$(call coupling_victims,callao_ime,SS,setup,,$(COUPLING_SPICE_DB_callao_ime),$(COUPLING_SPICE_FAULT)/setup) \
+	  > $(COUPLING_SPICE_FAULT)/setup/victims.log 2>&1 || { tail -5 $(COUPLING_SPICE_FAULT)/setup/victims.log; exit 1; }
+	@$(call coupling_victims,sad_tile,FF,hold,,$(COUPLING_SPICE_DB_sad_tile),$(COUPLING_SPICE_FAULT)/hold) \
+	  > $(COUPLING_SPICE_FAULT)/hold/victims.log 2>&1 || { tail -5 $(COUPLING_SPICE_FAULT)/hold/victims.log; exit 1; }
+	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/setup/victims.txt,$(COUPLING_SPICE_FAULT)/simulator,$(COUPLING_SPICE_FAULT)/simulator.txt,--ngspice false),$(COUPLING_SPICE_FAULT)/simulator.log,COUPLING SPICE FAIL)
+	$(call plant,$(COUPLING_SPICE_FAULT)/setup/victims.txt,$(COUPLING_SPICE_FAULT)/stage/victims.txt,$$_ = "" if /^stage \S+ static /)
 	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/stage/victims.txt,$(COUPLING_SPICE_FAULT)/stage,$(COUPLING_SPICE_FAULT)/stage.txt),$(COUPLING_SPICE_FAULT)/stage.log,COUPLING SPICE FAIL)
-	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/victims.txt,$(COUPLING_SPICE_FAULT)/short,$(COUPLING_SPICE_FAULT)/short.txt,--networks ladder --settle 20),$(COUPLING_SPICE_FAULT)/short.log,COUPLING SPICE FAIL)
+	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/setup/victims.txt,$(COUPLING_SPICE_FAULT)/short,$(COUPLING_SPICE_FAULT)/short.txt,--networks ladder --settle 20),$(COUPLING_SPICE_FAULT)/short.log,COUPLING SPICE FAIL)
+	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/hold/victims.txt,$(COUPLING_SPICE_FAULT)/hold_short,$(COUPLING_SPICE_FAULT)/hold_short.txt,--networks ladder --settle 5),$(COUPLING_SPICE_FAULT)/hold_short.log,COUPLING SPICE FAIL)
+	$(call plant,$(COUPLING_SPICE_FAULT)/hold/victims.txt,$(COUPLING_SPICE_FAULT)/held/victims.txt,s/^(neighbour .*) \S+ \S+$$/$$1 none none/)
+	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/held/victims.txt,$(COUPLING_SPICE_FAULT)/held,$(COUPLING_SPICE_FAULT)/held.txt),$(COUPLING_SPICE_FAULT)/held.log,COUPLING SPICE FAIL)
+	$(call expect_failure,$(PYTHON) scripts/coupling_spice.py --join $(COUPLING_SPICE_FAULT)/held.txt --report $(COUPLING_SPICE_FAULT)/joined.txt,$(COUPLING_SPICE_FAULT)/joined.log,COUPLING SPICE FAIL)
 
 .PHONY: report-coupling-spice report-coupling-spice-fault
 check-faults: report-coupling-spice-fault

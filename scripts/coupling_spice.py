@@ -7,6 +7,7 @@ import argparse
 import concurrent.futures
 import gzip
 import itertools
+import json
 import os
 import re
 import subprocess
@@ -35,7 +36,7 @@ NUMBER_FIELDS = ('input_slew', 'cell', 'output_slew', 'wire', 'load_slew')
 def read_listing(path):
     if not os.path.isfile(path):
         fail(f'no listing {path}')
-    listing = {'libraries': [], 'victims': {}, 'order': []}
+    listing = {'libraries': [], 'victims': {}, 'order': [], 'worst': {}}
     victims = listing['victims']
 
     def victim(name, number):
@@ -50,8 +51,14 @@ def read_listing(path):
                 continue
             key, values = fields[0], fields[1:]
             try:
-                if key in ('corner', 'factor', 'database', 'spef') and len(values) == 1:
+                if key in ('level', 'corner', 'edge', 'factor', 'static', 'database', 'spef') and len(values) == 1:
                     listing[key] = values[0]
+                elif key == 'port_driver' and len(values) in (1, 2):
+                    listing[key] = None if values == ['none'] else tuple(values)
+                elif key == 'worst' and len(values) == 2:
+                    listing['worst'][values[0]] = float(values[1])
+                elif key == 'pick' and len(values) == 3:
+                    listing.setdefault('picks', {})[values[0]] = (values[1], float(values[2]))
                 elif key == 'library' and len(values) == 1:
                     listing['libraries'].append(values[0])
                 elif key == 'victim' and len(values) == 1:
@@ -60,6 +67,11 @@ def read_listing(path):
                 elif key == 'path' and len(values) == 4:
                     net = victim(values[0], number)
                     net['start'], net['end'], net['slack'] = values[1], values[2], float(values[3])
+                elif key == 'wires' and len(values) >= 2:
+                    net = victim(values[0], number)
+                    net['length'] = float(values[1])
+                    net['layers'] = [(layer, float(um)) for layer, _, um in
+                                     (item.partition(':') for item in values[2:])]
                 elif key == 'driver' and len(values) == 4:
                     net = victim(values[0], number)
                     net['driver'], net['driver_cell'], net['driver_kind'] = values[1:]
@@ -85,15 +97,20 @@ def read_listing(path):
             except ValueError:
                 fail(f'{path}:{number}: bad number in "{line.strip()}"')
 
-    for key in ('corner', 'factor', 'database', 'spef'):
+    for key in ('level', 'corner', 'edge', 'factor', 'static', 'database', 'spef', 'port_driver'):
         if key not in listing:
             fail(f'{path}: no {key} line')
+    if listing['edge'] not in ('setup', 'hold'):
+        fail(f'{path}: edge is {listing["edge"]}, not setup or hold')
+    for state in ('plain', 'coupled', 'static'):
+        if state not in listing['worst']:
+            fail(f'{path}: no worst {state} line')
     if not listing['libraries']:
         fail(f'{path}: no library lines')
     if not victims:
         fail(f'{path}: no victim nets')
     for name, net in victims.items():
-        for key in ('start', 'driver', 'wire', 'window'):
+        for key in ('start', 'driver', 'wire', 'window', 'length'):
             if key not in net:
                 fail(f'{path}: victim {name} has no {key} line')
         for state in ('plain', 'coupled', 'static'):
@@ -146,12 +163,17 @@ class Liberty:
         self.texts = {}
         self.where = {}
         self.cells = {}
+        self.farads = {}
         for path in files:
             if not os.path.isfile(path):
                 fail(f'no Liberty file {path}')
             with open_text(path) as handle:
                 text = handle.read()
             self.texts[path] = text
+            unit = re.search(r'capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*"?(ff|pf)"?\s*\)', text[:20000], re.I)
+            if not unit:
+                fail(f'{path}: no capacitive_load_unit')
+            self.farads[path] = float(unit.group(1)) * {'ff': 1.0, 'pf': 1e3}[unit.group(2).lower()]
             for match in re.finditer(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text, re.M):
                 self.where.setdefault(match.group(1), (path, match.end() - 1))
 
@@ -183,7 +205,8 @@ class Liberty:
         text = self.texts[path]
         body = text[start:group_end(text, start)]
         cell = {'name': name, 'library': path, 'pins': {}, 'ff': None}
-        for match in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', body):
+        # A bus gives its bits' attributes once, under the bus name.
+        for match in re.finditer(r'\b(?:pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', body):
             pin_body = body[match.end() - 1:group_end(body, match.end() - 1)]
             cell['pins'].setdefault(match.group(1), top_attributes(pin_body[1:-1]))
         match = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{', body)
@@ -195,13 +218,15 @@ class Liberty:
         return cell
 
     def pin_capacitance(self, cell_name, pin, edge=None):
-        pins = self.cell(cell_name)['pins']
-        if pin not in pins:
+        cell = self.cell(cell_name)
+        pins = cell['pins']
+        bus = re.sub(r'\[\d+\]$', '', pin)
+        if pin not in pins and bus not in pins:
             fail(f'Liberty cell {cell_name} has no pin {pin}')
-        values = pins[pin]
+        values = pins[pin] if pin in pins else pins[bus]
         for key in ([f'{edge}_capacitance'] if edge else []) + ['capacitance']:
             if key in values:
-                return float(values[key])
+                return float(values[key]) * self.farads[cell['library']]
         fail(f'Liberty pin {cell_name}/{pin} has no capacitance')
 
 
@@ -513,6 +538,10 @@ class Kit:
 
 SMALLEST_OHMS = 0.01
 
+# An input port is driven from an ideal edge in the timer. The deck gives it
+# a ramp of this full length, since a step stops the simulator.
+SHORTEST_RAMP = 2.0
+
 
 def flavour_of(cell):
     match = re.search(r'_ASAP7_75t_(R|L|SL)$', cell or '')
@@ -590,9 +619,12 @@ def level_source(node, level, vdd, name):
 class Stage:
     """Victim and neighbour lines of one net, ready to be written as decks."""
 
-    def __init__(self, victim, factor, spef, liberty, kit, options):
+    def __init__(self, victim, listing, spef, liberty, kit, options):
         self.victim = victim
-        self.factor = factor
+        self.factor = listing['factor']
+        self.static = float(listing['static'])
+        self.edge = listing['edge']
+        self.port_driver = listing['port_driver']
         self.options = options
         self.spef = spef
         self.liberty = liberty
@@ -611,8 +643,9 @@ class Stage:
         self.slew_share = (upper - lower) / header['slew_derate_from_library']
         self.thresholds = (lower, upper)
         self.middle = header['input_threshold_pct_rise'] / 100
+        self.input_full = max(plain['input_slew'] / self.slew_share, SHORTEST_RAMP)
 
-        net = spef[victim['name']]
+        net = dict(spef[victim['name']], ground=dict(spef[victim['name']]['ground']))
         self.net = net
         self.driver_node = self.conn_node(net, victim['driver'])
         self.load_node = self.conn_node(net, plain['load'])
@@ -628,11 +661,18 @@ class Stage:
             fail(f'{victim["name"]}: the neighbours add up to {total:.3f} fF, the net lists {victim["coupled"]:.3f}')
         for item in victim['neighbours']:
             self.neighbours.append(self.neighbour(item))
+        if not any(item['switching'] for item in self.neighbours):
+            fail(f'{victim["name"]}: no neighbour switches in this mode, so no crosstalk can be simulated')
+        # The file can keep a small pair that the router's own list leaves
+        # out. It is grounded at 1x, as the router's list grounds it.
         self.pairs = {}
+        self.unlisted = 0.0
         for first, second, value in net['couplings']:
             owner = self.node_net(second)
             if owner not in named:
-                fail(f'{victim["name"]}: coupling to {second}, which is on no listed neighbour')
+                net['ground'][first] = net['ground'].get(first, 0.0) + value
+                self.unlisted += value
+                continue
             self.pairs.setdefault(owner, []).append((first, second, value))
 
     def conn_node(self, net, pin):
@@ -649,9 +689,7 @@ class Stage:
             for name, net in self.spef.items():
                 for member in net['nodes']:
                     self.owners.setdefault(member, name)
-        if node not in self.owners:
-            fail(f'node {node} belongs to no net read from the parasitics')
-        return self.owners[node]
+        return self.owners.get(node)
 
     def pin_cap(self, item, edge=None):
         pin = item['node'].rpartition(':')[2]
@@ -671,7 +709,12 @@ class Stage:
         loads = [entry for entry in net['conn'] if entry['direction'] == 'I' and not entry['port']]
         load_caps = {entry['node']: self.pin_cap(entry) for entry in loads}
         cell, source = self.stand_in(item)
-        slew = item['slew'] if item['kind'] not in ('port', 'macro') and item['slew'] > 0 else self.plain['input_slew']
+        if item['kind'] == 'port':
+            slew = 0.0
+        elif item['kind'] != 'macro' and item['slew'] > 0:
+            slew = item['slew']
+        else:
+            slew = self.plain['input_slew']
         return {**item, 'spef': net, 'driver_node': driver, 'load_caps': load_caps,
                 'model_cell': cell, 'model_source': source, 'model_slew': slew,
                 'switching': item['window'] is not None}
@@ -682,6 +725,8 @@ class Stage:
         cell = item['cell']
         if item['kind'] in ('inverter', 'buffer') and self.kit.has(cell):
             return cell, 'own'
+        if item['kind'] == 'port' and self.port_driver and self.kit.has(self.port_driver[0]):
+            return self.port_driver[0], 'port'
         flavour = flavour_of(cell) or self.victim_flavour
         if item['kind'] in ('inverter', 'buffer', 'cell'):
             candidate = f'INV{strength_of(cell)}_ASAP7_75t_{flavour}'
@@ -824,9 +869,18 @@ class Stage:
         """The victim's driver cell with its input edge at launch (ps); returns
         the input node whose 50 % point starts the delay."""
         cell = self.liberty.cell(self.victim['driver_cell'])
-        input_pin = self.plain['input'].rpartition('/')[2]
-        output_pin = self.victim['driver'].rpartition('/')[2]
-        full = self.plain['input_slew'] / self.slew_share
+        full = self.input_full
+        if self.victim['driver_kind'] == 'port':
+            if not self.port_driver or self.port_driver[0] != cell['name']:
+                fail(f'{self.victim["name"]}: a port with no driving cell')
+            output_pin = self.port_driver[1]
+            inputs = input_pins(cell)
+            if len(inputs) != 1:
+                fail(f'{cell["name"]}, the driving cell of the ports, is not a one-input cell')
+            input_pin = inputs[0]
+        else:
+            input_pin = self.plain['input'].rpartition('/')[2]
+            output_pin = self.victim['driver'].rpartition('/')[2]
         pins = {output_pin: output}
         input_rises = self.plain['input_edge'] == 'rise'
         if cell['ff'] is not None:
@@ -875,7 +929,7 @@ class Stage:
         if middle is None:
             deck.add(level_source(node, first, self.vdd, f'a{index}'))
         else:
-            full = item['model_slew'] / self.slew_share
+            full = max(item['model_slew'] / self.slew_share, SHORTEST_RAMP)
             deck.add(f'Va{index} {node} 0 {ramp(first, last, middle, full, self.vdd)}')
         self.instance(deck, f'a{index}', cell['name'], 'schematic', {inputs[0]: node, outputs[0]: output})
         return node
@@ -891,7 +945,7 @@ class Stage:
         victim = self.victim
         deck = Deck(f'{victim["name"]} {network} {case}')
         grounded = case in ('grounded', 'static')
-        scale = float(self.factor) if case == 'static' else 1.0
+        scale = self.static if case == 'static' else 1.0
         modelled = set() if grounded else {item['net'] for item in self.neighbours}
         probing = case.startswith('probe_')
         direction = case.replace('probe_', '')
@@ -921,8 +975,9 @@ class Stage:
             self.aggressor_driver(deck, item, index, output, start, end, middle)
             if probing and middle is not None:
                 edge = 'rise' if end > start else 'fall'
+                lead = max(item['model_slew'] / self.slew_share, SHORTEST_RAMP)
                 measures.append(f'.measure tran d{index} when v({output})={vdd * self.middle:.4g} '
-                                f'td={launch - item["model_slew"] / self.slew_share:.4f}p {edge}=1')
+                                f'td={launch - lead:.4f}p {edge}=1')
 
         if stop is None:
             stop = launch + self.options.settle
@@ -930,7 +985,7 @@ class Stage:
         edge = 'rise' if self.rises else 'fall'
         input_edge = self.plain['input_edge']
         lower, upper = (vdd * level for level in self.thresholds)
-        full = self.plain['input_slew'] / self.slew_share
+        full = self.input_full
         if not probing:
             measures.append(f'.measure tran delay trig v(vin) val={half:.4g} td={launch - full:.4f}p {input_edge}=1 '
                             f'targ v({far_node}) val={half:.4g} {edge}=LAST')
@@ -942,7 +997,10 @@ class Stage:
                 f'.include {self.kit.models}',
                 '.include cells.sp',
                 f'.temp {self.temperature:g}',
-                '.option reltol=1e-4 method=gear klu',
+                # The charge tolerance is a hundredth of the simulator's own: at
+                # FF the flops' internal nodes hold so little charge that a
+                # data edge stops it with a time step too small otherwise.
+                '.option reltol=1e-4 chgtol=1e-16 method=gear klu',
                 *deck.lines,
                 f'.tran 0.5p {stop:.1f}p 0 {self.options.max_step}p',
                 *measures,
@@ -1050,6 +1108,12 @@ def sweep(stage, runner, folder, network, case, launch, delays, window, worse, s
     return offset, values, offset in (low, high)
 
 
+# Neighbour directions simulated for each edge, the edge's own first: setup
+# is pushed by neighbours switching the other way, hold by those switching
+# the same way.
+DIRECTIONS = {'setup': ('opposite', 'same'), 'hold': ('same',)}
+
+
 def analyse(stage, runner, work, network):
     name = stage.victim['name']
     folder = os.path.join(work, name, network)
@@ -1063,7 +1127,8 @@ def analyse(stage, runner, work, network):
 
     launch = stage.options.launch
     result = {}
-    cases = ('grounded', 'static', 'quiet', 'probe_opposite', 'probe_same')
+    directions = DIRECTIONS[stage.edge]
+    cases = ('grounded', 'static', 'quiet') + tuple(f'probe_{direction}' for direction in directions)
     jobs = []
     for case in cases:
         text, names, _ = stage.deck(network, case, launch)
@@ -1072,7 +1137,7 @@ def analyse(stage, runner, work, network):
     quiet = result['quiet']
 
     delays = {}
-    for direction in ('opposite', 'same'):
+    for direction in directions:
         probe = result[f'probe_{direction}']
         delays[direction] = {item['net']: probe[f'd{index}'] - launch
                              for index, item in enumerate(stage.neighbours) if item['switching']}
@@ -1080,16 +1145,17 @@ def analyse(stage, runner, work, network):
     # The neighbours' edges are swept from before the victim's input ramp to
     # past its far end settling, and each run lasts until the victim has
     # settled behind the latest of them.
-    full = stage.plain['input_slew'] / stage.slew_share
+    full = stage.input_full
     window = (-full - stage.options.lead, quiet['delay'] + 2 * quiet['slew'])
     latest = max([0.0] + [value for values in delays.values() for value in values.values()])
-    slowest = max([full] + [item['model_slew'] / stage.slew_share for item in stage.neighbours])
+    slowest = max([full] + [max(item['model_slew'] / stage.slew_share, SHORTEST_RAMP) for item in stage.neighbours])
     if launch + window[0] - latest - slowest < 10:
         fail(f'{name}: a neighbour takes {latest:.0f} ps, more than the launch time allows')
     stop = launch + window[1] + quiet['delay'] + 2 * quiet['slew'] + stage.options.tail
     result['window'] = window
-    result['opposite'] = sweep(stage, runner, folder, network, 'opposite', launch, delays['opposite'], window, max, stop)
-    result['same'] = sweep(stage, runner, folder, network, 'same', launch, delays['same'], window, min, stop)
+    for direction in directions:
+        worse = max if direction == 'opposite' else min
+        result[direction] = sweep(stage, runner, folder, network, direction, launch, delays[direction], window, worse, stop)
     return result
 
 
@@ -1102,115 +1168,145 @@ def span(values):
     return f'{low:.0f}' if round(low) == round(high) else f'{low:.0f} to {high:.0f}'
 
 
+def ruled(lines, text):
+    lines += ['', '#' + '-' * 78, f'# {text}', '#' + '-' * 78]
+
+
+def figures(listing, stages, results, options):
+    """Per victim and network: the timer's stage, the simulated one and the
+    pushes of each, on the listing's edge."""
+    direction = DIRECTIONS[listing['edge']][0]
+    victims = []
+    for name in listing['order']:
+        stage = stages[name]
+        victim = stage.victim
+        timer = {state: victim['stages'][state]['cell'] + victim['stages'][state]['wire']
+                 for state in ('plain', 'coupled', 'static')}
+        networks = {}
+        for network in options.networks:
+            result = results[name][network]
+            offset, values, at_edge = result[direction]
+            networks[network] = {
+                'grounded': result['grounded']['delay'], 'bound': result['static']['delay'],
+                'quiet': result['quiet']['delay'], 'delay': values['delay'], 'offset': offset,
+                'at_edge': at_edge, 'push': values['delay'] - result['quiet']['delay'],
+                'bound_push': result['static']['delay'] - result['grounded']['delay'],
+                'error': result['grounded']['delay'] / timer['plain'] - 1}
+        pick = listing.get('picks', {}).get(name, ('named', 0.0))
+        victims.append({
+            'level': listing['level'], 'edge': listing['edge'], 'corner': listing['corner'], 'net': name,
+            'pick': pick[0], 'driver': victim['driver'], 'driver_cell': victim['driver_cell'],
+            'driver_kind': victim['driver_kind'], 'length': victim['length'], 'layers': victim['layers'],
+            'wire': victim['wire'], 'coupled': victim['coupled'], 'lines': len(stage.neighbours),
+            'switching': sum(1 for item in stage.neighbours if item['switching']),
+            'timer': timer, 'router': timer['coupled'] - timer['plain'],
+            'static': timer['static'] - timer['plain'], 'networks': networks})
+    return victims
+
+
+def verdict(listing, victims, margin):
+    """The model that the simulation supports on the listing's edge:
+    (holds, sentence). Pushes of hold are negative, so the comparison is
+    made on their size."""
+    pushes = [(item, network, values['push']) for item in victims for network, values in item['networks'].items()]
+    factor = listing['factor']
+    if listing['edge'] == 'setup':
+        if all(push <= item['static'] + margin for item, _, push in pushes):
+            return 'static', (f'The simulation supports the static switch-factor-{factor} figure. The router\'s '
+                              f'coupled delay is pessimistic.')
+        if all(push <= item['router'] + margin for item, _, push in pushes):
+            return 'router', (f'The simulation supports the router\'s coupled figure as a bound, not as an '
+                              f'estimate. The static switch-factor-{factor} figure is optimistic.')
+        return 'neither', 'The simulation supports neither timer figure. Its push exceeds both.'
+    excess = max(pushes, key=lambda entry: entry[0]['router'] - entry[2])
+    item, network, push = excess
+    beyond = item['router'] - push
+    if beyond <= margin:
+        return 'router', (f'The simulated hold push stays within the router\'s plus the {margin:g} ps margin on '
+                          f'every victim (at most {beyond:.1f} ps beyond it, {item["net"]} {network}), so the '
+                          f'router\'s coupled hold figure holds.')
+    # The static bound is judged inside the simulation, against its own deck
+    # with the kept couplings left out, since the decks' plain stage need not
+    # match the timer's.
+    bound = max(pushes, key=lambda entry: entry[0]['networks'][entry[1]]['bound_push'] - entry[2])
+    beyond_bound = bound[0]['networks'][bound[1]]['bound_push'] - bound[2]
+    text = (f'The simulated hold push exceeds the router\'s by {beyond:.1f} ps on {item["net"]} ({network}, '
+            f'{push:.1f} against {item["router"]:.1f} ps), more than the {margin:g} ps margin, so hold must '
+            f'close to the static figure.')
+    if beyond_bound > margin:
+        text += (f' It also exceeds the simulated static bound (kept couplings left out) by {beyond_bound:.1f} ps '
+                 f'on {bound[0]["net"]} ({bound[1]}), so the static figure is not a bound either.')
+        return 'neither', text
+    text += (f' It stays within the simulated static bound (kept couplings left out) plus the margin, at most '
+             f'{beyond_bound:.1f} ps beyond it ({bound[0]["net"]}, {bound[1]}).')
+    return 'static', text
+
+
 def write_report(path, listing, stages, results, runner, seconds, options):
     lines = []
 
     def line(text=''):
         lines.append(text)
 
-    def title(text):
-        line()
-        line('#' + '-' * 78)
-        line(f'# {text}')
-        line('#' + '-' * 78)
+    title = lambda text: ruled(lines, text)
 
+    edge = listing['edge']
+    directions = DIRECTIONS[edge]
+    own = directions[0]
     factor = listing['factor']
+    bound = f'{float(listing["static"]):g}x'
     first = stages[listing['order'][0]]
     library = os.path.basename(first.liberty.cell(first.victim['driver_cell'])['library'])
     netlists = ', '.join(sorted(set(os.path.basename(path) for path in first.kit.netlists.values())))
+    sense = {'setup': 'neighbours switching against the victim at the worst alignment',
+             'hold': 'neighbours switching with the victim at the worst alignment'}[edge]
     line('#' + '=' * 78)
-    line(f'# Circuit simulation of crosstalk on victim nets at {listing["corner"]}')
+    line(f'# Circuit simulation of crosstalk on victim nets of {listing["level"]}, {edge} at {listing["corner"]}')
     line('#' + '=' * 78)
     line(f'{"database":<14} {listing["database"]}')
     line(f'{"parasitics":<14} {listing["spef"]}, the router\'s extraction with couplings kept by pairs')
     line(f'{"models":<14} {first.kit.models}')
     line(f'{"cells":<14} {netlists}')
     line(f'{"":<14} victim drivers with their cell parasitics, neighbour drivers as transistors alone')
+    if listing['port_driver']:
+        line(f'{"":<14} input ports driven by {listing["port_driver"][0]} from a {SHORTEST_RAMP:g} ps ramp, '
+             f'as the constraints drive them')
     line(f'{"supply":<14} {first.vdd:g} V at {first.temperature:g} C, nom_voltage and nom_temperature of {library}')
+    line(f'{"edge":<14} {edge}, {sense}')
     line(f'{"simulator":<14} {runner.version} in batch mode, {runner.runs} runs on {options.threads} threads, {seconds:.0f} s')
     times = ', '.join(f'{name} {network} {results[name][network]["seconds"]:.0f} s'
                       for name in listing['order'] for network in options.networks)
-    line(f'{"":<14} {times}')
+    for text in textwrap.wrap(times, 84):
+        line(f'{"":<14} {text}')
     line(f'{"networks":<14} ladder: {options.segments} segments of each net\'s total resistance and ground capacitance,')
     line(f'{"":<14} loads at its end; extracted: each net\'s own resistors and capacitors, loads at their pins')
     line(f'{"not analysed":<14} the timer\'s windows (every switching neighbour is aligned), couplings among')
     line(f'{"":<14} the neighbours (grounded), their own drivers where they are no inverter or buffer,')
     line(f'{"":<14} inductance and supply noise')
 
-    timers = {}
-    for name in listing['order']:
-        stages_of = stages[name].victim['stages']
-        timers[name] = {state: stages_of[state]['cell'] + stages_of[state]['wire'] for state in ('plain', 'coupled', 'static')}
+    victims = figures(listing, stages, results, options)
+    by_name = {item['net']: item for item in victims}
+    side = {'setup': 'setup', 'hold': 'hold'}[edge]
 
-    title('1 Stage delay, ps')
-    line('The stage runs from the driver\'s input pin to the load on the worst setup path. The timer\'s figures')
-    line(f'are plain, coupled (the router\'s crosstalk) and static (kept couplings grounded at {factor}x). The')
-    line(f'simulated ones are grounded (every coupling at 1x), {factor}x (every coupling at {factor}x), quiet')
-    line('(neighbours held), opposite (neighbours switching against the victim at the worst alignment) and')
-    line('same (with it, at the best one). Offset is the neighbours\' 50 % output time after the victim\'s')
-    line('input edge at the worst opposite alignment.')
+    title(f'1 Worst {side} slack of the level, ps')
+    line(f'Plain is the sign-off\'s timing, coupled the router\'s crosstalk at factor {factor}, static plain')
+    line(f'timing with every kept coupling grounded at {bound}.')
     line()
-    columns = '%-9s %-10s %7s %8s %7s  %9s %7s %7s %9s %7s %7s'
-    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', f'{factor}x', 'quiet',
-                    'opposite', 'same', 'offset'))
-    for name in listing['order']:
-        timer = timers[name]
-        for network in options.networks:
-            result = results[name][network]
-            offset, values, at_edge = result['opposite']
-            line(columns % (name, network, f'{timer["plain"]:.1f}', f'{timer["coupled"]:.1f}',
-                            f'{timer["static"]:.1f}', f'{result["grounded"]["delay"]:.1f}',
-                            f'{result["static"]["delay"]:.1f}', f'{result["quiet"]["delay"]:.1f}',
-                            f'{values["delay"]:.1f}', f'{result["same"][1]["delay"]:.1f}',
-                            f'{offset:+.0f}' + (' edge' if at_edge else '')))
+    line('%-10s %9s %9s %9s' % ('level', 'plain', 'coupled', 'static'))
+    line('%-10s %9.2f %9.2f %9.2f' % (listing['level'], *(listing['worst'][state] for state in ('plain', 'coupled', 'static'))))
 
-    title('2 Crosstalk push, ps')
-    line('Push is the delay that crosstalk adds to the stage: coupled or static less plain for the timer,')
-    line(f'opposite less quiet and {factor}x less grounded for the simulation. Pull is quiet less same.')
+    title('2 Victims and neighbours')
+    line('Victims are taken in turn from the worst endpoints of the router\'s coupled timing and of the static')
+    line('bound, each the stage that its model moves most (pick and its change in ps), or named. Capacitance is')
+    line('in fF and share the coupled part of the wire. Kept is the coupling that the parasitics file keeps')
+    line('by pairs of nets. It grounds the smaller pairs, so the static timing sees them at 1x, while the')
+    line('router and the simulation see every pair. Lines counts the neighbours that are simulated, own those')
+    line('driven by their own inverter or buffer (or the ports\' driving cell), held those that never switch')
+    line('in this mode, and overlap is the coupling of neighbours whose timing window meets the victim\'s.')
     line()
-    columns = '%-9s %-10s %8s %8s  %9s %8s %8s  %12s %12s'
-    line(columns % ('net', 'network', 'router', 'static', 'simulated', f'sim {factor}x', 'pull',
-                    'sim/router', 'sim/static'))
-    pushes = []
-    for name in listing['order']:
-        timer = timers[name]
-        router = timer['coupled'] - timer['plain']
-        static = timer['static'] - timer['plain']
-        for network in options.networks:
-            result = results[name][network]
-            push = result['opposite'][1]['delay'] - result['quiet']['delay']
-            doubled = result['static']['delay'] - result['grounded']['delay']
-            pull = result['quiet']['delay'] - result['same'][1]['delay']
-            pushes.append({'net': name, 'network': network, 'router': router, 'static': static,
-                           'push': push, 'doubled': doubled})
-            line(columns % (name, network, f'{router:.1f}', f'{static:.1f}', f'{push:.1f}', f'{doubled:.1f}',
-                            f'{pull:.1f}', f'{push / router:.2f}' if router > 0 else '-',
-                            f'{push / static:.2f}' if static > 0 else '-'))
-
-    title('3 Far-end slew, 10 to 90 %, ps')
-    line('The timer\'s slews are at the path\'s load, the simulated ones at the same pin or the ladder\'s end.')
-    line('The router\'s crosstalk moves delays only, so its coupled slews are the plain ones.')
-    line()
-    columns = '%-9s %-10s %7s %8s %7s  %9s %7s %7s %9s %7s'
-    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', f'{factor}x', 'quiet', 'opposite', 'same'))
-    for name in listing['order']:
-        stages_of = stages[name].victim['stages']
-        for network in options.networks:
-            result = results[name][network]
-            line(columns % (name, network, *(f'{stages_of[state]["load_slew"]:.1f}' for state in ('plain', 'coupled', 'static')),
-                            *(f'{result[case]["slew"]:.1f}' for case in ('grounded', 'static', 'quiet')),
-                            f'{result["opposite"][1]["slew"]:.1f}', f'{result["same"][1]["slew"]:.1f}'))
-
-    title('4 Victims and neighbours')
-    line('Capacitance is in fF. Kept is the coupling that the parasitics file keeps by pairs of nets. It')
-    line('grounds the smaller pairs, so the static timing sees them at 1x, while the router and the')
-    line('simulation see every pair. Lines counts the neighbours that are simulated, own those driven by')
-    line('their own inverter or buffer, held those that never switch in this mode, and overlap is the')
-    line('coupling of neighbours whose timing window meets the victim\'s.')
-    line()
-    columns = '%-9s %-20s %6s %8s %6s %7s %6s %5s %5s %8s  %s'
-    line(columns % ('net', 'driver cell', 'wire', 'coupled', 'kept', 'R ohm', 'lines', 'own', 'held', 'overlap',
-                    'driver pin'))
+    columns = '%-22s %-15s %-20s %7s %6s %8s %6s %6s %7s %6s %5s %5s %8s'
+    line(columns % ('net', 'pick', 'driver cell', 'length', 'wire', 'coupled', 'share', 'kept', 'R ohm', 'lines',
+                    'own', 'held', 'overlap'))
     for name in listing['order']:
         stage = stages[name]
         victim = stage.victim
@@ -1222,40 +1318,93 @@ def write_report(path, listing, stages, results, runner, seconds, options):
             overlap = '%.2f' % sum(item['coupling'] for item in neighbours if item['window'] is not None and
                                    item['window'][0] <= late + margin and item['window'][1] >= early - margin)
         kept = sum(value for pairs in stage.pairs.values() for _, _, value in pairs)
-        line(columns % (name, victim['driver_cell'], f'{victim["wire"]:.2f}',
-                        f'{victim["coupled"]:.2f}', f'{kept:.2f}',
+        pick, change = listing.get('picks', {}).get(name, ('named', 0.0))
+        line(columns % (name, f'{pick} {change:+.1f}' if pick != 'named' else pick, victim['driver_cell'],
+                        f'{victim["length"]:.1f}', f'{victim["wire"]:.2f}', f'{victim["coupled"]:.2f}',
+                        f'{100 * victim["coupled"] / victim["wire"]:.0f} %', f'{kept:.2f}',
                         f'{sum(value for _, _, value in stage.net["resistors"]):.0f}', len(neighbours),
-                        sum(1 for item in neighbours if item['model_source'] == 'own'),
-                        sum(1 for item in neighbours if not item['switching']), overlap, victim['driver']))
+                        sum(1 for item in neighbours if item['model_source'] in ('own', 'port')),
+                        sum(1 for item in neighbours if not item['switching']), overlap))
+    line()
+    for name in listing['order']:
+        victim = stages[name].victim
+        layers = ' '.join(f'{layer} {um:.1f}' for layer, um in victim['layers'] if um >= 0.05)
+        unlisted = stages[name].unlisted
+        line(f'{name:<22} driver {victim["driver"]}, layers (um) {layers}' +
+             (f', {unlisted:.2f} fF of pairs off the router\'s list grounded' if unlisted > 0 else ''))
 
-    title('5 Deck check')
+    title('3 Stage delay, ps')
+    line('The stage runs from the driver\'s input pin to the load on the victim\'s path. The timer\'s figures')
+    line(f'are plain, coupled (the router\'s crosstalk) and static (kept couplings grounded at {bound}). The')
+    line(f'simulated ones are grounded (every coupling at 1x), {bound} (every coupling at {bound}), quiet')
+    line('(neighbours held) and, for each direction of the neighbours, the delay at the alignment that is')
+    line(f'worst for {side}. Offset is the neighbours\' 50 % output time after the victim\'s input edge at that')
+    line(f'alignment ({own}).')
+    line()
+    columns = '%-22s %-10s %7s %8s %7s  %9s %7s %7s' + ' %9s' * len(directions) + ' %9s'
+    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', bound, 'quiet', *directions, 'offset'))
+    for item in victims:
+        for network, values in item['networks'].items():
+            result = results[item['net']][network]
+            line(columns % (item['net'], network, *(f'{item["timer"][state]:.1f}' for state in ('plain', 'coupled', 'static')),
+                            f'{values["grounded"]:.1f}', f'{values["bound"]:.1f}', f'{values["quiet"]:.1f}',
+                            *(f'{result[direction][1]["delay"]:.1f}' for direction in directions),
+                            f'{values["offset"]:+.0f}' + (' edge' if values['at_edge'] else '')))
+
+    title('4 Crosstalk push, ps')
+    line('Push is the delay that crosstalk adds to the stage (negative where it takes delay away): coupled or')
+    line(f'static less plain for the timer, {own} less quiet and {bound} less grounded for the simulation.')
+    if edge == 'setup':
+        line('Pull is quiet less same.')
+    line()
+    columns = '%-22s %-10s %8s %8s  %9s %8s' + (' %8s' if edge == 'setup' else '') + '  %12s %12s'
+    line(columns % ('net', 'network', 'router', 'static', 'simulated', f'sim {bound}',
+                    *(['pull'] if edge == 'setup' else []), 'sim/router', 'sim/static'))
+    for item in victims:
+        for network, values in item['networks'].items():
+            result = results[item['net']][network]
+            extra = [f'{result["quiet"]["delay"] - result["same"][1]["delay"]:.1f}'] if edge == 'setup' else []
+            push = values['push']
+            line(columns % (item['net'], network, f'{item["router"]:.1f}', f'{item["static"]:.1f}', f'{push:.1f}',
+                            f'{values["bound_push"]:.1f}', *extra,
+                            f'{push / item["router"]:.2f}' if abs(item['router']) > 0.05 else '-',
+                            f'{push / item["static"]:.2f}' if abs(item['static']) > 0.05 else '-'))
+
+    title('5 Far-end slew, 10 to 90 %, ps')
+    line('The timer\'s slews are at the path\'s load, the simulated ones at the same pin or the ladder\'s end.')
+    line('The router\'s crosstalk moves delays only, so its coupled slews are the plain ones.')
+    line()
+    columns = '%-22s %-10s %7s %8s %7s  %9s %7s %7s' + ' %9s' * len(directions)
+    line(columns % ('net', 'network', 'plain', 'coupled', 'static', 'grounded', bound, 'quiet', *directions))
+    for name in listing['order']:
+        stages_of = stages[name].victim['stages']
+        for network in options.networks:
+            result = results[name][network]
+            line(columns % (name, network, *(f'{stages_of[state]["load_slew"]:.1f}' for state in ('plain', 'coupled', 'static')),
+                            *(f'{result[case]["slew"]:.1f}' for case in ('grounded', 'static', 'quiet')),
+                            *(f'{result[direction][1]["slew"]:.1f}' for direction in directions)))
+
+    title('6 Deck check')
     line(f'With every coupling grounded at 1x the deck must come within {100 * options.tolerance:.0f} % of the timer\'s plain stage.')
     line()
     failures = []
-    for name in listing['order']:
-        for network in options.networks:
-            simulated = results[name][network]['grounded']['delay']
-            plain = timers[name]['plain']
-            error = simulated / plain - 1
+    for item in victims:
+        for network, values in item['networks'].items():
+            error = values['error']
             state = 'pass' if abs(error) <= options.tolerance else 'FAIL'
             if state == 'FAIL':
-                failures.append(f'{name} {network} {100 * error:+.0f} %')
-            line(f'{name:<9} {network:<10} simulated {simulated:7.1f} ps, timer {plain:7.1f} ps, {100 * error:+6.1f} %  {state}')
+                failures.append(f'{item["net"]} {network} {100 * error:+.0f} %')
+            line(f'{item["net"]:<22} {network:<10} simulated {values["grounded"]:7.1f} ps, timer '
+                 f'{item["timer"]["plain"]:7.1f} ps, {100 * error:+6.1f} %  {state}')
 
-    title('6 Verdict')
-    margin = 2.0
-    if all(item['push'] <= item['static'] + margin for item in pushes):
-        summary = (f'The simulation supports the static switch-factor-{factor} figure. The router\'s coupled '
-                   f'delay is pessimistic.')
-    elif all(item['push'] <= item['router'] + margin for item in pushes):
-        summary = (f'The simulation supports the router\'s coupled figure as a bound, not as an estimate. The '
-                   f'static switch-factor-{factor} figure is optimistic.')
-    else:
-        summary = 'The simulation supports neither timer figure. Its push exceeds both.'
-    paragraph = (f'{summary} At the worst alignment crosstalk adds {span([item["push"] for item in pushes])} ps '
-                 f'to a stage in simulation, against {span([item["router"] for item in pushes])} ps from the router '
-                 f'and {span([item["static"] for item in pushes])} ps from the static analysis. Every coupling '
-                 f'grounded at {factor}x adds {span([item["doubled"] for item in pushes])} ps in simulation.')
+    title('7 Verdict')
+    holds, summary = verdict(listing, victims, options.margin)
+    pushes = [values['push'] for item in victims for values in item['networks'].values()]
+    paragraph = (f'{summary} At the worst alignment crosstalk adds {span(pushes)} ps to a stage in simulation, '
+                 f'against {span([item["router"] for item in victims])} ps from the router and '
+                 f'{span([item["static"] for item in victims])} ps from the static analysis. Every kept coupling '
+                 f'grounded at {bound} adds {span([values["bound_push"] for item in victims for values in item["networks"].values()])} '
+                 f'ps in simulation.')
     for text in textwrap.wrap(paragraph, 100):
         line(text)
 
@@ -1263,7 +1412,118 @@ def write_report(path, listing, stages, results, runner, seconds, options):
     with open(path, 'w') as handle:
         handle.write(text)
     sys.stdout.write(text)
+    summary_file = os.path.splitext(path)[0] + '.json'
+    with open(summary_file, 'w') as handle:
+        json.dump({'level': listing['level'], 'edge': edge, 'corner': listing['corner'], 'database': listing['database'],
+                   'worst': listing['worst'], 'margin': options.margin, 'holds': holds, 'verdict': summary,
+                   'report': path, 'failures': failures, 'victims': victims}, handle, indent=1)
     return summary, failures
+
+
+#------------------------------------------------------------------------------
+# Joined report of several cases
+#------------------------------------------------------------------------------
+
+def join(path, reports):
+    cases = []
+    for report in reports:
+        summary_file = os.path.splitext(report)[0] + '.json'
+        if not os.path.isfile(report) or not os.path.isfile(summary_file):
+            fail(f'no report or figures of {report}')
+        try:
+            with open(summary_file) as handle:
+                case = json.load(handle)
+            for key in ('level', 'edge', 'corner', 'worst', 'margin', 'holds', 'verdict', 'victims', 'failures'):
+                case[key]
+        except (ValueError, KeyError) as error:
+            fail(f'{summary_file}: cannot read the figures ({error})')
+        if not case['victims']:
+            fail(f'{summary_file}: the case has no figures')
+        with open(report) as handle:
+            case['text'] = handle.read()
+        cases.append(case)
+
+    lines = []
+
+    def line(text=''):
+        lines.append(text)
+
+    line('#' + '=' * 78)
+    line('# Circuit simulation of crosstalk, levels and edges joined')
+    line('#' + '=' * 78)
+    for case in cases:
+        line(f'{case["level"] + " " + case["edge"]:<20} {case["corner"]}, {case["database"]}')
+
+    ruled(lines, '1 Victims')
+    line('Length is the routed wire in um, share the coupled part of its capacitance. Lines counts the')
+    line('neighbours simulated, switching those of them that switch in this mode.')
+    line()
+    columns = '%-10s %-6s %-22s %-20s %7s %-26s %9s %6s'
+    line(columns % ('level', 'edge', 'net', 'driver cell', 'length', 'layers (um)', 'switching', 'share'))
+    for case in cases:
+        for item in case['victims']:
+            layers = ' '.join(f'{layer}:{um:.0f}' for layer, um in sorted(item['layers'], key=lambda entry: -entry[1])[:3]
+                              if um >= 0.5)
+            line(columns % (case['level'], case['edge'], item['net'], item['driver_cell'], f'{item["length"]:.1f}',
+                            layers, f'{item["switching"]}/{item["lines"]}', f'{100 * item["coupled"] / item["wire"]:.0f} %'))
+
+    ruled(lines, '2 Stage delay and push, ps')
+    line('Static is the timer with every kept coupling grounded at twice its value for setup and left out')
+    line('for hold, router the router\'s coupled timing, and the simulated figure is the worst alignment of')
+    line('neighbours switching against the victim for setup and with it for hold, against the quiet deck.')
+    line()
+    columns = '%-10s %-6s %-22s %7s %7s %7s %7s %7s  %-10s %7s %7s'
+    line(columns % ('level', 'edge', 'net', 'plain', 'static', 'push', 'router', 'push', 'network', 'sim', 'push'))
+    for case in cases:
+        for item in case['victims']:
+            timer = item['timer']
+            for index, (network, values) in enumerate(item['networks'].items()):
+                head = (case['level'], case['edge'], item['net'], f'{timer["plain"]:.1f}', f'{timer["static"]:.1f}',
+                        f'{item["static"]:+.1f}', f'{timer["coupled"]:.1f}', f'{item["router"]:+.1f}') \
+                    if index == 0 else ('', '', '', '', '', '', '', '')
+                line(columns % (*head, network, f'{values["delay"]:.1f}', f'{values["push"]:+.1f}'))
+
+    ruled(lines, '3 Verdict by level')
+    for text in textwrap.wrap(
+            f'The hold figure that the simulation supports is the level\'s worst coupled hold at FF under that '
+            f'model: the router\'s coupled figure while no simulated hold push exceeds the router\'s by more '
+            f'than {cases[0]["margin"]:g} ps, else the static figure with the couplings left out. The margin is '
+            f'that figure less the +{cases[0]["margin"]:g} ps coupled hold target. Setup rows give the router\'s '
+            f'figure, or the static one where the simulation supports it.', 100):
+        line(text)
+    line()
+    columns = '%-10s %-6s %9s %9s %9s  %-8s %9s %9s'
+    line(columns % ('level', 'edge', 'plain', 'router', 'static', 'holds', 'figure', 'margin'))
+    failures = []
+    for case in cases:
+        worst = case['worst']
+        static = case['holds'] == 'static' or (case['edge'] == 'hold' and case['holds'] == 'neither')
+        figure = worst['static'] if static else worst['coupled']
+        margin = f'{figure - case["margin"]:+.1f}' if case['edge'] == 'hold' else '-'
+        line(columns % (case['level'], case['edge'], f'{worst["plain"]:.1f}', f'{worst["coupled"]:.1f}',
+                        f'{worst["static"]:.1f}', case['holds'], f'{figure:.1f}', margin))
+    line()
+    for case in cases:
+        for text in textwrap.wrap(f'{case["level"]} {case["edge"]}: {case["verdict"]}', 100):
+            line(text)
+    failures = [f'{case["level"]} {case["edge"]} {item}' for case in cases for item in case['failures']]
+    if failures:
+        line()
+        line('The deck check failed, so the figures of these decks are not confirmed against the timer:')
+        for item in failures:
+            line(f'  {item}')
+    for case in cases:
+        lines.append('')
+        lines.append(case['text'].rstrip('\n'))
+
+    text = '\n'.join(lines) + '\n'
+    with open(path, 'w') as handle:
+        handle.write(text)
+    for case in cases:
+        print(f'COUPLING SPICE VERDICT {case["level"]} {case["edge"]}: {case["holds"]}, {case["verdict"]}')
+    print(f'COUPLING SPICE DONE: {path}, {len(cases)} cases joined')
+    if failures:
+        fail(f'the deck check failed: {", ".join(failures)}')
 
 
 #------------------------------------------------------------------------------
@@ -1272,9 +1532,10 @@ def write_report(path, listing, stages, results, runner, seconds, options):
 
 def main():
     parser = argparse.ArgumentParser(description='Simulates victim nets with their neighbours in ngspice.')
-    parser.add_argument('--listing', required=True, help='victims listing of the timing step')
-    parser.add_argument('--kit', required=True, help='the ASAP7 kit folder')
-    parser.add_argument('--work', required=True, help='folder for decks and logs')
+    parser.add_argument('--join', nargs='+', metavar='REPORT', help='join the reports of several cases')
+    parser.add_argument('--listing', help='victims listing of the timing step')
+    parser.add_argument('--kit', help='the ASAP7 kit folder')
+    parser.add_argument('--work', help='folder for decks and logs')
     parser.add_argument('--report', required=True)
     parser.add_argument('--ngspice', default='ngspice')
     parser.add_argument('--threads', type=int, default=2)
@@ -1288,7 +1549,14 @@ def main():
     parser.add_argument('--tail', type=float, default=300.0, help='simulated time after a sweep run settles, ps')
     parser.add_argument('--max-step', type=float, default=5.0, help='largest time step, ps')
     parser.add_argument('--tolerance', type=float, default=0.20, help='deck check against plain timing')
+    parser.add_argument('--margin', type=float, default=5.0, help='hold push allowed beyond the router\'s, ps')
     options = parser.parse_args()
+    if options.join:
+        join(options.report, options.join)
+        return
+    for name in ('listing', 'kit', 'work'):
+        if getattr(options, name) is None:
+            fail(f'--{name} is needed to simulate')
     options.networks = [item for item in options.networks.split(',') if item]
     for network in options.networks:
         if network not in ('ladder', 'extracted'):
@@ -1307,7 +1575,7 @@ def main():
     stages = {}
     results = {}
     for name in listing['order']:
-        stage = Stage(listing['victims'][name], listing['factor'], spef, liberty, kit, options)
+        stage = Stage(listing['victims'][name], listing, spef, liberty, kit, options)
         stages[name] = stage
         results[name] = {}
         for network in options.networks:

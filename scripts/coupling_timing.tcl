@@ -18,7 +18,9 @@ set setup_target  [setting COUPLING_SETUP_TARGET 30]
 set hold_target   [setting COUPLING_HOLD_TARGET 8]
 set net_count     [setting COUPLING_NETS 20]
 set check         [setting COUPLING_CHECK 0]
+set hold_basis    [setting COUPLING_HOLD_BASIS [expr {$::env(FLOW_LEVEL) eq "callao_ime" ? "static" : "router"}]]
 set path_count    [setting COUPLING_PATHS 10]
+set tile_clock    [setting COUPLING_TILE_CLOCK ""]
 set neighbour_count 3
 
 # Arcs that move less than this count as unmoved.
@@ -332,6 +334,241 @@ proc net_rule {net} {
 }
 
 #------------------------------------------------------------------------------
+# Tile pins against the tile's budgets
+#------------------------------------------------------------------------------
+
+# Functional budgets of the tile's ports in ps, counted from the mean clock
+# arrival of the tile's own registers, by group: ports, kind, latest, least
+# and whether the check judges them. scan_en is held low in this mode, and
+# the scan ports are only shown, since the shift mode times them.
+set tile_budgets {
+  data      {rst_n tile_id* row_* cur_* cfg_*}  input   240  20  1
+  result    {best_*}                            output  200  0   1
+  scan_in   {scan_in*}                          input   520  0   0
+  scan_out  {scan_out*}                         output  542  0   0
+}
+set tile_unbudgeted {clk scan_en}
+
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Arrival of the rising clock at a pin, midway between early and late as
+# the mean clock arrival takes it
+proc clock_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![finite $early] || ![finite $late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Time from a tile output to its capture, as the tile's output budget
+# counts it: the path's delay from the pin to the register, the register's
+# setup, and the capture clock's lead on the tile's mean. A path to a top
+# port counts the port's output delay for the setup. Uncertainty and
+# reconvergence credit are left out, as in the budget. Empty when no path
+# leaves the pin.
+proc output_figure {pin reference} {
+  set name [get_full_name $pin]
+  with_output_to_variable text {
+    report_checks -path_delay max -through $pin -format full_clock_expanded -digits 3
+  }
+  if {[regexp {No paths found} $text]} {
+    return {}
+  }
+  set number {(-?[0-9]+\.?[0-9]*)}
+  set phase launch
+  foreach entry [split $text \n] {
+    if {$phase eq "launch"} {
+      if {[regexp "^\\s*$number\\s+$number\\s+\[\\^v\]\\s+(\\S+)\\s+\\(" $entry -> delay time point] && $point eq $name} {
+        set leave $time
+      } elseif {[regexp "^\\s+$number\\s+data arrival time" $entry -> time]} {
+        set arrive $time
+        set phase capture
+      }
+    } elseif {![info exists edge]} {
+      regexp "^\\s*$number\\s+$number\\s+clock \\S+ \\((rise|fall) edge\\)" $entry -> delay edge
+    } elseif {[regexp "^\\s*$number\\s+$number\\s+\[\\^v\]\\s+(\\S+)\\s+\\(" $entry -> delay time point]} {
+      set capture $time
+    } elseif {[regexp "^\\s*$number\\s+$number\\s+(library setup time|output external delay)" $entry -> delay time]} {
+      set setup [expr {-$delay}]
+      break
+    }
+  }
+  foreach item {leave arrive edge capture setup} {
+    if {![info exists $item]} {
+      error "cannot read the $item time of the path from $name: [string range $text 0 300]"
+    }
+  }
+  expr {$arrive - $leave + $setup + $reference - ($capture - $edge)}
+}
+
+# Every pin of every tile copy against its budget at the corner's side.
+# Returns a list of {pin port group kind figure limit judged state}, the
+# state being met, over, under, tied, no arc or no capture.
+proc tile_pin_figures {side} {
+  set result {}
+  foreach tile [get_cells -filter "ref_name == $::tile_master" *] {
+    set reference [expr {[clock_arrival [get_pins [get_full_name $tile]/clk]] + $::tile_clock}]
+    foreach pin [get_pins [get_full_name $tile]/*] {
+      set port [port_of $pin]
+      if {[matches_any $port $::tile_unbudgeted]} continue
+      set group ""
+      foreach {name patterns kind latest least judged} $::tile_budgets {
+        if {[matches_any $port $patterns]} {
+          set group $name
+          break
+        }
+      }
+      if {$group eq ""} {
+        error "tile pin [get_full_name $pin] has no budget"
+      }
+      if {$kind eq "output" && $side eq "min"} continue
+      set figure {}
+      if {$kind eq "input"} {
+        if {$side eq "max"} {
+          set values [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+        } else {
+          set values [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+        }
+        set values [lmap value $values { expr {[finite $value] ? $value : [continue]} }]
+        if {[llength $values]} {
+          set figure [expr {[worst_of $side $values] - $reference}]
+        }
+      } elseif {[finite [get_property $pin arrival_max_rise]] || [finite [get_property $pin arrival_max_fall]]} {
+        set figure [output_figure $pin $reference]
+      }
+      set limit [expr {$side eq "max" ? $latest : $least}]
+      if {$figure eq ""} {
+        if {$kind eq "input"} {
+          set state [expr {[string match tile_id* $port] ? "tied" : "no arrival"}]
+        } else {
+          set state [expr {[finite [get_property $pin arrival_max_rise]] ? "no capture" : "no arc"}]
+        }
+      } elseif {$side eq "max"} {
+        set state [expr {$figure > $limit ? "over" : "met"}]
+      } else {
+        set state [expr {$figure < $limit ? "under" : "met"}]
+      }
+      lappend result [list [get_full_name $pin] $port $group $kind $figure $limit $judged $state]
+    }
+  }
+  return $result
+}
+
+# A judged pin fails when it misses its budget or, as an input, has no
+# arrival at all. Tied inputs and outputs without an arc are constants.
+proc pin_misses {figures} {
+  lmap item $figures {
+    lassign $item pin port group kind figure limit judged state
+    expr {$judged && $state in {over under {no arrival}} ? $item : [continue]}
+  }
+}
+
+#------------------------------------------------------------------------------
+# Failing ends by unit and net class
+#------------------------------------------------------------------------------
+
+# A unit is the top module instance that holds the pin, a tile port or a
+# top port, each by its name up to the bus index.
+proc unit_of {pin} {
+  if {[get_property $pin is_port]} {
+    return "port [regsub {\[.*$} [get_full_name $pin] {}]"
+  }
+  if {[is_tile_pin $pin]} {
+    return "tile [regsub {\[.*$} [port_of $pin] {}]"
+  }
+  set first [lindex [split [get_full_name [get_property $pin instance]] ./] 0]
+  expr {[string match u_* $first] ? $first : "top"}
+}
+
+proc class_of_net {net} {
+  set name [get_full_name $net]
+  if {![info exists ::net_classes($name)]} {
+    set ::net_classes($name) [lindex [net_class $net] 0]
+  }
+  return $::net_classes($name)
+}
+
+proc is_scan_pin {pin} {
+  string match scan_* [port_of $pin]
+}
+
+# The class of a failing path is that of the net whose stage coupling moves
+# most on it, or scan link where it starts or ends at a scan pin.
+proc end_class {end changes} {
+  set start [get_property $end startpoint]
+  set endpoint [get_property $end endpoint]
+  if {[is_scan_pin $start] || [is_scan_pin $endpoint]} {
+    return "scan link"
+  }
+  set most 0.0
+  set most_pin ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[dict exists $changes $name] && abs([lindex [dict get $changes $name] 0]) > abs($most)} {
+      set most [lindex [dict get $changes $name] 0]
+      set most_pin $pin
+    }
+  }
+  if {$most_pin eq ""} {
+    set most_pin $endpoint
+  }
+  set net [get_nets -quiet -of_objects $most_pin]
+  expr {$net eq "" ? "other" : [class_of_net $net]}
+}
+
+# Rows {kind unit class} -> {count worst} of failing items {kind unit
+# class figure direction}, the worst being the highest or lowest figure
+proc class_rows {items} {
+  set rows {}
+  foreach item $items {
+    lassign $item kind unit class figure direction
+    set key [list $kind $unit $class]
+    set count 1
+    set worst $figure
+    if {[dict exists $rows $key]} {
+      lassign [dict get $rows $key] count worst
+      incr count
+      if {![finite $worst] || ([finite $figure] &&
+          ($direction eq "high" ? $figure > $worst : $figure < $worst))} {
+        set worst $figure
+      }
+    }
+    dict set rows $key [list $count $worst]
+  }
+  return $rows
+}
+
+# Pins, timed pins, the worst figure and its pin, and the misses of one
+# budget group: {pins timed worst pin missed}
+proc group_summary {figures group side} {
+  set pins 0
+  set timed 0
+  set worst ""
+  set worst_pin "-"
+  set missed 0
+  foreach item $figures {
+    lassign $item pin port name kind figure limit judged state
+    if {$name ne $group} continue
+    incr pins
+    if {$state in {over under {no arrival}}} {
+      incr missed
+    }
+    if {$figure eq ""} continue
+    incr timed
+    if {$worst eq "" || ($side eq "max" ? $figure > $worst : $figure < $worst)} {
+      set worst $figure
+      set worst_pin $pin
+    }
+  }
+  list $pins $timed $worst $worst_pin $missed
+}
+
+#------------------------------------------------------------------------------
 # Run
 #------------------------------------------------------------------------------
 
@@ -470,6 +707,39 @@ if {[catch {
   }
 
   #----------------------------------------------------------------------------
+  # Failing ends and tile pins under coupling
+  #----------------------------------------------------------------------------
+
+  set failing {}
+  set end_target [dict get $targets $main]
+  foreach end [find_timing_paths -path_delay $side -slack_max $end_target -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$slack < $end_target} {
+      lappend failing [list $main [unit_of [get_property $end endpoint]] [end_class $end $changes] $slack low]
+    }
+  }
+
+  # The tile's budgets count from its own registers' mean arrival, which the
+  # tile's database gives from its clock pin.
+  set tile_level [info exists tile_master]
+  if {$tile_level} {
+    if {![finite $tile_clock]} {
+      fail "the tile's mean clock arrival is not given (COUPLING_TILE_CLOCK '$tile_clock')"
+    }
+    set pins(coupled) [tile_pin_figures $side]
+    if {![llength $pins(coupled)]} {
+      fail "no pins of $tile_master found"
+    }
+    foreach item [pin_misses $pins(coupled)] {
+      lassign $item pin port group kind figure limit
+      set pin_object [get_pins $pin]
+      set net [get_nets -quiet -of_objects $pin_object]
+      set class [expr {[is_scan_pin $pin_object] ? "scan link" : ($net eq "" ? "other" : [class_of_net $net])}]
+      lappend failing [list "$kind budget" [unit_of $pin_object] $class $figure [expr {$side eq "max" ? "high" : "low"}]]
+    }
+  }
+
+  #----------------------------------------------------------------------------
   # Back to plain timing
   #----------------------------------------------------------------------------
 
@@ -481,6 +751,9 @@ if {[catch {
   foreach path $paths {
     set endpoint [dict get $path endpoint]
     lappend plain_ends [get_property $endpoint slack_$side]
+  }
+  if {$tile_level} {
+    set pins(plain) [tile_pin_figures $side]
   }
 
   #----------------------------------------------------------------------------
@@ -624,6 +897,63 @@ if {[catch {
       [dict get $net source] [dict get $net rule] [dict get $net unnamed] $neighbour_text]
   }
 
+  if {$tile_level} {
+    set sense [dict get {max "latest arrival, or time to the capture" min "earliest arrival"} $side]
+    title "Tile pins against the tile's budgets ($sense)"
+    line "Figures are in ps from the mean clock arrival of each copy's registers: the rising clock at the"
+    line [format "copy's clock pin, midway between early and late, plus the tile's own mean of %.1f ps at %s." $tile_clock $corner]
+    line "An input gives its arrival. An output gives the delay of its worst path to the capture register,"
+    line "that register's setup and its clock's lead on the mean. Scan ports are shown, the shift mode judges them."
+    line ""
+    line [format "%-9s %-34s %-7s %7s %6s %6s %9s %9s %8s %8s  %s" group ports kind limit pins timed plain coupled "missed" judged "worst pin under coupling"]
+    foreach {group patterns kind latest least judged} $tile_budgets {
+      if {$kind eq "output" && $side eq "min"} continue
+      lassign [group_summary $pins(plain) $group $side] count timed plain_worst
+      lassign [group_summary $pins(coupled) $group $side] count timed pin_worst worst_pin pin_misses
+      line [format "%-9s %-34s %-7s %7s %6d %6d %9s %9s %8d %8s  %s" $group [join $patterns] $kind \
+        [expr {$side eq "max" ? $latest : $least}] $count $timed [ps $plain_worst] [ps $pin_worst] $pin_misses \
+        [expr {$judged ? "yes" : "no"}] $worst_pin]
+    }
+    set pin_states {}
+    foreach item $pins(coupled) {
+      dict incr pin_states [lindex $item end]
+    }
+    line ""
+    line "Pins by state under coupling: [join [lmap {state count} $pin_states { format "%s %d" $state $count }] {, }]"
+
+    set order [lsort -real -index 4 [lmap item $pins(coupled) { expr {[lindex $item 4] ne "" && [lindex $item 6] ? $item : [continue]} }]]
+    if {$side eq "max"} {
+      set order [lreverse $order]
+    }
+    foreach item $pins(plain) {
+      set plain_figure([lindex $item 0]) [lindex $item 4]
+    }
+    line ""
+    line [format "%-4s %-36s %-7s %9s %9s %7s  %s" rank pin kind coupled plain limit state]
+    set rank 0
+    foreach item [lrange $order 0 [expr {$net_count - 1}]] {
+      lassign $item pin port group kind figure limit judged state
+      line [format "%-4d %-36s %-7s %9s %9s %7s  %s" [incr rank] $pin $kind [ps $figure] [ps $plain_figure($pin)] $limit $state]
+    }
+  }
+
+  title "Failing ends by unit and net class"
+  line "Ends under the $main target of [ps [dict get $targets $main]] ps under coupling, and tile pins that miss their budget. A unit is"
+  line "the top module instance, the tile port or the top port of the end. The class is the scan link, or that of the"
+  line "net whose stage coupling moves most on the path; a tile pin takes its own net's class."
+  line ""
+  set rows [class_rows $failing]
+  if {![dict size $rows]} {
+    line "No end or tile pin fails."
+  } else {
+    line [format "%-14s %-18s %-14s %7s %9s" kind unit class count worst]
+    foreach key [lsort [dict keys $rows]] {
+      lassign $key kind unit class
+      lassign [dict get $rows $key] count row_worst
+      line [format "%-14s %-18s %-14s %7d %9s" $kind $unit $class $count [ps $row_worst]]
+    }
+  }
+
   #----------------------------------------------------------------------------
   # Summary
   #----------------------------------------------------------------------------
@@ -641,8 +971,36 @@ if {[catch {
   set top [lindex $ranked 0]
   puts [format "COUPLING %s largest change: %s (%s) %s ps" $corner [dict get $top net] [dict get $top class] [ps [dict get $top change]]]
 
-  # As a check, the corner's own side must meet its target.
+  set pin_missed 0
+  if {$tile_level} {
+    foreach {group patterns kind latest least judged} $tile_budgets {
+      if {$kind eq "output" && $side eq "min"} continue
+      lassign [group_summary $pins(plain) $group $side] count timed plain_worst
+      lassign [group_summary $pins(coupled) $group $side] count timed pin_worst worst_pin pin_misses
+      set limit [expr {$side eq "max" ? $latest : $least}]
+      set word [dict get {max latest min earliest} $side]
+      puts [format "COUPLING %s tile %s %ss: %s %s ps at %s, plain %s ps, %s %s ps, %d of %d pins %s%s" $corner $group \
+        $kind $word [ps $pin_worst] $worst_pin [ps $plain_worst] [dict get {max budget min least} $side] $limit \
+        $pin_misses $count [dict get {max over min under} $side] [expr {$judged ? "" : ", not judged"}]]
+      if {$judged} {
+        incr pin_missed $pin_misses
+      }
+    }
+  }
+  set rows [class_rows $failing]
+  dict for {key values} $rows {
+    puts [format "COUPLING %s failing %s: %s, %s, count %d, worst %s ps" $corner {*}$key [lindex $values 0] [ps [lindex $values 1]]]
+  }
+
+  # As a check, the corner's own side must meet its target, and every
+  # judged tile pin its budget.
   set missed [expr {[dict get $worst(coupled) $main all] < [dict get $targets $main]}]
+
+  # Where the circuit simulation found hold closing to the static bound
+  # rather than the router's figure (the top's input port nets), hold is
+  # judged on both.
+  set static_missed [expr {$main eq "hold" && $hold_basis eq "static" &&
+                           [dict get $worst($static(hold)) hold all] < [dict get $targets hold]}]
 
 } message]} {
   fail $message
@@ -651,6 +1009,15 @@ if {[catch {
 if {$check && $missed} {
   puts [format "COUPLING FAIL %s: coupled %s %s ps below the target of %s ps, see %s" $corner $main \
     [ps [dict get $worst(coupled) $main all]] [ps [dict get $targets $main]] $report]
+}
+if {$check && $pin_missed} {
+  puts [format "COUPLING FAIL %s: %d tile pins miss their budgets under coupling, see %s" $corner $pin_missed $report]
+}
+if {$check && $static_missed} {
+  puts [format "COUPLING FAIL %s: static hold %s ps below the target of %s ps, see %s" $corner \
+    [ps [dict get $worst($static(hold)) hold all]] [ps [dict get $targets hold]] $report]
+}
+if {$check && ($missed || $pin_missed || $static_missed)} {
   exit 1
 }
 

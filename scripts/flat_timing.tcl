@@ -13,11 +13,17 @@ set unannotated_limit [expr {[info exists ::env(FLAT_UNANNOTATED_LIMIT)] ? $::en
 set setup_floor [expr {[info exists ::env(FLAT_SETUP_FLOOR)] ? $::env(FLAT_SETUP_FLOOR) : 0}]
 set hold_floor  [expr {[info exists ::env(FLAT_HOLD_FLOOR)] ? $::env(FLAT_HOLD_FLOOR) : 0}]
 
+# With FLAT_COUPLED set, the parasitics keep their couplings and the design
+# is timed plain and then with the router's crosstalk terms, against the
+# coupled targets alone.
+set coupled [expr {[info exists ::env(FLAT_COUPLED)] && $::env(FLAT_COUPLED) ne "" && $::env(FLAT_COUPLED) != 0}]
+set verdict [expr {$coupled ? "FLAT COUPLED" : "FLAT"}]
+
 set start [clock milliseconds]
 file mkdir $out_dir
 
 proc fail {message} {
-  puts "FLAT FAIL $::corner: $message"
+  puts "$::verdict FAIL $::corner: $message"
   exit 1
 }
 
@@ -47,6 +53,13 @@ if {[info exists ::env(FLAT_PARASITICS)]} {
 } else {
   set tile_spef  $build/signoff/sad_tile/parasitics/$corner.spef
   set top_spef   $build/signoff/$top_dir/parasitics/$corner.spef
+}
+# FLAT_TILE_SPEF and FLAT_TOP_SPEF name one file each, such as the hand-off's.
+if {[info exists ::env(FLAT_TILE_SPEF)]} {
+  set tile_spef $::env(FLAT_TILE_SPEF)
+}
+if {[info exists ::env(FLAT_TOP_SPEF)]} {
+  set top_spef $::env(FLAT_TOP_SPEF)
 }
 
 foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc_file] {
@@ -92,11 +105,14 @@ puts "tile copies    $tiles"
 # Parasitics
 #------------------------------------------------------------------------------
 
-if {[catch { read_spef $top_spef } message]} {
+# Couplings are kept by pairs of nets for the crosstalk terms. Plain timing
+# counts them as grounded, as a file without them would.
+set spef_options [expr {$coupled ? "-keep_capacitive_coupling" : ""}]
+if {[catch { read_spef {*}$spef_options $top_spef } message]} {
   fail "read_spef $top_spef: $message"
 }
 foreach tile $tiles {
-  if {[catch { read_spef -path $tile $tile_spef } message]} {
+  if {[catch { read_spef {*}$spef_options -path $tile $tile_spef } message]} {
     fail "read_spef -path $tile $tile_spef: $message"
   }
 }
@@ -127,6 +143,45 @@ foreach name [lrange $unannotated 0 19] {
 }
 if {[llength $unannotated] > $unannotated_limit} {
   fail "[llength $unannotated] loaded nets have no parasitics"
+}
+
+# Each level's file must bring its couplings: the top's own nets and those
+# of every tile copy are summed apart, so that one plain file fails.
+proc coupled_share {nets} {
+  with_output_to_variable text { report_net_couplings -digits 3 $nets }
+  set wire 0.0
+  set coupled 0.0
+  set listed 0
+  foreach {match net_wire net_coupled} [regexp -all -inline -line {^Net \S+: ([0-9.]+) fF, coupled ([0-9.]+)} $text] {
+    incr listed
+    set wire    [expr {$wire + $net_wire}]
+    set coupled [expr {$coupled + $net_coupled}]
+  }
+  # Nets that the files leave out, such as unused carry outputs, read as
+  # 0 fF and were judged by the annotation above.
+  set unknown 0
+  foreach {match net_wire} [regexp -all -inline -line {^Net \S+: ([0-9.]+) fF, couplings not known} $text] {
+    if {$net_wire > 0} {
+      incr unknown
+    }
+  }
+  list $listed $unknown $wire $coupled
+}
+
+if {$coupled} {
+  if {![info exists ::env(FLOW_HOOKS)] || ![file readable $::env(FLOW_HOOKS)/coupling.tcl]} {
+    fail "FLOW_HOOKS names no folder with coupling.tcl"
+  }
+  source $::env(FLOW_HOOKS)/coupling.tcl
+  foreach part [concat top $tiles] {
+    set nets [expr {$part eq "top" ? [get_nets *] : [get_nets $part/*]}]
+    lassign [coupled_share $nets] listed unknown wire_ff coupled_ff
+    puts [format "couplings      %-8s %6d of %6d nets listed, wire %9.1f fF, coupled %8.1f fF (%.0f %%)" $part \
+      $listed [llength $nets] $wire_ff $coupled_ff [expr {$wire_ff > 0 ? 100.0 * $coupled_ff / $wire_ff : 0}]]
+    if {$listed == 0 || $unknown > 0 || $coupled_ff <= 0} {
+      fail "the parasitics of $part hold no couplings: $listed nets listed, $unknown unknown, $coupled_ff fF coupled"
+    }
+  }
 }
 
 #------------------------------------------------------------------------------
@@ -218,18 +273,89 @@ foreach clock {clk axil_clk} {
   puts [format "%-6s mean clock arrival %-8s %6.1f ps" $corner $clock [mean_clock_arrival $clock]]
 }
 
-set result {}
-foreach {side path} {setup max hold min} {
-  foreach {part options} $parts {
-    set slack [worst $path {*}$options]
-    dict set result $side $part $slack
-    puts [format "%-6s %-6s %-10s %8s ps" $corner $side $part $slack]
+proc time_parts {label} {
+  set result {}
+  foreach {side path} {setup max hold min} {
+    foreach {part options} $::parts {
+      set slack [worst $path {*}$options]
+      dict set result $side $part $slack
+      if {$label eq ""} {
+        puts [format "%-6s %-6s %-10s %8s ps" $::corner $side $part $slack]
+      }
+    }
+    report_checks -path_delay $path -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 > $::out_dir/$::corner[string map {" " _} $label]_$side.rpt
   }
-  report_checks -path_delay $path -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $out_dir/${corner}_$side.rpt
+  return $result
 }
 
-puts "FLAT $corner timed in [elapsed]"
+if {!$coupled} {
+  set result [time_parts ""]
+  puts "FLAT $corner timed in [elapsed]"
+}
+
+#------------------------------------------------------------------------------
+# Coupled timing
+#------------------------------------------------------------------------------
+
+# Control is the coupled state with its crosstalk terms off, which must time
+# as plain. The coupled targets are judged, the plain floors are check-flat's.
+if {$coupled} {
+  set coupled_setup_target [expr {[info exists ::env(FLAT_COUPLED_SETUP_TARGET)] ? $::env(FLAT_COUPLED_SETUP_TARGET) : 0}]
+  set coupled_hold_target  [expr {[info exists ::env(FLAT_COUPLED_HOLD_TARGET)] ? $::env(FLAT_COUPLED_HOLD_TARGET) : 5}]
+  if {[catch {
+    set states(plain)   [coupling_terms plain]
+    set times(plain)    [time_parts " plain"]
+    set states(control) [coupling_terms control]
+    set times(control)  [time_parts " control"]
+    set states(coupled) [coupling_terms coupled]
+    set times(coupled)  [time_parts " coupled"]
+    coupling_terms plain
+  } message]} {
+    fail "coupled timing: $message"
+  }
+  puts [format "timer coupled  aim {%s}, parts {%s}" [dict get $states(coupled) aim] [dict get $states(coupled) parts]]
+
+  set moved 0
+  puts [format "%-6s %-6s %-10s %8s %8s %8s %8s" $corner side part plain control coupled change]
+  foreach side {setup hold} {
+    foreach {part options} $parts {
+      set plain   [dict get $times(plain) $side $part]
+      set control [dict get $times(control) $side $part]
+      set after   [dict get $times(coupled) $side $part]
+      if {"none" in [list $plain $control $after]} {
+        fail "no $side path in part $part: plain $plain, control $control, coupled $after"
+      }
+      puts [format "%-6s %-6s %-10s %8.1f %8.1f %8.1f %8.1f ps" $corner $side $part $plain $control $after [expr {$after - $plain}]]
+      if {abs($control - $plain) > 0.05} {
+        fail "the timer without crosstalk terms moved $side of $part from $plain to $control ps"
+      }
+      if {abs($after - $plain) > 0.05} {
+        incr moved
+      }
+    }
+  }
+  if {!$moved} {
+    fail "the crosstalk terms moved no worst slack"
+  }
+  puts "FLAT COUPLED $corner timed in [elapsed]"
+
+  set setup [dict get $times(coupled) setup all]
+  set hold  [dict get $times(coupled) hold all]
+  set side [dict get {SS setup FF hold} $corner]
+  puts "FIGURE flat_coupled_${side}_slack_ps [set $side]"
+  if {$setup < 0 || $hold < 0} {
+    fail "negative coupled slack, setup $setup ps, hold $hold ps"
+  }
+  if {$corner eq "SS" && $setup < $coupled_setup_target} {
+    fail "coupled setup $setup ps, below the target of $coupled_setup_target ps"
+  }
+  if {$corner eq "FF" && $hold < $coupled_hold_target} {
+    fail "coupled hold $hold ps, below the target of $coupled_hold_target ps"
+  }
+  puts "FLAT COUPLED PASS $corner: setup $setup ps, hold $hold ps"
+  exit 0
+}
 
 #------------------------------------------------------------------------------
 # Verdict

@@ -97,3 +97,65 @@ check-spares: $(foreach level,$(SPARES_LEVELS),check-spares-$(level))
 .PHONY: check-spares
 checks: check-spares
 check-faults: $(foreach level,$(SPARES_LEVELS),check-spares-$(level)-fault check-spares-$(level)-used)
+
+#------------------------------------------------------------------------------
+# Clock of a used spare flop
+#------------------------------------------------------------------------------
+
+# Each spare flop of the tile is joined in memory to its nearest ungated
+# leaf and to its region's nearest gated leaf, and timed at SS and FF, one
+# corner a session. The routed tree takes the sign-off run's parasitics of
+# each corner in SPARE_CLOCK_SIGNOFF.
+SPARE_CLOCK_DB      ?= $(BUILD)/sad_tile/final/final.odb
+SPARE_CLOCK_SIGNOFF ?= $(BUILD)/signoff/sad_tile
+SPARE_CLOCK_DATA    ?= $(CHECKS)/spare_clock
+SPARE_CLOCK_THREADS ?= 4
+SPARE_CLOCK_REPORT  := $(REPORT_DIR)/sad_tile_spare_clock.txt
+
+# $(call spare_clock_session,CORNER,SPEF,SDC,OUT_DIR)
+spare_clock_session = FLOW_LEVEL=sad_tile FLOW_IN=$(dir $(SPARE_CLOCK_DB)) FLOW_OUT=$(4)/ FLOW_HOOKS=tools/hooks \
+                      THREADS=$(SPARE_CLOCK_THREADS) SPARE_CLOCK_CORNER=$(1) SPARE_CLOCK_DB=$(SPARE_CLOCK_DB) \
+                      SPARE_CLOCK_SPEF=$(2) SPARE_CLOCK_SDC=$(3) \
+                      $(PNR) -threads $(SPARE_CLOCK_THREADS) -no_init -no_splash -exit scripts/spare_clock.tcl
+
+spare_clock_table = tclsh scripts/spare_clock_table.tcl sad_tile $(1)/sad_tile_spare_clock_SS.tsv \
+                    $(1)/sad_tile_spare_clock_FF.tsv $(2)
+
+# Both corners run even when one fails, and the table is written only from
+# two finished sessions.
+report-spare-clock:
+	@mkdir -p $(SPARE_CLOCK_DATA) $(REPORT_DIR)
+	@rm -f $(SPARE_CLOCK_REPORT) $(SPARE_CLOCK_DATA)/sad_tile_spare_clock_*.tsv
+	@status=0; \
+	 for corner in SS FF; do \
+	   log=$(SPARE_CLOCK_DATA)/sad_tile_$$corner.log; \
+	   $(call spare_clock_session,$$corner,$(SPARE_CLOCK_SIGNOFF)/parasitics/$$corner.spef,constraints/sad_tile_func.sdc,$(SPARE_CLOCK_DATA)) \
+	     > $$log 2>&1 || status=1; \
+	   grep -E '^SPARE CLOCK' $$log; \
+	   if ! grep -qE '^SPARE CLOCK (PASS|FAIL)' $$log; then tail -5 $$log; echo "SPARE CLOCK FAIL sad_tile $$corner: no verdict, see $$log"; status=1; fi; \
+	 done; \
+	 if [ $$status -ne 0 ]; then echo "SPARE CLOCK FAIL sad_tile: a corner failed, no table written"; exit 1; fi; \
+	 $(call spare_clock_table,$(SPARE_CLOCK_DATA),$(SPARE_CLOCK_REPORT)) > $(SPARE_CLOCK_DATA)/table.log 2>&1; status=$$?; \
+	 grep -E '^SPARE CLOCK (PASS|FAIL)' $(SPARE_CLOCK_DATA)/table.log || { tail -5 $(SPARE_CLOCK_DATA)/table.log; status=1; }; \
+	 exit $$status
+
+# A copy of the tile's constraints without its clock, parasitics that are
+# not there, and data whose SS session stopped before its end line
+SPARE_CLOCK_FAULT := $(CHECKS)/spare_clock_fault
+
+report-spare-clock-fault:
+	@rm -rf $(SPARE_CLOCK_FAULT)
+	$(call plant,constraints/sad_tile_func.sdc,$(SPARE_CLOCK_FAULT)/sad_tile_func.sdc,s/^create_clock .*$$//)
+	$(call expect_failure,$(call spare_clock_session,SS,$(SPARE_CLOCK_SIGNOFF)/parasitics/SS.spef,$(SPARE_CLOCK_FAULT)/sad_tile_func.sdc,$(SPARE_CLOCK_FAULT)/clock),$(SPARE_CLOCK_FAULT)/clock.log,SPARE CLOCK FAIL sad_tile SS)
+	$(call expect_failure,$(call spare_clock_session,FF,$(SPARE_CLOCK_FAULT)/absent.spef,constraints/sad_tile_func.sdc,$(SPARE_CLOCK_FAULT)/absent),$(SPARE_CLOCK_FAULT)/absent.log,SPARE CLOCK FAIL sad_tile FF: cannot read)
+	@mkdir -p $(SPARE_CLOCK_FAULT)/table
+	@for corner in SS FF; do \
+	   { printf '%s\t%s\n' level sad_tile corner $$corner arrival planted routed_parasitics planted regions sad; \
+	     printf 'region\tsad\t1\t1\t200.0\t200.0\n'; \
+	     printf 'flop\tsad\tspare_sad_01_flop0\tungated\tplanted\tplanted/Y\t0\t0\t1\t1\t1\t210.0\t0\t0\t0\n'; \
+	     if [ $$corner = FF ]; then printf 'end\t1\n'; fi; } > $(SPARE_CLOCK_FAULT)/table/sad_tile_spare_clock_$$corner.tsv; \
+	 done
+	$(call expect_failure,$(call spare_clock_table,$(SPARE_CLOCK_FAULT)/table,$(SPARE_CLOCK_FAULT)/table/report.txt),$(SPARE_CLOCK_FAULT)/table.log,has no end line)
+
+.PHONY: report-spare-clock report-spare-clock-fault
+check-faults: report-spare-clock-fault
