@@ -71,8 +71,7 @@ set_output_delay {*}$spine -min 0   $data_outputs
 # 833 - 25 - 417 - 100 = 291 ps, an output delay of 542 ps.
 set scan_ports [get_ports {scan_en scan_in*}]
 set_input_delay {*}$spine -max 520 $scan_ports
-set_input_delay {*}$spine -min 0   [get_ports scan_en]
-set_input_delay {*}$spine -min 20  [get_ports scan_in*]
+set_input_delay {*}$spine -min 0   $scan_ports
 set_output_delay {*}$spine -max 542 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0   [get_ports scan_out*]
 

@@ -51,8 +51,7 @@ set_input_delay {*}$spine -min 20   $data_inputs
 
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$spine -max 1500 $scan_inputs
-set_input_delay {*}$spine -min 0    [get_ports scan_en]
-set_input_delay {*}$spine -min 20   [get_ports scan_in*]
+set_input_delay {*}$spine -min 0    $scan_inputs
 
 set_output_delay {*}$spine -max 1500 [get_ports {best_* scan_out*}]
 set_output_delay {*}$spine -min 0    [get_ports {best_* scan_out*}]

@@ -501,3 +501,15 @@ M9. A chip wire must not cross the engine below M8, and a chip wire on M8 or M9
 over the engine is a neighbour of the top's M7 wires that neither level's
 extraction holds. Coupling between the top's wires and a tile's wires below them is
 also in neither level's extraction, and was not measured.
+
+The top routes over the tiles on M7 alone, 3,437 um of it in run 17, besides the
+short M3 and M5 stubs into the tiles' pins at their edges. Those M7 wires run over
+the tiles' M6 and M5 and are coupled to them in neither level's extraction. Beside
+the tiles, the spine's wires on M4 to M6 run along the tiles' edges and into their
+pins, and the tile's extraction holds none of them.
+
+The engine's own closure under coupling has these limits (specification, section
+18.6): the tiles' port budgets are missed at the top even in plain timing, and flat
+timing with both levels' couplings fails on scan links in the functional mode. A
+chip-level crosstalk analysis should therefore read both levels' SPEF flat rather
+than time the top through the tile's views.

@@ -675,7 +675,7 @@ Ports                                                   Max,      Min,      Max,
 ======================================================  ========  ========  =========  =========  ============
 ``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps    20 ps     1.5 ns     20 ps      input delay
 ``best_``                                               200 ps    0 ps      1.5 ns     0 ps       output delay
-``scan_in``                                             520 ps    20 ps     1.5 ns     20 ps      input delay
+``scan_in``                                             520 ps    0 ps      1.5 ns     0 ps       input delay
 ``scan_en``                                             held 0    held 0    1.5 ns     0 ps       input delay
 ``scan_out``                                            542 ps    0 ps      1.5 ns     0 ps       output delay
 ======================================================  ========  ========  =========  =========  ============
@@ -696,14 +696,8 @@ budgets, and the top times the tiles through their timing views.
 
 The least delays are the real ones in both modes. The data inputs come from the same
 spine registers in the shift mode as in ``func``, so they keep 20 ps there. Run 06's
-flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_en``
-comes from the top's pin through buffers alone and takes 0 ps. ``scan_in`` takes
-20 ps from release 1.4 on: the top's hold timing through the tile's views holds it,
-since a view's hold requirement at the pin carries the tile's own 20 ps, and the
-top's port buffer and repeaters give it at every tile. With 0 ps the tile padded
-each chain's first flop with up to three BUFx4 (130 ps at SS), which the top's
-scan-in paths, 180 um of spine behind a half-period budget, could not afford
-under coupling (section 18.3).
+flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_in``
+and ``scan_en`` come from the top's pins through buffers alone and take 0 ps.
 ``scan_en`` is held at 0 in the functional sign-off and timed in the shift mode
 (section 7.3). Up to run 06 the shift mode and the layout flow gave the data inputs
 0 ps, which cost hold buffers that the real delays do not need (section 4.4).
@@ -1779,13 +1773,64 @@ was used again.
 * Layout may size the scan flops (SDFHx1 to SDFHx4). A flop of the next size is one
   site wider, a buffer four.
 * The top's port buffers are BUFx4 in RVT (``BUFx4_ASAP7_75t_R``), since repairs leave
-  them as placed. SLVT port buffers were tried and dropped, since they unbalanced the
-  clock tree's port registers by 46.5 ps.
+  them as placed. SLVT port buffers were tried and dropped, since they took the
+  ``axil_clk`` registers 46.5 ps from ``clk``'s, outside the 41.6 ps window.
 * The top's setup repair prices 1 % of the period at 10 % of area and closes the ends
-  within reach when the worst stays missed. The tile's gives slack past its margin
-  back for area.
-* The top's detailed route starts from a coupled setup of -70 ps at global route or
-  better, since coupled setup read 20 to 40 ps worse there than after extraction.
+  within reach when the worst stays missed. The top's detailed route starts from a
+  coupled setup of -70 ps at global route or better.
+* Hold repair pads only the ends that miss its margin. Left to itself it also padded
+  the ends that met the margin, and in run 16 most of the 1,018 tile and 1,716 top
+  hold cells stood at ends with 15 to 95 ps of hold to spare once routed. The tile's
+  hold repair may take the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which give
+  about twice a buffer's delay for the area, and its setup margin is 0 ps, since the
+  coupled timer keeps its own reserve for the wires to come.
+* A routed recovery stage (``eco``, between routing and finishing) works on the
+  extracted wires of each level, round by round, with the changed nets routed again:
+
+  #. Hold buffers whose ends keep both hold floors (plain and coupled) without them
+     are taken out, chosen end by end within the end's slack.
+  #. In the tile, whose area has a band, cells with coupled setup slack to spare are
+     made smaller.
+  #. SLVT cells off the clock tree go back to LVT where both setup floors allow,
+     since the swap keeps the footprint and the routes.
+  #. At the top, the ends whose hold at FF with the couplings left out is under
+     6 ps get a buffer ahead of their pin (section 18.7).
+  #. Ends under a floor get a routed repair in the timer state that they miss.
+
+  The floors are the sign-off targets and the coupled targets with 1 to 2 ps for the
+  reroutes: 32 and 2 ps of setup and 9 and 6 ps of hold at the top, 22 and 2 ps of
+  setup and 6 and 6 ps of hold in the tile (plain, coupled). Run 16's router figures
+  read within 1.4 ps (top) and 3.9 ps (tile) of the sign-off's.
+* The top's clock tree stage repairs without moving cells, since in run 16 such a
+  move took one cell 217 um from the spares that its place was given. The top's
+  spares also get a site 40 to 64 um from each end of the spine, for the port
+  repeaters that routing adds there. The tile's spare cover bins cells to 0.5 um.
+
+Tried and not kept:
+
+* Double width and spacing on the detailed route of the top's scan-in nets: coupled
+  setup from -23.1 to -24.6 ps. Most of their coupling is to crossing wires on the
+  layers above and below.
+* A least input delay of 20 ps at the tile's ``scan_in``, as its data inputs have.
+  With 0 ps the tile pads each chain's first flop with up to three BUFx4 (130 ps at
+  SS), which the top's scan-in paths, 180 um of spine behind a half-period budget,
+  cannot afford under coupling. The change took the top's coupled setup at SS to
+  +3.9 ps, but the tile's locked limits hold ``scan_in``'s least input delay in the
+  functional mode at 0 ps, and the sign-off's ``sdc`` check failed on it, so it was
+  taken back (run 17).
+* A repeater beside the tile's scan-in pin: -23.1 to -42.9 ps. The router adds about
+  20 ps at a tile's input pin under coupling whatever the wire, so the repeater only
+  added its own delay.
+* Double spacing on the tile's 1,400 fan-out nets (``u_store`` rows and
+  ``row_wgt_copy``) on a detailed route: wire grew 19 % with more layer changes, the
+  coupled share rose from 78 to 82 %, and coupled setup fell from +17.8 to -15.1 ps.
+  Every bit of those buses launches on the same edge, so spacing leaves the crossing
+  and second-track neighbours within the timing window. This is the likely reason
+  that spacing made the 1.2 top worse.
+* A threshold-voltage order in the top's repairs (sizing and buffering within each
+  cell's flavour first): global-route setup fell from -61.2 to -71.7 ps coupled, so
+  the order is kept by the recovery stage instead.
+* Repairs without cell moves in the top's route stage: -87.5 ps at global route.
 
 18.4 Coupling check
 -------------------
@@ -1798,54 +1843,85 @@ are in ``make checks``, and the tile's runs in CI. The sign-off's fault
 ``coupling_slowest_flavour`` swaps every cell of the final database to RVT, and the
 check fails on it.
 
+At the top the check also judges hold at FF on the static bound (couplings left
+out), which section 18.7 found to hold on input port nets, and gives every tile pin
+against its budget of section 10.6, counted from the mean clock arrival of the
+tile's own registers: data inputs at SS against 240 ps and at FF against 20 ps, and
+results against 200 ps. Scan pins are listed but not judged, since the shift mode
+times them. A table gives the failing ends and pins by unit and net class.
+
+``make check-flat-coupled`` times the top and its eight tile copies flat at SS and
+FF, each level's coupled parasitics read by instance, in the plain, control and
+coupled states, and fails under 0.0 ps of setup or +5.0 ps of hold, on a copy
+without couplings, and on any net without parasitics.
+
 18.5 Results
 ------------
 
-The figures of release 1.4's layout (run 16) are listed below against release 1.3
-(run 14). Coupled figures come from the coupling check on the same layout, hold
-buffers from ``make report-cells`` on run 16's power.
+The figures of release 1.4's layout (run 17) are listed below against release 1.3
+(run 14) and run 16. Coupled figures come from the coupling check, hold cells from
+``make report-cells``.
 
-=====================================  ==================  ==================  ==================
-Figure                                 Release 1.3         Release 1.4         Target
-=====================================  ==================  ==================  ==================
-Coupled setup SS, tile                 -62.3 ps            +27.5 ps            at least 0.0 ps
-Coupled hold FF, tile                  +2.6 ps             +5.8 ps             at least +5.0 ps
-Coupled setup SS, top                  -160.3 ps           -20.1 ps            at least 0.0 ps
-Coupled hold FF, top                   +10.3 ps            +11.9 ps            at least +5.0 ps
-Tile setup SS, hold FF                 +33.1, +7.7 ps      +62.6, +7.3 ps      +20.0, +5.0 ps
-Top setup SS, hold FF                  +34.6, +11.9 ps     +30.4, +12.3 ps     +30.0, +8.0 ps
-Tile utilization, routed               63.16 %             64.25 %             62.00 to 63.48 %
-Tile power, TT                         15.9 mW             16.8 mW             at most 17.0 mW
-Top logic power, TT                    17.4 mW             18.7 mW             at most 19.4 mW
-Top placed cells, own                  23,189              24,686              at most 27,000
-Hold buffers of the top                737                 1,716               at most 1,160
-SLVT share of the top                  7.6 %               26.4 %              at most 25 %
-axil_clk less clk, SS, FF              +29.0, +29.3 ps     +37.3, +29.6 ps     0 to +41.6 ps
-=====================================  ==================  ==================  ==================
+RESULTS_TABLE
 
-Coupled setup at the top misses on four ends, each a scan-in port into a tile's
-scan pin (``scan_in[30]`` to ``u_tile2/scan_in[6]`` is the worst). The port's
-budget is half the period in the functional mode, and the last of four repeaters
-drives 48 um of M6 into the tile's pin, where coupling adds 20 ps to the wire. A
-plain repair after the coupled ones holds the top's plain setup over the
-sign-off's 30 ps target, which the coupled repairs alone left at +29.3 ps.
+18.6 Open
+---------
 
-The tile grew from 63.16 to 64.25 % of its core, over the band. Against release
-1.3 it holds about 290 more setup buffers, 360 more hold buffers and larger scan
-flops (+12.5 um2). Five attempts at that cause ended at 64.2 %: slack past the
-margin given back for area, area priced twice as high in setup repair, setup
-repair by sizing alone, a hold margin of 4 ps and a setup margin of 0. The coupled
-hold at FF needs the hold buffers, and the repairs' own padding of ends that meet
-hold narrowly under coupling adds to them.
-
-18.6 Unchecked
---------------
-
-* Glitch noise, which no tool here reports.
-* The tile pins under the top's coupled timing, and flat timing with each level's
-  coupled parasitics (review X1).
-* The circuit simulation at FF of the worst hold victims with neighbours switching
-  the same way, and at SS on the 1.4 levels (review X4). The top's static hold
-  with the couplings left out is -6.2 ps at FF.
+* Tile-pin budgets. The budgets of section 10.6 are missed in plain timing too, as
+  the first measure of them shows: tile data inputs arrive up to 372.5 ps after the
+  tile's mean clock (581.9 ps coupled) against 240 ps, and results leave up to
+  513.8 ps (569.9 ps) against 200 ps. A feeder flop clocked 44 ps after the mean
+  with 159 ps of clock to output into 147 ps of repeaters makes the input figure,
+  where section 10.6 reckons 45 and 150 ps. Flat timing passes in plain timing
+  because the tile's own paths from those pins are short. A split that both levels
+  keep needs new budgets for the tile and its sign-off against them.
+* Coupled flat timing fails on scan links alone: -37.3 ps of setup at SS from tile
+  ``u_store`` flops to ``scan_out`` ports, and +1.1 ps of hold at FF from ``scan_in``
+  into tile 0's first flop. The tile's views are plain, so the push on a tile's
+  part of a path is not in the top's coupled timing (review X1).
+* Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
+  glitch on a port net (``blk_data[28]``) that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither
   level's extraction holds.
+
+18.7 Circuit simulation
+-----------------------
+
+``make report-coupling-spice`` simulates two victims of each level and edge with
+the kit's models: hold at FF with the neighbours switching the same way as the
+victim, setup at SS with them switching the other way. The push is the stage delay
+less its plain figure (the quiet deck's for the simulation). Static is plain timing
+with every coupling grounded at twice its value (setup) or left out (hold). The
+figures below are from run 16's layouts.
+
+===========  ====================  ================  ==========  ==========  ==========
+Level, edge  Victim                Wire              Static      Router      Simulated
+===========  ====================  ================  ==========  ==========  ==========
+Tile, setup  ``_04829_``           4.6 um, M2/M3     +0.0 ps     +16.0 ps    +6.4 ps
+Tile, setup  ``port_net3238``      29.6 um, M6       +5.4 ps     +13.5 ps    +10.2 ps
+Tile, hold   ``net2720``           74.2 um, M4-M6    -4.9 ps     -12.0 ps    -9.4 ps
+Tile, hold   ``_05141_``           32.8 um, M5       -0.9 ps     -3.0 ps     -2.3 ps
+Top, setup   ``net46555``          76.3 um, M2-M6    +16.2 ps    +66.0 ps    +22.5 ps
+Top, setup   ``blk_data[28]``      97.5 um, M5       +84.5 ps    +42.1 ps    glitch
+Top, hold    ``_05167_``           16.6 um, M2/M3    -0.9 ps     -1.9 ps     -1.8 ps
+Top, hold    ``s_axil_wdata[1]``   102.5 um, M5/M7   -33.1 ps    0.0 ps      -38.8 ps
+===========  ====================  ================  ==========  ==========  ==========
+
+In the tile the router's push bounds the simulated one on both edges, so the tile's
+hold closes to the router's figure. At the top the router leaves the early edge of
+an input port net unmoved, where the simulation took 38.8 ps off it, within 2.2 ps of
+its own deck with the couplings left out. The top's hold therefore closes to the
+static figure as well (section 18.3), which was -6.2 ps in run 16. On
+``blk_data[28]`` the neighbours switch 400 to 480 ps after the victim has settled and
+pull the BUFx2-driven net back across half the supply, which is a glitch and no stage
+delay. The quiet decks of the top's hold victims read 28 to 40 % slower than the
+timer, beyond the report's 20 % deck check, so that case of the report fails; the
+hold verdict rests on a push far larger than that error.
+
+18.8 Unchecked
+--------------
+
+* The simulation covers two victims of each level and edge, with every neighbour
+  aligned at one offset and no timing windows.
+* The spare clock costs of section 17.6 rest on a placement estimate of the new
+  wire.
