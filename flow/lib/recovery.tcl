@@ -71,7 +71,7 @@ proc recover_hold_buffers {report floors guard rounds rules top_layer} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins {}
     foreach inst [$block getInsts] {
-      if {[regexp {^(hold|coupling_hold|static_hold)\d+$} [$inst getName]]} {
+      if {[regexp {^(hold|coupling_hold|static_hold|port_hold)\d+$} [$inst getName]]} {
         lappend pins [$inst getName]/Y
       }
     }
@@ -222,5 +222,38 @@ proc cure_static_hold {report rules floor buffer rounds top_layer spef} {
   file delete $spef
   extract_with_couplings $rules
   read_constraints_on_tree $::flow_sdc
+  return $added
+}
+
+#------------------------------------------------------------------------------
+# Hold at the input ports
+#------------------------------------------------------------------------------
+
+# Flat timing counts the ports from the mean clock arrival of every
+# register, the tiles' with the top's, which comes earlier than the top's
+# own mean, so paths from input ports get a floor of their own in plain
+# timing. Returns the buffers added.
+proc cure_port_hold {report rules floor buffer rounds top_layer} {
+  set added 0
+  for {set round 1} {1} {incr round} {
+    coupling_terms plain
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -from [all_inputs -no_clocks] -slack_max $floor \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} continue
+      lappend pins [get_full_name $end]
+    }
+    report_line $report [format "port hold      round %d: %d ends from input ports under %.1f ps at the fast corner" \
+      $round [llength $pins] $floor]
+    if {![llength $pins] || $round > $rounds} break
+    begin_edits
+    foreach pin $pins {
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
+      incr added
+    }
+    route_edits $rules $top_layer
+    read_constraints_on_tree $::flow_sdc
+  }
   return $added
 }

@@ -326,3 +326,9 @@ set hold_cells         {}
 # coupled target of 5 ps and 1 ps for the reroutes.
 set eco_static_hold    6
 set eco_static_buffer  BUFx4_ASAP7_75t_R
+
+# Paths from input ports, whose flat timing counts them from the mean clock
+# of every register, tiles' too, 12.5 ps earlier at FF than the top's own
+# (blk_data[3], run 17): the flat target of 5 ps, that difference and 2 ps
+# for the reroutes.
+set eco_port_hold      20

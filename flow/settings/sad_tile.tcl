@@ -223,3 +223,4 @@ set eco_area_guard     3
 # so its coupled timing holds and the static bound is only reported.
 set eco_static_hold    {}
 set eco_static_buffer  {}
+set eco_port_hold      {}

@@ -82,6 +82,11 @@ if {$eco_static_hold ne ""} {
   report_line $report "static hold    $added buffers"
 }
 
+if {$eco_port_hold ne ""} {
+  set added [cure_port_hold $report $rcx_rules $eco_port_hold $eco_static_buffer $eco_rounds $top_layer]
+  report_line $report "port hold      $added buffers"
+}
+
 #------------------------------------------------------------------------------
 # Last ends
 #------------------------------------------------------------------------------
