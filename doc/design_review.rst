@@ -392,9 +392,9 @@ are listed below (new in 1.4), each with what covers it so far.
        timing is run with each level's coupled parasitics.
      - The tile-pin figures and the failing-end table of
        ``make check-coupling-callao_ime`` and ``make check-flat-coupled``, with their
-       planted faults (specification, section 18.4). Coupled flat timing passes. The
-       tile pins miss their budgets even in plain timing, which is open (section
-       18.6).
+       planted faults (specification, section 18.4). Both fail on the 1.4 layout:
+       the tile pins miss their budgets even in plain timing, and coupled flat
+       timing misses on scan links and inside the tiles. Open (section 18.6).
    * - X2
      - Under the router's aim, set at placement, the top's port buffers (402 in 1.3)
        would not be made, and port delays would grow with a missed period.

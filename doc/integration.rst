@@ -502,7 +502,7 @@ over the engine is a neighbour of the top's M7 wires that neither level's
 extraction holds. Coupling between the top's wires and a tile's wires below them is
 also in neither level's extraction, and was not measured.
 
-The top routes over the tiles on M7 alone, 3,437 um of it in run 17, besides the
+The top routes over the tiles on M7 alone, 3,251 um of it in run 18, besides the
 short M3 and M5 stubs into the tiles' pins at their edges. Those M7 wires run over
 the tiles' M6 and M5 and are coupled to them in neither level's extraction. Beside
 the tiles, the spine's wires on M4 to M6 run along the tiles' edges and into their

@@ -1794,7 +1794,11 @@ was used again.
   #. SLVT cells off the clock tree go back to LVT where both setup floors allow,
      since the swap keeps the footprint and the routes.
   #. At the top, the ends whose hold at FF with the couplings left out is under
-     6 ps get a buffer ahead of their pin (section 18.7).
+     6 ps get a buffer ahead of their pin (section 18.7), and so do the ends of
+     paths from input ports under 20 ps of plain hold. Flat timing counts the
+     ports from the mean clock arrival of every register, the tiles' among them,
+     12.5 ps earlier at FF than the top's own mean (run 17), so the port floor is
+     the flat target of 5 ps, that difference and 2 ps for the reroutes.
   #. Ends under a floor get a routed repair in the timer state that they miss.
 
   The floors are the sign-off targets and the coupled targets with 1 to 2 ps for the
@@ -1858,27 +1862,60 @@ without couplings, and on any net without parasitics.
 18.5 Results
 ------------
 
-The figures of release 1.4's layout (run 17) are listed below against release 1.3
+The figures of release 1.4's layout (run 18) are listed below against release 1.3
 (run 14) and run 16. Coupled figures come from the coupling check, hold cells from
-``make report-cells``.
+the final netlists by the class rules of ``make report-cells``.
 
-RESULTS_TABLE
+================================  =================  =================  =================  ===================
+Figure                            Release 1.3        Run 16             Run 18             Target
+================================  =================  =================  =================  ===================
+Coupled setup SS, tile            -62.3 ps           +27.5 ps           +12.2 ps           at least 0.0 ps
+Coupled hold FF, tile             +2.6 ps            +5.8 ps            +6.2 ps            at least +5.0 ps
+Coupled setup SS, top             -160.3 ps          -20.1 ps           -8.9 ps            at least 0.0 ps
+Coupled hold FF, top              +10.3 ps           +11.9 ps           +6.3 ps            at least +5.0 ps
+Static hold FF, top               -9.3 ps            -6.2 ps            +6.4 ps            at least +5.0 ps
+Tile setup SS, hold FF            +33.1, +7.7 ps     +62.6, +7.3 ps     +42.9, +7.1 ps     +20.0, +5.0 ps
+Top setup SS, hold FF             +34.6, +11.9 ps    +30.4, +12.3 ps    +44.9, +9.0 ps     +30.0, +8.0 ps
+Flat setup SS, hold FF            +33.0, +7.8 ps     +42.5, +7.3 ps     +42.9, +7.1 ps     +10.0, +5.0 ps
+Coupled flat setup SS, hold FF    not run            -16.7, +5.1 ps     -48.4, -3.8 ps     0.0, +5.0 ps
+Tile utilization, routed          63.16 %            64.25 %            63.04 %            62.00 to 63.48 %
+Tile power, TT                    15.9 mW            16.8 mW            16.0 mW            at most 17.0 mW
+Top logic power, TT               17.4 mW            18.7 mW            18.3 mW            at most 19.4 mW
+Top placed cells, own             23,189             24,686             23,118             at most 27,000
+Hold cells, tile / top            718 / 737          1,018 / 1,716      543 / 641          top at most 1,160
+SLVT share, tile / top            10.0 / 7.6 %       14.9 / 26.4 %      8.7 / 8.4 %        at most 25 %
+axil_clk less clk, SS, FF         +29.0, +29.3 ps    +37.3, +29.6 ps    +33.2, +33.4 ps    0 to +41.6 ps
+================================  =================  =================  =================  ===================
+
+The tile's area by class (count and um2, final netlists) shows where the recovery
+took the growth of run 16 back: hold cells 718 (59.9 um2) in release 1.3, 1,018
+(86.4 um2) in run 16 and 543 (38.2) in run 18; setup cells 1,554 (116.5), 1,897
+(144.2) and 1,843 (121.8); clock tree 581 (103.3), 614 (118.7) and 561 (105.7). At the top the
+SLVT cells of run 16 were logic (3,491), setup buffers (2,421) and flops (472),
+nearly all taken at the clock tree stage's coupled repair; the recovery returned
+4,437 of them to LVT. Run 18's top hold cells end at ``u_block_intake``, ``u_ref_intake``
+and ``u_config`` for the most part, the port and crossing paths.
 
 18.6 Open
 ---------
 
 * Tile-pin budgets. The budgets of section 10.6 are missed in plain timing too, as
-  the first measure of them shows: tile data inputs arrive up to 372.5 ps after the
-  tile's mean clock (581.9 ps coupled) against 240 ps, and results leave up to
-  513.8 ps (569.9 ps) against 200 ps. A feeder flop clocked 44 ps after the mean
+  the first measure of them shows: tile data inputs arrive up to 379.5 ps after the
+  tile's mean clock (603.9 ps coupled) against 240 ps, and results leave up to
+  508.1 ps (574.3 ps) against 200 ps (run 18). A feeder flop clocked 44 ps after the mean
   with 159 ps of clock to output into 147 ps of repeaters makes the input figure,
   where section 10.6 reckons 45 and 150 ps. Flat timing passes in plain timing
   because the tile's own paths from those pins are short. A split that both levels
   keep needs new budgets for the tile and its sign-off against them.
-* Coupled flat timing fails on scan links alone: -37.3 ps of setup at SS from tile
-  ``u_store`` flops to ``scan_out`` ports, and +1.1 ps of hold at FF from ``scan_in``
-  into tile 0's first flop. The tile's views are plain, so the push on a tile's
-  part of a path is not in the top's coupled timing (review X1).
+* Coupled flat timing fails: -48.4 ps of setup at SS from tile ``u_store`` flops to
+  ``scan_out`` ports, -19.5 ps inside the tiles (+12.2 ps in the tile's own coupled
+  timing), and -3.8 ps of hold at FF from ``scan_in`` ports into the top's own chain
+  flops (run 18). The tile's views are plain, so the push on a tile's part of a path
+  is not in the top's coupled timing (review X1), and flat timing counts the ports
+  from the mean of every register, 12.5 ps ahead of the top's own. Why the tile's
+  own paths lose more under coupling flat than alone was not found.
+* Coupled setup at the top misses by 8.9 ps on three scan-in ends and by 0.1 ps on
+  one ``u_merge`` end (run 18).
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
   glitch on a port net (``blk_data[28]``) that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither

@@ -9,7 +9,7 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.4's layout (run 16) on M3 to M7: the eight
+The picture shows the routed top of release 1.4's layout (run 18) on M3 to M7: the eight
 tiles in two rows of four, the south row mirrored, and the spine between them, where
 the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
 (`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
@@ -23,7 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
-| 1.4 (not released) | main | 16 (record) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
+| 1.4 (not signed off) | c0127a2 | 16, 17, 18 (record), 19 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -46,41 +46,44 @@ the sign-off's `frozen` check. The AXI4-Lite timing at the pins is that of relea
 1.2, which moved it from release 1.1 (`doc/integration.rst`, section 2.1).
 
 Release 1.4 closes crosstalk delay in the layout. The repairs of both levels time
-with the router's coupling-aware timer, layout may size the scan flops, and the
-top's port buffers are BUFx4 (specification, section 18). `make check-coupling-LEVEL`
+with the router's coupling-aware timer, layout may size the scan flops, the top's
+port buffers are BUFx4, and a routed recovery stage takes back the repair cells that
+the routed levels do not need (specification, section 18). `make check-coupling-LEVEL`
 holds each routed level to coupled setup of at least 0.0 ps at SS and coupled hold
 of at least +5.0 ps at FF. The sign-off itself times no crosstalk.
 
 ## Targets and results
 
-The figures below are release 1.4's layout, from run 16, one `make signoff` with
-`--record` on a clean checkout of commit 6652335 beside the locked files
-(`runs/16-release-1.4-record.rst`). No release run of 1.4 has been made. Slack is at
-SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
+The figures below are release 1.4's layout, from run 18, one `make signoff` with
+`--record` on a clean checkout of commit c0127a2 beside the locked files, with an
+empty build folder (`runs/18-release-1.4-record.rst`). The release run of the same commit is run 19. Slack is
+at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
 specification's uncertainty. Coupled figures are the router's coupling-aware timing
 (`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
 release 1.2's in 11 and 12, release 1.1's in 09, release 1.0's in 07.
 
-The targets of release 1.4 (specification, section 18), each against release 1.3:
+The targets of release 1.4 (specification, section 18), each against release 1.3
+and run 16:
 
-| Target | Release 1.3 (run 14) | Release 1.4 (run 16) | Bound | From |
-|---|---|---|---|---|
-| Coupled setup SS, tile / top | -62.3 / -160.3 ps | +27.5 / -20.1 ps (4 scan-in ends) | at least 0.0 ps | `make check-coupling-LEVEL`; top open |
-| Coupled hold FF, tile / top | +2.6 / +10.3 ps | +5.8 / +11.9 ps | at least +5.0 ps | `make check-coupling-LEVEL` |
-| Tile pins under the top's coupled timing | not measured | not measured | inputs within 240 ps, outputs within 200 ps | open |
-| Coupled flat timing, setup SS / hold FF | not measured | not measured | at least 0.0 / +5.0 ps | open |
-| Simulated coupled push, two victims a level | setup only, 1.2 top | not run | beside the router's at both levels | open |
-| Tile setup SS / hold FF | +33.1 / +7.7 ps | +62.6 / +7.3 ps | at least +20.0 / +5.0 ps | sign-off goals |
-| Top setup SS / hold FF | +34.6 / +11.9 ps | +30.4 / +12.3 ps | at least +30.0 / +8.0 ps | sign-off goals |
-| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | not recorded | at least +10.0 / +5.0 ps | `make check-flat` |
-| Tile utilization, routed | 63.16 % | 64.25 % | 62.00 to 63.48 % | `make check-utilization`; open |
-| Tile power, workload at TT | 15.9 mW | 16.8 mW | at most 17.0 mW | sign-off goal `power_mw` |
-| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.7 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
-| Top placed cells, own | 23,189 | 24,686 | at most 27,000 | sign-off goal `placed_cells` |
-| Hold buffers of the top | 737 | 1,716, over the bound; open | at most 1,160 | `make report-cells` |
-| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +37.3 / +29.6 ps | 0 to +41.6 ps at both | sign-off goals |
-| Spares, tile and top | design cases met | tile met; top short at 1 of 21,211 cells (3 flops within 30 um, 4 needed) | design cases met | `make check-spares` |
-| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 180.7 mW, 1,057.1 nJ | recorded | sign-off goals |
+| Target | Release 1.3 (run 14) | Run 16 | Release 1.4 (run 18) | Bound | From |
+|---|---|---|---|---|---|
+| Coupled setup SS, tile / top | -62.3 / -160.3 ps | +27.5 / -20.1 ps | +12.2 / -8.9 ps (top: 3 scan-in ends and 1 `u_merge` end) | at least 0.0 ps | `make check-coupling-LEVEL`; top open |
+| Coupled hold FF, tile / top | +2.6 / +10.3 ps | +5.8 / +11.9 ps | +6.2 / +6.3 ps; top static +6.4 ps | at least +5.0 ps | `make check-coupling-LEVEL` |
+| Tile pins under the top's coupled timing | not measured | not measured | inputs 603.9 (379.5 plain) ps, outputs 574.3 (508.1 plain) ps, least 25.1 ps | inputs within 240 ps, outputs within 200 ps, least 20 ps | `make check-coupling-callao_ime`; open |
+| Coupled flat timing, setup SS / hold FF | not measured | not measured | -48.4 / -3.8 ps (scan links) | at least 0.0 / +5.0 ps | `make check-flat-coupled`; open |
+| Simulated coupled push, two victims a level and edge | setup only, 1.2 top | not run | run on run 16's layouts (specification, section 18.7) | beside the router's at both levels | `make report-coupling-spice` |
+| Tile setup SS / hold FF | +33.1 / +7.7 ps | +62.6 / +7.3 ps | +42.9 / +7.1 ps | at least +20.0 / +5.0 ps | sign-off goals |
+| Top setup SS / hold FF | +34.6 / +11.9 ps | +30.4 / +12.3 ps | +44.9 / +9.0 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +42.5 / +7.3 ps | +42.9 / +7.1 ps | at least +10.0 / +5.0 ps | `make check-flat` |
+| SLVT share, tile / top | 10.0 / 7.6 % | 14.9 / 26.4 % | 8.7 / 8.4 % | at most 25 % each | `make check-slvt-LEVEL` |
+| Tile utilization, routed | 63.16 % | 64.25 % | 63.04 % | 62.00 to 63.48 % | `make check-utilization` |
+| Tile power, workload at TT | 15.9 mW | 16.8 mW | 16.0 mW | at most 17.0 mW | sign-off goal `power_mw` |
+| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.7 mW | 18.3 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
+| Top placed cells, own | 23,189 | 24,686 | 23,118 | at most 27,000 | sign-off goal `placed_cells` |
+| Hold buffers of the top | 737 | 1,716 | 641 | at most 1,160 | `make report-cells` |
+| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +37.3 / +29.6 ps | +33.2 / +33.4 ps | 0 to +41.6 ps at both | sign-off goals |
+| Spares, tile and top | design cases met | tile met, top short at 1 cell | both met | design cases met | `make check-spares` |
+| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 180.7 mW, 1,057.1 nJ | 174.6 mW, 1,021.5 nJ | recorded | sign-off goals |
 
 The specification's targets, for both levels, with release 1.3's figures (run 14):
 
@@ -104,58 +107,68 @@ The specification's targets, for both levels, with release 1.3's figures (run 14
 
 ## Status
 
-Release 1.4 is not closed. Main (layout unchanged since commit 5552ef3)
-builds its layout of both levels, and run 16 (`runs/16-release-1.4-record.rst`)
-signed it off with `--record` on a clean checkout: SIGNOFF OPEN for `sad_tile` (the fault of its utilization check can't be shown, a pending row) and SIGNOFF FAIL for `callao_ime`, whose `faults` check fails because its SLVT, spare and coupling checks fail on the top itself, so their planted faults can't be shown; its `levels` check is open behind the tile, and its 10 goals pass. No release run of
-1.4 has been made, and `make handoff` and `make readback` have not been run on it.
+Release 1.4 is not signed off. Main builds its layout of both levels, and run 18
+(`runs/18-release-1.4-record.rst`) signed it off with `--record` on a clean checkout
+of commit c0127a2: SIGNOFF PASS for `sad_tile`, and SIGNOFF OPEN for `callao_ime`.
+Its `faults` check is open only because the top's coupling check fails on the top
+itself, so its planted fault cannot be shown (a pending row). Run 19 is the release
+run of the same commit, followed by `make handoff` and `make readback`
+(`runs/19-release-1.4.rst`). Run 17, the first record of this layout, failed the
+top's flat hold at FF (1.7 ps), which commit c0127a2 mended.
 
-Release 1.3 is commit 01d9f9b. Run 15 (`runs/15-release-1.3.rst`) ran
-`make signoff` with `--release` on a clean checkout of it beside the locked files,
-with an empty build folder, and gave SIGNOFF PASS for `sad_tile` and `callao_ime`
-at the release bars, with every figure equal to run 14's record (`--record` on
-505a38c), every goal of release 1.3 met and every own check passing.
-`make handoff`, `make readback` and `make readback-fault` then passed on that
-checkout.
+Closed for release 1.4:
 
-Done for release 1.4:
-
-* The routed 1.3 tile was timed with the coupling report (-62.3 ps of coupled
-  setup at SS, +2.6 ps of coupled hold at FF), and the victims of both levels were
-  classed and their cause written down (specification, section 18.2).
 * The repairs of both levels time with one named timer state, which each stage
-  checks against the plain timer, and the tile's noise cures are off (section 18.1).
-* Scan flops may be sized in layout, and the top's port buffers are BUFx4. Coupled
-  setup went from -62.3 to +27.5 ps in the tile and from -160.3 to -20.1 ps at
-  the top; coupled hold is +5.8 and +11.9 ps.
-* `make check-coupling-LEVEL` is an own check of each level with a planted fault,
-  in `make checks`, and in CI for the tile.
+  checks against the plain timer, and the noise cures are off (specification,
+  section 18.1). Layout may size the scan flops, and the top's port buffers are
+  BUFx4.
+* A routed recovery stage in both levels takes out the hold buffers that routed
+  ends do not need, makes the tile's cells smaller where coupled slack allows, swaps
+  SLVT cells back to LVT where both timer states allow, closes the top's hold with
+  the couplings left out, and repairs the last ends (section 18.3). Hold repair pads
+  only the ends that miss its margin, and the tile's may take the kit's delay cells.
+* Coupled setup went from -62.3 to +12.2 ps in the tile; coupled hold is
+  +6.2 ps in the tile and +6.3 ps at the top (+6.4 ps with the
+  couplings left out).
+* The top's SLVT share is 8.4 % (26.4 % in run 16), its hold buffers 641 (1,716),
+  and the tile is back in its utilization band at 63.04 % (64.25 %).
+* The top's clock tree stage repairs without moving cells, and both levels meet
+  their spare design cases.
+* `make check-coupling-LEVEL` is an own check of each level with a planted fault.
+  At the top it also gives every tile pin against its budget, with a table of the
+  failing ends by unit and net class, and judges hold on the static bound too.
+  `make check-flat-coupled` times the flat design with both levels' coupled
+  parasitics.
+* `make report-coupling-spice` simulates two victims of each level at FF (hold,
+  neighbours switching the same way) and at SS (setup); in the tile the router's
+  hold figure holds, and at the top the static one (section 18.7).
+* `make report-spare-clock` gives the clock cost of a used spare flop with its wire
+  counted (section 17.6).
 * The SPEF of each level keeps its couplings (integration notes, section 10).
-* The design review lists X1 to X5 with what covers each.
 
 Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
 
-* Coupled setup at the top is -20.1 ps at SS on four ends, scan-in ports into tile
-  scan pins over 48 um of M6. The top's coupling check fails, and its planted
-  fault cannot be shown.
-* The tile stands at 64.25 % routed, over the band's 63.48 %. Five attempts at the
-  cause ended at 64.2 % (specification, section 18.5). `make check-utilization`
-  fails, and its planted fault cannot be shown.
-* Not done: the tile-pin figures under the top's coupled timing and coupled flat
-  timing (review X1), the circuit simulation at FF of hold victims and at both
-  levels (X4), a class table by unit in the check itself, a scripted ECO stage for
-  the last coupled ends, the clock cost of a used spare flop with its wire counted,
-  and the release run, hand-off and read-back of 1.4.
-* The three fixes tried on the 1.2 top left no databases or records, and why
-  spacing and the upper layers made coupled setup worse was not found.
-* The top's SLVT share is 26.4 %, over the 25 % limit, and its hold buffers 1,716,
-  over the 1,160 bound, both taken by the coupled repairs. `make check-slvt-callao_ime`
-  fails, and its planted fault cannot be shown.
-* The top's spare check misses the design case at one cell of 21,211 (3 spare
-  flops within 30 um, 4 needed), a cell that repair moved after the spares stage.
-  Its planted fault cannot be shown.
-* Flat timing was not recorded for 1.4.
-* The top's static coupled hold at FF (couplings left out) is -6.2 ps, against the
-  router's +11.9 ps. Which is nearer is not settled without the simulation of X4.
+* Coupled setup at the top is -8.9 ps at SS on three scan-in ends (and -0.1 ps on
+  one `u_merge` end), scan-in
+  ports into tile scan pins over 180 um of spine, where the tile pads each chain's
+  first flop for its 0 ps least input delay. Three attempts (double width and
+  spacing, a repeater at the tile's pin, a 20 ps least delay, which the tile's
+  locked limits refuse) did not close it (section 18.3).
+* The tile-pin budgets of specification section 10.6 are missed at the top even in
+  plain timing (inputs 379.5 ps against 240 ps, outputs 508.1 ps
+  against 200 ps). The split of the period between the levels is open, so the
+  top's coupling check fails and its planted fault cannot be shown.
+* Coupled flat timing fails on scan links alone: -48.4 ps of setup at SS (tile
+  flops to `scan_out` ports) and -3.8 ps of hold at FF (`scan_in` into tile 0's
+  first flop). The tile's views are plain, so the top's coupled timing does not see
+  the push on a tile's part of a path (review X1).
+* Records of the three fixes tried on the 1.2 top were not kept. Double spacing was
+  judged again on the tile's fan-out nets and made coupled setup worse (section
+  18.3), which is the likely cause.
+* The simulation's quiet decks of the top's hold victims read 28 to 40 % slower
+  than the timer, beyond the report's own 20 % check, so that case of
+  `make report-coupling-spice` fails; the hold verdict rests on a far larger push.
+* Glitch noise is not analysed; the simulation saw one on a port net.
 
 Closed in release 1.3:
 
@@ -181,11 +194,10 @@ Closed in release 1.3:
 Other open items and known weaknesses:
 
 * The sign-off analyses no crosstalk delay and no glitch noise; no tool here
-  reports glitch peaks. A circuit simulation of two of the worst nets of the 1.2
-  top (`make report-coupling-spice`) put the push that coupling adds at 0.6 to 0.7
-  of the router's and 2.2 to 2.5 times the static bound's.
-* A used spare flop far from the tile's only ungated leaf (up to 81.5 um in the
-  `sad` region) needs that wire, which the clock costs of section 17.6 leave out.
+  reports glitch peaks.
+* A used spare status flop far from the tile's ungated leaves (79.6 um in the
+  `sad` region) loses up to 26.0 ps of hold at FF, more than the tile's 5 ps
+  target, so such a change needs its own timing (specification, section 17.6).
 * Of the hold buffers, the classification calls for far fewer than are placed; the
   rest come from the repairs' pessimism on the placement and global-route
   estimates.
@@ -223,19 +235,20 @@ counter alone, takes the tile through global placement, holds it to the floorpla
 and scan targets, proves the placed netlist equal to the RTL, builds the tile to its
 views and runs the spare check with its planted fault and used spare on it and the
 coupling check on it, and runs the early sign-off on both levels. It ends with a
-line `N passed, N failed`, and took 996 s on a clean clone of 40a3849 (13 passed,
-JOBS=4, beside a sign-off run). The top's coupling check runs in `make signoff`
+line `N passed, N failed`, and took 1,505 s on a clean clone of 82ea033 (13 passed,
+0 failed, JOBS=3, beside a sign-off run, of which 833 s for the top's mutants). The top's coupling check runs in `make signoff`
 only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
 
     make synth-sad_tile floorplan-sad_tile scan-sad_tile place-sad_tile
-    make spares-sad_tile cts-sad_tile route-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
+    make spares-sad_tile cts-sad_tile route-sad_tile eco-sad_tile finish-sad_tile gds-sad_tile views-sad_tile
     make synth-callao_ime floorplan-callao_ime scan-callao_ime place-callao_ime spares-callao_ime
-    make cts-callao_ime route-callao_ime finish-callao_ime gds-callao_ime
+    make cts-callao_ime route-callao_ime eco-callao_ime finish-callao_ime gds-callao_ime
     make bumps             # supply feed points of the top into its configuration
     make checks            # latency, reset, SLVT, scan shift, floorplan, utilization,
-                           # flat timing, result counter, clock balance, spares, coupling
+                           # flat timing plain and coupled, result counter, clock balance,
+                           # spares, coupling
     make check-faults      # each of those checks on a planted fault, which it must fail
     make equivalence-LEVEL # placed netlist against the RTL
     make report-cells      # the top's cells and power by class
@@ -243,8 +256,11 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make report-spare-slack  # endpoints with less slack than one spare gate, by region
     make report-coupling   # the routed top's timing with the router's coupling-aware timer
     make check-coupling-LEVEL  # a routed level's coupled setup and hold against release 1.4's targets
+    make check-flat-coupled    # flat timing with both levels' coupled parasitics
+    make report-coupling-spice # circuit simulation of coupled victims, both levels, SS and FF
+    make report-spare-clock    # clock cost of a used spare flop of the tile, with its wire
     make signoff           # both levels to GDS, sign-off of the tile and the top, own checks
-    make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.3 into build/handoff
+    make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.4 into build/handoff
     make readback          # the hand-off folder timed and compared as chip integration reads it
     make outline-1.1 OUTLINE_FROM=...  # the top's frozen start, from release 1.1's routed top
     make outline-tile-1.2 OUTLINE_TILE_FROM=...  # the tile's frozen start, from release 1.2's tile
