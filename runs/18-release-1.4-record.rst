@@ -99,6 +99,28 @@ The worst coupled flat setup path runs from ``u_tile1/u_store.g_row[5].stored[8]
 to ``scan_out[17]``, and the worst coupled flat hold path from ``scan_in[103]`` to
 ``u_merge.context_mvx[0][5]``.
 
+Hand-off
+========
+
+``make handoff``, ``make readback`` and ``make readback-fault`` ran on the same
+checkout after the sign-off. The hand-off holds 31 files of release 1.4, the SPEF of
+each level with its couplings. The read-back of the hand-off gave::
+
+    READBACK sad_tile   func  setup slow        40.3 ps  sign-off     42.9 ps  difference   -2.6 ps
+    READBACK sad_tile   func  hold  fast         7.4 ps  sign-off      7.1 ps  difference   +0.3 ps
+    READBACK callao_ime func  setup slow        46.2 ps  sign-off     44.9 ps  difference   +1.3 ps
+    READBACK callao_ime func  hold  fast         9.3 ps  sign-off      9.0 ps  difference   +0.3 ps
+    LAYOUT PASS sad_tile
+    LAYOUT PASS callao_ime
+
+and ``make readback-fault`` saw its planted faults fail (``FAULT SEEN``).
+
+A release run was started on the same commit and stopped after the tile's sign-off
+failed its ``record`` check: that commit's ``runs/signoff.csv`` still held run 16's
+record, against which the tile's setup (+42.9 against +62.6 ps) and power (16.0
+against 16.8 mW) moved more than the allowed share. Run 18's record is committed
+after it (d5038c5), and no release run of 1.4 has been made.
+
 Unchecked and open
 ==================
 

@@ -23,7 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
-| 1.4 (not signed off) | c0127a2 | 16, 17, 18 (record), 19 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
+| 1.4 (not signed off, not released) | c0127a2 | 16, 17, 18 (record) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -56,7 +56,7 @@ of at least +5.0 ps at FF. The sign-off itself times no crosstalk.
 
 The figures below are release 1.4's layout, from run 18, one `make signoff` with
 `--record` on a clean checkout of commit c0127a2 beside the locked files, with an
-empty build folder (`runs/18-release-1.4-record.rst`). The release run of the same commit is run 19. Slack is
+empty build folder (`runs/18-release-1.4-record.rst`). No release run of 1.4 has been made. Slack is
 at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
 specification's uncertainty. Coupled figures are the router's coupling-aware timing
 (`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
@@ -111,10 +111,13 @@ Release 1.4 is not signed off. Main builds its layout of both levels, and run 18
 (`runs/18-release-1.4-record.rst`) signed it off with `--record` on a clean checkout
 of commit c0127a2: SIGNOFF PASS for `sad_tile`, and SIGNOFF OPEN for `callao_ime`.
 Its `faults` check is open only because the top's coupling check fails on the top
-itself, so its planted fault cannot be shown (a pending row). Run 19 is the release
-run of the same commit, followed by `make handoff` and `make readback`
-(`runs/19-release-1.4.rst`). Run 17, the first record of this layout, failed the
-top's flat hold at FF (1.7 ps), which commit c0127a2 mended.
+itself, so its planted fault cannot be shown (a pending row). `make handoff`,
+`make readback` and `make readback-fault` then passed on that checkout. Run 17, the
+first record of this layout, failed the top's flat hold at FF (1.7 ps), which commit
+c0127a2 mended. No release run has been made: a start on commit c0127a2 was stopped,
+since that commit's `runs/signoff.csv` still held run 16's record, against which the
+tile's setup and power moved too far; commit d5038c5 carries run 18's record, and
+the release run is to be made from it or later.
 
 Closed for release 1.4:
 
@@ -141,7 +144,8 @@ Closed for release 1.4:
   parasitics.
 * `make report-coupling-spice` simulates two victims of each level at FF (hold,
   neighbours switching the same way) and at SS (setup); in the tile the router's
-  hold figure holds, and at the top the static one (section 18.7).
+  hold figure holds, and at the top the static one (section 18.7, on run 16's
+  layouts; not run again on run 18's).
 * `make report-spare-clock` gives the clock cost of a used spare flop with its wire
   counted (section 17.6).
 * The SPEF of each level keeps its couplings (integration notes, section 10).
@@ -149,8 +153,7 @@ Closed for release 1.4:
 Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
 
 * Coupled setup at the top is -8.9 ps at SS on three scan-in ends (and -0.1 ps on
-  one `u_merge` end), scan-in
-  ports into tile scan pins over 180 um of spine, where the tile pads each chain's
+  one `u_merge` end), scan-in ports into tile scan pins over 180 um of spine, where the tile pads each chain's
   first flop for its 0 ps least input delay. Three attempts (double width and
   spacing, a repeater at the tile's pin, a 20 ps least delay, which the tile's
   locked limits refuse) did not close it (section 18.3).
@@ -158,10 +161,12 @@ Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
   plain timing (inputs 379.5 ps against 240 ps, outputs 508.1 ps
   against 200 ps). The split of the period between the levels is open, so the
   top's coupling check fails and its planted fault cannot be shown.
-* Coupled flat timing fails on scan links alone: -48.4 ps of setup at SS (tile
-  flops to `scan_out` ports) and -3.8 ps of hold at FF (`scan_in` into tile 0's
-  first flop). The tile's views are plain, so the top's coupled timing does not see
-  the push on a tile's part of a path (review X1).
+* Coupled flat timing fails: -48.4 ps of setup at SS (tile flops to `scan_out`
+  ports, and -19.5 ps inside the tiles, against +12.2 ps in the tile's own coupled
+  timing) and -3.8 ps of hold at FF (`scan_in` ports into the top's chain flops).
+  The tile's views are plain, so the top's coupled timing does not see the push on
+  a tile's part of a path (review X1). The plain flat timing passes (+42.9 /
+  +7.1 ps).
 * Records of the three fixes tried on the 1.2 top were not kept. Double spacing was
   judged again on the tile's fan-out nets and made coupled setup worse (section
   18.3), which is the likely cause.
@@ -198,12 +203,13 @@ Other open items and known weaknesses:
 * A used spare status flop far from the tile's ungated leaves (79.6 um in the
   `sad` region) loses up to 26.0 ps of hold at FF, more than the tile's 5 ps
   target, so such a change needs its own timing (specification, section 17.6).
-* Of the hold buffers, the classification calls for far fewer than are placed; the
-  rest come from the repairs' pessimism on the placement and global-route
-  estimates.
-* The largest class left at the top is the timing-driven placement's buffers
-  (4,553 cells, 3.9 mW), none of which a placement or driver change was found to
-  remove.
+* The top's hold buffers (641 in run 18) end mostly at the port and clock-crossing
+  registers of `u_block_intake`, `u_ref_intake` and `u_config`.
+* The largest class left at the top is setup repair's buffers (4,602 cells in run
+  18), none of which a placement or driver change was found to remove.
+* The routed recovery stage works round by round on estimates of each cell's share
+  of a path, and a round's later repairs can take some of its gains back; its
+  report gives each round's counts.
 * `fakeram_256x64` has a typical timing view only, which stands in at every
   corner with a 10 % derate, so every path through an SRAM and the SRAM power
   (4 mW each, also in the IR drop) are estimates.
