@@ -119,7 +119,7 @@ A release run was started on the same commit and stopped after the tile's sign-o
 failed its ``record`` check: that commit's ``runs/signoff.csv`` still held run 16's
 record, against which the tile's setup (+42.9 against +62.6 ps) and power (16.0
 against 16.8 mW) moved more than the allowed share. Run 18's record is committed
-after it (d5038c5), and no release run of 1.4 has been made.
+after it (d5038c5), and run 19 is the release run made from a later commit.
 
 Unchecked and open
 ==================

@@ -23,7 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
-| 1.4 (not signed off, not released) | c0127a2 | 16, 17, 18 (record) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
+| 1.4 (not signed off) | c0127a2 (fafcc85 with run 18's record) | 16, 17, 18 (record), 19 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -56,7 +56,7 @@ of at least +5.0 ps at FF. The sign-off itself times no crosstalk.
 
 The figures below are release 1.4's layout, from run 18, one `make signoff` with
 `--record` on a clean checkout of commit c0127a2 beside the locked files, with an
-empty build folder (`runs/18-release-1.4-record.rst`). No release run of 1.4 has been made. Slack is
+empty build folder (`runs/18-release-1.4-record.rst`). Run 19 is the release run of the same layout. Slack is
 at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
 specification's uncertainty. Coupled figures are the router's coupling-aware timing
 (`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
@@ -114,10 +114,12 @@ Its `faults` check is open only because the top's coupling check fails on the to
 itself, so its planted fault cannot be shown (a pending row). `make handoff`,
 `make readback` and `make readback-fault` then passed on that checkout. Run 17, the
 first record of this layout, failed the top's flat hold at FF (1.7 ps), which commit
-c0127a2 mended. No release run has been made: a start on commit c0127a2 was stopped,
-since that commit's `runs/signoff.csv` still held run 16's record, against which the
-tile's setup and power moved too far; commit d5038c5 carries run 18's record, and
-the release run is to be made from it or later.
+c0127a2 mended. Run 19 (`runs/19-release-1.4.rst`), `make signoff` with `--release` on a clean
+checkout of fafcc85, gave SIGNOFF PASS for `sad_tile` and SIGNOFF FAIL for
+`callao_ime`, whose `faults` check fails on the same item, since a release takes no
+pending row; its `record` check found every figure equal to run 18's. A first
+release start on c0127a2 was stopped, since that commit's `runs/signoff.csv` still
+held run 16's record.
 
 Closed for release 1.4:
 
