@@ -37,6 +37,12 @@ EQUIV_INPUTS    := tools/eqcheck.sh tools/eqcheck.yaml.in
 run_equivalence  = THREADS=$(THREADS) EQ_WALL_S=$(EQ_WALL_S) tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
 #------------------------------------------------------------------------------
+# Scan-in independence: $(call run_scan_in,LEVEL,NETLIST,WORK_DIR)
+#------------------------------------------------------------------------------
+
+run_scan_in = tools/scan_in.sh $(1) $(2) $(3)
+
+#------------------------------------------------------------------------------
 # Four-state simulation: $(call run_four_state,FILE_LIST,TOP,SEED)
 #------------------------------------------------------------------------------
 
