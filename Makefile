@@ -209,6 +209,7 @@ picture-spares: $(BUILD)/sad_tile/final/final.odb flow/picture.py
 #------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/scan_in.mk
 include scripts/reports.mk
 include scripts/spares.mk
 include scripts/coupling.mk

@@ -115,6 +115,14 @@ set_input_delay  {*}$config -min 0            [get_ports $config_test_inputs]
 set_output_delay {*}$config -max $half_config [get_ports $config_test_outputs]
 set_output_delay {*}$config -min 0            [get_ports $config_test_outputs]
 
+# With scan_en low no flop takes scan_in, and scan_out is sampled only while
+# shifting, so both links have the shift mode's setup requirement. Their hold
+# stays timed here, so that layout keeps padding the chain heads. make
+# check-scan-in proves the first claim for the top's own flops and the tiles'
+# scan_en pins; interface specification section 2 states the second.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 #------------------------------------------------------------------------------
 # Layout flow only
 #------------------------------------------------------------------------------

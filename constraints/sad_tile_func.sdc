@@ -75,6 +75,14 @@ set_input_delay {*}$spine -min 0   $scan_ports
 set_output_delay {*}$spine -max 542 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0   [get_ports scan_out*]
 
+# With scan_en low no flop takes scan_in, and scan_out is sampled only while
+# shifting, so both links have the shift mode's setup requirement. Their hold
+# stays timed here, so that layout keeps padding the chain heads. make
+# check-scan-in proves the first claim; interface specification section 6
+# states the second.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
+
 #------------------------------------------------------------------------------
 # Layout flow only
 #------------------------------------------------------------------------------

@@ -86,6 +86,10 @@ top's chains on ``clk`` and index 107 is its chain on ``axil_clk``. A chain hold
 most 500 flops, or 250 on ``axil_clk``. The first synthesis set these counts, from
 5,325 top flops on ``clk`` and 70 on ``axil_clk``.
 
+While ``scan_en`` is low, ``scan_out`` carries no defined value, and no register
+takes ``scan_in``. ``scan_out`` must be sampled only while shifting, and both scan
+links are timed in the shift mode alone (specification, section 7.3).
+
 
 3 Streams
 =========
@@ -397,6 +401,9 @@ holds the least {cost, ref, dx} of the pass's 32 costs, with the cost formed as 
 section 3.4 and mvd_y = ``cfg_mvd_y0`` + 4 * dy. At most one tile raises
 ``best_valid`` in any cycle. No input value can form a cost of 2^16, so
 ``best_cost[19:16]`` are always zero (specification, section 6.2).
+
+As at the top, ``scan_out`` has no defined value while ``scan_en`` is low, and the
+tile's scan links are timed in the shift mode alone.
 
 
 7 Resets

@@ -443,6 +443,30 @@ analysis at sign-off. While the layout is built, the functional constraints time
 repair builds its buffer tree for the shift mode and not for the functional clock.
 In run 07 the shift mode gave ``scan_en`` +2,417.6 ps of setup slack.
 
+With ``scan_en`` low no register of either level takes a value from ``scan_in``, and
+``scan_out`` is sampled only while shifting (interface specification, sections 2 and
+6). The functional constraints of both levels therefore make setup false on paths
+from the ``scan_in`` ports and to the ``scan_out`` ports, so that these links are
+held to the shift mode's 5 ns. Their hold stays timed in ``func`` and repaired in
+layout, since hold at FF does not depend on the period and the chain heads keep the
+padding that their 0 ps least delay needs.
+
+``make check-scan-in`` proves the first claim on the routed netlist of each level
+with the equivalence checker. The netlist is compared with a copy of itself in which
+every read of ``scan_in`` is tied to 0, with ``scan_en`` held at 0 in both and the
+registers paired from an arbitrary common state. The compare points are the next
+state of every register and every output other than ``scan_out``. Agreement for
+every value of ``scan_in`` is independence, so no copy tied to 1 is needed. In the
+tile the proof covers every register. At the top the tiles and SRAMs are boxes,
+compared at their input pins, and the tiles' ``scan_in`` pins are cut points that
+the tile's proof covers. In the tied copy each tile's ``scan_en`` pin is joined
+straight to the ``scan_en`` port, so the top's proof also shows that every tile
+``scan_en`` pin, driven through the top's buffer tree, is low whenever ``scan_en``
+is low. An undecided proof or a time-out fails the check. Its planted fault ties SE
+high on the first flop of a chain, and the proof then fails at that flop. A fault
+further down a chain would not show, because such a flop takes SI from its
+neighbour.
+
 
 8 Latency
 =========

@@ -342,10 +342,10 @@ check-utilization-fault:
 #------------------------------------------------------------------------------
 
 checks: check-latency check-xreset $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-scan-$(level) check-$(level)) \
-        check-utilization check-flat check-flat-coupled check-result-count check-clock-balance
+        check-utilization check-flat check-flat-coupled check-result-count check-clock-balance check-scan-in
 
 check-faults: check-latency-fault check-xreset-fault check-flat-fault check-flat-coupled-fault check-utilization-fault check-result-count-fault \
-              check-clock-balance-fault \
+              check-clock-balance-fault check-scan-in-fault \
               $(foreach level,$(CHECK_LEVELS),check-slvt-$(level)-fault check-scan-$(level)-fault check-$(level)-fault)
 
 .PHONY: checks check-faults check-latency check-latency-fault check-xreset check-xreset-fault \

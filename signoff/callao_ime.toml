@@ -1194,3 +1194,10 @@ build   = "make --no-print-directory check-coupling-callao_ime-plant"
 command = "make --no-print-directory check-coupling-callao_ime"
 says    = "COUPLING FAIL SS: coupled setup"
 needs   = ["build/callao_ime/final/final.odb"]
+
+[[fault]]
+name    = "scan_in_head_enabled"
+build   = "python3 scripts/scan_in_proof.py plant build/callao_ime/final/final.v build/callao_ime/final/final.v"
+command = "make --no-print-directory check-scan-in-callao_ime"
+says    = "SCAN-IN FAIL"
+needs   = ["build/callao_ime/final/final.v", "build/sad_tile/views/sad_tile_slow.lib"]

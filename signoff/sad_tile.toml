@@ -190,3 +190,10 @@ build   = "make --no-print-directory check-coupling-sad_tile-plant"
 command = "make --no-print-directory check-coupling-sad_tile"
 says    = "COUPLING FAIL SS: coupled setup"
 needs   = ["build/sad_tile/final/final.odb"]
+
+[[fault]]
+name    = "scan_in_head_enabled"
+build   = "python3 scripts/scan_in_proof.py plant build/sad_tile/final/final.v build/sad_tile/final/final.v"
+command = "make --no-print-directory check-scan-in-sad_tile"
+says    = "SCAN-IN FAIL"
+needs   = ["build/sad_tile/final/final.v"]
