@@ -21,6 +21,7 @@ set check         [setting COUPLING_CHECK 0]
 set hold_basis    [setting COUPLING_HOLD_BASIS [expr {$::env(FLOW_LEVEL) eq "callao_ime" ? "static" : "router"}]]
 set path_count    [setting COUPLING_PATHS 10]
 set tile_clock    [setting COUPLING_TILE_CLOCK ""]
+set budget_file   [setting COUPLING_TILE_BUDGETS ""]
 set neighbour_count 3
 
 # Arcs that move less than this count as unmoved.
@@ -29,7 +30,7 @@ set least_change  0.05
 file delete $report
 
 proc fail {message} {
-  puts "COUPLING FAIL $::corner: $message"
+  puts "COUPLING FAIL $::corner $::mode: $message"
   file delete $::report [file rootname $::report].spef
   exit 1
 }
@@ -52,6 +53,9 @@ proc title {text} {
 }
 
 proc ps {value} {
+  if {$value eq ""} {
+    return -
+  }
   if {![string is double -strict $value]} {
     return $value
   }
@@ -337,17 +341,35 @@ proc net_rule {net} {
 # Tile pins against the tile's budgets
 #------------------------------------------------------------------------------
 
-# Functional budgets of the tile's ports in ps, counted from the mean clock
-# arrival of the tile's own registers, by group: ports, kind, latest, least
-# and whether the check judges them. scan_en is held low in this mode, and
-# the scan ports are only shown, since the shift mode times them.
-set tile_budgets {
-  data      {rst_n tile_id* row_* cur_* cfg_*}  input   240  20  1
-  result    {best_*}                            output  200  0   1
-  scan_in   {scan_in*}                          input   520  0   0
-  scan_out  {scan_out*}                         output  542  0   0
+# Budgets of the tile's ports in the mode, as the tile's own constraints
+# give them to the timer (scripts/tile_clock.tcl reads them back):
+# {port {kind max min setup hold}}, delays in ps from the mean clock arrival
+# of the tile's registers, empty where the constraints give none.
+proc read_tile_budgets {file} {
+  set table {}
+  set in [open $file]
+  foreach entry [split [read $in] \n] {
+    if {[string trim $entry] eq "" || [string match #* $entry]} continue
+    if {[llength $entry] != 6} {
+      error "budget line not understood in $file: $entry"
+    }
+    lassign $entry port kind max min setup hold
+    if {$kind ni {input output clock constant supply none} || $setup ni {timed false} || $hold ni {timed false}} {
+      error "budget line not understood in $file: $entry"
+    }
+    foreach value [list $max $min] {
+      if {$value ne "-" && ![string is double -strict $value]} {
+        error "budget line not understood in $file: $entry"
+      }
+    }
+    dict set table $port [list $kind [string map {- ""} $max] [string map {- ""} $min] $setup $hold]
+  }
+  close $in
+  if {![dict size $table]} {
+    error "no port budgets in $file"
+  }
+  return $table
 }
-set tile_unbudgeted {clk scan_en}
 
 proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
@@ -407,25 +429,39 @@ proc output_figure {pin reference} {
 
 # Every pin of every tile copy against its budget at the corner's side.
 # Returns a list of {pin port group kind figure limit judged state}, the
-# state being met, over, under, tied, no arc or no capture.
+# state being met, over, under, tied, constant, false path, no arrival,
+# no capture or no budget. The group names the port's kind and its latest and least delay.
+# A port whose check on this side the tile's constraints make false is shown
+# and not judged.
 proc tile_pin_figures {side} {
   set result {}
+  set check [dict get {max setup min hold} $side]
   foreach tile [get_cells -filter "ref_name == $::tile_master" *] {
     set reference [expr {[clock_arrival [get_pins [get_full_name $tile]/clk]] + $::tile_clock}]
     foreach pin [get_pins [get_full_name $tile]/*] {
       set port [port_of $pin]
-      if {[matches_any $port $::tile_unbudgeted]} continue
-      set group ""
-      foreach {name patterns kind latest least judged} $::tile_budgets {
-        if {[matches_any $port $patterns]} {
-          set group $name
-          break
-        }
+      if {![dict exists $::tile_budgets $port]} {
+        lappend result [list [get_full_name $pin] $port "no budget" [get_property $pin direction] "" "" 1 "no budget"]
+        continue
       }
-      if {$group eq ""} {
-        error "tile pin [get_full_name $pin] has no budget"
+      lassign [dict get $::tile_budgets $port] kind latest least setup hold
+      if {$kind in {clock supply}} continue
+      if {$kind eq "constant"} {
+        lappend result [list [get_full_name $pin] $port constant input "" "" 0 constant]
+        continue
+      }
+      if {$kind eq "none"} {
+        lappend result [list [get_full_name $pin] $port "no budget" [get_property $pin direction] "" "" 1 "no budget"]
+        continue
       }
       if {$kind eq "output" && $side eq "min"} continue
+      set group [format "%ss %s/%s" $kind [expr {$latest eq "" ? "-" : $latest}] [expr {$least eq "" ? "-" : $least}]]
+      set timed [expr {$side eq "max" ? $setup : $hold}]
+      if {$timed eq "false"} {
+        append group " ($check false)"
+      }
+      set judged [expr {$timed eq "timed"}]
+      set limit [expr {$side eq "max" ? $latest : $least}]
       set figure {}
       if {$kind eq "input"} {
         if {$side eq "max"} {
@@ -440,8 +476,11 @@ proc tile_pin_figures {side} {
       } elseif {[finite [get_property $pin arrival_max_rise]] || [finite [get_property $pin arrival_max_fall]]} {
         set figure [output_figure $pin $reference]
       }
-      set limit [expr {$side eq "max" ? $latest : $least}]
-      if {$figure eq ""} {
+      if {$limit eq ""} {
+        set state "no budget"
+      } elseif {$figure eq "" && !$judged} {
+        set state "false path"
+      } elseif {$figure eq ""} {
         if {$kind eq "input"} {
           set state [expr {[string match tile_id* $port] ? "tied" : "no arrival"}]
         } else {
@@ -458,13 +497,30 @@ proc tile_pin_figures {side} {
   return $result
 }
 
-# A judged pin fails when it misses its budget or, as an input, has no
-# arrival at all. Tied inputs and outputs without an arc are constants.
+proc missed_state {state} {
+  expr {$state in {over under {no arrival} {no budget}}}
+}
+
+# A judged pin fails when it misses its budget, has none or, as an input,
+# has no arrival at all. Tied inputs and outputs without an arc are
+# constants.
 proc pin_misses {figures} {
   lmap item $figures {
     lassign $item pin port group kind figure limit judged state
-    expr {$judged && $state in {over under {no arrival}} ? $item : [continue]}
+    expr {$judged && [missed_state $state] ? $item : [continue]}
   }
+}
+
+# Budget groups in the order of kind and delays
+proc pin_groups {figures} {
+  set groups {}
+  foreach item $figures {
+    set group [lindex $item 2]
+    if {$group ni $groups} {
+      lappend groups $group
+    }
+  }
+  lsort -dictionary $groups
 }
 
 #------------------------------------------------------------------------------
@@ -543,19 +599,25 @@ proc class_rows {items} {
   return $rows
 }
 
-# Pins, timed pins, the worst figure and its pin, and the misses of one
-# budget group: {pins timed worst pin missed}
+# Pins, timed pins, the worst figure and its pin, the misses, whether the
+# group is judged and its limit: {pins timed worst pin missed judged limit}
 proc group_summary {figures group side} {
   set pins 0
   set timed 0
   set worst ""
   set worst_pin "-"
   set missed 0
+  set group_judged 0
+  set group_limit -
   foreach item $figures {
     lassign $item pin port name kind figure limit judged state
     if {$name ne $group} continue
+    set group_judged [expr {$group_judged || $judged}]
+    if {$limit ne ""} {
+      set group_limit $limit
+    }
     incr pins
-    if {$state in {over under {no arrival}}} {
+    if {[missed_state $state]} {
       incr missed
     }
     if {$figure eq ""} continue
@@ -565,7 +627,7 @@ proc group_summary {figures group side} {
       set worst_pin $pin
     }
   }
-  list $pins $timed $worst $worst_pin $missed
+  list $pins $timed $worst $worst_pin $missed $group_judged $group_limit
 }
 
 #------------------------------------------------------------------------------
@@ -579,17 +641,27 @@ if {[catch {
   if {$corner ni {SS FF}} {
     fail "corner must be SS or FF, not $corner"
   }
-  if {$mode ni {func layout}} {
-    fail "mode must be func or layout, not $mode"
+  if {$mode ni {func shift layout}} {
+    fail "mode must be func, shift or layout, not $mode"
   }
+  set mode_sdc [expr {$mode eq "shift" ? "constraints/${design_top}_shift.sdc" : $flow_sdc}]
 
   # SS is timed for setup, FF for hold, and the nets are ranked on that side.
   set side   [dict get {SS max FF min} $corner]
   set main   [dict get {max setup min hold} $side]
   set targets [dict get [list SS [list setup $setup_target hold 0] FF [list setup 0 hold $hold_target]] $corner]
 
-  foreach file [concat [list $database $flow_sdc $rcx_rules] [corner_libs $corner]] {
+  foreach file [concat [list $database $mode_sdc $rcx_rules] [corner_libs $corner]] {
     need $file
+  }
+
+  # The tile's budgets come from its own constraints of the mode.
+  if {[info exists tile_master]} {
+    if {$budget_file eq ""} {
+      fail "the tile's port budgets are not given (COUPLING_TILE_BUDGETS)"
+    }
+    need $budget_file
+    set tile_budgets [read_tile_budgets $budget_file]
   }
 
   #----------------------------------------------------------------------------
@@ -608,16 +680,17 @@ if {[catch {
   }
   read_liberty_corner $corner
 
-  # Mode func is the sign-off's, with scan_en held low. Mode layout leaves it
-  # free, as the layout's repairs saw it.
-  if {$mode eq "func"} {
-    set ::env(SIGNOFF_MODE) func
+  # Modes func and shift are the sign-off's, func with scan_en held low.
+  # Mode layout reads the functional constraints with scan_en free, as the
+  # layout's repairs saw them.
+  if {$mode ne "layout"} {
+    set ::env(SIGNOFF_MODE) $mode
   }
 
   # The port budgets count from the mean clock arrival, which needs the
   # parasitics, so the constraints are read after extraction.
   extract_with_couplings $rcx_rules
-  read_constraints_on_tree $flow_sdc
+  read_constraints_on_tree $mode_sdc
 
   lassign [design_couplings] nets listed wire_ff coupled_ff unnamed_ff
   if {$listed == 0 || $coupled_ff <= 0} {
@@ -730,13 +803,6 @@ if {[catch {
     if {![llength $pins(coupled)]} {
       fail "no pins of $tile_master found"
     }
-    foreach item [pin_misses $pins(coupled)] {
-      lassign $item pin port group kind figure limit
-      set pin_object [get_pins $pin]
-      set net [get_nets -quiet -of_objects $pin_object]
-      set class [expr {[is_scan_pin $pin_object] ? "scan link" : ($net eq "" ? "other" : [class_of_net $net])}]
-      lappend failing [list "$kind budget" [unit_of $pin_object] $class $figure [expr {$side eq "max" ? "high" : "low"}]]
-    }
   }
 
   #----------------------------------------------------------------------------
@@ -754,6 +820,18 @@ if {[catch {
   }
   if {$tile_level} {
     set pins(plain) [tile_pin_figures $side]
+
+    # Latest arrivals and outputs are judged under coupling, which must not
+    # grow them unseen. The least input delay is the tile's own hold
+    # assumption and is judged plain, since coupled hold judges the paths.
+    set judged_state [dict get {max coupled min plain} $side]
+    foreach item [pin_misses $pins($judged_state)] {
+      lassign $item pin port group kind figure limit
+      set pin_object [get_pins $pin]
+      set net [get_nets -quiet -of_objects $pin_object]
+      set class [expr {[is_scan_pin $pin_object] ? "scan link" : ($net eq "" ? "other" : [class_of_net $net])}]
+      lappend failing [list "$kind budget" [unit_of $pin_object] $class $figure [expr {$side eq "max" ? "high" : "low"}]]
+    }
   }
 
   #----------------------------------------------------------------------------
@@ -797,7 +875,7 @@ if {[catch {
   write_coupled_parasitics $rcx_rules $spef
   foreach switch {1 2 0} {
     read_spef -coupling_reduction_factor $switch $spef
-    read_constraints_on_tree $flow_sdc
+    read_constraints_on_tree $mode_sdc
     set worst(switch$switch) [worst_slacks]
   }
   file delete $spef
@@ -816,16 +894,19 @@ if {[catch {
   # Report
   #----------------------------------------------------------------------------
 
-  set mode_text [dict get {func "func, scan_en held low as in sign-off" layout "layout, scan_en free"} $mode]
+  set mode_text [dict get {func "func, scan_en held low as in sign-off" shift "shift, as in sign-off" layout "layout, scan_en free"} $mode]
   line "#[string repeat = 78]"
-  line "# Coupling-aware timing of $design_top at $corner"
+  line "# Coupling-aware timing of $design_top at $corner, mode $mode"
   line "#[string repeat = 78]"
   line [format "%-14s %s" database $database]
   line [format "%-14s %s" libraries "[llength [corner_libs $corner]] files of the $corner corner, the tile's and the SRAM's models among them"]
   foreach file [expr {[llength [info procs macro_libs]] ? [macro_libs $corner] : {}}] {
     line [format "%-14s %s" "" $file]
   }
-  line [format "%-14s %s, mode %s" constraints $flow_sdc $mode_text]
+  line [format "%-14s %s, mode %s" constraints $mode_sdc $mode_text]
+  if {[info exists tile_budgets]} {
+    line [format "%-14s %s, %d ports of %s" "tile budgets" $budget_file [dict size $tile_budgets] $tile_master]
+  }
   line [format "%-14s %s, couplings kept by pairs of nets" extraction $rcx_rules]
   line [format "%-14s %d of %d nets, wire %.1f fF, coupled %.1f fF (%.0f %%), to no net %.1f fF" couplings \
     $listed $nets $wire_ff $coupled_ff [expr {100.0 * $coupled_ff / $wire_ff}] $unnamed_ff]
@@ -899,41 +980,57 @@ if {[catch {
 
   if {$tile_level} {
     set sense [dict get {max "latest arrival, or time to the capture" min "earliest arrival"} $side]
-    title "Tile pins against the tile's budgets ($sense)"
+    title "Tile pins against the tile's budgets in $mode ($sense)"
     line "Figures are in ps from the mean clock arrival of each copy's registers: the rising clock at the"
     line [format "copy's clock pin, midway between early and late, plus the tile's own mean of %.1f ps at %s." $tile_clock $corner]
     line "An input gives its arrival. An output gives the delay of its worst path to the capture register,"
-    line "that register's setup and its clock's lead on the mean. Scan ports are shown, the shift mode judges them."
+    line "that register's setup and its clock's lead on the mean. Budgets are the latest and least port delays"
+    line "of the tile's constraints in this mode; a group whose check they make false is shown, not judged."
+    line "Latest arrivals and outputs are judged coupled, earliest arrivals plain."
     line ""
-    line [format "%-9s %-34s %-7s %7s %6s %6s %9s %9s %8s %8s  %s" group ports kind limit pins timed plain coupled "missed" judged "worst pin under coupling"]
-    foreach {group patterns kind latest least judged} $tile_budgets {
-      if {$kind eq "output" && $side eq "min"} continue
-      lassign [group_summary $pins(plain) $group $side] count timed plain_worst
-      lassign [group_summary $pins(coupled) $group $side] count timed pin_worst worst_pin pin_misses
-      line [format "%-9s %-34s %-7s %7s %6d %6d %9s %9s %8d %8s  %s" $group [join $patterns] $kind \
-        [expr {$side eq "max" ? $latest : $least}] $count $timed [ps $plain_worst] [ps $pin_worst] $pin_misses \
-        [expr {$judged ? "yes" : "no"}] $worst_pin]
+    line [format "%-32s %-7s %7s %6s %6s %9s %9s %8s %8s  %s" group kind limit pins timed plain coupled "missed" judged "worst pin as judged"]
+    foreach group [pin_groups $pins(coupled)] {
+      lassign [group_summary $pins(plain) $group $side] count timed plain_worst plain_pin plain_misses
+      lassign [group_summary $pins(coupled) $group $side] count timed coupled_worst coupled_pin coupled_misses group_judged limit
+      set kind [lindex [lsearch -exact -inline -index 2 $pins(coupled) $group] 3]
+      set misses [expr {$judged_state eq "plain" ? $plain_misses : $coupled_misses}]
+      line [format "%-32s %-7s %7s %6d %6d %9s %9s %8d %8s  %s" $group $kind $limit $count $timed \
+        [ps $plain_worst] [ps $coupled_worst] $misses [expr {$group_judged ? "yes" : "no"}] \
+        [expr {$judged_state eq "plain" ? $plain_pin : $coupled_pin}]]
+      set ports {}
+      foreach item $pins(coupled) {
+        if {[lindex $item 2] eq $group} {
+          set bus [regsub {\[.*$} [lindex $item 1] {}]
+          if {$bus ni $ports} {
+            lappend ports $bus
+          }
+        }
+      }
+      line [format "%-32s ports %s" "" [join $ports " "]]
     }
     set pin_states {}
-    foreach item $pins(coupled) {
+    foreach item $pins($judged_state) {
       dict incr pin_states [lindex $item end]
     }
     line ""
-    line "Pins by state under coupling: [join [lmap {state count} $pin_states { format "%s %d" $state $count }] {, }]"
+    line "Pins by state as judged ($judged_state): [join [lmap {state count} $pin_states { format "%s %d" $state $count }] {, }]"
 
-    set order [lsort -real -index 4 [lmap item $pins(coupled) { expr {[lindex $item 4] ne "" && [lindex $item 6] ? $item : [continue]} }]]
+    set order [lsort -real -index 4 [lmap item $pins($judged_state) { expr {[lindex $item 4] ne "" && [lindex $item 6] ? $item : [continue]} }]]
     if {$side eq "max"} {
       set order [lreverse $order]
     }
-    foreach item $pins(plain) {
-      set plain_figure([lindex $item 0]) [lindex $item 4]
+    foreach state {plain coupled} {
+      foreach item $pins($state) {
+        set figure_of($state,[lindex $item 0]) [lindex $item 4]
+      }
     }
     line ""
     line [format "%-4s %-36s %-7s %9s %9s %7s  %s" rank pin kind coupled plain limit state]
     set rank 0
     foreach item [lrange $order 0 [expr {$net_count - 1}]] {
       lassign $item pin port group kind figure limit judged state
-      line [format "%-4d %-36s %-7s %9s %9s %7s  %s" [incr rank] $pin $kind [ps $figure] [ps $plain_figure($pin)] $limit $state]
+      line [format "%-4d %-36s %-7s %9s %9s %7s  %s" [incr rank] $pin $kind [ps $figure_of(coupled,$pin)] \
+        [ps $figure_of(plain,$pin)] $limit $state]
     }
   }
 
@@ -963,33 +1060,51 @@ if {[catch {
     set after  [dict get $worst(coupled) $name all]
     set target [dict get $targets $name]
     set state [expr {$after < 0 ? "negative" : ($after < $target ? "below target" : "met")}]
-    puts [format "COUPLING %s %s: plain %s ps, coupled %s ps, static %s ps, target %s ps, %s" $corner $name \
+    puts [format "COUPLING %s %s %s: plain %s ps, coupled %s ps, static %s ps, target %s ps, %s" $corner $mode $name \
       [ps $before] [ps $after] [ps [dict get $worst($static($name)) $name all]] [ps $target] $state]
   }
-  puts [format "COUPLING %s %s endpoints under target: plain %d, coupled %d" $corner $main \
+  puts [format "COUPLING %s %s %s endpoints under target: plain %d, coupled %d" $corner $mode $main \
     [dict get $counts(plain) [dict get $targets $main]] [dict get $counts(coupled) [dict get $targets $main]]]
   set top [lindex $ranked 0]
-  puts [format "COUPLING %s largest change: %s (%s) %s ps" $corner [dict get $top net] [dict get $top class] [ps [dict get $top change]]]
+  puts [format "COUPLING %s %s largest change: %s (%s) %s ps" $corner $mode [dict get $top net] [dict get $top class] [ps [dict get $top change]]]
 
   set pin_missed 0
   if {$tile_level} {
-    foreach {group patterns kind latest least judged} $tile_budgets {
-      if {$kind eq "output" && $side eq "min"} continue
-      lassign [group_summary $pins(plain) $group $side] count timed plain_worst
-      lassign [group_summary $pins(coupled) $group $side] count timed pin_worst worst_pin pin_misses
-      set limit [expr {$side eq "max" ? $latest : $least}]
-      set word [dict get {max latest min earliest} $side]
-      puts [format "COUPLING %s tile %s %ss: %s %s ps at %s, plain %s ps, %s %s ps, %d of %d pins %s%s" $corner $group \
-        $kind $word [ps $pin_worst] $worst_pin [ps $plain_worst] [dict get {max budget min least} $side] $limit \
-        $pin_misses $count [dict get {max over min under} $side] [expr {$judged ? "" : ", not judged"}]]
-      if {$judged} {
-        incr pin_missed $pin_misses
+    set word [dict get {max latest min earliest} $side]
+    foreach group [pin_groups $pins(coupled)] {
+      lassign [group_summary $pins(plain) $group $side] count timed plain_worst plain_pin plain_misses
+      lassign [group_summary $pins(coupled) $group $side] count timed coupled_worst coupled_pin coupled_misses group_judged limit
+      if {$group in {constant {no budget}}} {
+        set misses [expr {$judged_state eq "plain" ? $plain_misses : $coupled_misses}]
+        puts [format "COUPLING %s %s tile %s: %d pins %s%s" $corner $mode $group $count \
+          [expr {$group eq "constant" ? "held by the tile's case analysis" : "whose port has no budget in the tile's constraints"}] \
+          [expr {$group_judged ? "" : ", not judged"}]]
+        if {$group_judged} {
+          incr pin_missed $misses
+        }
+        continue
+      }
+      if {$plain_worst eq "" && $coupled_worst eq ""} {
+        set text "no timed pin"
+        set misses [expr {$judged_state eq "plain" ? $plain_misses : $coupled_misses}]
+      } elseif {$judged_state eq "plain"} {
+        set text [format "%s %s ps at %s plain, coupled %s ps" $word [ps $plain_worst] $plain_pin [ps $coupled_worst]]
+        set misses $plain_misses
+      } else {
+        set text [format "%s %s ps at %s coupled, plain %s ps" $word [ps $coupled_worst] $coupled_pin [ps $plain_worst]]
+        set misses $coupled_misses
+      }
+      puts [format "COUPLING %s %s tile %s: %s, %s %s ps, %d of %d pins %s%s" $corner $mode $group $text \
+        [dict get {max budget min least} $side] $limit $misses $count [dict get {max over min under} $side] \
+        [expr {$group_judged ? "" : ", not judged"}]]
+      if {$group_judged} {
+        incr pin_missed $misses
       }
     }
   }
   set rows [class_rows $failing]
   dict for {key values} $rows {
-    puts [format "COUPLING %s failing %s: %s, %s, count %d, worst %s ps" $corner {*}$key [lindex $values 0] [ps [lindex $values 1]]]
+    puts [format "COUPLING %s %s failing %s: %s, %s, count %d, worst %s ps" $corner $mode {*}$key [lindex $values 0] [ps [lindex $values 1]]]
   }
 
   # As a check, the corner's own side must meet its target, and every
@@ -1007,18 +1122,18 @@ if {[catch {
 }
 
 if {$check && $missed} {
-  puts [format "COUPLING FAIL %s: coupled %s %s ps below the target of %s ps, see %s" $corner $main \
-    [ps [dict get $worst(coupled) $main all]] [ps [dict get $targets $main]] $report]
+  puts [format "COUPLING FAIL %s: coupled %s %s ps below the target of %s ps in %s, see %s" $corner $main \
+    [ps [dict get $worst(coupled) $main all]] [ps [dict get $targets $main]] $mode $report]
 }
 if {$check && $pin_missed} {
-  puts [format "COUPLING FAIL %s: %d tile pins miss their budgets under coupling, see %s" $corner $pin_missed $report]
+  puts [format "COUPLING FAIL %s: %d tile pins miss their budgets in %s, see %s" $corner $pin_missed $mode $report]
 }
 if {$check && $static_missed} {
-  puts [format "COUPLING FAIL %s: static hold %s ps below the target of %s ps, see %s" $corner \
-    [ps [dict get $worst($static(hold)) hold all]] [ps [dict get $targets hold]] $report]
+  puts [format "COUPLING FAIL %s: static hold %s ps below the target of %s ps in %s, see %s" $corner \
+    [ps [dict get $worst($static(hold)) hold all]] [ps [dict get $targets hold]] $mode $report]
 }
 if {$check && ($missed || $pin_missed || $static_missed)} {
   exit 1
 }
 
-puts [format "COUPLING DONE %s: %s, %.1f s" $corner $report [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts [format "COUPLING DONE %s %s: %s, %.1f s" $corner $mode $report [expr {([clock milliseconds] - $start) / 1000.0}]]
