@@ -173,6 +173,13 @@ against release 1.2's models, or release 1.3's, whose mean arrivals are 443.1 ps
 (``clk``) and 472.1 ps (``axil_clk``) at SS, 323.3 and 352.6 ps at TT, and 256.3
 and 285.6 ps at FF (run 14).
 
+Every port budget of the top counts from the mean clock arrival at the top's own
+registers of the port's clock, in both modes and at each corner. The ``clk`` ports
+count from the top's ``clk`` registers, and the AXI4-Lite ports, ``axil_rst_n`` and
+the two ports of chain 107 from its ``axil_clk`` registers. The tiles' registers and
+the SRAMs are not part of either mean. The flat checks (``make check-flat`` and
+``make check-flat-coupled``) use the same reference.
+
 
 3 Resets
 ========

@@ -184,29 +184,35 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 #------------------------------------------------------------------------------
 
 # The routed netlists of both levels and the parasitics of their last
-# sign-off run are read, nothing is rebuilt.
-FLAT_SDC     ?= constraints/callao_ime_func.sdc
+# sign-off run are read, nothing is rebuilt. Both modes are timed at both
+# corners, and each port counts from the mean clock arrival of the top's own
+# registers of its clock, as in the top's sign-off.
+FLAT_SDC_DIR ?= constraints
+FLAT_MODES   ?= func shift
 FLAT_CORNERS := SS FF
 
 # Floors of release 1.3 in ps: setup at SS and hold at FF
 export FLAT_SETUP_FLOOR ?= 10
 export FLAT_HOLD_FLOOR  ?= 5
 
-# $(call flat_run,DIR,SDC) times each corner in a session of its own and
-# fails when either corner failed or stopped without a verdict.
+# $(call flat_run,DIR,SDC_DIR,MODES) times each mode at each corner in a
+# session of its own, from SDC_DIR/callao_ime_MODE.sdc, and fails when any
+# session failed or stopped without a verdict.
 flat_run = ( mkdir -p $(1); status=0; SECONDS=0; \
-             for corner in $(FLAT_CORNERS); do \
-               $(call run_flat_timing,$$corner,$(2),$(1)) > $(1)/$$corner.log 2>&1 || status=1; \
-               grep -E '^(unannotated|FLAT|FIGURE|(SS|FF) )' $(1)/$$corner.log; \
-               if ! grep -qE '^FLAT (PASS|FAIL)' $(1)/$$corner.log; then \
-                 tail -5 $(1)/$$corner.log; echo "FLAT BROKEN $$corner: no verdict, see $(1)/$$corner.log"; status=1; \
+             for mode in $(3); do for corner in $(FLAT_CORNERS); do \
+               mkdir -p $(1)/$$mode; \
+               FLAT_MODE=$$mode $(call run_flat_timing,$$corner,$(2)/callao_ime_$$mode.sdc,$(1)/$$mode) \
+                 > $(1)/$$mode/$$corner.log 2>&1 || status=1; \
+               grep -E '^(unannotated|FLAT|FIGURE|(SS|FF) )' $(1)/$$mode/$$corner.log; \
+               if ! grep -qE '^FLAT (PASS|FAIL)' $(1)/$$mode/$$corner.log; then \
+                 tail -5 $(1)/$$mode/$$corner.log; echo "FLAT BROKEN $$corner $$mode: no verdict, see $(1)/$$mode/$$corner.log"; status=1; \
                fi; \
-             done; \
+             done; done; \
              echo "flat timing took $$SECONDS s"; exit $$status )
 
 check-flat:
 	@mkdir -p $(CHECKS)/flat
-	@$(call flat_run,$(CHECKS)/flat,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat.log
+	@$(call flat_run,$(CHECKS)/flat,$(FLAT_SDC_DIR),$(FLAT_MODES)) 2>&1 | tee $(CHECKS)/flat.log
 
 # The sign-off does not copy its own runs' parasitics into the copy of the
 # project where it plants faults, so this variant extracts both routed levels
@@ -223,14 +229,18 @@ check-flat-extracted:
 	   tail -1 $(FLAT_EXTRACTED)/$$level.log; \
 	 done
 	@export FLAT_PARASITICS=$(FLAT_EXTRACTED); \
-	 $(call flat_run,$(CHECKS)/flat_extracted,$(FLAT_SDC)) 2>&1 | tee $(CHECKS)/flat_extracted.log
+	 $(call flat_run,$(CHECKS)/flat_extracted,$(FLAT_SDC_DIR),$(FLAT_MODES)) 2>&1 | tee $(CHECKS)/flat_extracted.log
 
-# The clock period of a copy of the constraints is 100 ps shorter, which
-# the tile's worst path cannot meet.
+# The clock period of a copy of the functional constraints is 100 ps
+# shorter, which the tile's worst path cannot meet. In a second copy the
+# AXI4-Lite budgets count from the axil_clk edge at the port, not from the
+# top's registers.
 check-flat-fault:
 	@rm -rf $(CHECKS)/flat_fault
-	$(call plant,$(FLAT_SDC),$(CHECKS)/flat_fault/callao_ime_func.sdc,s/^set clk_period 833$$/set clk_period 733/)
-	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault,$(CHECKS)/flat_fault/callao_ime_func.sdc),$(CHECKS)/flat_fault/run.log,FLAT FAIL)
+	$(call plant,$(FLAT_SDC_DIR)/callao_ime_func.sdc,$(CHECKS)/flat_fault/callao_ime_func.sdc,s/^set clk_period 833$$/set clk_period 733/)
+	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault,$(CHECKS)/flat_fault,func),$(CHECKS)/flat_fault/run.log,FLAT FAIL)
+	$(call plant,$(FLAT_SDC_DIR)/callao_ime_func.sdc,$(CHECKS)/flat_fault/reference/callao_ime_func.sdc,s/^set config \[at_mean_arrival axil_clk\]$$/set config [list -clock axil_clk]/)
+	$(call expect_failure,$(call flat_run,$(CHECKS)/flat_fault/reference,$(CHECKS)/flat_fault/reference,func),$(CHECKS)/flat_fault/reference/run.log,no port reference for axil_clk)
 
 # The same flat design with each level's parasitics as the hand-off's
 # extraction stage writes them, couplings kept, timed with the router's
@@ -243,18 +253,19 @@ FLAT_COUPLED_EXTRACTED := $(CHECKS)/flat_coupled_parasitics
 export FLAT_COUPLED_SETUP_TARGET ?= 0
 export FLAT_COUPLED_HOLD_TARGET  ?= 5
 
-# $(call flat_coupled_run,DIR,TILE_SPEF,TOP_SPEF) times each corner in a
-# session of its own and fails when either corner failed or stopped without
-# a verdict.
+# $(call flat_coupled_run,DIR,TILE_SPEF,TOP_SPEF) times each mode at each
+# corner in a session of its own and fails when any session failed or
+# stopped without a verdict.
 flat_coupled_run = ( mkdir -p $(1); status=0; SECONDS=0; \
-  for corner in $(FLAT_CORNERS); do \
-    FLOW_HOOKS=tools/hooks FLAT_COUPLED=1 FLAT_TILE_SPEF=$(2) FLAT_TOP_SPEF=$(3) \
-      $(call run_flat_timing,$$corner,$(FLAT_SDC),$(1)) > $(1)/$$corner.log 2>&1 || status=1; \
-    grep -E '^(unannotated|couplings|FLAT|FIGURE|(SS|FF) )' $(1)/$$corner.log; \
-    if ! grep -qE '^FLAT COUPLED (PASS|FAIL)' $(1)/$$corner.log; then \
-      tail -5 $(1)/$$corner.log; echo "FLAT COUPLED BROKEN $$corner: no verdict, see $(1)/$$corner.log"; status=1; \
+  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+    mkdir -p $(1)/$$mode; \
+    FLOW_HOOKS=tools/hooks FLAT_COUPLED=1 FLAT_TILE_SPEF=$(2) FLAT_TOP_SPEF=$(3) FLAT_MODE=$$mode \
+      $(call run_flat_timing,$$corner,$(FLAT_SDC_DIR)/callao_ime_$$mode.sdc,$(1)/$$mode) > $(1)/$$mode/$$corner.log 2>&1 || status=1; \
+    grep -E '^(unannotated|couplings|FLAT|FIGURE|(SS|FF) )' $(1)/$$mode/$$corner.log; \
+    if ! grep -qE '^FLAT COUPLED (PASS|FAIL)' $(1)/$$mode/$$corner.log; then \
+      tail -5 $(1)/$$mode/$$corner.log; echo "FLAT COUPLED BROKEN $$corner $$mode: no verdict, see $(1)/$$mode/$$corner.log"; status=1; \
     fi; \
-  done; \
+  done; done; \
   echo "coupled flat timing took $$SECONDS s"; exit $$status )
 
 # $(call flat_coupled_extraction,DIR) writes the files that are not given

@@ -1,11 +1,12 @@
 #==============================================================================
-# flat_timing.tcl : top and tile copies timed flat at one corner
+# flat_timing.tcl : top and tile copies timed flat, one corner and mode
 #==============================================================================
 
 set corner    $::env(FLAT_CORNER)
+set mode      [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set build     [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out_dir   [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$build/checks/flat"}]
-set sdc_file  [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/callao_ime_func.sdc"}]
+set sdc_file  [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/callao_ime_$mode.sdc"}]
 set tile_count 8
 
 # Loaded nets without parasitics that are tolerated before the run fails
@@ -23,7 +24,7 @@ set start [clock milliseconds]
 file mkdir $out_dir
 
 proc fail {message} {
-  puts "$::verdict FAIL $::corner: $message"
+  puts "$::verdict FAIL $::corner $::mode: $message"
   exit 1
 }
 
@@ -73,6 +74,9 @@ foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc_file] {
 if {[lsearch -exact {SS FF} $corner] < 0} {
   fail "corner must be SS or FF"
 }
+if {[lsearch -exact {func shift} $mode] < 0} {
+  fail "mode must be func or shift"
+}
 
 source flow/settings/platform.tcl
 
@@ -100,6 +104,7 @@ if {[llength $tiles] != $tile_count} {
   fail "found [llength $tiles] tile copies, expected $tile_count"
 }
 puts "tile copies    $tiles"
+set tile_pattern [format {^(%s)/} [join $tiles |]]
 
 #------------------------------------------------------------------------------
 # Parasitics
@@ -185,18 +190,81 @@ if {$coupled} {
 }
 
 #------------------------------------------------------------------------------
+# Port reference
+#------------------------------------------------------------------------------
+
+# The top's SDC counts the ports of each clock from the mean clock arrival of
+# the top's own registers of that clock, as the top's sign-off measures it
+# with the tiles as blocks. Timed flat, the tiles' registers would join that
+# mean and pull it earlier, so each time the constraints load the sign-off's
+# helper, its at_mean_arrival is replaced by one that counts the top's own
+# registers alone. SRAMs and clock gates are left out, as in sign-off.
+proc own_clock_arrivals {clock} {
+  set edge  [lindex [$clock waveform] 0]
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp $::tile_pattern [get_full_name $cell]] || [string match fakeram* $master] || [string match ICG* $master]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    dict set found $pin [expr {($early + $late) / 2.0 - $edge}]
+  }
+  return $found
+}
+
+# Midway between early and late, as the sign-off takes each register, and the
+# register nearest the mean serves as the reference pin.
+proc own_reference {name} {
+  set clock [lindex [get_clocks $name] 0]
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} {
+      set_propagated_clock $other
+    }
+  }
+  set arrivals [own_clock_arrivals $clock]
+  if {![dict size $arrivals]} {
+    error "no register of the top's own is clocked by $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  dict for {pin time} $arrivals {
+    if {$nearest eq "" || abs($time - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($time - $mean)}]
+    }
+  }
+  set ::port_reference($name) [list [dict size $arrivals] $mean [get_full_name $nearest] [dict get $arrivals $nearest]]
+  list -clock $name -reference_pin $nearest
+}
+
+proc use_own_reference {command code result op} {
+  set file [lindex $command end]
+  if {$code == 0 && [file tail $file] eq "sdc.tcl" && [file tail [file dirname $file]] eq "signoff"} {
+    proc ::at_mean_arrival {clock} { own_reference $clock }
+  }
+}
+
+#------------------------------------------------------------------------------
 # Constraints
 #------------------------------------------------------------------------------
 
-# As in sign-off: the functional mode's case analysis is on, and the port
-# budgets count from the mean clock arrival of the built tree.
-set ::env(SIGNOFF_MODE) func
-set SIGNOFF_MODE        func
+# As in sign-off: the mode's case analysis is on, and the port budgets count
+# from the built tree.
+set ::env(SIGNOFF_MODE) $mode
+set SIGNOFF_MODE        $mode
 set clock_tree_built    1
 
+trace add execution source leave use_own_reference
 if {[catch { with_output_to_variable messages { read_sdc $sdc_file } } message]} {
   fail "read_sdc $sdc_file: $message"
 }
+trace remove execution source leave use_own_reference
 puts -nonewline $messages
 set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $messages]
 if {[llength $misses]} {
@@ -238,7 +306,6 @@ proc worst {side args} {
 }
 
 # Path groups by where they start and end
-set tile_pattern [format {^(%s)/} [join $tiles |]]
 foreach {kind option} {clocks -clock_pins data -data_pins} {
   set tile_$kind {}
   set top_$kind  {}
@@ -269,8 +336,27 @@ set parts [list \
   to_tile   [list -through $tile_inputs] \
   from_tile [list -through $tile_outputs]]
 
+# The mean of every register, the tiles' included, is shown for comparison.
 foreach clock {clk axil_clk} {
-  puts [format "%-6s mean clock arrival %-8s %6.1f ps" $corner $clock [mean_clock_arrival $clock]]
+  if {![info exists port_reference($clock)]} {
+    fail "$sdc_file took no port reference for $clock from the top's own registers"
+  }
+  lassign $port_reference($clock) count mean pin at
+  puts [format "%-6s %-6s reference %-8s %6.1f ps, mean of the top's %d registers, at %s (%.1f ps); every register %.1f ps" \
+    $corner $mode $clock $mean $count $pin $at [mean_clock_arrival $clock]]
+}
+
+# Start and end of the worst path of one side: "start -> end"
+proc worst_ends {side} {
+  set found ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$found eq "" || $slack < $least} {
+      set least $slack
+      set found "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  return $found
 }
 
 proc time_parts {label} {
@@ -280,18 +366,23 @@ proc time_parts {label} {
       set slack [worst $path {*}$options]
       dict set result $side $part $slack
       if {$label eq ""} {
-        puts [format "%-6s %-6s %-10s %8s ps" $::corner $side $part $slack]
+        puts [format "%-6s %-6s %-6s %-10s %8s ps" $::corner $::mode $side $part $slack]
       }
     }
+    puts [format "%-6s %-6s %-6s worst path%s: %s" $::corner $::mode $side $label [worst_ends $path]]
     report_checks -path_delay $path -group_path_count 5 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $::out_dir/$::corner[string map {" " _} $label]_$side.rpt
   }
   return $result
 }
 
+# Figures of the functional mode keep their names, the shift mode's gain a
+# suffix.
+set figure_suffix [expr {$mode eq "func" ? "" : ".$mode"}]
+
 if {!$coupled} {
   set result [time_parts ""]
-  puts "FLAT $corner timed in [elapsed]"
+  puts "FLAT $corner $mode timed in [elapsed]"
 }
 
 #------------------------------------------------------------------------------
@@ -317,7 +408,7 @@ if {$coupled} {
   puts [format "timer coupled  aim {%s}, parts {%s}" [dict get $states(coupled) aim] [dict get $states(coupled) parts]]
 
   set moved 0
-  puts [format "%-6s %-6s %-10s %8s %8s %8s %8s" $corner side part plain control coupled change]
+  puts [format "%-6s %-6s %-6s %-10s %8s %8s %8s %8s" $corner mode side part plain control coupled change]
   foreach side {setup hold} {
     foreach {part options} $parts {
       set plain   [dict get $times(plain) $side $part]
@@ -326,7 +417,7 @@ if {$coupled} {
       if {"none" in [list $plain $control $after]} {
         fail "no $side path in part $part: plain $plain, control $control, coupled $after"
       }
-      puts [format "%-6s %-6s %-10s %8.1f %8.1f %8.1f %8.1f ps" $corner $side $part $plain $control $after [expr {$after - $plain}]]
+      puts [format "%-6s %-6s %-6s %-10s %8.1f %8.1f %8.1f %8.1f ps" $corner $mode $side $part $plain $control $after [expr {$after - $plain}]]
       if {abs($control - $plain) > 0.05} {
         fail "the timer without crosstalk terms moved $side of $part from $plain to $control ps"
       }
@@ -338,12 +429,12 @@ if {$coupled} {
   if {!$moved} {
     fail "the crosstalk terms moved no worst slack"
   }
-  puts "FLAT COUPLED $corner timed in [elapsed]"
+  puts "FLAT COUPLED $corner $mode timed in [elapsed]"
 
   set setup [dict get $times(coupled) setup all]
   set hold  [dict get $times(coupled) hold all]
   set side [dict get {SS setup FF hold} $corner]
-  puts "FIGURE flat_coupled_${side}_slack_ps [set $side]"
+  puts "FIGURE flat_coupled_${side}_slack_ps$figure_suffix [set $side]"
   if {$setup < 0 || $hold < 0} {
     fail "negative coupled slack, setup $setup ps, hold $hold ps"
   }
@@ -353,7 +444,7 @@ if {$coupled} {
   if {$corner eq "FF" && $hold < $coupled_hold_target} {
     fail "coupled hold $hold ps, below the target of $coupled_hold_target ps"
   }
-  puts "FLAT COUPLED PASS $corner: setup $setup ps, hold $hold ps"
+  puts "FLAT COUPLED PASS $corner $mode: setup $setup ps, hold $hold ps"
   exit 0
 }
 
@@ -367,10 +458,10 @@ if {$setup eq "none" || $hold eq "none"} {
   fail "no timed path"
 }
 if {$corner eq "SS"} {
-  puts "FIGURE flat_setup_slack_ps $setup"
+  puts "FIGURE flat_setup_slack_ps$figure_suffix $setup"
 }
 if {$corner eq "FF"} {
-  puts "FIGURE flat_hold_slack_ps $hold"
+  puts "FIGURE flat_hold_slack_ps$figure_suffix $hold"
 }
 if {$setup < 0 || $hold < 0} {
   fail "negative slack, setup $setup ps, hold $hold ps"
@@ -383,4 +474,4 @@ if {$corner eq "SS" && $setup < $setup_floor} {
 if {$corner eq "FF" && $hold < $hold_floor} {
   fail "hold $hold ps, below the floor of $hold_floor ps"
 }
-puts "FLAT PASS $corner: setup $setup ps, hold $hold ps"
+puts "FLAT PASS $corner $mode: setup $setup ps, hold $hold ps"
