@@ -51,7 +51,8 @@ def read_listing(path):
                 continue
             key, values = fields[0], fields[1:]
             try:
-                if key in ('level', 'corner', 'edge', 'factor', 'static', 'database', 'spef') and len(values) == 1:
+                if key in ('level', 'corner', 'edge', 'mode', 'scope', 'factor', 'static', 'database', 'spef') \
+                        and len(values) == 1:
                     listing[key] = values[0]
                 elif key == 'port_driver' and len(values) in (1, 2):
                     listing[key] = None if values == ['none'] else tuple(values)
@@ -97,7 +98,7 @@ def read_listing(path):
             except ValueError:
                 fail(f'{path}:{number}: bad number in "{line.strip()}"')
 
-    for key in ('level', 'corner', 'edge', 'factor', 'static', 'database', 'spef', 'port_driver'):
+    for key in ('level', 'corner', 'edge', 'mode', 'scope', 'factor', 'static', 'database', 'spef', 'port_driver'):
         if key not in listing:
             fail(f'{path}: no {key} line')
     if listing['edge'] not in ('setup', 'hold'):
@@ -113,7 +114,7 @@ def read_listing(path):
         for key in ('start', 'driver', 'wire', 'window', 'length'):
             if key not in net:
                 fail(f'{path}: victim {name} has no {key} line')
-        for state in ('plain', 'coupled', 'static'):
+        for state in ('plain', 'nominal', 'coupled', 'static'):
             if state not in net['stages']:
                 fail(f'{path}: victim {name} has no {state} stage')
         if not net['neighbours']:
@@ -652,6 +653,7 @@ class Stage:
         loads = [item for item in net['conn'] if item['direction'] == 'I' and not item['port']]
         load_edge = 'rise' if self.rises else 'fall'
         self.load_caps = {item['node']: self.pin_cap(item, load_edge) for item in loads}
+        self.line_ohms = self.equivalent_ohms()
 
         self.victim_flavour = flavour_of(driver_cell) or 'R'
         self.neighbours = []
@@ -674,6 +676,45 @@ class Stage:
                 self.unlisted += value
                 continue
             self.pairs.setdefault(owner, []).append((first, second, value))
+
+    def equivalent_ohms(self):
+        """Resistance of the ladder: the one whose Elmore delay to its end
+        equals the extracted network's from the driver to the path's load.
+        The sum of every resistor would hang each branch's wire and load in
+        series behind the path's own."""
+        net = self.net
+        caps = dict(net['ground'])
+        for first, _, value in net['couplings']:
+            caps[first] = caps.get(first, 0.0) + value
+        for node, value in self.load_caps.items():
+            caps[node] = caps.get(node, 0.0) + value
+        links = {}
+        for first, second, ohms in net['resistors']:
+            links.setdefault(first, []).append((second, ohms))
+            links.setdefault(second, []).append((first, ohms))
+        parent = {self.driver_node: (None, 0.0)}
+        order = [self.driver_node]
+        for node in order:
+            for other, ohms in links.get(node, []):
+                if other not in parent:
+                    parent[other] = (node, ohms)
+                    order.append(other)
+        if self.load_node not in parent:
+            fail(f'{net["name"]}: no resistive path from {self.driver_node} to {self.load_node} in the parasitics')
+        below = dict.fromkeys(order, 0.0)
+        for node in reversed(order):
+            below[node] += caps.get(node, 0.0)
+            up = parent[node][0]
+            if up is not None:
+                below[up] += below[node]
+        elmore = 0.0
+        node = self.load_node
+        while parent[node][0] is not None:
+            elmore += parent[node][1] * below[node]
+            node = parent[node][0]
+        total = sum(caps.values())
+        loads = sum(self.load_caps.values())
+        return 2 * elmore / (total + loads) if total > 0 else 0.0
 
     def conn_node(self, net, pin):
         instance, slash, port = pin.rpartition('/')
@@ -766,7 +807,7 @@ class Stage:
                 ground = wire_total + (scale - 1) * coupled
             else:
                 ground = wire_total - sum(item['coupling'] for item in self.neighbours if item['net'] in modelled)
-            nodes = self.ladder(deck, 'v', sum(value for _, _, value in net['resistors']), ground, segments)
+            nodes = self.ladder(deck, 'v', self.line_ohms, ground, segments)
             deck.capacitor(nodes[-1], '0', sum(self.load_caps.values()))
             shares = self.ladder_shares(segments)
             for item in self.neighbours:
@@ -1008,6 +1049,24 @@ class Stage:
         names = [line.split()[2] for line in measures]
         return '\n'.join(text) + '\n', names, stop
 
+    def unloaded(self, launch):
+        """Deck of a port's driving cell with no load. The timer counts an
+        input port's drive as the driving cell's delay less its delay with
+        no load, which the input delay is taken to hold, so this delay comes
+        off every simulated stage of a port."""
+        deck = Deck(f'{self.victim["name"]} unloaded')
+        deck.add(f'Vdd vdd 0 {self.vdd:.4g}')
+        self.victim_driver(deck, 'unloaded', launch, held=False)
+        half = self.vdd * self.middle
+        edge = 'rise' if self.rises else 'fall'
+        measures = [f'.measure tran delay trig v(vin) val={half:.4g} td={launch - self.input_full:.4f}p '
+                    f'{self.plain["input_edge"]}=1 targ v(unloaded) val={half:.4g} {edge}=LAST']
+        text = [f'* {deck.title}', f'.include {self.kit.models}', '.include cells.sp',
+                f'.temp {self.temperature:g}', '.option reltol=1e-4 chgtol=1e-16 method=gear klu',
+                *deck.lines, f'.tran 0.5p {launch + self.options.settle:.1f}p 0 {self.options.max_step}p',
+                *measures, '.end']
+        return '\n'.join(text) + '\n', ['delay']
+
     def cells(self):
         return [(self.victim['driver_cell'], 'extracted')] + \
                [(cell, 'schematic') for cell in sorted({item['model_cell'] for item in self.neighbours})]
@@ -1036,7 +1095,8 @@ def simulate(ngspice, folder, name, text, measures):
     with open(log, 'w') as handle:
         handle.write(result.stdout)
     if result.returncode != 0:
-        fail(f'{deck}: the simulator stopped with code {result.returncode}, see {log}')
+        stalled = ' on a time step too small' if re.search(r'timestep too small', result.stdout, re.I) else ''
+        fail(f'{deck}: the simulator stopped with code {result.returncode}{stalled}, see {log}')
     values = {}
     for line in result.stdout.splitlines():
         match = MEASURE.match(line)
@@ -1068,16 +1128,24 @@ class Runner:
         self.pool = concurrent.futures.ThreadPoolExecutor(max_workers=threads)
         self.runs = 0
 
-    def run(self, jobs):
-        """jobs: list of (folder, name, text, measures); returns values in order."""
+    def run(self, jobs, stalls=False):
+        """jobs: list of (folder, name, text, measures); returns values in
+        order. With stalls, a run that stopped on a time step too small gives
+        None in its place."""
         futures = [self.pool.submit(simulate, self.ngspice, *job) for job in jobs]
         self.runs += len(jobs)
-        try:
-            return [future.result() for future in futures]
-        except Failure:
-            for future in futures:
-                future.cancel()
-            raise
+        results = []
+        for future in futures:
+            try:
+                results.append(future.result())
+            except Failure as error:
+                if stalls and 'time step too small' in str(error):
+                    results.append(None)
+                    continue
+                for other in futures:
+                    other.cancel()
+                raise
+        return results
 
 
 #------------------------------------------------------------------------------
@@ -1092,13 +1160,22 @@ def sweep(stage, runner, folder, network, case, launch, delays, window, worse, s
     step = (high - low) / stage.options.points
     offsets = [low + index * step for index in range(stage.options.points + 1)]
 
+    # The gear integration can stall on a time step too small near the
+    # victim's edge with many neighbours switching. A stalled alignment is
+    # run again with trapezoidal integration and fails if it stalls again.
     def batch(values):
         values = [value for value in values if low <= value <= high]
         jobs = []
         for offset in values:
             text, names, _ = stage.deck(network, case, launch, offset, delays, stop)
             jobs.append((folder, f'{case}_{offset:+.1f}'.replace('+', 'p').replace('-', 'm'), text, names))
-        return list(zip(values, runner.run(jobs)))
+        done = runner.run(jobs, stalls=True)
+        again = [(folder, f'{name}_trap', text.replace('method=gear', 'method=trap'), names)
+                 for (folder, name, text, names), figures in zip(jobs, done) if figures is None]
+        if again:
+            retried = iter(runner.run(again))
+            done = [figures if figures is not None else next(retried) for figures in done]
+        return list(zip(values, done))
 
     results = batch(offsets)
     for fractions in ((-0.5, -0.25, 0.25, 0.5), (-0.125, 0.125)):
@@ -1133,7 +1210,13 @@ def analyse(stage, runner, work, network):
     for case in cases:
         text, names, _ = stage.deck(network, case, launch)
         jobs.append((folder, case, text, names))
-    result.update(zip(cases, runner.run(jobs)))
+    port = stage.victim['driver_kind'] == 'port'
+    if port:
+        text, names = stage.unloaded(launch)
+        jobs.append((folder, 'unloaded', text, names))
+    values = runner.run(jobs)
+    result.update(zip(cases, values))
+    result['unloaded'] = values[-1]['delay'] if port else 0.0
     quiet = result['quiet']
 
     delays = {}
@@ -1156,6 +1239,13 @@ def analyse(stage, runner, work, network):
     for direction in directions:
         worse = max if direction == 'opposite' else min
         result[direction] = sweep(stage, runner, folder, network, direction, launch, delays[direction], window, worse, stop)
+
+    # Delays as the timer counts them, a port's without its driving cell's
+    # unloaded delay
+    for case in cases + directions:
+        values = result[case][1] if case in directions else result[case]
+        if 'delay' in values:
+            values['delay'] -= result['unloaded']
     return result
 
 
@@ -1181,7 +1271,7 @@ def figures(listing, stages, results, options):
         stage = stages[name]
         victim = stage.victim
         timer = {state: victim['stages'][state]['cell'] + victim['stages'][state]['wire']
-                 for state in ('plain', 'coupled', 'static')}
+                 for state in ('plain', 'nominal', 'coupled', 'static')}
         networks = {}
         for network in options.networks:
             result = results[name][network]
@@ -1191,7 +1281,8 @@ def figures(listing, stages, results, options):
                 'quiet': result['quiet']['delay'], 'delay': values['delay'], 'offset': offset,
                 'at_edge': at_edge, 'push': values['delay'] - result['quiet']['delay'],
                 'bound_push': result['static']['delay'] - result['grounded']['delay'],
-                'error': result['grounded']['delay'] / timer['plain'] - 1}
+                'unloaded': result['unloaded'],
+                'error': result['grounded']['delay'] / timer['nominal'] - 1}
         pick = listing.get('picks', {}).get(name, ('named', 0.0))
         victims.append({
             'level': listing['level'], 'edge': listing['edge'], 'corner': listing['corner'], 'net': name,
@@ -1261,9 +1352,14 @@ def write_report(path, listing, stages, results, runner, seconds, options):
     sense = {'setup': 'neighbours switching against the victim at the worst alignment',
              'hold': 'neighbours switching with the victim at the worst alignment'}[edge]
     line('#' + '=' * 78)
-    line(f'# Circuit simulation of crosstalk on victim nets of {listing["level"]}, {edge} at {listing["corner"]}')
+    line(f'# Circuit simulation of crosstalk on victim nets of {listing["level"]}, {edge} at {listing["corner"]}, '
+         f'mode {listing["mode"]}')
     line('#' + '=' * 78)
     line(f'{"database":<14} {listing["database"]}')
+    scope = {'heads': 'victims on the paths from the scan-in ports to the chain heads',
+             'data': 'victims on the worst endpoints of the level off the scan-in ports',
+             'all': 'victims on the worst endpoints of the level'}[listing['scope']]
+    line(f'{"mode":<14} {listing["mode"]}, {scope}')
     line(f'{"parasitics":<14} {listing["spef"]}, the router\'s extraction with couplings kept by pairs')
     line(f'{"models":<14} {first.kit.models}')
     line(f'{"cells":<14} {netlists}')
@@ -1278,8 +1374,9 @@ def write_report(path, listing, stages, results, runner, seconds, options):
                       for name in listing['order'] for network in options.networks)
     for text in textwrap.wrap(times, 84):
         line(f'{"":<14} {text}')
-    line(f'{"networks":<14} ladder: {options.segments} segments of each net\'s total resistance and ground capacitance,')
-    line(f'{"":<14} loads at its end; extracted: each net\'s own resistors and capacitors, loads at their pins')
+    line(f'{"networks":<14} ladder: {options.segments} segments of each net\'s ground capacitance, with the resistance')
+    line(f'{"":<14} that gives the extracted network\'s Elmore delay to the path\'s load, loads at its end;')
+    line(f'{"":<14} extracted: each net\'s own resistors and capacitors, loads at their pins')
     line(f'{"not analysed":<14} the timer\'s windows (every switching neighbour is aligned), couplings among')
     line(f'{"":<14} the neighbours (grounded), their own drivers where they are no inverter or buffer,')
     line(f'{"":<14} inductance and supply noise')
@@ -1385,7 +1482,9 @@ def write_report(path, listing, stages, results, runner, seconds, options):
                             *(f'{result[direction][1]["slew"]:.1f}' for direction in directions)))
 
     title('6 Deck check')
-    line(f'With every coupling grounded at 1x the deck must come within {100 * options.tolerance:.0f} % of the timer\'s plain stage.')
+    line(f'With every coupling grounded at 1x the deck must come within {100 * options.tolerance:.0f} % of the timer\'s plain stage')
+    line('without the constraints\' derates (nominal), which the deck does not apply. A port\'s simulated stage')
+    line('leaves out its driving cell\'s delay with no load (unloaded), as the timer\'s does.')
     line()
     failures = []
     for item in victims:
@@ -1394,8 +1493,10 @@ def write_report(path, listing, stages, results, runner, seconds, options):
             state = 'pass' if abs(error) <= options.tolerance else 'FAIL'
             if state == 'FAIL':
                 failures.append(f'{item["net"]} {network} {100 * error:+.0f} %')
-            line(f'{item["net"]:<22} {network:<10} simulated {values["grounded"]:7.1f} ps, timer '
-                 f'{item["timer"]["plain"]:7.1f} ps, {100 * error:+6.1f} %  {state}')
+            unloaded = f', unloaded {values["unloaded"]:.1f}' if item['driver_kind'] == 'port' else ''
+            line(f'{item["net"]:<22} {network:<10} simulated {values["grounded"]:7.1f} ps{unloaded}, timer '
+                 f'{item["timer"]["nominal"]:7.1f} ps (derated {item["timer"]["plain"]:.1f}), '
+                 f'{100 * error:+6.1f} %  {state}')
 
     title('7 Verdict')
     holds, summary = verdict(listing, victims, options.margin)
@@ -1414,7 +1515,8 @@ def write_report(path, listing, stages, results, runner, seconds, options):
     sys.stdout.write(text)
     summary_file = os.path.splitext(path)[0] + '.json'
     with open(summary_file, 'w') as handle:
-        json.dump({'level': listing['level'], 'edge': edge, 'corner': listing['corner'], 'database': listing['database'],
+        json.dump({'level': listing['level'], 'edge': edge, 'mode': listing['mode'], 'scope': listing['scope'],
+                   'corner': listing['corner'], 'database': listing['database'],
                    'worst': listing['worst'], 'margin': options.margin, 'holds': holds, 'verdict': summary,
                    'report': path, 'failures': failures, 'victims': victims}, handle, indent=1)
     return summary, failures
@@ -1424,7 +1526,37 @@ def write_report(path, listing, stages, results, runner, seconds, options):
 # Joined report of several cases
 #------------------------------------------------------------------------------
 
-def join(path, reports):
+def read_static(path):
+    """Static hold report of one level and mode: its header and ends."""
+    if not os.path.isfile(path):
+        fail(f'no static hold report {path}')
+    report = {'ends': []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if fields[0] in ('level', 'mode', 'corner', 'database', 'constraints') and len(fields) == 2:
+                    report[fields[0]] = fields[1]
+                elif fields[0] in ('plain', 'static', 'target') and len(fields) == 2:
+                    report[fields[0]] = float(fields[1])
+                elif fields[0] == 'under' and len(fields) == 2:
+                    report['under'] = int(fields[1])
+                elif fields[0] == 'end' and len(fields) == 4:
+                    report['ends'].append((float(fields[1]), fields[2], fields[3]))
+                else:
+                    fail(f'{path}:{number}: cannot read "{line.strip()}"')
+            except ValueError:
+                fail(f'{path}:{number}: bad number in "{line.strip()}"')
+    for key in ('level', 'mode', 'corner', 'database', 'constraints', 'plain', 'static', 'target', 'under'):
+        if key not in report:
+            fail(f'{path}: no {key} line')
+    return report
+
+
+def join(path, reports, statics=()):
+    statics = [read_static(item) for item in statics]
     cases = []
     for report in reports:
         summary_file = os.path.splitext(report)[0] + '.json'
@@ -1433,7 +1565,7 @@ def join(path, reports):
         try:
             with open(summary_file) as handle:
                 case = json.load(handle)
-            for key in ('level', 'edge', 'corner', 'worst', 'margin', 'holds', 'verdict', 'victims', 'failures'):
+            for key in ('level', 'edge', 'mode', 'corner', 'worst', 'margin', 'holds', 'verdict', 'victims', 'failures'):
                 case[key]
         except (ValueError, KeyError) as error:
             fail(f'{summary_file}: cannot read the figures ({error})')
@@ -1452,36 +1584,40 @@ def join(path, reports):
     line('# Circuit simulation of crosstalk, levels and edges joined')
     line('#' + '=' * 78)
     for case in cases:
-        line(f'{case["level"] + " " + case["edge"]:<20} {case["corner"]}, {case["database"]}')
+        line(f'{case["level"] + " " + case["edge"] + " " + case["mode"]:<26} {case["corner"]}, {case["database"]}')
 
     ruled(lines, '1 Victims')
     line('Length is the routed wire in um, share the coupled part of its capacitance. Lines counts the')
     line('neighbours simulated, switching those of them that switch in this mode.')
     line()
-    columns = '%-10s %-6s %-22s %-20s %7s %-26s %9s %6s'
-    line(columns % ('level', 'edge', 'net', 'driver cell', 'length', 'layers (um)', 'switching', 'share'))
+    columns = '%-10s %-6s %-5s %-22s %-20s %7s %-26s %9s %6s'
+    line(columns % ('level', 'edge', 'mode', 'net', 'driver cell', 'length', 'layers (um)', 'switching', 'share'))
     for case in cases:
         for item in case['victims']:
             layers = ' '.join(f'{layer}:{um:.0f}' for layer, um in sorted(item['layers'], key=lambda entry: -entry[1])[:3]
                               if um >= 0.5)
-            line(columns % (case['level'], case['edge'], item['net'], item['driver_cell'], f'{item["length"]:.1f}',
+            line(columns % (case['level'], case['edge'], case['mode'], item['net'], item['driver_cell'], f'{item["length"]:.1f}',
                             layers, f'{item["switching"]}/{item["lines"]}', f'{100 * item["coupled"] / item["wire"]:.0f} %'))
 
     ruled(lines, '2 Stage delay and push, ps')
     line('Static is the timer with every kept coupling grounded at twice its value for setup and left out')
     line('for hold, router the router\'s coupled timing, and the simulated figure is the worst alignment of')
     line('neighbours switching against the victim for setup and with it for hold, against the quiet deck.')
+    line('Deck is the deck check, the grounded deck against the timer\'s plain stage without derates.')
     line()
-    columns = '%-10s %-6s %-22s %7s %7s %7s %7s %7s  %-10s %7s %7s'
-    line(columns % ('level', 'edge', 'net', 'plain', 'static', 'push', 'router', 'push', 'network', 'sim', 'push'))
+    columns = '%-10s %-6s %-5s %-22s %7s %7s %7s %7s %7s  %-10s %7s %7s %7s'
+    line(columns % ('level', 'edge', 'mode', 'net', 'plain', 'static', 'push', 'router', 'push', 'network', 'sim', 'push',
+                    'deck'))
     for case in cases:
         for item in case['victims']:
             timer = item['timer']
             for index, (network, values) in enumerate(item['networks'].items()):
-                head = (case['level'], case['edge'], item['net'], f'{timer["plain"]:.1f}', f'{timer["static"]:.1f}',
-                        f'{item["static"]:+.1f}', f'{timer["coupled"]:.1f}', f'{item["router"]:+.1f}') \
-                    if index == 0 else ('', '', '', '', '', '', '', '')
-                line(columns % (*head, network, f'{values["delay"]:.1f}', f'{values["push"]:+.1f}'))
+                head = (case['level'], case['edge'], case['mode'], item['net'], f'{timer["plain"]:.1f}',
+                        f'{timer["static"]:.1f}', f'{item["static"]:+.1f}', f'{timer["coupled"]:.1f}',
+                        f'{item["router"]:+.1f}') \
+                    if index == 0 else ('', '', '', '', '', '', '', '', '')
+                line(columns % (*head, network, f'{values["delay"]:.1f}', f'{values["push"]:+.1f}',
+                                f'{100 * values["error"]:+.0f} %'))
 
     ruled(lines, '3 Verdict by level')
     for text in textwrap.wrap(
@@ -1492,26 +1628,45 @@ def join(path, reports):
             f'figure, or the static one where the simulation supports it.', 100):
         line(text)
     line()
-    columns = '%-10s %-6s %9s %9s %9s  %-8s %9s %9s'
-    line(columns % ('level', 'edge', 'plain', 'router', 'static', 'holds', 'figure', 'margin'))
+    columns = '%-10s %-6s %-5s %9s %9s %9s  %-8s %9s %9s'
+    line(columns % ('level', 'edge', 'mode', 'plain', 'router', 'static', 'holds', 'figure', 'margin'))
     failures = []
     for case in cases:
         worst = case['worst']
         static = case['holds'] == 'static' or (case['edge'] == 'hold' and case['holds'] == 'neither')
         figure = worst['static'] if static else worst['coupled']
         margin = f'{figure - case["margin"]:+.1f}' if case['edge'] == 'hold' else '-'
-        line(columns % (case['level'], case['edge'], f'{worst["plain"]:.1f}', f'{worst["coupled"]:.1f}',
+        line(columns % (case['level'], case['edge'], case['mode'], f'{worst["plain"]:.1f}', f'{worst["coupled"]:.1f}',
                         f'{worst["static"]:.1f}', case['holds'], f'{figure:.1f}', margin))
     line()
     for case in cases:
-        for text in textwrap.wrap(f'{case["level"]} {case["edge"]}: {case["verdict"]}', 100):
+        for text in textwrap.wrap(f'{case["level"]} {case["edge"]} {case["mode"]}: {case["verdict"]}', 100):
             line(text)
-    failures = [f'{case["level"]} {case["edge"]} {item}' for case in cases for item in case['failures']]
+    failures = [f'{case["level"]} {case["edge"]} {case["mode"]} {item}' for case in cases for item in case['failures']]
     if failures:
         line()
         line('The deck check failed, so the figures of these decks are not confirmed against the timer:')
         for item in failures:
             line(f'  {item}')
+
+    if statics:
+        ruled(lines, '4 Static hold at FF by mode')
+        for text in textwrap.wrap(
+                'Plain is the sign-off\'s hold at FF and static the same timing with every coupling left out '
+                '(parasitics read back at a coupling factor of 0, as the recovery stage times it), each in the '
+                'mode\'s own constraints. Under counts the ends below the target in the static timing, and the '
+                'ends listed are its worst.', 100):
+            line(text)
+        line()
+        columns = '%-10s %-6s %9s %9s %8s %7s  %s'
+        line(columns % ('level', 'mode', 'plain', 'static', 'target', 'under', 'worst static ends'))
+        for report in statics:
+            ends = [f'{slack:+.1f} {end}' for slack, end, _ in report['ends'][:2]]
+            line(columns % (report['level'], report['mode'], f'{report["plain"]:.1f}', f'{report["static"]:.1f}',
+                            f'{report["target"]:.1f}', report['under'], ends[0] if ends else '-'))
+            for text in ends[1:]:
+                line(columns % ('', '', '', '', '', '', text))
+
     for case in cases:
         lines.append('')
         lines.append(case['text'].rstrip('\n'))
@@ -1520,7 +1675,10 @@ def join(path, reports):
     with open(path, 'w') as handle:
         handle.write(text)
     for case in cases:
-        print(f'COUPLING SPICE VERDICT {case["level"]} {case["edge"]}: {case["holds"]}, {case["verdict"]}')
+        print(f'COUPLING SPICE VERDICT {case["level"]} {case["edge"]} {case["mode"]}: {case["holds"]}, {case["verdict"]}')
+    for report in statics:
+        print(f'COUPLING SPICE STATIC HOLD {report["level"]} {report["mode"]}: plain {report["plain"]:.1f} ps, '
+              f'static {report["static"]:.1f} ps, {report["under"]} ends under {report["target"]:g} ps')
     print(f'COUPLING SPICE DONE: {path}, {len(cases)} cases joined')
     if failures:
         fail(f'the deck check failed: {", ".join(failures)}')
@@ -1533,6 +1691,7 @@ def join(path, reports):
 def main():
     parser = argparse.ArgumentParser(description='Simulates victim nets with their neighbours in ngspice.')
     parser.add_argument('--join', nargs='+', metavar='REPORT', help='join the reports of several cases')
+    parser.add_argument('--static', nargs='*', default=[], metavar='REPORT', help='static hold reports to join')
     parser.add_argument('--listing', help='victims listing of the timing step')
     parser.add_argument('--kit', help='the ASAP7 kit folder')
     parser.add_argument('--work', help='folder for decks and logs')
@@ -1552,7 +1711,7 @@ def main():
     parser.add_argument('--margin', type=float, default=5.0, help='hold push allowed beyond the router\'s, ps')
     options = parser.parse_args()
     if options.join:
-        join(options.report, options.join)
+        join(options.report, options.join, options.static)
         return
     for name in ('listing', 'kit', 'work'):
         if getattr(options, name) is None:

@@ -18,6 +18,8 @@ set factor    [setting COUPLING_FACTOR 2]
 set edge      [setting COUPLING_EDGE [expr {$corner eq "FF" ? "hold" : "setup"}]]
 set pick      [setting COUPLING_PICK 2]
 set endpoints [setting COUPLING_ENDPOINTS 20]
+set mode      [setting COUPLING_MODE func]
+set scope     [setting COUPLING_SCOPE all]
 
 # Stages that move less than this count as unmoved.
 set least_change 0.05
@@ -82,12 +84,24 @@ proc worst_path_through {pin} {
   return $worst
 }
 
-# The worst endpoints of the edge's side: {{slack startpoint endpoint} ...}
+# The worst endpoints of the edge's side: {{slack startpoint endpoint} ...}.
+# Scope heads keeps the paths from the scan-in ports, scope data leaves
+# them out.
 proc worst_endpoints {count} {
+  set from {}
+  set asked $count
+  if {$::scope eq "heads"} {
+    set from [list -from [get_ports $::scan_in_port*]]
+  } elseif {$::scope eq "data"} {
+    incr asked [llength [get_ports -quiet $::scan_in_port*]]
+  }
   set ends {}
-  foreach end [find_timing_paths -path_delay $::side -sort_by_slack -group_path_count $count -endpoint_path_count 1] {
-    lappend ends [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-                       [get_full_name [get_property $end endpoint]]]
+  foreach end [find_timing_paths -path_delay $::side {*}$from -sort_by_slack -group_path_count $asked -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    if {$::scope eq "data" && [get_property $start is_port] && [string match $::scan_in_port* [get_full_name $start]]} {
+      continue
+    }
+    lappend ends [list [get_property $end slack] [get_full_name $start] [get_full_name [get_property $end endpoint]]]
   }
   lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]
 }
@@ -375,6 +389,17 @@ if {[catch {
   if {$corner ni {SS FF} || $edge ni {setup hold}} {
     fail "corner must be SS or FF and edge setup or hold, not $corner and $edge"
   }
+  if {$mode ni {func shift} || $scope ni {all data heads}} {
+    fail "mode must be func or shift and scope all, data or heads, not $mode and $scope"
+  }
+
+  # Each mode has its own constraints beside the functional ones. The chain
+  # heads are the first flops of the scan chains, timed on their paths from
+  # the scan-in ports.
+  set flow_sdc [regsub {_func\.sdc$} $flow_sdc _$mode.sdc]
+  if {$scope eq "heads" && [llength $victims]} {
+    fail "victims are named, so no chain heads are picked"
+  }
 
   # Setup takes the late side with neighbours switching the other way, whose
   # static bound grounds every coupling at the factor. Hold takes the early
@@ -398,13 +423,18 @@ if {[catch {
 
   read_db $database
   read_liberty_corner $corner
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   extract_with_couplings $rcx_rules
   read_constraints_on_tree $flow_sdc
+  if {$scope eq "heads" && ![llength [get_ports -quiet $scan_in_port*]]} {
+    fail "no scan-in port $scan_in_port in $database"
+  }
 
   record level $level
   record corner $corner
   record edge $edge
+  record mode $mode
+  record scope $scope
   record factor $factor
   record static $static_factor
   record database $database
@@ -481,7 +511,8 @@ if {[catch {
   }
 
   # Written parasitics, timed with couplings kept and grounded at the
-  # static factor
+  # static factor. The stage is also timed without the constraints'
+  # derates, since the simulation applies none.
   write_coupled_parasitics $rcx_rules $spef
   if {![file exists $spef] || [file size $spef] == 0} {
     fail "no parasitics written to $spef"
@@ -501,6 +532,15 @@ if {[catch {
         }
       } else {
         stage_record $name static $stage
+      }
+    }
+    if {$switch == 1} {
+      unset_timing_derate
+      foreach name $victims {
+        dict with victim($name) {
+          set stage [stage_of $start $input $driver $sense $end]
+        }
+        stage_record $name nominal $stage
       }
     }
   }
