@@ -39,29 +39,29 @@ set_max_transition 100 [all_outputs]
 #------------------------------------------------------------------------------
 # Port budgets
 #------------------------------------------------------------------------------
-# Every data port meets a register of the spine: the row broadcast register
+# Every data port meets a register of the spine: the broadcast register
 # (row_, cur_, cfg_), the reset pipeline register (rst_n) and the result
-# capture register (best_). The worst wire runs from the feeder at the middle
-# of the spine to the outer pins of an end tile, about 170 um along and 35 um
-# across. At SS with LVT cells a DFFHQNx2 gives 65 ps, and BUFx12f repeaters
-# every 70 um of M4 take 39 ps each, so the farthest pin sees 215 ps; the
-# branches to eight tiles and the 5% derate bring that to 240 ps. An output
-# crosses the same distance (150 ps) to the one-hot capture, whose select
-# takes two gates (35 ps) and the register's setup (15 ps): 200 ps. The
-# earliest input is a near tile behind one repeater at FF, 20 ps. Scan ports
-# come from the top's pins through buffers alone, and take half the period.
+# capture register (best_). The split of the period between the levels is
+# derived in the specification, section 10.6. The control inputs row_y and
+# cur_valid feed the tile's longest boundary paths and take a smaller share.
+# tile_id is tied at the top.
 
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
 # Row broadcast, current block, block terms and reset
-set data_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_*}]
-set_input_delay {*}$spine -max 240 $data_inputs
+set data_inputs [get_ports {rst_n row_* cur_* cfg_*}]
+set_input_delay {*}$spine -max 440 $data_inputs
+set_input_delay {*}$spine -max 335 [get_ports {row_y* cur_valid}]
 set_input_delay {*}$spine -min 20  $data_inputs
+set_input_delay {*}$spine -max 240 [get_ports tile_id*]
+set_input_delay {*}$spine -min 20  [get_ports tile_id*]
 
-# Tile result
+# Tile result. best_valid selects the capture of all 64 result bits at the
+# top, so its fan-out tree takes a larger share.
 set data_outputs [get_ports best_*]
-set_output_delay {*}$spine -max 200 $data_outputs
+set_output_delay {*}$spine -max 440 $data_outputs
+set_output_delay {*}$spine -max 500 [get_ports best_valid]
 set_output_delay {*}$spine -min 0   $data_outputs
 
 # Scan

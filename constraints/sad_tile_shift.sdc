@@ -36,11 +36,12 @@ set_max_transition 100 [all_outputs]
 #------------------------------------------------------------------------------
 # Port budgets
 #------------------------------------------------------------------------------
-# Every port takes 1.5 ns in shift, as at the top. The data inputs come from
-# the same spine registers as in functional mode, so their least delay is the
-# functional one. The top's flat timing at FF gave 27.8 ps at the earliest
-# data pin of any tile (run 06). Scan ports and scan_en come from the top's
-# pins through buffers alone.
+# Data ports take 1.5 ns in shift, as at the top. Scan ports cross the top
+# from its pins, whose own budget is 1.5 ns, so they get the top's wire on
+# top of it: up to 0.8 ns for scan_in and scan_out, and 1.3 ns for the top's
+# scan_en tree. The data inputs come from the same spine registers as in
+# functional mode, so their least delay is the functional one. Scan ports
+# and scan_en come from the top's pins through buffers alone.
 
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
@@ -49,9 +50,10 @@ set data_inputs [get_ports {rst_n tile_id* row_* cur_* cfg_*}]
 set_input_delay {*}$spine -max 1500 $data_inputs
 set_input_delay {*}$spine -min 20   $data_inputs
 
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$spine -max 1500 $scan_inputs
-set_input_delay {*}$spine -min 0    $scan_inputs
+set_input_delay {*}$spine -max 2300 [get_ports scan_in*]
+set_input_delay {*}$spine -max 2800 [get_ports scan_en]
+set_input_delay {*}$spine -min 0    [get_ports {scan_en scan_in*}]
 
-set_output_delay {*}$spine -max 1500 [get_ports {best_* scan_out*}]
+set_output_delay {*}$spine -max 1500 [get_ports best_*]
+set_output_delay {*}$spine -max 2300 [get_ports scan_out*]
 set_output_delay {*}$spine -min 0    [get_ports {best_* scan_out*}]

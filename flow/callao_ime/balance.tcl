@@ -77,6 +77,34 @@ proc build_balance {report} {
     set offsets  [balance_offsets]
     set steps    [lmap offset $offsets before $previous { expr {$offset - $before} }]
   }
+
+  # A buffer that lands further along the edge than the last one can step
+  # past the window; it is taken out again.
+  if {[tcl::mathfunc::max {*}$offsets] > $::port_register_spread && [llength [balance_buffers]] > 1} {
+    set port_net [[[ord::get_db_block] findBTerm axil_clk] getNet]
+    set last {}
+    foreach iterm [$port_net getITerms] {
+      if {[string match axil_clk_delay* [[$iterm getInst] getName]]} { set last [$iterm getInst] }
+    }
+    set name [$last getName]
+    set output [[$last findITerm Y] getNet]
+    set input  [[$last findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $last} continue
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $held
+    }
+    $last setDoNotTouch 0
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    detailed_placement
+    estimate_parasitics -placement
+    report_line $report [format "balance        took back %s: axil_clk less clk %s" $name [balance_text [balance_offsets]]]
+  }
 }
 
 # The stage fails when either corner ends outside the window.

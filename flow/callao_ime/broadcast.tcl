@@ -6,8 +6,8 @@
 # stock repair buffers such nets for slew with small cells. Here each net is
 # sized from the wire's RC instead: its driver grows until the farthest pin
 # meets the delay and slew aims, and only a net that no driver serves gets
-# repeaters, evenly along the way to its farthest pin. The repeaters are
-# kept out of later repairs, which would plan the net anew.
+# repeaters, evenly along the way to its farthest pin. The broadcast's
+# repeaters are kept out of later repairs, which would plan the net anew.
 
 #------------------------------------------------------------------------------
 # Wire and cells
@@ -122,12 +122,78 @@ proc net_delay {drive total farthest load pin_load r c} {
 }
 
 #------------------------------------------------------------------------------
+# Feeder drive
+#------------------------------------------------------------------------------
+
+# A feeder register has only QN, so each broadcast bit passes an inverter.
+# Placed by wire length, the inverter lay up to 80 um from its register, and
+# the register's weak output then drove that wire, where coupling added up
+# to 160 ps. Each inverter is moved beside its register, so that the
+# register sees a short net and the sized inverter drives the whole way,
+# and the register takes the strongest scan flop, whose clock to output at
+# SS is about 30 ps shorter than the smallest's.
+proc pull_broadcast_inverters {report} {
+  global broadcast_pins tile_master
+  set block [ord::get_db_block]
+  set moved 0
+  set upsized 0
+  set distance 0.0
+  set inverters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![llength [lmap pattern $broadcast_pins { if {[string match $pattern $pin]} { set pattern } else continue }]]} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+      dict set inverters [[$driver getInst] getName] 1
+    }
+  }
+  dict for {name unused} $inverters {
+    set inverter [$block findInst $name]
+    set source [net_driver [[$inverter findITerm A] getNet]]
+    if {$source eq "" || ![regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} continue
+    set register [$source getInst]
+    lassign [$register getLocation] register_x register_y
+    lassign [$inverter getLocation] inverter_x inverter_y
+    set distance [expr {$distance + [ord::dbu_to_microns [expr {abs($register_x - $inverter_x) + abs($register_y - $inverter_y)}]]}]
+    set master [[$register getMaster] getName]
+    if {[regexp {^(SDFH)x[123](_ASAP7_75t_\w+)$} $master -> kind flavour]} {
+      replace_cell [$register getName] ${kind}x4$flavour
+      incr upsized
+    }
+    $inverter setLocation [expr {$register_x + [[$register getMaster] getWidth]}] $register_y
+    incr moved
+  }
+  detailed_placement
+  report_line $report [format "broadcast      %d inverters moved beside their registers, %.1f um away on average, %d registers upsized" \
+    $moved [expr {$moved ? $distance / $moved : 0.0}] $upsized]
+}
+
+#------------------------------------------------------------------------------
 # Plan
 #------------------------------------------------------------------------------
 
+# The repairs size a path by its whole slack, and the tiles' boundary
+# paths are short, so they would shrink a planned driver until the tile
+# pin misses its budget. A planned broadcast net and its sized driver are
+# kept out of the repairs; a net of many pins, a select line, stays open to
+# them, as do the result nets, which the repairs finish against the tile
+# pins' layout holds.
+proc hold_plan {net driver} {
+  global broadcast_held_pins
+  if {[llength [$net getITerms]] - 1 > $broadcast_held_pins} return
+  set_dont_touch [get_nets [$net getName]]
+  if {$driver} {
+    set_dont_touch [get_cells [[[net_driver $net] getInst] getName]]
+  }
+}
+
 proc plan_broadcast {report} {
   global broadcast_pins broadcast_results broadcast_layers broadcast_drivers broadcast_repeater \
-         broadcast_delay broadcast_result_delay broadcast_slew tile_master
+         broadcast_delay broadcast_result_delay broadcast_slew broadcast_stage_delay tile_master
   set block [ord::get_db_block]
 
   set r 0.0
@@ -234,6 +300,9 @@ proc plan_broadcast {report} {
       } else {
         dict incr counts kept
       }
+      if {$sizable} {
+        hold_plan $net $sizable
+      }
       continue
     }
 
@@ -242,15 +311,28 @@ proc plan_broadcast {report} {
     if {$sizable} {
       replace_cell [$inst getName] INV[lindex $broadcast_drivers end]_ASAP7_75t_$flavour
     }
+    # Inner stages drive the next repeater, the last one the net's pins,
+    # and each repeater adds its own delay at no load. The count that meets
+    # the aims, or else the fastest, is taken.
     lassign [pin_point $far_pin] far_x far_y
-    set stages 1
-    while {$stages < 8} {
-      incr stages
-      set share [expr {1.0 / $stages}]
+    set best {}
+    for {set count 2} {$count <= 8} {incr count} {
+      set share [expr {1.0 / $count}]
       lassign [net_delay $repeater_drive [expr {$total * $share}] [expr {$farthest * $share}] \
-                 $load $pin_load $r $c] delay slew
-      if {$slew <= $broadcast_slew && $delay * $stages <= $aim} break
+                 $repeater_load $repeater_load $r $c] inner inner_slew
+      lassign [net_delay $repeater_drive [expr {$total * $share}] [expr {$farthest * $share}] \
+                 $load $pin_load $r $c] last slew
+      set count_delay [expr {($inner + $broadcast_stage_delay) * ($count - 1) + $last}]
+      set count_slew  [expr {max($slew, $inner_slew)}]
+      if {$best eq "" || $count_delay < [lindex $best 1]} {
+        set best [list $count $count_delay $count_slew]
+      }
+      if {$count_slew <= $broadcast_slew && $count_delay <= $aim} {
+        set best [list $count $count_delay $count_slew]
+        break
+      }
     }
+    lassign $best stages delay slew
     set loads [lmap iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -265,11 +347,15 @@ proc plan_broadcast {report} {
       set loads [list [get_full_name [get_pins -of_objects $repeater -filter "direction == input"]]]
       dict incr counts repeaters
     }
-    foreach repeater $repeaters {
-      set_dont_touch $repeater
+    if {$sizable} {
+      foreach repeater $repeaters {
+        set_dont_touch $repeater
+        hold_plan [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] 0
+      }
+      hold_plan $net $sizable
     }
     dict incr counts repeated
-    if {$delay * $stages > $aim || $slew > $broadcast_slew} {
+    if {$delay > $aim || $slew > $broadcast_slew} {
       dict incr counts missed
     }
   }

@@ -27,7 +27,7 @@ proc cure_coupled_hold {report rules margin buffer rounds top_layer} {
     if {![llength $pins] || $round > $rounds} break
     begin_edits
     foreach pin $pins {
-      insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name coupling_hold -net_name coupling_hold
+      insert_hold_buffer $buffer $pin coupling_hold
       incr added
     }
     route_edits $rules $top_layer

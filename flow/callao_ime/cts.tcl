@@ -170,6 +170,36 @@ dict for {name old_net} $sram_clocks {
 detailed_placement
 
 #------------------------------------------------------------------------------
+# Feeder clock gates up the tree
+#------------------------------------------------------------------------------
+
+# On leaf nets, the feeder's clock gates clocked the broadcast registers
+# about 45 ps after the tiles' registers at SS, and the broadcast lost that
+# from the tiles' input budget. Each gate is hung feeder_clock_lead levels
+# further up the tree, so that the broadcast launches with the tiles'
+# capture edge.
+foreach inst [$block getInsts] {
+  if {![string match $feeder_clock_gates [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  set tap $pin
+  for {set level 0} {$level < $feeder_clock_lead} {incr level} {
+    set driver {}
+    foreach iterm [[$tap getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set tap [$driver findITerm A]
+  }
+  if {$tap eq $pin} {
+    error "cts: no tree buffer above the clock gate [$inst getName]"
+  }
+  set net [$tap getNet]
+  $pin disconnect
+  $pin connect $net
+  report_line $report [format "feeder clock   %-40s on %s, %d levels up" [$inst getName] [$net getName] $level]
+}
+
+#------------------------------------------------------------------------------
 # axil_clk tree balanced against clk
 #------------------------------------------------------------------------------
 
@@ -231,6 +261,12 @@ proc report_tree {report label} {
     }
     set mean $means(clk)
     set tiles [lmap inst [instances_of $tile_master] { register_arrival [get_pins [$inst getName]/clk] $corner }]
+    set feeders [lmap pin [get_pins -of_objects [get_cells u_feeder.gen_copy*] -filter "name == CLK"] {
+      if {![regexp {^SDF} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      register_arrival $pin $corner
+    }]
+    report_line $report [format "%-10s %-6s %d broadcast registers at %5.1f ps on average" \
+      $label $corner [llength $feeders] [expr {[expr [join [concat 0 $feeders] +]] / max(1, [llength $feeders])}]]
     report_line $report [format "%-10s %-6s clk mean register arrival %6.1f ps, tile clock pins %5.1f to %5.1f ps" \
       $label $corner $mean [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
     report_line $report [format "%-10s %-6s %d port registers within %+6.1f ps of the mean (%s), limit %s ps" \

@@ -28,7 +28,9 @@ global_placement -density $place_density -random_seed $place_seed
 stitch_top_chains $report $out_dir/chains.txt
 
 # The tile nets get their drivers and repeaters by plan, ahead of the
-# timing-driven placement and its repairs.
+# timing-driven placement, whose repairs would otherwise string small
+# inverters along them.
+pull_broadcast_inverters $report
 plan_broadcast $report
 
 #------------------------------------------------------------------------------
@@ -36,6 +38,7 @@ plan_broadcast $report
 #------------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+pull_broadcast_inverters $report
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps

@@ -61,6 +61,14 @@ proc read_constraints {file} {
   }
   source $::rc_script
   set_dont_use $::layout_dont_use
+
+  # A level may add layout-only constraints to its own SDC; the sign-off
+  # modes, the views and the last stage's reports read the SDC alone.
+  set stage [file tail [file normalize $::out_dir]]
+  if {[info commands level_constraints] ne "" && $file eq $::flow_sdc &&
+      ![info exists ::env(SIGNOFF_MODE)] && $stage ni {finish views}} {
+    level_constraints
+  }
 }
 
 # Port budgets count from the mean arrival of the clock tree, so behind the
@@ -156,4 +164,36 @@ proc report_stage_cells {file} {
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   report_line $file [format "cells          %d, %.1f um2, utilization %.1f %%" \
     $cells $area [expr {100 * ($area + $taps) / $core_area}]]
+}
+
+#------------------------------------------------------------------------------
+# Hold buffers
+#------------------------------------------------------------------------------
+
+# The pin before which a hold buffer for an endpoint goes. A net kept out
+# of the repairs, such as the top's planned broadcast nets, takes none, so
+# the buffer goes before its driver's input instead, up the chain.
+proc hold_buffer_pin {pin} {
+  set pin [get_pins $pin]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    if {![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      return [get_full_name $pin]
+    }
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} break
+    set pin [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] 0]
+  }
+  error "no net open to a hold buffer ahead of [get_full_name $pin]"
+}
+
+# A hold buffer ahead of the endpoint pin, or up the chain from a net kept
+# out of the repairs. A kept driver is released for the insertion alone.
+proc insert_hold_buffer {buffer pin name} {
+  set pin  [hold_buffer_pin $pin]
+  set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+  set held [$inst isDoNotTouch]
+  if {$held} { $inst setDoNotTouch 0 }
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+  if {$held} { $inst setDoNotTouch 1 }
 }

@@ -214,7 +214,7 @@ proc cure_static_hold {report rules floor buffer rounds top_layer spef} {
     if {![llength $pins] || $round > $rounds} break
     begin_edits
     foreach pin $pins {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name static_hold -net_name static_hold
+      insert_hold_buffer $buffer $pin static_hold
       incr added
     }
     route_edits $rules $top_layer
@@ -229,10 +229,9 @@ proc cure_static_hold {report rules floor buffer rounds top_layer spef} {
 # Hold at the input ports
 #------------------------------------------------------------------------------
 
-# Flat timing counts the ports from the mean clock arrival of every
-# register, the tiles' with the top's, which comes earlier than the top's
-# own mean, so paths from input ports get a floor of their own in plain
-# timing. Returns the buffers added.
+# Paths from input ports up to a floor of their own in plain timing, for a
+# level whose ports are timed against another reference than its own
+# registers. Returns the buffers added.
 proc cure_port_hold {report rules floor buffer rounds top_layer} {
   set added 0
   for {set round 1} {1} {incr round} {
@@ -256,4 +255,82 @@ proc cure_port_hold {report rules floor buffer rounds top_layer} {
     read_constraints_on_tree $::flow_sdc
   }
   return $added
+}
+
+#------------------------------------------------------------------------------
+# Setup from input ports
+#------------------------------------------------------------------------------
+
+# A top port sits at the die's edge, up to 100 um from the logic that it
+# meets, and the repairs keep the buffer of each port as it is. Where a path
+# from an input port or to an output port still misses the coupled setup
+# floor, the buffers of the port's own net and the next net in (for an
+# input, every buffer but a hold buffer on them; for an output, the chain
+# of drivers) are sized up to buffer, net by net, each named in the report.
+# Returns the cells sized.
+proc cure_port_setup {report rules floor buffer top_layer} {
+  coupling_terms coupled
+  set ports {}
+  set outputs {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    if {[get_property $start is_port] && [get_property $start direction] eq "input"} {
+      dict set ports [get_full_name $start] [get_property $path slack]
+    }
+    if {[get_property $end is_port] && [get_property $end direction] eq "output"} {
+      dict set outputs [get_full_name $end] [get_property $path slack]
+    }
+  }
+  set sized {}
+  dict for {port slack} $outputs {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach level {1 2} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+          [regexp {^(hold|coupling_hold|static_hold|port_hold)\d+$} [$driver getName]]} break
+      if {[[$driver getMaster] getName] ne $buffer} {
+        lappend sized [list $port [$driver getName] [[$driver getMaster] getName] $slack]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  dict for {port slack} $ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach level {1 2} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match BUF* $master]} continue
+        if {[regexp {^(hold|coupling_hold|static_hold|port_hold)\d+$} [$inst getName]]} continue
+        set next [[$inst findITerm Y] getNet]
+        if {$master ne $buffer} {
+          lappend sized [list $port [$inst getName] $master $slack]
+        }
+      }
+      if {$next eq ""} break
+      set net $next
+    }
+  }
+  if {![llength $sized]} {
+    report_line $report "port setup     no port path under $floor ps"
+    return 0
+  }
+  begin_edits
+  foreach item $sized {
+    lassign $item port name master slack
+    set held [[[ord::get_db_block] findInst $name] isDoNotTouch]
+    if {$held} { unset_dont_touch [get_cells $name] }
+    replace_cell $name $buffer
+    if {$held} { set_dont_touch [get_cells $name] }
+    report_line $report [format "port setup     %-12s %-20s %s to %s, coupled slack %.1f ps" $port $name $master $buffer $slack]
+  }
+  route_edits $rules $top_layer
+  read_constraints_on_tree $::flow_sdc
+  llength $sized
 }

@@ -142,9 +142,37 @@ set broadcast_results      {best_cost[0] best_*}
 set broadcast_layers       {M4 M5}
 set broadcast_drivers      {x1 x2 x3 x4 x5 x6 x8 x11 x13}
 set broadcast_repeater     BUFx6f_ASAP7_75t_R
-set broadcast_delay        150
-set broadcast_result_delay 150
+set broadcast_delay        50
+set broadcast_result_delay 100
 set broadcast_slew         100
+set broadcast_stage_delay  20
+set broadcast_held_pins    4
+
+# Layout holds of the tile pins (specification, section 10.6): the split's
+# budget less the broadcast registers' 12 ps lag behind the tiles' mean and
+# 28 ps of margin for inputs, less 40 ps of margin for results. tile_id is
+# tied.
+set tile_pin_load          10
+# The split's least input delay of 20 ps at FF and 1 ps for the reroutes,
+# cured at the end of the routed recovery. The tile's registers lie 122 ps
+# behind its clock pin at FF. Held by path delays through the repairs, the
+# least delay cost some 2,000 hold buffers, since the delay carries no
+# clock pessimism removal and the tile's hold arc varies with slew.
+set tile_pin_least         21
+set tile_pin_fast_mean     122
+
+proc level_eco {report} {
+  source $::level_dir/tile_pins.tcl
+  set added [cure_tile_pin_least $report $::rcx_rules $::tile_pin_least $::tile_pin_fast_mean \
+               $::eco_static_buffer $::eco_rounds $::top_layer]
+  report_line $report "tile least     $added buffers"
+}
+set tile_pin_holds         {row_y* 295 cur_valid 295 row_* 400 cur_* 400 cfg_* 400 rst_n 400 best_valid 460 best_* 400}
+
+proc level_constraints {} {
+  source $::level_dir/tile_pins.tcl
+  puts "tile pins: [hold_tile_pins] held to the split"
+}
 set place_seed         1
 set setup_margin_ps    0
 set wns_limit_ps       -42
@@ -173,6 +201,8 @@ set clock_max_slew     50
 set sram_clock_pin     clk
 set sram_clock_buffer  BUFx12f_ASAP7_75t_L
 set sram_clock_lead    2
+set feeder_clock_gates {u_feeder.gen_copy*.u_*_gate.u_icg}
+set feeder_clock_lead  1
 
 # Each switching port has a buffer of its own. An input's buffer drives the
 # wire into the spine, which switching neighbours slow by half again on a
@@ -327,8 +357,14 @@ set hold_cells         {}
 set eco_static_hold    6
 set eco_static_buffer  BUFx4_ASAP7_75t_R
 
-# Paths from input ports, whose flat timing counts them from the mean clock
-# of every register, tiles' too, 12.5 ps earlier at FF than the top's own
-# (blk_data[3], run 17): the flat target of 5 ps, that difference and 2 ps
-# for the reroutes.
-set eco_port_hold      20
+# No floor of its own for paths from input ports. Flat timing counted them
+# from the mean clock of every register, 12.5 ps earlier at FF than the
+# top's own, and run 17 padded them to 20 ps for that. It now counts each
+# port from the top's own registers, as the SDC does, and on run 18's
+# layout those 20 ends had 8.1 to 17.6 ps of coupled hold without their
+# buffers.
+set eco_port_hold      {}
+
+# Buffers of input ports whose paths miss the coupled setup floor at the
+# end are sized up to this cell (res_ready, 97 um from its logic).
+set eco_port_setup_buffer BUFx12f_ASAP7_75t_SL

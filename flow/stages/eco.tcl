@@ -108,7 +108,27 @@ foreach state {coupled plain} index {1 0} {
   }
 }
 
-# The floors' repairs do not see the static bound, so it is reported again.
+# A level's own cures
+if {[info commands level_eco] ne ""} {
+  level_eco $report
+}
+
+# The floors' repairs do not see the static bound, so the ends that they
+# pushed under it are cured again (two ends at 3.1 ps in a trial).
+if {$eco_static_hold ne ""} {
+  set added [cure_static_hold $report $rcx_rules $eco_static_hold $eco_static_buffer $eco_rounds $top_layer \
+               $out_dir/static.spef]
+  report_line $report "static hold    $added buffers after the floors"
+}
+
+# Port paths that the floors and the static cure left under the floor
+if {$eco_port_setup_buffer ne ""} {
+  set sized [cure_port_setup $report $rcx_rules [lindex $setup_floors 1] $eco_port_setup_buffer $top_layer]
+  if {$sized} {
+    report_coupled_and_plain $report "port setup"
+  }
+}
+
 if {$eco_static_hold ne ""} {
   cure_static_hold $report $rcx_rules $eco_static_hold $eco_static_buffer 0 $top_layer $out_dir/static.spef
 }
