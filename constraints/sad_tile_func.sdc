@@ -52,7 +52,7 @@ set spine [at_mean_arrival clk]
 # Row broadcast, current block, block terms and reset
 set data_inputs [get_ports {rst_n row_* cur_* cfg_*}]
 set_input_delay {*}$spine -max 440 $data_inputs
-set_input_delay {*}$spine -max 335 [get_ports {row_y* cur_valid}]
+set_input_delay {*}$spine -max 390 [get_ports {row_y* cur_valid}]
 set_input_delay {*}$spine -min 20  $data_inputs
 set_input_delay {*}$spine -max 240 [get_ports tile_id*]
 set_input_delay {*}$spine -min 20  [get_ports tile_id*]

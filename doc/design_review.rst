@@ -431,3 +431,67 @@ are listed below (new in 1.4), each with what covers it so far.
      - Double spacing and width were judged on detailed routes: on the tile's 1,400
        fan-out nets (coupled setup from +17.8 to -15.1 ps) and on the top's scan-in
        nets (-23.1 to -24.6 ps). Neither was kept (specification, section 18.3).
+
+Release 1.4 closing review
+==========================
+
+The closing plan of release 1.4 (scan links by mode, the split of the period between
+the levels, coupled flat timing on the contract's reference) was reviewed against the
+requirements before it was built. Its findings are listed below, each with what covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A full false path on the scan links would take the chain heads' hold out of
+       the layout's repairs, and the shift mode's hold check would then find the
+       heads short.
+     - Serious
+     - The functional exceptions are setup only (``set_false_path -setup`` from
+       ``scan_in`` and to ``scan_out``); hold stays timed in ``func`` and repaired.
+     - The shift-mode coupled hold of both levels (``make check-coupling-LEVEL``)
+       and of the flat design (``make check-flat-coupled``), and the tile's chain
+       head in shift among the simulated hold victims (specification, section 18.7)
+   * - Y2
+     - The tile's coupled hold rested on a simulation of an earlier layout, and the
+       top's quiet decks failed the report's own 20 % check.
+     - Serious
+     - The deck gap is traced and mended, the simulation runs on the final layouts
+       with a chain head in shift, each level reports static hold in both modes,
+       and a level whose simulated push exceeds the router's by more than 5 ps
+       closes to its static hold.
+     - ``make report-coupling-spice`` and the coupling checks on the release
+       layouts (specification, section 18.7)
+   * - Y3
+     - The split's sum left out the clock offset between the levels, so a pin that
+       met a split counted from the top's mean could still miss flat.
+     - Serious
+     - The split counts from the mean clock arrival at the tile's registers as the
+       top's timing sees it, carries the launch-to-capture offset as a term, keeps
+       a margin of at least that offset, and the broadcast registers are clocked
+       against the tiles' capture edge.
+     - The top's coupling check of every tile pin against the tile's SDC, and
+       flat coupled timing (specification, section 10.6)
+   * - Y4
+     - One mean of every register is not the reference of the port budgets.
+     - Minor
+     - The flat checks count each port from the mean of the top's own registers of
+       its clock, as the SDC and the integration notes state.
+     - ``make check-flat`` and ``make check-flat-coupled``, with their planted
+       faults (one counts the AXI4-Lite budgets from the port edge)
+   * - Y5
+     - The scan-in proof at the top cannot see into the tiles, and a fault in mid
+       chain would show nothing.
+     - Minor
+     - The top's proof covers its own registers, outputs and tile input pins, shows
+       that every tile ``scan_en`` pin follows ``scan_en``, and cites the tile's
+       proof. The planted fault sits on a chain head at each level.
+     - ``make check-scan-in`` and ``make check-scan-in-fault`` (specification,
+       section 7.3)

@@ -193,15 +193,18 @@ proc hold_plan {net driver} {
 
 proc plan_broadcast {report} {
   global broadcast_pins broadcast_results broadcast_layers broadcast_drivers broadcast_repeater \
-         broadcast_delay broadcast_result_delay broadcast_slew broadcast_stage_delay tile_master
+         broadcast_delay broadcast_result_delay broadcast_slew broadcast_stage_delay broadcast_wire_factor tile_master
   set block [ord::get_db_block]
 
+  # The wire's capacitance counts with the coupled timer's late factor on
+  # its coupled share, so that a driver sized here keeps its aim under
+  # coupling.
   set r 0.0
   set c 0.0
   foreach layer $broadcast_layers {
     lassign [layer_rc $layer] layer_r layer_c
     set r [expr {$r + $layer_r / [llength $broadcast_layers]}]
-    set c [expr {$c + $layer_c / [llength $broadcast_layers]}]
+    set c [expr {$c + $broadcast_wire_factor * $layer_c / [llength $broadcast_layers]}]
   }
   set resistance {}
   foreach size $broadcast_drivers {

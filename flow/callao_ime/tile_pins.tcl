@@ -169,3 +169,87 @@ proc cure_tile_pin_least {report rules least fast_mean buffer rounds top_layer} 
   }
   return $added
 }
+
+#------------------------------------------------------------------------------
+# Latest input arrival
+#------------------------------------------------------------------------------
+
+# {rise_late fall_late} of the clk edge at a pin at SS
+proc slow_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.-]+):([-0-9.-]+)} $text -> rise_early rise_late fall_early fall_late]} {
+    return [list $rise_early $rise_late $fall_late]
+  }
+  return {}
+}
+
+# The plan sizes each broadcast driver on estimates, and a few pins end
+# over their share under coupling. The planned inverter of each such pin
+# is sized up one step of the plan's drivers, round by round. Returns the
+# drivers sized.
+proc cure_tile_pin_latest {report rules shares margin slow_mean rounds top_layer} {
+  global tile_master broadcast_drivers
+  set sized 0
+  for {set round 1} {1} {incr round} {
+    coupling_terms coupled
+    set drivers {}
+    set worst {}
+    foreach tile [get_cells -filter "ref_name == $tile_master" *] {
+      lassign [slow_arrival [get_pins [get_full_name $tile]/clk]] clock_early clock_late
+      if {$clock_early eq ""} {
+        error "tile_pins: no clock arrival at [get_full_name $tile]/clk at the slow corner"
+      }
+      set mean [expr {($clock_early + $clock_late) / 2.0 + $slow_mean}]
+      foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+        set name [get_property $pin lib_pin_name]
+        set share {}
+        foreach {pattern value} $shares {
+          if {[string match $pattern $name]} { set share $value; break }
+        }
+        if {$share eq ""} continue
+        lassign [slow_arrival $pin] rise_early rise fall
+        set late {}
+        foreach value [list $rise $fall] {
+          if {[string is double -strict $value]} { lappend late $value }
+        }
+        if {![llength $late]} continue
+        set over [expr {[tcl::mathfunc::max {*}$late] - $mean - ($share - $margin)}]
+        if {$worst eq "" || $over > $worst} { set worst $over }
+        if {$over <= 0} continue
+
+        # The planned inverter: the driver of the pin's net, or of the net
+        # before a hold buffer at the pin
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        for {set depth 0} {$depth < 3} {incr depth} {
+          set driver {}
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+          }
+          if {$driver eq "" || ![regexp {^(tile_hold|hold|static_hold)\d+$} [$driver getName]]} break
+          set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "" && [regexp {^INV(x\d+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+          set next [lsearch -exact $broadcast_drivers $size]
+          if {$next >= 0 && $next < [llength $broadcast_drivers] - 1} {
+            dict set drivers [$driver getName] INV[lindex $broadcast_drivers [expr {$next + 1}]]_ASAP7_75t_$flavour
+          }
+        }
+      }
+    }
+    report_line $report [format "tile latest    round %d: worst %.1f ps over the share less %s ps, %d drivers to size" \
+      $round $worst $margin [dict size $drivers]]
+    if {![dict size $drivers] || $round > $rounds} break
+    begin_edits
+    dict for {name master} $drivers {
+      set inst [[ord::get_db_block] findInst $name]
+      set held [$inst isDoNotTouch]
+      if {$held} { $inst setDoNotTouch 0 }
+      replace_cell $name $master
+      if {$held} { $inst setDoNotTouch 1 }
+      incr sized
+    }
+    route_edits $rules $top_layer
+    read_constraints_on_tree $::flow_sdc
+  }
+  return $sized
+}

@@ -146,28 +146,58 @@ set broadcast_delay        50
 set broadcast_result_delay 100
 set broadcast_slew         100
 set broadcast_stage_delay  20
+# The plan counts the wire's capacitance once. A factor of 1.7, for the
+# coupled share that the coupled timer counts twice, was tried in one run
+# whose least-delay cure read the tile's clock mean wrongly, so its cost is
+# not known; the routed recovery sizes up the drivers of the few pins that
+# end over their share instead.
+set broadcast_wire_factor  1.0
 set broadcast_held_pins    4
+
+# The split's least input delay of 20 ps at FF and 1 ps for the reroutes,
+# cured at the end of the routed recovery. Held by path delays through the
+# repairs, the least delay cost some 2,000 hold buffers, since the delay
+# carries no clock pessimism removal and the tile's hold arc varies with
+# slew.
+set tile_pin_least         21
+
+# The tile's input shares of section 10.6 at SS, which the routed recovery
+# keeps 10 ps inside under coupling by sizing up the planned driver.
+set tile_pin_shares        {row_y* 390 cur_valid 390 row_* 440 cur_* 440 cfg_* 440 rst_n 440}
+set tile_pin_share_margin  10
+
+# The tile's registers lie behind its clock pin by the mean that its views
+# stage writes for each corner, 163 to 202 ps at SS and 100 to 122 ps at FF
+# over the tile's layouts of release 1.4.
+proc tile_clock_mean {role} {
+  set file $::tile_views/sad_tile_$role.clock
+  if {![file exists $file]} {
+    error "no mean clock arrival of the tile in $file"
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+
+# Drivers are sized before the least delay is padded, since a larger
+# driver brings the near pins earlier too.
+proc level_eco {report} {
+  source $::level_dir/tile_pins.tcl
+  set sized [cure_tile_pin_latest $report $::rcx_rules $::tile_pin_shares $::tile_pin_share_margin \
+               [tile_clock_mean slow] $::eco_rounds $::top_layer]
+  report_line $report "tile latest    $sized drivers sized"
+  set added [cure_tile_pin_least $report $::rcx_rules $::tile_pin_least [tile_clock_mean fast] \
+               $::eco_static_buffer $::eco_rounds $::top_layer]
+  report_line $report "tile least     $added buffers"
+}
 
 # Layout holds of the tile pins (specification, section 10.6): the split's
 # budget less the broadcast registers' 12 ps lag behind the tiles' mean and
 # 28 ps of margin for inputs, less 40 ps of margin for results. tile_id is
-# tied.
+# tied. A result's arc is read at the load that the tile's SDC gives.
 set tile_pin_load          10
-# The split's least input delay of 20 ps at FF and 1 ps for the reroutes,
-# cured at the end of the routed recovery. The tile's registers lie 122 ps
-# behind its clock pin at FF. Held by path delays through the repairs, the
-# least delay cost some 2,000 hold buffers, since the delay carries no
-# clock pessimism removal and the tile's hold arc varies with slew.
-set tile_pin_least         21
-set tile_pin_fast_mean     122
-
-proc level_eco {report} {
-  source $::level_dir/tile_pins.tcl
-  set added [cure_tile_pin_least $report $::rcx_rules $::tile_pin_least $::tile_pin_fast_mean \
-               $::eco_static_buffer $::eco_rounds $::top_layer]
-  report_line $report "tile least     $added buffers"
-}
-set tile_pin_holds         {row_y* 295 cur_valid 295 row_* 400 cur_* 400 cfg_* 400 rst_n 400 best_valid 460 best_* 400}
+set tile_pin_holds         {row_y* 350 cur_valid 350 row_* 400 cur_* 400 cfg_* 400 rst_n 400 best_valid 460 best_* 400}
 
 proc level_constraints {} {
   source $::level_dir/tile_pins.tcl
@@ -365,6 +395,9 @@ set eco_static_buffer  BUFx4_ASAP7_75t_R
 # buffers.
 set eco_port_hold      {}
 
-# Buffers of input ports whose paths miss the coupled setup floor at the
-# end are sized up to this cell (res_ready, 97 um from its logic).
+# Buffers of ports whose paths miss the coupled setup floor at the end are
+# sized up to this cell (res_ready, 97 um from its logic). The port paths
+# read up to 3 ps worse on the finished database than in this stage, so
+# they get 6 ps more than the floor.
 set eco_port_setup_buffer BUFx12f_ASAP7_75t_SL
+set eco_port_setup_margin 6

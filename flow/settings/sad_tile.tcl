@@ -205,11 +205,11 @@ set spare_edge           1.0
 # Floors that the recoveries keep, in ps: the sign-off's setup target of
 # 20 ps and hold target of 5 ps, which the router's extraction read within
 # 3.9 and 0.1 ps of it on run 16, and the coupled targets of 0 and 5 ps,
-# with 1 ps of hold for the reroutes. The coupled setup floor keeps 16 ps,
+# with 1 ps of hold for the reroutes. The coupled setup floor keeps 22 ps,
 # since in the flat design the couplings of the top's clock nets push the
-# tile's own paths by about 15 ps more than the tile's session sees.
+# tile's own paths 15 to 30 ps more than the tile's session sees.
 set eco_plain_setup    22
-set eco_coupled_setup  16
+set eco_coupled_setup  22
 set eco_plain_hold     6
 set eco_coupled_hold   6
 set eco_hold_guard     1.0
@@ -227,3 +227,4 @@ set eco_static_hold    {}
 set eco_static_buffer  {}
 set eco_port_hold      {}
 set eco_port_setup_buffer {}
+set eco_port_setup_margin 0

@@ -123,7 +123,8 @@ if {$eco_static_hold ne ""} {
 
 # Port paths that the floors and the static cure left under the floor
 if {$eco_port_setup_buffer ne ""} {
-  set sized [cure_port_setup $report $rcx_rules [lindex $setup_floors 1] $eco_port_setup_buffer $top_layer]
+  set sized [cure_port_setup $report $rcx_rules [expr {[lindex $setup_floors 1] + $eco_port_setup_margin}] \
+               $eco_port_setup_buffer $top_layer]
   if {$sized} {
     report_coupled_and_plain $report "port setup"
   }

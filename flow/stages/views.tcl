@@ -65,6 +65,13 @@ proc write_model {view corner source} {
 
   report_checks -path_delay max -digits 1 > $work/$view.setup.rpt
   report_checks -path_delay min -digits 1 > $work/$view.hold.rpt
+
+  # The mean clock arrival of the registers behind the clock port, which
+  # the model hides in its arcs: the level above counts the split of its
+  # port budgets from it.
+  set channel [open $::out_dir/$::design_top\_$view.clock w]
+  puts $channel [format "%.2f" [mean_clock_arrival [lindex $::clock_ports 0]]]
+  close $channel
   write_timing_model -library_name $::design_top\_$view -cell_name $::design_top \
     $::out_dir/$::design_top\_$view.lib
 }
