@@ -685,46 +685,106 @@ the tiles, far ahead of the registers. At the top, registers on port paths must 
 within 41.6 ps (5 % of the period) of the mean arrival. ``axil_clk`` reaches only the
 configuration registers.
 
-10.6 Tile port budgets
-----------------------
+10.6 Tile port budgets (changed in 1.4)
+---------------------------------------
 
 Every data port of the tile meets a register of the spine: the broadcast register
 (``row_``, ``cur_``, ``cfg_``), the reset pipeline register (``rst_n``) or the result
-capture register (``best_``). The budgets, counted from the mean clock arrival, are
-listed below.
+capture register (``best_``). The period less the setup uncertainty, 808 ps, is split
+between the levels at each of these ports. Both shares count from one instant, the
+mean clock arrival at the tile's registers as the top's timing sees it: the clock
+edge at the tile's clock pin plus the tile's own mean insertion delay behind that
+pin. That is the instant that the tile's SDC counts its port budgets from. The
+budgets are listed below.
 
 ======================================================  ========  ========  =========  =========  ============
 Ports                                                   Max,      Min,      Max,       Min,       Kind
                                                         ``func``  ``func``  ``shift``  ``shift``
 ======================================================  ========  ========  =========  =========  ============
-``row_``, ``cur_``, ``cfg_``, ``rst_n``, ``tile_id``    240 ps    20 ps     1.5 ns     20 ps      input delay
-``best_``                                               200 ps    0 ps      1.5 ns     0 ps       output delay
-``scan_in``                                             520 ps    0 ps      1.5 ns     0 ps       input delay
-``scan_en``                                             held 0    held 0    1.5 ns     0 ps       input delay
-``scan_out``                                            542 ps    0 ps      1.5 ns     0 ps       output delay
+``row_raw``, ``row_wgt``, ``row_strip``, ``row_valid``  440 ps    20 ps     1.5 ns     20 ps      input delay
+``cur_data``, ``cfg_``, ``rst_n``
+``row_y``, ``cur_valid``                                390 ps    20 ps     1.5 ns     20 ps      input delay
+``tile_id`` (tied at the top)                           240 ps    20 ps     1.5 ns     20 ps      input delay
+``best_valid``                                          500 ps    0 ps      1.5 ns     0 ps       output delay
+other ``best_``                                         440 ps    0 ps      1.5 ns     0 ps       output delay
+``scan_in``                                             setup     0 ps      2.3 ns     0 ps       input delay
+                                                        false
+``scan_en``                                             held 0    held 0    2.8 ns     0 ps       input delay
+``scan_out``                                            setup     0 ps      2.3 ns     0 ps       output delay
+                                                        false
 ======================================================  ========  ========  =========  =========  ============
 
-The worst input wire runs from the feeder at the middle of the spine to the outer
-pins of an end tile, about 170 um along and 35 um across. At SS with LVT cells a
-``DFFHQNx2`` gives 65 ps, and ``BUFx12f`` repeaters every 70 um of M4 take 39 ps
-each, so the farthest pin sees 215 ps. The branches to eight tiles and the 5 %
-derate bring that to 240 ps. An output crosses the same distance (150 ps) to the
-one-hot capture, whose select takes two gates (35 ps), and the register's setup takes
-15 ps, so 200 ps. The earliest input is a near tile behind one repeater at FF, 20 ps.
-The top gives its scan ports half the period, and up to 100 ps of spine wire lies
-between a top scan pin and a tile pin. So a tile scan input arrives by 417 + 100 =
-517 ps, taken as 520 ps, and a tile scan output must leave by 833 - 25 - 417 - 100 =
-291 ps, an output delay of 542 ps. Each output is held to a 100 ps transition,
-which these figures count on. The tile's sign-off times its ports against these
-budgets, and the top times the tiles through their timing views.
+An input's budget is the sum of three terms at SS. The first is the offset of the
+launching broadcast register's clock from the tiles' mean. The second is the top's
+own delay from that clock to the tile pin, under coupling. The third is a margin of
+at least the offset. The tile keeps the rest of the 808 ps for its path from the
+pin. A result's budget is the top's delay from the tile pin to the capture register
+with that register's setup, plus the capture clock's lead on the tiles' mean, plus
+the margin, and the tile keeps the rest for its path to the pin.
 
-The least delays are the real ones in both modes. The data inputs come from the same
-spine registers in the shift mode as in ``func``, so they keep 20 ps there. Run 06's
-flat timing at FF gave 27.8 ps at the earliest data pin of any tile. ``scan_in``
-and ``scan_en`` come from the top's pins through buffers alone and take 0 ps.
-``scan_en`` is held at 0 in the functional sign-off and timed in the shift mode
-(section 7.3). Up to run 06 the shift mode and the layout flow gave the data inputs
-0 ps, which cost hold buffers that the real delays do not need (section 4.4).
+The split of release 1.3 gave the top 240 ps for an input and 200 ps for a result.
+It was reckoned for a broadcast register of 65 ps clock to output and repeaters
+every 70 um, and run 18's top took 379.5 and 508.1 ps in plain timing and 603.9 and
+574.3 ps under coupling. The broadcast register then drove its whole wire with the
+smallest scan flop through an inverter placed up to 80 um away, where coupling added
+up to 160 ps, and it was clocked 44 ps after the tiles' mean at SS. The tile's own
+boundary paths are short, so the top's repairs, which see each path whole through
+the tile's view, left the pins far over the split. Release 1.4 fixes these causes in
+the top's layout first (section 18.3):
+
+* each polarity inverter of the broadcast stands beside its register, which is the
+  largest scan flop, and the inverter is sized for the whole net to the two tiles,
+  with repeaters where one inverter does not serve; the planned nets and drivers
+  are kept out of later repairs,
+* the broadcast registers' clock gates hang one level further up the tree, so that
+  the broadcast launches with the tiles' capture edge,
+* result nets are repeated for their distance, with each repeater's own delay
+  counted, and
+* while the top is laid out, every tile data pin is held by a path delay of its own
+  to the split less its margin, so that the repairs see a pin that misses
+  (``flow/callao_ime/tile_pins.tcl``), and
+* the routed recovery sizes up the planned driver of any input pin that ends within
+  10 ps of its share under coupling, and gives any input pin under the least delay
+  at FF a hold buffer on a branch of its own. Both count from the tile's mean
+  clock arrival that the tile's views stage writes for each corner, since it moved
+  from 202 to 163 ps at SS between the tile's layouts of this release.
+
+The shares of the refined split, at SS in ``func``, are listed below, from the
+layout of run 20. The top's figures are the latest arrival at a tile pin, or the
+time from a tile pin to its capture, from ``make check-coupling-callao_ime``. The
+tile's are its own need at the same instant, from its own timing.
+
+=============================  ========  ===========  ============  ========  ==========  ==========
+Ports                          Share     Offset at    Top, plain /  Margin    Tile keeps  Tile's own
+                               (budget)  SS           coupled                             path
+=============================  ========  ===========  ============  ========  ==========  ==========
+data inputs                    440 ps    -6 ps        271.8 /       29.6 ps   368 ps      281.3 ps
+                                                      410.4 ps                            (row_valid)
+``row_y``, ``cur_valid``       390 ps    -6 ps        221.8 /       54.4 ps   418 ps      371.0 ps
+                                                      335.6 ps                            (``row_y``)
+results but ``best_valid``     440 ps    in the top   265.1 /       63.4 ps   368 ps      228.0 ps
+                                         figure       376.6 ps                            (``best_sad``)
+``best_valid``                 500 ps    in the top   322.4 /       93.9 ps   308 ps      185.8 ps
+                                         figure       406.1 ps
+=============================  ========  ===========  ============  ========  ==========  ==========
+
+The offset is the broadcast registers' mean clock arrival less the tiles' mean as the
+top sees it: the broadcast launches 6 ps ahead of the tiles at SS and 10 ps ahead at
+FF. For a result the offset of the capture register is part of the top's figure,
+which counts to that register's clock. The top's figures include the offset, and the
+margin left over each is larger than the offset at both corners. The tile's own
+path is its longest from the pin (input) or to the pin (result), plain at SS, so the
+tile keeps 47.0 to 140.0 ps over its own need in plain timing for its coupling.
+
+The tile's shares are larger than the tile needs, so that its own layout keeps room
+for coupling on its boundary paths. The least delay of the data inputs stays 20 ps at
+FF, measured at the earliest pin in the top's plain timing. The scan ports cross the
+top from pins whose own shift budget is 1.5 ns, so the tile's shift budgets for
+them add the top's wire and its ``scan_en`` tree. The scan links are timed in the
+shift mode alone (section 7.3).
+
+The top's coupling check reads these budgets from the tile's SDC and judges every
+tile pin against them at SS and FF in both modes, plain and under coupling.
 
 Flat timing across the hierarchy (``make check-flat``) reads both levels' routed
 netlists and the parasitics of their sign-off runs, and times the engine at SS and
@@ -1818,17 +1878,36 @@ was used again.
   #. SLVT cells off the clock tree go back to LVT where both setup floors allow,
      since the swap keeps the footprint and the routes.
   #. At the top, the ends whose hold at FF with the couplings left out is under
-     6 ps get a buffer ahead of their pin (section 18.7), and so do the ends of
-     paths from input ports under 20 ps of plain hold. Flat timing counts the
-     ports from the mean clock arrival of every register, the tiles' among them,
-     12.5 ps earlier at FF than the top's own mean (run 17), so the port floor is
-     the flat target of 5 ps, that difference and 2 ps for the reroutes.
+     6 ps get a buffer ahead of their pin (section 18.7). Run 17 also padded paths
+     from input ports to 20 ps of plain hold, since flat timing then counted the
+     ports from the mean of every register, 12.5 ps earlier at FF than the top's
+     own. Flat timing now counts each port from the top's own registers of its
+     clock, and that floor is gone: on run 18's layout the 20 ends had 8.1 to
+     17.6 ps of coupled hold without their buffers.
   #. Ends under a floor get a routed repair in the timer state that they miss.
+  #. At the top, tile input pins that arrive under the split's least delay at FF
+     get a hold buffer on a branch of their own (section 10.6), the static cure
+     runs again on the ends that the floors pushed under it, and the buffers of
+     ports whose paths still miss the coupled setup floor are sized up to
+     ``BUFx12f``, net by net. ``res_ready`` stands 97 um from its logic, and a
+     ``BUFx4`` port buffer left its capture 17 ps short under coupling.
 
   The floors are the sign-off targets and the coupled targets with 1 to 2 ps for the
-  reroutes: 32 and 2 ps of setup and 9 and 6 ps of hold at the top, 22 and 2 ps of
-  setup and 6 and 6 ps of hold in the tile (plain, coupled). Run 16's router figures
+  reroutes: 32 and 2 ps of setup and 9 and 6 ps of hold at the top, 22 and 22 ps of
+  setup and 6 and 6 ps of hold in the tile (plain, coupled). The tile's coupled
+  floor keeps 22 ps because flat timing pushes the tile's own paths 15 to 30 ps
+  further than the tile's session does (section 18.6). Port paths get 6 ps more
+  than the coupled floor in the port cure, since they read up to 3 ps worse on the
+  finished database. Run 16's router figures
   read within 1.4 ps (top) and 3.9 ps (tile) of the sign-off's.
+* The top's tile nets follow the split of section 10.6: each broadcast inverter
+  stands beside its register, the largest scan flop, and drives the net to its two
+  tiles, sized for it and repeated where one inverter does not serve, and those
+  nets and drivers are kept out of later repairs. Result nets are repeated with
+  each repeater's own delay counted, and left to the repairs. The broadcast
+  registers' clock gates hang one level up the tree. While the top is laid out,
+  a path delay holds every tile data pin to its share, corrected by the tile
+  view's setup or clock-to-output arc.
 * The top's clock tree stage repairs without moving cells, since in run 16 such a
   move took one cell 217 um from the spares that its place was given. The top's
   spares also get a site 40 to 64 um from each end of the spine, for the port
@@ -1859,29 +1938,65 @@ Tried and not kept:
   cell's flavour first): global-route setup fell from -61.2 to -71.7 ps coupled, so
   the order is kept by the recovery stage instead.
 * Repairs without cell moves in the top's route stage: -87.5 ps at global route.
+* Double width and triple spacing on the top's clock trunk (the clock pins' nets
+  and the tree's first two levels), against the couplings that push the tiles'
+  paths in flat timing: flat coupled setup inside the tiles fell from -5.6 to
+  -34.5 ps on otherwise like layouts.
+* The split's least delay held through the repairs by a path delay at each tile
+  input pin: 2,482 hold buffers at the top, against 565 without. The delay carries
+  no clock pessimism removal and the tile's hold arc varies with slew, so most
+  bits were padded for nothing. The routed recovery pads the few pins under the
+  least delay instead.
+* Holding the planned broadcast's result nets out of the repairs: a result net then
+  kept a single repeater on 63 fF, and global route stopped at -79.6 ps.
+* A ``row_y`` and ``cur_valid`` share of 310, 335 and 360 ps: the top's coupled
+  arrival reached 323.1, 336.6 and 372.4 ps in turn. These bits are both the
+  earliest at FF and among the latest at SS, so the least delay's hold buffer
+  (50 ps at SS under coupling) lands on the latest pin. The share is 390 ps, and
+  the tile keeps 418 ps. At 335 ps the tile's own ``row_y`` and ``cur_valid``
+  paths took 401 and 379 ps, with 71.7 and 93.6 ps to spare.
+* A coupled setup floor of 16 ps in the tile: the tile's coupled setup rose to
+  +20.2 ps, but flat timing pushed its paths 20.5 ps further (-0.3 ps), so the
+  floor is 22 ps.
 
 18.4 Coupling check
 -------------------
 
 ``make check-coupling-sad_tile`` and ``make check-coupling-callao_ime`` run the
-coupling report on each level's final database, one session a corner, and fail when
-coupled setup at SS is under 0.0 ps or coupled hold at FF under +5.0 ps, when the
-database holds the noise cures on, or on anything that the report fails on. Both
-are in ``make checks``, and the tile's runs in CI. The sign-off's fault
+coupling report on each level's final database, one session for each mode and
+corner. Both sign-off modes are timed, ``func`` and ``shift``, each from the level's
+own constraints as committed, so the setup of the scan links, false in ``func``, is
+judged in ``shift`` alone. In each mode the check fails when coupled setup at SS is
+under 0.0 ps or coupled hold at FF is under +5.0 ps, when the database holds the
+noise cures on, or on anything that the report fails on. Both checks are in
+``make checks``, and the tile's runs in CI. The sign-off's fault
 ``coupling_slowest_flavour`` swaps every cell of the final database to RVT, and the
 check fails on it.
 
 At the top the check also judges hold at FF on the static bound (couplings left
-out), which section 18.7 found to hold on input port nets, and gives every tile pin
-against its budget of section 10.6, counted from the mean clock arrival of the
-tile's own registers: data inputs at SS against 240 ps and at FF against 20 ps, and
-results against 200 ps. Scan pins are listed but not judged, since the shift mode
-times them. A table gives the failing ends and pins by unit and net class.
+out), which section 18.7 found to hold on input port nets, and judges every tile pin
+against the tile's port budgets in the same mode. The budgets are not copied into
+the check: a short session reads the routed tile with its constraints of the mode as
+sign-off reads them, measures the mean clock arrival of the tile's registers, and
+takes every port's latest and least delay from the constraints as the timer writes
+them back. A port without a budget, a delay against another clock, or an exception
+that the reader does not take fails the check. Latest input arrivals at SS and the
+time from each tile output to its capture are judged under coupling, earliest input
+arrivals at FF in plain timing. A table gives the failing ends and pins by unit and
+net class. ``make check-coupling-pins-fault`` shows the check failing on a tile
+clock taken 500 ps late and on a budget table without one data port.
 
-``make check-flat-coupled`` times the top and its eight tile copies flat at SS and
-FF, each level's coupled parasitics read by instance, in the plain, control and
-coupled states, and fails under 0.0 ps of setup or +5.0 ps of hold, on a copy
-without couplings, and on any net without parasitics.
+``make check-flat`` and ``make check-flat-coupled`` time the top and its eight tile
+copies flat in both modes at SS and FF. Each port counts from the mean clock arrival
+at the top's own registers of its clock, as the top's SDC and sign-off count it:
+the ``clk`` ports from the top's ``clk`` registers, the AXI4-Lite ports,
+``axil_rst_n`` and the ports of chain 107 from its ``axil_clk`` registers. On run
+18's layout that mean is 19.6 ps later at SS and 8.6 ps later at FF than the mean of
+every register, which the checks used before. The coupled check reads each level's
+coupled parasitics by instance, times the plain, control and coupled states, and
+fails under 0.0 ps of setup or +5.0 ps of hold, on a copy without couplings, and on
+any net without parasitics. A planted fault of ``make check-flat-fault`` counts the
+AXI4-Lite budgets from the port edge and must fail for want of a reference.
 
 18.5 Results
 ------------

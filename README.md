@@ -256,14 +256,16 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make bumps             # supply feed points of the top into its configuration
     make checks            # latency, reset, SLVT, scan shift, floorplan, utilization,
                            # flat timing plain and coupled, result counter, clock balance,
-                           # spares, coupling
+                           # spares, coupling, scan-in proof
     make check-faults      # each of those checks on a planted fault, which it must fail
     make equivalence-LEVEL # placed netlist against the RTL
     make report-cells      # the top's cells and power by class
     make report-hold       # the top's hold buffers by class, with each class's need
     make report-spare-slack  # endpoints with less slack than one spare gate, by region
     make report-coupling   # the routed top's timing with the router's coupling-aware timer
-    make check-coupling-LEVEL  # a routed level's coupled setup and hold against release 1.4's targets
+    make check-coupling-LEVEL  # a routed level's coupled setup and hold in both modes; at the top
+                               # also every tile pin against the tile's SDC
+    make check-scan-in     # both routed levels independent of scan_in with scan_en low, formal proof
     make check-flat-coupled    # flat timing with both levels' coupled parasitics
     make report-coupling-spice # circuit simulation of coupled victims, both levels, SS and FF
     make report-spare-clock    # clock cost of a used spare flop of the tile, with its wire
