@@ -262,6 +262,13 @@ the shift mode ``scan_en``, ``scan_in`` and every other input take a budget of
 1.5 ns of the 5 ns period, and outputs the same. In run 07 the shift mode gave
 ``scan_en`` +2,417.6 ps of setup slack.
 
+``scan_out`` has no defined value while ``scan_en`` is low, and chip integration
+must sample it only while shifting. The functional constraints of release 1.4 make
+setup false from ``scan_in`` and to ``scan_out`` (their hold stays timed), since
+with ``scan_en`` low no register takes ``scan_in``, which ``make check-scan-in``
+proves on both routed levels (specification, section 7.3). Both scan links are
+timed in the shift mode alone.
+
 
 6 Views handed over
 ===================
@@ -516,7 +523,10 @@ the tiles, the spine's wires on M4 to M6 run along the tiles' edges and into the
 pins, and the tile's extraction holds none of them.
 
 The engine's own closure under coupling has these limits (specification, section
-18.6): the tiles' port budgets are missed at the top even in plain timing, and flat
-timing with both levels' couplings fails on scan links in the functional mode. A
-chip-level crosstalk analysis should therefore read both levels' SPEF flat rather
-than time the top through the tile's views.
+18.6). The tiles' pins are held to the split of the period between the levels
+(specification, section 10.6) in both levels' plain and coupled timing, and flat
+timing with both levels' couplings passes. In flat timing, however, the couplings
+of the top's clock nets push the tiles' own paths 5 to 30 ps further than the
+tile's own session sees, and the tiles keep little margin for it. A chip-level
+crosstalk analysis should therefore read both levels' SPEF flat rather than time
+the top through the tile's views.

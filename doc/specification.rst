@@ -2038,25 +2038,25 @@ and ``u_config`` for the most part, the port and crossing paths.
 18.6 Open
 ---------
 
-* Tile-pin budgets. The budgets of section 10.6 are missed in plain timing too, as
-  the first measure of them shows: tile data inputs arrive up to 379.5 ps after the
-  tile's mean clock (603.9 ps coupled) against 240 ps, and results leave up to
-  508.1 ps (574.3 ps) against 200 ps (run 18). A feeder flop clocked 44 ps after the mean
-  with 159 ps of clock to output into 147 ps of repeaters makes the input figure,
-  where section 10.6 reckons 45 and 150 ps. Flat timing passes in plain timing
-  because the tile's own paths from those pins are short. A split that both levels
-  keep needs new budgets for the tile and its sign-off against them.
-* Coupled flat timing fails: -48.4 ps of setup at SS from tile ``u_store`` flops to
-  ``scan_out`` ports, -19.5 ps inside the tiles (+12.2 ps in the tile's own coupled
-  timing), and -3.8 ps of hold at FF from ``scan_in`` ports into the top's own chain
-  flops (run 18). The tile's views are plain, so the push on a tile's part of a path
-  is not in the top's coupled timing (review X1), and flat timing counts the ports
-  from the mean of every register, 12.5 ps ahead of the top's own. Why the tile's
-  own paths lose more under coupling flat than alone was not found.
-* Coupled setup at the top misses by 8.9 ps on three scan-in ends and by 0.1 ps on
-  one ``u_merge`` end (run 18).
+Release 1.4 closes with every target of section 18 met on run 20's layout (section
+18.5). The following stay open or unchecked:
+
+* Coupled flat timing passes, but the couplings of the top's clock nets push the
+  data stages behind a tile register 5 to 30 ps further in flat timing than in the
+  tile's own session, whose clock starts at an ideal port (over the trial layouts
+  of this release). The push was traced to the top's clock trunk (the root nets
+  alone took 12.7 ps from the tiles' worst path on run 18's layout), and it is
+  charged to the data stages, so clock pessimism removal does not take it back.
+  Wider rules on the trunk made it worse (section 18.3). The tile's coupled setup
+  floor was raised to 22 ps for it, which its routed repairs do not always reach
+  (9.3 ps on run 20's tile). Flat timing passes on run 20 with +10.0 ps, with no
+  margin that a later layout of either level is sure to keep.
+* The split's shares are layout figures. Between the layouts tried for this
+  release the top's latest ``row_y`` arrival under coupling moved from 271 to
+  373 ps and the tile's clock insertion from 202 to 163 ps at SS, so each new
+  layout of either level must be judged again by the top's coupling check.
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
-  glitch on a port net (``blk_data[28]``) that no timer models.
+  glitch on a port net that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither
   level's extraction holds.
 

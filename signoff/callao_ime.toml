@@ -67,6 +67,13 @@ from   = ["u_tile*.best_cost[16]", "u_tile*.best_cost[17]", "u_tile*.best_cost[1
 to     = ["u_merge.capture_q"]
 reason = "bits 16 to 19 of every tile's cost are constant zero, because no cost reaches 2^16, so the tile's timing model gives them no arc; the testbench asserts bits 19 to 16 of every result's cost zero"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan shift data into the tiles' chains, setup false in func only: with scan_en low no tile register takes scan_in (make check-scan-in proves it on the routed tile, and that every tile scan_en pin follows scan_en at the top); the shift mode times these links at 5 ns, and their hold stays timed in func"
+
 # ------------------------------------------------------------------------------
 # Die, pins and pin order of release 1.1
 # ------------------------------------------------------------------------------
