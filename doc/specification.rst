@@ -2001,30 +2001,39 @@ AXI4-Lite budgets from the port edge and must fail for want of a reference.
 18.5 Results
 ------------
 
-The figures of release 1.4's layout (run 18) are listed below against release 1.3
-(run 14) and run 16. Coupled figures come from the coupling check, hold cells from
-the final netlists by the class rules of ``make report-cells``.
+The figures of release 1.4's closing layout (run 20) are listed below against
+release 1.3 (run 14) and run 18. Coupled figures come from the coupling check in
+``func``, hold cells from the final netlists.
 
 ================================  =================  =================  =================  ===================
-Figure                            Release 1.3        Run 16             Run 18             Target
+Figure                            Release 1.3        Run 18             Run 20             Target
 ================================  =================  =================  =================  ===================
-Coupled setup SS, tile            -62.3 ps           +27.5 ps           +12.2 ps           at least 0.0 ps
-Coupled hold FF, tile             +2.6 ps            +5.8 ps            +6.2 ps            at least +5.0 ps
-Coupled setup SS, top             -160.3 ps          -20.1 ps           -8.9 ps            at least 0.0 ps
-Coupled hold FF, top              +10.3 ps           +11.9 ps           +6.3 ps            at least +5.0 ps
-Static hold FF, top               -9.3 ps            -6.2 ps            +6.4 ps            at least +5.0 ps
-Tile setup SS, hold FF            +33.1, +7.7 ps     +62.6, +7.3 ps     +42.9, +7.1 ps     +20.0, +5.0 ps
-Top setup SS, hold FF             +34.6, +11.9 ps    +30.4, +12.3 ps    +44.9, +9.0 ps     +30.0, +8.0 ps
-Flat setup SS, hold FF            +33.0, +7.8 ps     +42.5, +7.3 ps     +42.9, +7.1 ps     +10.0, +5.0 ps
-Coupled flat setup SS, hold FF    not run            -16.7, +5.1 ps     -48.4, -3.8 ps     0.0, +5.0 ps
-Tile utilization, routed          63.16 %            64.25 %            63.04 %            62.00 to 63.48 %
-Tile power, TT                    15.9 mW            16.8 mW            16.0 mW            at most 17.0 mW
-Top logic power, TT               17.4 mW            18.7 mW            18.3 mW            at most 19.4 mW
-Top placed cells, own             23,189             24,686             23,118             at most 27,000
-Hold cells, tile / top            718 / 737          1,018 / 1,716      543 / 641          top at most 1,160
-SLVT share, tile / top            10.0 / 7.6 %       14.9 / 26.4 %      8.7 / 8.4 %        at most 25 %
-axil_clk less clk, SS, FF         +29.0, +29.3 ps    +37.3, +29.6 ps    +33.2, +33.4 ps    0 to +41.6 ps
+Coupled setup SS, tile            -62.3 ps           +12.2 ps           +12.5 ps           at least 0.0 ps
+Coupled hold FF, tile             +2.6 ps            +6.2 ps            +6.4 ps            at least +5.0 ps
+Coupled setup SS, top             -160.3 ps          -8.9 ps            +14.3 ps           at least 0.0 ps
+Coupled hold FF, top              +10.3 ps           +6.3 ps            +6.5 ps            at least +5.0 ps
+Static hold FF, top               -9.3 ps            +6.4 ps            +6.1 ps            at least +5.0 ps
+Coupled setup SS, shift, tile,    not run            not run            +604.9, +1,094.1   at least 0.0 ps
+top                                                                     ps
+Tile setup SS, hold FF            +33.1, +7.7 ps     +42.9, +7.1 ps     +49.9, +8.1 ps     +20.0, +5.0 ps
+Top setup SS, hold FF             +34.6, +11.9 ps    +44.9, +9.0 ps     +89.7, +9.1 ps     +30.0, +8.0 ps
+Flat setup SS, hold FF            +33.0, +7.8 ps     +42.9, +7.1 ps     +63.2, +8.1 ps     +10.0, +5.0 ps
+Coupled flat setup SS, hold FF    not run            -48.4, -3.8 ps     +10.0, +6.4 ps     0.0, +5.0 ps
+Tile pins within the split        not judged         missed             met, plain and     section 10.6
+                                                                        coupled, both
+                                                                        modes
+Tile utilization, routed          63.16 %            63.04 %            63.34 %            62.00 to 63.48 %
+Tile power, TT                    15.9 mW            16.0 mW            16.5 mW            at most 17.0 mW
+Top logic power, TT               17.4 mW            18.3 mW            19.1 mW            at most 19.4 mW
+Top placed cells, own             23,189             23,118             22,666             at most 27,000
+Hold cells, tile / top            718 / 737          543 / 641          497 / 839          top at most 1,160
+SLVT share, tile / top            10.0 / 7.6 %       8.7 / 8.4 %        12.5 / 10.1 %      at most 25 %
+axil_clk less clk, SS, FF         +29.0, +29.3 ps    +33.2, +33.4 ps    -4.4, +10.4 ps     0 to +41.6 ps
+Spares, top                       met                met                93 cells short     design cases met
 ================================  =================  =================  =================  ===================
+
+Run 20's top misses two targets that run 18 met: the ``axil_clk`` offset at SS and
+the spare reach (section 18.6).
 
 The tile's area by class (count and um2, final netlists) shows where the recovery
 took the growth of run 16 back: hold cells 718 (59.9 um2) in release 1.3, 1,018
@@ -2038,7 +2047,7 @@ and ``u_config`` for the most part, the port and crossing paths.
 18.6 Open
 ---------
 
-Release 1.4 closes with every target of section 18 met on run 20's layout (section
+Run 20's layout meets the crosstalk, split and flat targets of section 18 (section
 18.5). The following stay open or unchecked:
 
 * Coupled flat timing passes, but the couplings of the top's clock nets push the
@@ -2055,6 +2064,17 @@ Release 1.4 closes with every target of section 18 met on run 20's layout (secti
   release the top's latest ``row_y`` arrival under coupling moved from 271 to
   373 ps and the tile's clock insertion from 202 to 163 ps at SS, so each new
   layout of either level must be judged again by the top's coupling check.
+* The ``axil_clk`` registers arrive 4.4 ps ahead of ``clk``'s at SS on run 20's
+  layout, outside the window of 0 to +41.6 ps. The balance chain of the clock tree
+  stage stepped 38 ps with its sixteenth buffer (to +42.5 ps in the flow's
+  estimate), which was taken back, and the remaining offset sat at the window's low
+  edge. A finer last step was not tried.
+* The top's spare reach is short at 93 cells (16 gates and 4 flops within 30 um),
+  with 56 clusters against 63 in run 18, so the spare check's planted fault cannot
+  be shown. The cells that the routed recovery adds at the tile pins and ports
+  after the spares stage are the likely cause; not traced.
+* The circuit simulation of section 18.7 gave no figures for three of its five
+  cases on run 20's layout, whose decks stopped the simulator.
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
   glitch on a port net that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither
@@ -2067,8 +2087,25 @@ Release 1.4 closes with every target of section 18 met on run 20's layout (secti
 the kit's models: hold at FF with the neighbours switching the same way as the
 victim, setup at SS with them switching the other way. The push is the stage delay
 less its plain figure (the quiet deck's for the simulation). Static is plain timing
-with every coupling grounded at twice its value (setup) or left out (hold). The
-figures below are from run 16's layouts.
+with every coupling grounded at twice its value (setup) or left out (hold). Each
+level also reports its static hold at FF in ``func`` and ``shift``. The deck check
+compares the deck with every coupling grounded at 1x against the timer's plain
+stage without the constraints' derates, and allows 20 %. The top's quiet decks of
+run 16 read 28 to 40 % slower than the timer for three faults of the deck: the
+timer's stage carried the early derate of 0.95, an input port's stage counts only
+the driving cell's delay less its unloaded delay, and the ladder network summed
+every resistor of a branched net. With these mended every deck of run 18's layout
+read +1.6 to +8.9 % against the timer.
+
+On run 20's layout the two hold victims of the top ran: on the input port net
+``blk_data[32]`` the simulation took 35.0 ps off the early edge where the router
+took none, so the top's hold closes to its static figure, +6.1 ps in both modes.
+The tile's setup case ran, with the router's push bounding the simulated one. The
+tile's two hold cases (one of them a chain head in ``shift``) and the top's setup
+case gave no figures, since their decks stopped the simulator on a time step too
+small or ran out of time, with trapezoidal integration as well. The tile's static
+hold is +8.7 ps in both modes, above the +5.0 ps target, so the tile meets its hold
+target on either bound. The figures below are from run 16's layouts.
 
 ===========  ====================  ================  ==========  ==========  ==========
 Level, edge  Victim                Wire              Static      Router      Simulated
@@ -2090,9 +2127,8 @@ its own deck with the couplings left out. The top's hold therefore closes to the
 static figure as well (section 18.3), which was -6.2 ps in run 16. On
 ``blk_data[28]`` the neighbours switch 400 to 480 ps after the victim has settled and
 pull the BUFx2-driven net back across half the supply, which is a glitch and no stage
-delay. The quiet decks of the top's hold victims read 28 to 40 % slower than the
-timer, beyond the report's 20 % deck check, so that case of the report fails; the
-hold verdict rests on a push far larger than that error.
+delay. Those quiet decks of the top's hold victims read 28 to 40 % slower than the
+timer, for the deck faults named above.
 
 18.8 Unchecked
 --------------

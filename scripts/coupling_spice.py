@@ -1080,6 +1080,20 @@ MEASURE = re.compile(r'^\s*(\w+)\s*=\s*([-+]?\d[\d.]*(?:[eE][-+]?\d+)?)')
 
 
 def simulate(ngspice, folder, name, text, measures):
+    # The gear integration can stall on a time step too small, or crawl, on
+    # a deck with many neighbours switching close to the victim's edge. Such
+    # a deck is run once more with trapezoidal integration, which fails if
+    # it stalls again.
+    try:
+        return simulate_once(ngspice, folder, name, text, measures)
+    except Failure as error:
+        retry = 'time step too small' in str(error) or 'ran out of time' in str(error)
+        if not retry or 'method=gear' not in text:
+            raise
+    return simulate_once(ngspice, folder, f'{name}_trap', text.replace('method=gear', 'method=trap'), measures)
+
+
+def simulate_once(ngspice, folder, name, text, measures):
     deck = os.path.join(folder, f'{name}.sp')
     log = os.path.join(folder, f'{name}.log')
     with open(deck, 'w') as handle:

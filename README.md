@@ -9,7 +9,7 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.4's layout (run 18) on M3 to M7: the eight
+The picture shows the routed top of release 1.4's closing layout (run 20) on M3 to M7: the eight
 tiles in two rows of four, the south row mirrored, and the spine between them, where
 the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
 (`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
@@ -23,7 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
-| 1.4 (not signed off) | c0127a2 (fafcc85 with run 18's record) | 16, 17, 18 (record), 19 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling |
+| 1.4 (not signed off) | d830ae2 (the commit after it holds run 20's record) | 16 to 18 and 20 (record), 19 (release of run 18's layout) | 1.3's function and spares in a layout of both levels whose repairs time with coupling, scan links timed in shift, and a split of the period held by both levels |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -50,40 +50,47 @@ with the router's coupling-aware timer, layout may size the scan flops, the top'
 port buffers are BUFx4, and a routed recovery stage takes back the repair cells that
 the routed levels do not need (specification, section 18). `make check-coupling-LEVEL`
 holds each routed level to coupled setup of at least 0.0 ps at SS and coupled hold
-of at least +5.0 ps at FF. The sign-off itself times no crosstalk.
+of at least +5.0 ps at FF, in both modes. The sign-off itself times no crosstalk.
+The scan links are timed in the shift mode alone, with a formal proof that no
+register takes `scan_in` while `scan_en` is low (`make check-scan-in`), and the tile
+pins are held at both levels to a split of the period counted from the tiles' own
+clock (specification, sections 7.3 and 10.6).
 
 ## Targets and results
 
-The figures below are release 1.4's layout, from run 18, one `make signoff` with
-`--record` on a clean checkout of commit c0127a2 beside the locked files, with an
-empty build folder (`runs/18-release-1.4-record.rst`). Run 19 is the release run of the same layout. Slack is
-at SS for setup and at FF for hold, with extracted parasitics, 5 % OCV and the
-specification's uncertainty. Coupled figures are the router's coupling-aware timing
+The figures below are release 1.4's closing layout, from run 20, one `make signoff`
+with `--record` on a clean checkout of commit d830ae2 beside the locked files, with
+an empty build folder (`runs/20-release-1.4-record.rst`). Slack is at SS for setup
+and at FF for hold, with extracted parasitics, 5 % OCV and the specification's
+uncertainty. Coupled figures are the router's coupling-aware timing in `func`
 (`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
 release 1.2's in 11 and 12, release 1.1's in 09, release 1.0's in 07.
 
-The targets of release 1.4 (specification, section 18), each against release 1.3
-and run 16:
+The targets of release 1.4 and its closing (specification, sections 10.6 and 18),
+each against release 1.3 and run 18:
 
-| Target | Release 1.3 (run 14) | Run 16 | Release 1.4 (run 18) | Bound | From |
+| Target | Release 1.3 (run 14) | Run 18 | Run 20 | Bound | From |
 |---|---|---|---|---|---|
-| Coupled setup SS, tile / top | -62.3 / -160.3 ps | +27.5 / -20.1 ps | +12.2 / -8.9 ps (top: 3 scan-in ends and 1 `u_merge` end) | at least 0.0 ps | `make check-coupling-LEVEL`; top open |
-| Coupled hold FF, tile / top | +2.6 / +10.3 ps | +5.8 / +11.9 ps | +6.2 / +6.3 ps; top static +6.4 ps | at least +5.0 ps | `make check-coupling-LEVEL` |
-| Tile pins under the top's coupled timing | not measured | not measured | inputs 603.9 (379.5 plain) ps, outputs 574.3 (508.1 plain) ps, least 25.1 ps | inputs within 240 ps, outputs within 200 ps, least 20 ps | `make check-coupling-callao_ime`; open |
-| Coupled flat timing, setup SS / hold FF | not measured | not measured | -48.4 / -3.8 ps (scan links) | at least 0.0 / +5.0 ps | `make check-flat-coupled`; open |
-| Simulated coupled push, two victims a level and edge | setup only, 1.2 top | not run | run on run 16's layouts (specification, section 18.7) | beside the router's at both levels | `make report-coupling-spice` |
-| Tile setup SS / hold FF | +33.1 / +7.7 ps | +62.6 / +7.3 ps | +42.9 / +7.1 ps | at least +20.0 / +5.0 ps | sign-off goals |
-| Top setup SS / hold FF | +34.6 / +11.9 ps | +30.4 / +12.3 ps | +44.9 / +9.0 ps | at least +30.0 / +8.0 ps | sign-off goals |
-| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +42.5 / +7.3 ps | +42.9 / +7.1 ps | at least +10.0 / +5.0 ps | `make check-flat` |
-| SLVT share, tile / top | 10.0 / 7.6 % | 14.9 / 26.4 % | 8.7 / 8.4 % | at most 25 % each | `make check-slvt-LEVEL` |
-| Tile utilization, routed | 63.16 % | 64.25 % | 63.04 % | 62.00 to 63.48 % | `make check-utilization` |
-| Tile power, workload at TT | 15.9 mW | 16.8 mW | 16.0 mW | at most 17.0 mW | sign-off goal `power_mw` |
-| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.7 mW | 18.3 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
-| Top placed cells, own | 23,189 | 24,686 | 23,118 | at most 27,000 | sign-off goal `placed_cells` |
-| Hold buffers of the top | 737 | 1,716 | 641 | at most 1,160 | `make report-cells` |
-| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +37.3 / +29.6 ps | +33.2 / +33.4 ps | 0 to +41.6 ps at both | sign-off goals |
-| Spares, tile and top | design cases met | tile met, top short at 1 cell | both met | design cases met | `make check-spares` |
-| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 180.7 mW, 1,057.1 nJ | 174.6 mW, 1,021.5 nJ | recorded | sign-off goals |
+| Coupled setup SS / hold FF in `func`, tile | -62.3 / +2.6 ps | +12.2 / +6.2 ps | +12.5 / +6.4 ps | at least 0.0 / +5.0 ps | `make check-coupling-sad_tile` |
+| Coupled setup SS / hold FF in `func`, top | -160.3 / +10.3 ps | -8.9 / +6.3 ps | +14.3 / +6.5 ps; static hold +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
+| Coupled setup SS / hold FF in `shift`, tile / top | not run | not run | +604.9 / +6.4 ps, +1,094.1 / +6.5 ps | at least 0.0 / +5.0 ps | `make check-coupling-LEVEL` |
+| Coupled flat, setup SS / hold FF, `func` / `shift` | not run | -48.4 / -3.8 ps | +10.0 / +6.4 ps, +843.9 / +6.4 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled` |
+| Tile pins under the top's coupled timing | not judged | inputs 603.9, results 574.3 ps against 240 / 200 | inputs 410.4 (440) and 335.6 (390) ps, results 376.6 (440) and 406.1 (500) ps, least 27.2 ps | within the split of specification 10.6, read from the tile's SDC; least 20 ps | `make check-coupling-callao_ime` |
+| Scan-in proof, tile and top | none | none | proved, planted fault failing | proved | `make check-scan-in` |
+| Simulated hold push, final layouts | setup only | run 16's layouts | top: 35.0 ps beyond the router's, so the top closes to static hold (+6.1 ps); tile: its hold decks stopped the simulator, static hold +8.7 ps | deck check passing; within the router's plus 5 ps, or closed to static hold | `make report-coupling-spice` |
+| Tile setup SS / hold FF | +33.1 / +7.7 ps | +42.9 / +7.1 ps | +49.9 / +8.1 ps | at least +20.0 / +5.0 ps | sign-off goals |
+| Top setup SS / hold FF | +34.6 / +11.9 ps | +44.9 / +9.0 ps | +89.7 / +9.1 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +42.9 / +7.1 ps | +63.2 / +8.1 ps | at least +10.0 / +5.0 ps | `make check-flat` |
+| SLVT share, tile / top | 10.0 / 7.6 % | 8.7 / 8.4 % | 12.5 / 10.1 % | at most 25 % each | `make check-slvt-LEVEL` |
+| Tile utilization, routed | 63.16 % | 63.04 % | 63.34 % | 62.00 to 63.48 % | `make check-utilization` |
+| Tile power, workload at TT | 15.9 mW | 16.0 mW | 16.5 mW | at most 17.0 mW | sign-off goal `power_mw` |
+| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.3 mW | 19.1 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
+| Top placed cells, own | 23,189 | 23,118 | 22,666 | at most 27,000 | sign-off goal `placed_cells` |
+| Hold cells of the top | 737 | 641 | 839 | at most 1,160 | final netlist |
+| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +33.2 / +33.4 ps | **-4.4** / +10.4 ps | 0 to +41.6 ps at both | sign-off goals; missed |
+| Spares, tile and top | design cases met | both met | tile met, **top 93 cells short** | design cases met | `make check-spares`; missed |
+| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 174.6 mW, 1,021.5 nJ | 179.2 mW, 1,048.5 nJ | recorded | sign-off goals |
+| CI on a clean clone | | 853 s (stop of run 19) | not measured on this commit | under 20 minutes | `.ci/run` |
 
 The specification's targets, for both levels, with release 1.3's figures (run 14):
 
@@ -107,75 +114,68 @@ The specification's targets, for both levels, with release 1.3's figures (run 14
 
 ## Status
 
-Release 1.4 is not signed off. Main builds its layout of both levels, and run 18
-(`runs/18-release-1.4-record.rst`) signed it off with `--record` on a clean checkout
-of commit c0127a2: SIGNOFF PASS for `sad_tile`, and SIGNOFF OPEN for `callao_ime`.
-Its `faults` check is open only because the top's coupling check fails on the top
-itself, so its planted fault cannot be shown (a pending row). `make handoff`,
-`make readback` and `make readback-fault` then passed on that checkout. Run 17, the
-first record of this layout, failed the top's flat hold at FF (1.7 ps), which commit
-c0127a2 mended. Run 19 (`runs/19-release-1.4.rst`), `make signoff` with `--release` on a clean
-checkout of fafcc85, gave SIGNOFF PASS for `sad_tile` and SIGNOFF FAIL for
-`callao_ime`, whose `faults` check fails on the same item, since a release takes no
-pending row; its `record` check found every figure equal to run 18's. A first
-release start on c0127a2 was stopped, since that commit's `runs/signoff.csv` still
-held run 16's record.
+Release 1.4 is not signed off. Main builds its closing layout of both levels, and
+run 20 (`runs/20-release-1.4-record.rst`) signed it off with `--record` on a clean
+checkout of commit d830ae2: SIGNOFF PASS for `sad_tile`, and SIGNOFF FAIL for
+`callao_ime` on two items that run 18 met, the `axil_clk` offset at SS (-4.4 ps
+against a window from 0 ps) and the top's spare reach (93 cells short), whose
+check then fails without its planted fault. Both are now rows of `signoff/pending`.
+No release run was made on this layout, and `make handoff` and `make readback`
+were not run on it; run 19 (`--release`) and the hand-off of run 18's layout stand
+for that layout only.
 
-Closed for release 1.4:
+Closed in release 1.4 before its closing (run 18, specification, section 18): the
+repairs of both levels time with coupling, a routed recovery stage takes back the
+hold buffers, cell sizes and SLVT cells that the routed levels do not need, the
+top's SLVT share fell from 26.4 to 8.4 % and its hold buffers from 1,716 to 641,
+the tile returned to its utilization band, and both levels met their spare design
+cases.
 
-* The repairs of both levels time with one named timer state, which each stage
-  checks against the plain timer, and the noise cures are off (specification,
-  section 18.1). Layout may size the scan flops, and the top's port buffers are
-  BUFx4.
-* A routed recovery stage in both levels takes out the hold buffers that routed
-  ends do not need, makes the tile's cells smaller where coupled slack allows, swaps
-  SLVT cells back to LVT where both timer states allow, closes the top's hold with
-  the couplings left out, and repairs the last ends (section 18.3). Hold repair pads
-  only the ends that miss its margin, and the tile's may take the kit's delay cells.
-* Coupled setup went from -62.3 to +12.2 ps in the tile; coupled hold is
-  +6.2 ps in the tile and +6.3 ps at the top (+6.4 ps with the
-  couplings left out).
-* The top's SLVT share is 8.4 % (26.4 % in run 16), its hold buffers 641 (1,716),
-  and the tile is back in its utilization band at 63.04 % (64.25 %).
-* The top's clock tree stage repairs without moving cells, and both levels meet
-  their spare design cases.
-* `make check-coupling-LEVEL` is an own check of each level with a planted fault.
-  At the top it also gives every tile pin against its budget, with a table of the
-  failing ends by unit and net class, and judges hold on the static bound too.
-  `make check-flat-coupled` times the flat design with both levels' coupled
-  parasitics.
-* `make report-coupling-spice` simulates two victims of each level at FF (hold,
-  neighbours switching the same way) and at SS (setup); in the tile the router's
-  hold figure holds, and at the top the static one (section 18.7, on run 16's
-  layouts; not run again on run 18's).
-* `make report-spare-clock` gives the clock cost of a used spare flop with its wire
-  counted (section 17.6).
-* The SPEF of each level keeps its couplings (integration notes, section 10).
+Closed in release 1.4's closing (specification, sections 7.3, 10.6 and 18):
+
+* The scan links are timed in the shift mode alone: in `func` setup is false from
+  `scan_in` and to `scan_out`, hold stays timed, and `make check-scan-in` proves
+  with the equivalence checker that with `scan_en` low no register of either
+  routed level and no output but `scan_out` depends on `scan_in`. Its planted
+  fault ties SE high on a chain head. The sign-off lists the links into the tiles
+  as a crossing of scheme `other` in `func`, citing the proof.
+* The tile pins are held to a split of the period counted from the tiles' own mean
+  clock, with the launch offset as a term and a margin over it (specification,
+  section 10.6). The top's broadcast inverters stand beside their registers, the
+  broadcast launches with the tiles' capture edge, every tile pin is held by a
+  path delay while the top is laid out, and the routed recovery sizes the drivers
+  of pins near their share and pads the pins under the least delay. The top's
+  coupling check reads the budgets from the tile's SDC.
+* Both levels' coupling checks and the flat coupled check time `func` and `shift`;
+  all three pass on run 20's layout.
+* The flat checks count each port from the top's own registers of its clock, and
+  the 20 port hold buffers of run 17 are gone, since that reference does not need
+  them.
+* The 31.7 ps that the tiles' paths lost in flat timing was traced to the
+  couplings of the top's clock nets; the tile keeps a coupled setup floor for it.
+* The circuit simulation's deck gap was traced to three faults of the deck and
+  mended; on run 18's layout every deck reads within 9 % of the timer.
+* The `u_merge` end of run 18 and the port paths that missed coupled setup later
+  are mended in the routed recovery, where the buffers of such ports are sized
+  net by net.
 
 Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
 
-* Coupled setup at the top is -8.9 ps at SS on three scan-in ends (and -0.1 ps on
-  one `u_merge` end), scan-in ports into tile scan pins over 180 um of spine, where the tile pads each chain's
-  first flop for its 0 ps least input delay. Three attempts (double width and
-  spacing, a repeater at the tile's pin, a 20 ps least delay, which the tile's
-  locked limits refuse) did not close it (section 18.3).
-* The tile-pin budgets of specification section 10.6 are missed at the top even in
-  plain timing (inputs 379.5 ps against 240 ps, outputs 508.1 ps
-  against 200 ps). The split of the period between the levels is open, so the
-  top's coupling check fails and its planted fault cannot be shown.
-* Coupled flat timing fails: -48.4 ps of setup at SS (tile flops to `scan_out`
-  ports, and -19.5 ps inside the tiles, against +12.2 ps in the tile's own coupled
-  timing) and -3.8 ps of hold at FF (`scan_in` ports into the top's chain flops).
-  The tile's views are plain, so the top's coupled timing does not see the push on
-  a tile's part of a path (review X1). The plain flat timing passes (+42.9 /
-  +7.1 ps).
-* Records of the three fixes tried on the 1.2 top were not kept. Double spacing was
-  judged again on the tile's fan-out nets and made coupled setup worse (section
-  18.3), which is the likely cause.
-* The simulation's quiet decks of the top's hold victims read 28 to 40 % slower
-  than the timer, beyond the report's own 20 % check, so that case of
-  `make report-coupling-spice` fails; the hold verdict rests on a far larger push.
+* The `axil_clk` balance of run 20's top ends 4.4 ps outside its window at SS: the
+  chain's last buffer stepped 38 ps past the window and was taken back. A finer
+  last step was not tried.
+* The top's spare reach is short at 93 cells (56 clusters against 63 in run 18),
+  likely the cells that the routed recovery adds at the tile pins and ports; not
+  traced.
+* `make report-coupling-spice` gave no figures for three of its five cases on run
+  20's layout (the tile's two hold cases and the top's setup case), whose decks
+  stopped the simulator, so the target fails. The top's hold case closes the top
+  to static hold; the tile's static hold (+8.7 ps) meets the target on its own.
+* The flat push of the top's clock nets on the tiles' paths (5 to 30 ps over the
+  trial layouts) is covered by margin, not removed; wider rules on the clock trunk
+  made it worse.
 * Glitch noise is not analysed; the simulation saw one on a port net.
+* CI's time was not measured on this commit; the last landing's CI took 853 s.
 
 Closed in release 1.3:
 
@@ -243,9 +243,9 @@ counter alone, takes the tile through global placement, holds it to the floorpla
 and scan targets, proves the placed netlist equal to the RTL, builds the tile to its
 views and runs the spare check with its planted fault and used spare on it and the
 coupling check on it, and runs the early sign-off on both levels. It ends with a
-line `N passed, N failed`, and took 1,505 s on a clean clone of 82ea033 (13 passed,
-0 failed, JOBS=3, beside a sign-off run, of which 833 s for the top's mutants). The top's coupling check runs in `make signoff`
-only, since CI does not route the top.
+line `N passed, N failed`. On the landing of run 19's layout CI took 853 s (1,505 s
+in a dry run on a clean clone of 82ea033 with JOBS=3 beside a sign-off run). The
+top's coupling check runs in `make signoff` only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
 
