@@ -2071,8 +2071,11 @@ Run 20's layout meets the crosstalk, split and flat targets of section 18 (secti
   edge. A finer last step was not tried.
 * The top's spare reach is short at 93 cells (16 gates and 4 flops within 30 um),
   with 56 clusters against 63 in run 18, so the spare check's planted fault cannot
-  be shown. The cells that the routed recovery adds at the tile pins and ports
-  after the spares stage are the likely cause; not traced.
+  be shown. Of the ten short cells that the check lists first, five are the
+  least-delay hold buffers that the routed recovery puts at tile pins on the
+  spine's north edge (x 21 to 25 um) and five are repair buffers at the spine's
+  east end (x 376 um), both placed after the spares stage chose its sites. The
+  other 83 were not listed.
 * The circuit simulation of section 18.7 gave no figures for three of its five
   cases on run 20's layout, whose decks stopped the simulator.
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a

@@ -57,7 +57,9 @@ delay. The flat checks count each port from the top's own registers of its clock
 Two items that run 18 met now fail at the top. The ``axil_clk`` balance chain ends
 at the low edge of its window, since one more buffer stepped 38 ps past it and was
 taken back, and the sign-off reads it 4.4 ps outside. The spare reach is short at 93
-cells, with 7 fewer clusters than in run 18. Neither was traced in this run; both
+cells, with 7 fewer clusters than in run 18. The first ten listed are least-delay
+hold buffers at tile pins on the spine's north edge (x 21 to 25 um) and repair
+buffers at its east end (x 376 um), all placed after the spares stage. Both misses
 are pending rows.
 
 The figures against release 1.3 and run 18 are listed below.

@@ -164,9 +164,9 @@ Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
 * The `axil_clk` balance of run 20's top ends 4.4 ps outside its window at SS: the
   chain's last buffer stepped 38 ps past the window and was taken back. A finer
   last step was not tried.
-* The top's spare reach is short at 93 cells (56 clusters against 63 in run 18),
-  likely the cells that the routed recovery adds at the tile pins and ports; not
-  traced.
+* The top's spare reach is short at 93 cells (56 clusters against 63 in run 18).
+  The first ten listed are least-delay hold buffers at tile pins on the spine's
+  north edge and repair buffers at its east end, placed after the spares stage.
 * `make report-coupling-spice` gave no figures for three of its five cases on run
   20's layout (the tile's two hold cases and the top's setup case), whose decks
   stopped the simulator, so the target fails. The top's hold case closes the top
