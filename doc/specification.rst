@@ -2076,8 +2076,9 @@ Run 20's layout meets the crosstalk, split and flat targets of section 18 (secti
   spine's north edge (x 21 to 25 um) and five are repair buffers at the spine's
   east end (x 376 um), both placed after the spares stage chose its sites. The
   other 83 were not listed.
-* The circuit simulation of section 18.7 gave no figures for three of its five
-  cases on run 20's layout, whose decks stopped the simulator.
+* The circuit simulation of section 18.7 gave no figures for two of its five
+  cases on run 20's layout (the tile's functional hold and the top's setup), whose
+  decks stopped the simulator.
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
   glitch on a port net that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither
@@ -2103,11 +2104,13 @@ read +1.6 to +8.9 % against the timer.
 On run 20's layout the two hold victims of the top ran: on the input port net
 ``blk_data[32]`` the simulation took 35.0 ps off the early edge where the router
 took none, so the top's hold closes to its static figure, +6.1 ps in both modes.
-The tile's setup case ran, with the router's push bounding the simulated one. The
-tile's two hold cases (one of them a chain head in ``shift``) and the top's setup
-case gave no figures, since their decks stopped the simulator on a time step too
-small or ran out of time, with trapezoidal integration as well. The tile's static
-hold is +8.7 ps in both modes, above the +5.0 ps target, so the tile meets its hold
+The tile's setup case ran, with the router's push bounding the simulated one, and
+so did the tile's chain head in ``shift`` (``port_net3237``, behind ``scan_in``),
+whose simulated hold push stays within the router's plus 5 ps (at most 2.6 ps
+beyond it). The tile's functional hold case and the top's setup case gave no
+figures, since one deck of each stopped the simulator on a time step too small,
+with trapezoidal integration as well, so the report fails. The tile's static hold
+is +8.7 ps in both modes, above the +5.0 ps target, so the tile meets its hold
 target on either bound. The figures below are from run 16's layouts.
 
 ===========  ====================  ================  ==========  ==========  ==========

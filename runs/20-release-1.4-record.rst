@@ -92,8 +92,9 @@ Engine power, energy                       172.7 mW,        174.6 mW,       179.
 
 Hold cells are the final netlists' instances of the hold, static-hold and tile-pin
 hold buffers. The coupled and tile-pin figures are those of
-``make check-coupling-LEVEL`` on this layout, and ``make report-coupling-spice`` ran
-on the same layout beside the run (specification, section 18.7).
+``make check-coupling-LEVEL`` on this layout. ``make report-coupling-spice`` ran on
+an equal build beside the run and failed on two of its five cases, whose decks
+stopped the simulator (specification, section 18.7).
 
 Unchecked: glitch noise, coupling between the top's wires and the tiles' wires
 below them, and the IR drop of the tile's own grid under the top's wires. No release

@@ -77,7 +77,7 @@ each against release 1.3 and run 18:
 | Coupled flat, setup SS / hold FF, `func` / `shift` | not run | -48.4 / -3.8 ps | +10.0 / +6.4 ps, +843.9 / +6.4 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled` |
 | Tile pins under the top's coupled timing | not judged | inputs 603.9, results 574.3 ps against 240 / 200 | inputs 410.4 (440) and 335.6 (390) ps, results 376.6 (440) and 406.1 (500) ps, least 27.2 ps | within the split of specification 10.6, read from the tile's SDC; least 20 ps | `make check-coupling-callao_ime` |
 | Scan-in proof, tile and top | none | none | proved, planted fault failing | proved | `make check-scan-in` |
-| Simulated hold push, final layouts | setup only | run 16's layouts | top: 35.0 ps beyond the router's, so the top closes to static hold (+6.1 ps); tile: its hold decks stopped the simulator, static hold +8.7 ps | deck check passing; within the router's plus 5 ps, or closed to static hold | `make report-coupling-spice` |
+| Simulated hold push, final layouts | setup only | run 16's layouts | top: 35.0 ps beyond the router's, so the top closes to static hold (+6.1 ps); tile: chain head in shift within the router's plus 5 ps, functional victim's deck stopped the simulator, static hold +8.7 ps | deck check passing; within the router's plus 5 ps, or closed to static hold | `make report-coupling-spice` |
 | Tile setup SS / hold FF | +33.1 / +7.7 ps | +42.9 / +7.1 ps | +49.9 / +8.1 ps | at least +20.0 / +5.0 ps | sign-off goals |
 | Top setup SS / hold FF | +34.6 / +11.9 ps | +44.9 / +9.0 ps | +89.7 / +9.1 ps | at least +30.0 / +8.0 ps | sign-off goals |
 | Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +42.9 / +7.1 ps | +63.2 / +8.1 ps | at least +10.0 / +5.0 ps | `make check-flat` |
@@ -167,10 +167,12 @@ Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
 * The top's spare reach is short at 93 cells (56 clusters against 63 in run 18).
   The first ten listed are least-delay hold buffers at tile pins on the spine's
   north edge and repair buffers at its east end, placed after the spares stage.
-* `make report-coupling-spice` gave no figures for three of its five cases on run
-  20's layout (the tile's two hold cases and the top's setup case), whose decks
-  stopped the simulator, so the target fails. The top's hold case closes the top
-  to static hold; the tile's static hold (+8.7 ps) meets the target on its own.
+* `make report-coupling-spice` gave no figures for two of its five cases on run
+  20's layout (the tile's functional hold case and the top's setup case), whose
+  decks stopped the simulator, so the target fails. The top's hold case closes the
+  top to static hold, the tile's chain head in `shift` stays within the router's
+  figure plus 5 ps, and the tile's static hold (+8.7 ps) meets the target on its
+  own.
 * The flat push of the top's clock nets on the tiles' paths (5 to 30 ps over the
   trial layouts) is covered by margin, not removed; wider rules on the clock trunk
   made it worse.
