@@ -90,7 +90,7 @@ each against release 1.3 and run 18:
 | `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +33.2 / +33.4 ps | **-4.4** / +10.4 ps | 0 to +41.6 ps at both | sign-off goals; missed |
 | Spares, tile and top | design cases met | both met | tile met, **top 93 cells short** | design cases met | `make check-spares`; missed |
 | Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 174.6 mW, 1,021.5 nJ | 179.2 mW, 1,048.5 nJ | recorded | sign-off goals |
-| CI on a clean clone | | 853 s (stop of run 19) | about 18 min in a dry run, JOBS=8 | under 20 minutes | `.ci/run` |
+| CI on a clean clone | | 853 s (stop of run 19) | about 16 min in a dry run of d244a38, JOBS=10: 13 passed, 1 listed miss | under 20 minutes | `.ci/run` |
 
 The specification's targets, for both levels, with release 1.3's figures (run 14):
 
@@ -182,9 +182,9 @@ Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
   within 15 um against 8 (32 clusters, against 33 in run 18), so
   `make check-spares-sad_tile-used` fails. CI runs it as a listed miss, counted
   apart from the other steps.
-* CI took about 18 minutes in a dry run on a clean clone of this layout's commit (JOBS=8,
-  12 passed and the used-spare step failed, before it was listed); the last
-  landing's CI took 853 s.
+* CI's own time on this landing is not known yet. A dry run on a clean clone of
+  d244a38 (JOBS=10, empty HOME) passed in about 16 minutes with 13 passed, 0
+  failed and 1 listed miss; the last landing's CI took 853 s.
 
 Closed in release 1.3:
 
