@@ -26,7 +26,11 @@ run_synth    = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
 #------------------------------------------------------------------------------
 
 # Hooks hold what a stage needs of the tool's own commands.
+# The top's ECO stage runs the open extractor for its clock balance, since
+# laypnr's extraction read the clk tree 13.5 ps earlier at SS than the
+# sign-off's on run 20's layout.
 run_stage = FLOW_LEVEL=$(2) FLOW_IN=$(3) FLOW_OUT=$(4) FLOW_HOOKS=tools/hooks THREADS=$(THREADS) \
+            FLOW_EXTRACTOR=$(or $(OPENROAD),openroad) \
             $(PNR) -threads $(THREADS) -no_init -no_splash -exit flow/stages/$(1).tcl
 
 #------------------------------------------------------------------------------
