@@ -56,7 +56,7 @@ $(1)_DIR    := $(BUILD)/$(1)
 $(1)_SDC    := $$(wildcard constraints/$(1)_*.sdc)
 $(1)_FLOW   := flow/settings/platform.tcl flow/settings/$(1).tcl \
                $$(sort $$(wildcard flow/$(1)/*.tcl)) $$(sort $$(wildcard flow/lib/*.tcl)) \
-               $$(sort $$(wildcard tools/hooks/*.tcl))
+               $$(sort $$(wildcard flow/lib/*.py)) $$(sort $$(wildcard tools/hooks/*.tcl))
 $(1)_LAST   := $$(lastword $$($(1)_STAGES))
 $(1)_CHECKED ?= $$($(1)_LAST)
 

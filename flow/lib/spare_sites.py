@@ -9,7 +9,10 @@ um) and the places where a cluster may stand, and writes one site a line:
 region x y. Every cell must end with the clusters that each design case
 asks for within its reach. Each region first gets the site that serves
 most of its own cells, then sites are added where they serve most unmet
-cells, and sites that no cell needs are dropped again.
+cells, and sites that no cell needs are dropped again. Places where later
+stages may put cells count as cells of no region. Where a design case must
+hold with one spare used, some clusters then carry a reserve, the fourth
+field of a site's line.
 """
 
 import argparse
@@ -46,6 +49,20 @@ def read_candidates(path, step):
     if not sites:
         raise ValueError('no candidate site in %s' % path)
     return sorted(sites)
+
+
+def read_places(path, step, weights):
+    count = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            fields = line.split()
+            if len(fields) != 2:
+                raise ValueError('%s:%d: expected x y' % (path, number))
+            weights[(int(float(fields[0]) // step), int(float(fields[1]) // step))] += 1
+            count += 1
+    if not count:
+        raise ValueError('no place in %s' % path)
+    return count
 
 
 def diamond(radius_bins):
@@ -172,6 +189,44 @@ def fill(cover, candidates, sites):
         sites.append(site)
 
 
+def reserve(weights, sites, cases, content, extra, step):
+    """Marks the fewest sites whose clusters carry a reserve, so that every
+    cell finds each case's gates and flops within reach, greedily by the
+    short cells that a reserve serves."""
+    base_gates, base_flops = content
+    extra_gates, extra_flops = extra
+    shapes = [(diamond(int(reach // step)), gates, flops) for reach, gates, flops in cases]
+    near = [defaultdict(list) for _ in cases]
+    for index, site in enumerate(sites):
+        for number, (offsets, _, _) in enumerate(shapes):
+            for dx, dy in offsets:
+                near[number][(site[0] + dx, site[1] + dy)].append(index)
+    marked = set()
+
+    def short(key, number):
+        _, gates, flops = shapes[number]
+        around = near[number].get(key, ())
+        reserves = sum(1 for index in around if index in marked)
+        have_gates = len(around) * base_gates + reserves * extra_gates
+        have_flops = len(around) * base_flops + reserves * extra_flops
+        return have_gates < gates or have_flops < flops
+
+    pending = {(key, number) for key in weights for number in range(len(cases)) if short(key, number)}
+    while pending:
+        gain = Counter()
+        for key, number in pending:
+            for index in near[number].get(key, ()):
+                if index not in marked:
+                    gain[index] += weights[key]
+        if not gain:
+            break
+        best = gain.most_common(1)[0][0]
+        marked.add(best)
+        pending = {item for item in pending if short(*item)}
+    unmet = sum(weights[key] for key, _ in pending)
+    return marked, unmet
+
+
 def region_of(site, regions, reach_bins):
     count = Counter()
     x, y = site
@@ -190,6 +245,7 @@ def verify(cells_path, spares_path, cases):
             x, y, kind = line.split()
             spares[(int(float(x) // bucket), int(float(y) // bucket))].append((float(x), float(y), kind))
     short = Counter()
+    least = {}
     total = 0
     with open(cells_path) as handle:
         for line in handle:
@@ -205,9 +261,12 @@ def verify(cells_path, spares_path, cases):
                         for sx, sy, kind in spares.get((bx + dx, by + dy), ()):
                             if abs(sx - x) + abs(sy - y) <= reach:
                                 found[kind] += 1
+                key = (reach, gates, flops)
+                low = least.get(key, (found['gate'], found['flop']))
+                least[key] = (min(low[0], found['gate']), min(low[1], found['flop']))
                 if found['gate'] < gates or found['flop'] < flops:
-                    short[reach] += 1
-    return total, short
+                    short[key] += 1
+    return total, short, least
 
 
 def main():
@@ -217,12 +276,14 @@ def main():
         checker.add_argument('--cells', required=True)
         checker.add_argument('--spares', required=True)
         checker.add_argument('--case', action='append', required=True, help='REACH_UM:GATES:FLOPS')
+        checker.add_argument('--what', default='cells', help='what the points of --cells are')
         arguments = checker.parse_args()
         cases = [tuple(float(part) if index == 0 else int(part) for index, part in enumerate(text.split(':')))
                  for text in arguments.case]
-        total, short = verify(arguments.cells, arguments.spares, cases)
-        print('spare reach: %d cells, %s' % (total, ', '.join('%d short at %g um' % (short[reach], reach)
-                                                             for reach, _, _ in cases)))
+        total, short, least = verify(arguments.cells, arguments.spares, cases)
+        print('spare reach: %d %s, %s' % (total, arguments.what, ', '.join(
+            '%d short of %d gates and %d flops at %g um (least %d and %d)' %
+            ((short[case], case[1], case[2], case[0]) + least.get(case, (0, 0))) for case in cases)))
         return 1 if sum(short.values()) else 0
 
     parser = argparse.ArgumentParser()
@@ -233,6 +294,11 @@ def main():
     parser.add_argument('--seed', action='append', default=[], help='regions that get a site of their own')
     parser.add_argument('--zone', action='append', default=[],
                         help='NAME:X0:X1, a band of the core that gets a site of its own and names the sites in it')
+    parser.add_argument('--places', help='places where later stages may put cells, x y a line')
+    parser.add_argument('--content', help='GATES:FLOPS of one cluster')
+    parser.add_argument('--reserve', help='GATES:FLOPS that a cluster with a reserve carries more')
+    parser.add_argument('--reserve-case', action='append', default=[],
+                        help='REACH_UM:GATES:FLOPS that must hold with one spare used, the reach less the margin')
     parser.add_argument('--step', type=float, default=1.0)
     parser.add_argument('--offset-step', type=float, default=2.0)
     parser.add_argument('--finished', type=int, default=6, help='lattice offsets completed by the greedy cover')
@@ -245,6 +311,7 @@ def main():
         reach, need = text.split(':')
         cases.append((float(reach), int(need)))
     weights, regions = read_cells(arguments.cells, step)
+    places = read_places(arguments.places, step, weights) if arguments.places else 0
     candidates = read_candidates(arguments.candidates, step)
     cover = Cover(weights, cases, step)
 
@@ -319,14 +386,28 @@ def main():
         sites.append((None, site, False))
 
     unmet = cover.unmet()
+
+    # Reserves for the cases that hold with one spare used
+    marked, reserve_unmet = set(), 0
+    if arguments.reserve_case:
+        if not (arguments.content and arguments.reserve):
+            raise ValueError('--reserve-case needs --content and --reserve')
+        content = tuple(int(part) for part in arguments.content.split(':'))
+        extra = tuple(int(part) for part in arguments.reserve.split(':'))
+        used_cases = [tuple(float(part) if index == 0 else int(part) for index, part in enumerate(text.split(':')))
+                      for text in arguments.reserve_case]
+        marked, reserve_unmet = reserve(weights, [site for _, site, _ in sites], used_cases, content, extra, step)
+
     smallest = int(min(reach for reach, _ in cases) // step)
     with open(arguments.out, 'w') as out:
-        for region, site, _ in sites:
+        for index, (region, site, _) in enumerate(sites):
             name = region or next((zone for zone, low, high in zones if low <= site[0] <= high), None) \
                 or region_of(site, regions, smallest) or 'other'
-            out.write('%s %.3f %.3f\n' % (name, (site[0] + 0.5) * step, (site[1] + 0.5) * step))
-    print('spare sites: %d for %d cells, %d cell-cases unmet' % (len(sites), sum(weights.values()), unmet))
-    return 1 if unmet else 0
+            out.write('%s %.3f %.3f %d\n' % (name, (site[0] + 0.5) * step, (site[1] + 0.5) * step,
+                                             1 if index in marked else 0))
+    print('spare sites: %d for %d cells and %d places, %d with a reserve, %d cell-cases unmet, %d unmet with one used' %
+          (len(sites), sum(weights.values()) - places, places, len(marked), unmet, reserve_unmet))
+    return 1 if unmet or reserve_unmet else 0
 
 
 if __name__ == '__main__':

@@ -27,6 +27,16 @@ set rows [spare_rows]
 set candidates [spare_candidates $rows $spare_site_step $spare_keep_out $spare_edge $out_dir/candidates.txt]
 report_line $report [format "candidates     %d sites at a %.1f um step" $candidates $spare_site_step]
 
+# Later stages put cells anywhere in the rows, such as hold and repair
+# buffers at the tile pins and the spine's ends, so every placeable point
+# counts as a cell of the cover too.
+set places {}
+if {$spare_places} {
+  set count [spare_candidates $rows $spare_site_step 0.0 0.0 $out_dir/places.txt]
+  set places [list --places $out_dir/places.txt]
+  report_line $report [format "places         %d points of the rows at a %.1f um step" $count $spare_site_step]
+}
+
 #------------------------------------------------------------------------------
 # Sites
 #------------------------------------------------------------------------------
@@ -42,10 +52,21 @@ foreach case $spare_cases {
     $gates $flops $reach $clusters [expr {$reach - $spare_margin}]]
 }
 
+# With one spare used, each case asks for one gate and one flop more, which
+# a reserve on some of the clusters gives.
+set reserves {}
+if {[llength $spare_reserve_roles]} {
+  lappend reserves --content $spare_cluster_gates:$spare_cluster_flops --reserve $spare_reserve_gates:$spare_reserve_flops
+  foreach case $spare_cases {
+    lassign $case reach gates flops
+    lappend reserves --reserve-case [format "%.2f:%d:%d" [expr {$reach - $spare_margin}] [expr {$gates + 1}] [expr {$flops + 1}]]
+  }
+}
+
 set seeds [concat {*}[lmap region [dict keys $spare_seed_regions] { list --seed $region }]]
 set zones [concat {*}[lmap zone $spare_zones { list --zone [join $zone :] }]]
 if {[catch { exec python3 flow/lib/spare_sites.py --cells $out_dir/logic_cells.txt --candidates $out_dir/candidates.txt \
-               --step $spare_bin {*}$cases {*}$seeds {*}$zones --out $out_dir/sites.txt } message]} {
+               --step $spare_bin {*}$cases {*}$seeds {*}$zones {*}$places {*}$reserves --out $out_dir/sites.txt } message]} {
   error "spares: $message"
 }
 report_line $report $message
@@ -57,15 +78,21 @@ report_line $report $message
 set taken  [spare_occupied $rows]
 set number 0
 set placed [dict create]
+set reserved 0
 set in [open $out_dir/sites.txt]
 while {[gets $in line] >= 0} {
-  lassign $line region x y
+  lassign $line region x y reserve
   set gates 0
   if {[dict exists $spare_seed_regions $region] && ![dict exists $placed $region]} {
     set gates [dict get $spare_seed_regions $region]
   }
   dict incr placed $region
-  spare_cluster [format "spare_%s_%02d" $region $number] $spare_cluster_roles $gates $x $y $rows taken
+  set roles $spare_cluster_roles
+  if {$reserve} {
+    lappend roles {*}$spare_reserve_roles
+    incr reserved
+  }
+  spare_cluster [format "spare_%s_%02d" $region $number] $roles $gates $x $y $rows taken
   incr number
 }
 close $in
@@ -74,6 +101,7 @@ global_connect
 dict for {region count} $placed {
   report_line $report [format "region %-10s %2d clusters" $region $count]
 }
+report_line $report [format "reserves       %d of %d clusters" $reserved $number]
 
 #------------------------------------------------------------------------------
 # Legal rows around the spares
@@ -110,6 +138,23 @@ if {[catch { exec python3 flow/lib/spare_sites.py verify --cells $out_dir/logic_
   error "spares: $message"
 }
 report_line $report $message
+
+# Margins of the cover, reported: each case with one spare used, and the
+# placeable points where later stages put cells. The final check judges them.
+set used_cases [concat {*}[lmap case $spare_cases {
+  lassign $case reach gates flops
+  list --case $reach:[expr {$gates + 1}]:[expr {$flops + 1}]
+}]]
+set margins [list [list logic_legal.txt "cells, one spare used" $used_cases]]
+if {$spare_places} {
+  lappend margins [list places.txt "places" $cases] [list places.txt "places, one spare used" $used_cases]
+}
+foreach margin $margins {
+  lassign $margin file what checked
+  catch { exec python3 flow/lib/spare_sites.py verify --cells $out_dir/$file --what $what \
+            --spares $out_dir/spare_cells.txt {*}$checked } message
+  report_line $report $message
+}
 
 # The chains go on to the tree's stage unchanged, since no spare joins one.
 if {[file exists $in_dir/chains.txt]} {
