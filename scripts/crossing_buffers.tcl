@@ -49,8 +49,9 @@ set_propagated_clock [all_clocks]
 # Register arrivals by clock
 #------------------------------------------------------------------------------
 
-# A register is sorted by the clock that reaches its clock pin. Tile and
-# SRAM clock pins are left out.
+# A register is sorted by the clock that reaches its clock pin, and its
+# arrival is midway between the early and the late one, as the sign-off
+# counts it. Tile and SRAM clock pins are left out.
 set sums [dict create clk {0.0 0} axil_clk {0.0 0}]
 foreach pin [get_pins */CLK] {
   set cell [get_cells -of_objects $pin]
@@ -59,8 +60,10 @@ foreach pin [get_pins */CLK] {
   if {[llength $clocks] != 1} continue
   set domain [lindex $clocks 0]
   if {$domain ni {clk axil_clk}} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} continue
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {"" in [list $late $early] || "INF" in [list $late $early]} continue
+  set arrival [expr {($late + $early) / 2.0}]
   lassign [dict get $sums $domain] total count
   dict set sums $domain [list [expr {$total + $arrival}] [incr count]]
 }

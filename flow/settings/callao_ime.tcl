@@ -180,6 +180,13 @@ proc tile_clock_mean {role} {
   return $value
 }
 
+# The axil_clk chain is trimmed first, since the floors' repairs time the
+# paths between the two clocks.
+proc level_eco_first {report} {
+  source $::level_dir/balance.tcl
+  balance_extracted $report
+}
+
 # Drivers are sized before the least delay is padded, since a larger
 # driver brings the near pins earlier too.
 proc level_eco {report} {
@@ -245,11 +252,16 @@ set port_register_spread 41.6
 
 # The axil_clk registers' mean arrival is held 0 to port_register_spread
 # after clk's at SS and FF, by buffers at its root, aimed at the middle.
-# An LVT chain lands 23 ps further from clk at SS than at FF, since its
-# delay falls more from SS to FF than the clk tree's. The SLVT buffer
-# falls less and keeps both corners inside.
+# The clk tree is LVT buffers and wire. An LVT chain landed about 23 ps
+# further from clk at SS than at FF, and run 20's SLVT chain of fixed
+# length 15 ps nearer, so the SLVT chain's length and the mix of
+# its flavours are trimmed to bring both corners to the aim. The routed
+# trim changes flavours alone and keeps the guard to either edge.
 set balance_buffer     BUFx4_ASAP7_75t_SL
+set balance_flavours   {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set balance_reach      3
 set balance_target     20.8
+set balance_guard      5.0
 set balance_most       40
 set balance_inset      2.0
 set balance_pitch      1.08
@@ -327,6 +339,15 @@ set spare_cluster_roles {
 }
 set spare_cluster_gates  10
 set spare_cluster_flops  2
+
+# Two clusters give four gates over the case, but no flop. A cluster that
+# some cell needs with one of its flops used carries a reserve flop, on
+# tie 0, since tie 1 drives the clock gate too.
+set spare_reserve_roles {
+  {flop_reserve SDFHx1_ASAP7_75t_L   0}
+}
+set spare_reserve_gates  0
+set spare_reserve_flops  1
 set spare_tie            TIELOx1_ASAP7_75t_L
 set spare_clock_gate     ICGx1_ASAP7_75t_L
 
@@ -350,6 +371,11 @@ set spare_regions {
 set spare_seed_regions   {ref 1 block 1 feeder0 1 feeder1 1 feeder2 1 feeder3 1 feeder 1 merge 1 config 1
                           window 1 sequencer 1 reset 1 count 1}
 set spare_zones          {{west 0 40} {midwest 40 64} {mideast 345 369} {east 369 409.104}}
+
+# The routed recovery's hold buffers at the tile pins and the repairs at
+# the spine's ends stand where no cell stood at the spares stage (93 cells
+# short in run 20), so the cover takes every placeable point of the spine.
+set spare_places         1
 
 # Sites keep clear of the SRAMs' sides, where the spine's crossings crowd
 # the routing most.
@@ -375,7 +401,7 @@ set eco_hold_guard     1.0
 set eco_vt_slowdown    0.5
 set eco_rounds         3
 set eco_area_recovery  0
-set eco_area_guard     0
+set eco_area_margin    0
 
 # Hold repair alone takes none of the kit's delay cells at the top, whose
 # spine has the room for buffers.

@@ -133,8 +133,10 @@ set port_buffer       BUFx2_ASAP7_75t_L
 set route_adjustment  0.25
 
 # Detailed routing starts only from a global route whose worst setup slack
-# at the slow corner is at least this.
-set route_wns_limit   -10
+# at the slow corner is at least this. The routed repairs and the ECO's
+# floors mend coupled misses of this size: run 20's tile stood at -13.1 ps
+# at global route before its repair and at +9.3 ps after the ECO.
+set route_wns_limit   -15
 
 #------------------------------------------------------------------------------
 # Layout stream
@@ -167,6 +169,17 @@ set spare_cluster_roles {
 }
 set spare_cluster_gates  8
 set spare_cluster_flops  1
+
+# A cluster that some cell needs alone, with one of its spares used, carries
+# a reserve of one more gate and flop, so that the cases still hold after
+# the first metal-only change. Both go on tie 0, since tie 1 of the control
+# cluster drives its two clock gates too.
+set spare_reserve_roles {
+  {inv_reserve  INVx1_ASAP7_75t_L    0}
+  {flop_reserve SDFHx1_ASAP7_75t_L   0}
+}
+set spare_reserve_gates  1
+set spare_reserve_flops  1
 set spare_tie            TIELOx1_ASAP7_75t_L
 set spare_clock_gate     ICGx1_ASAP7_75t_L
 
@@ -186,6 +199,10 @@ set spare_regions {
 }
 set spare_seed_regions   {control 2 sad 0 rate 0 minimum 0 result 0 store 0 intake 0}
 set spare_zones          {}
+
+# The tile's logic fills its core, so the cells that later stages add stand
+# among the cells of the cover.
+set spare_places         0
 
 # A cluster spreads about 1.3 um about its site and the cover bins cells
 # to 0.5 um, so the sites aim 1 um inside each reach. The stage then counts
@@ -217,9 +234,12 @@ set eco_vt_slowdown    0.5
 set eco_rounds         3
 
 # The tile's area has a band of its own, so cells are also made smaller
-# where coupled setup is this far above its floor.
+# where coupled setup is above this margin. On the tile with spare
+# reserves the recovery gave back nothing at margins of 2 to 25 ps, above
+# the worst coupled slack of 2 ps, and 29 um2 at the coupled target of
+# 0 ps; the floors' repair after it mends the worst ends again.
 set eco_area_recovery  1
-set eco_area_guard     3
+set eco_area_margin    0
 
 # In the tile the circuit simulation put the hold push within the router's,
 # so its coupled timing holds and the static bound is only reported.

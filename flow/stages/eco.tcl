@@ -15,6 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $out_dir/eco.rpt
 file delete $report
 
+# A level's own first cures, ahead of the router's extraction
+if {[info commands level_eco_first] ne ""} {
+  level_eco_first $report
+}
+
 extract_with_couplings $rcx_rules
 read_constraints_on_tree $flow_sdc
 time_with_coupling $report
@@ -39,8 +44,8 @@ report_coupled_and_plain $report "held"
 # Cell sizes
 #------------------------------------------------------------------------------
 
-# Where the level's area counts, cells with setup slack over the coupled
-# floor are made smaller, and the changed cells placed and routed.
+# Where the level's area counts, cells with coupled setup slack over the
+# level's margin are made smaller, and the changed cells placed and routed.
 if {$eco_area_recovery} {
   # The recovery is taken back whole when it ends under its margin, so a
   # smaller share of the paths is tried after a share that was.
@@ -48,7 +53,7 @@ if {$eco_area_recovery} {
   begin_edits
   foreach share {100 50 25} {
     set before [placed_utilization]
-    repair_timing -recover_power $share -setup_margin [expr {[lindex $setup_floors 1] + $eco_area_guard}] -skip_vt_swap
+    repair_timing -recover_power $share -setup_margin $eco_area_margin -skip_vt_swap
     report_line $report [format "resize         %d %% of the paths with slack: utilization %.2f to %.2f %%" \
       $share [expr {100 * $before}] [expr {100 * [placed_utilization]}]]
     if {[placed_utilization] < $before} break
@@ -130,8 +135,12 @@ if {$eco_port_setup_buffer ne ""} {
   }
 }
 
+# The port setup cure's larger drivers can take an end under the static
+# bound again (one end at 3.6 ps in a trial), so the bound is cured once more.
 if {$eco_static_hold ne ""} {
-  cure_static_hold $report $rcx_rules $eco_static_hold $eco_static_buffer 0 $top_layer $out_dir/static.spef
+  set added [cure_static_hold $report $rcx_rules $eco_static_hold $eco_static_buffer $eco_rounds $top_layer \
+               $out_dir/static.spef]
+  report_line $report "static hold    $added buffers after the port setup cure"
 }
 
 #------------------------------------------------------------------------------
