@@ -137,9 +137,10 @@ report-coupling-spice:
 # FF; a hold listing whose neighbours never switch; a hold listing whose
 # timer stage is taken 40 % shorter than it is, which the deck check must
 # fail; a join of a case that left no figures; a static hold session in a
-# mode that has no constraints; and a join of a static hold report without
-# its static figure. The hold faults take the tile's chain head in shift,
-# whose session is the shortest.
+# mode that has no constraints; a join of a static hold report without its
+# static figure; and a launch so early that the victim's input edge falls
+# inside the decks' power-up. The hold faults take the tile's chain head in
+# shift, whose session is the shortest.
 COUPLING_SPICE_FAULT := $(CHECKS)/coupling_spice_fault
 
 report-coupling-spice-fault:
@@ -165,6 +166,7 @@ report-coupling-spice-fault:
 	  > $(COUPLING_SPICE_FAULT)/static/shift.log 2>&1 || { tail -5 $(COUPLING_SPICE_FAULT)/static/shift.log; exit 1; }
 	$(call plant,$(COUPLING_SPICE_FAULT)/static/shift.txt,$(COUPLING_SPICE_FAULT)/static/planted.txt,$$_ = "" if /^static /)
 	$(call expect_failure,$(PYTHON) scripts/coupling_spice.py --join $(COUPLING_SPICE_FAULT)/nominal.txt --static $(COUPLING_SPICE_FAULT)/static/planted.txt --report $(COUPLING_SPICE_FAULT)/static_joined.txt,$(COUPLING_SPICE_FAULT)/static_joined.log,COUPLING SPICE FAIL)
+	$(call expect_failure,$(call coupling_spice,$(COUPLING_SPICE_FAULT)/hold/victims.txt,$(COUPLING_SPICE_FAULT)/early,$(COUPLING_SPICE_FAULT)/early.txt,--launch 15),$(COUPLING_SPICE_FAULT)/early.log,the power-up)
 
 .PHONY: report-coupling-spice report-coupling-spice-fault
 check-faults: report-coupling-spice-fault

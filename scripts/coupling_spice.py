@@ -603,18 +603,37 @@ def tick(time_ps):
     return f'{round(time_ps, 1):.1f}p'
 
 
+# Every source rises from 0 V to its first level over this time (ps), and no
+# edge may come earlier. With the supply up at t = 0 the simulator must solve
+# every cell at DC from an all-zero guess, where the model's unlimited Newton
+# steps reach NaN and gmin stepping fails or settles on a wrong point, so the
+# time step collapses at the initial time point.
+POWER_UP = 20.0
+
+
+def powered(level, *corners):
+    """Piecewise-linear source that rises with the supply to level (V), then
+    takes the corners, pairs of time (ps) and level (V)."""
+    points = ['0 0', f'{tick(POWER_UP)} {level:.4g}']
+    for time_ps, value in corners:
+        if time_ps <= POWER_UP:
+            fail(f'a source corner at {time_ps:.1f} ps would fall inside the power-up')
+        points.append(f'{tick(time_ps)} {value:.4g}')
+    return f'pwl({" ".join(points)})'
+
+
 def ramp(start_level, end_level, middle, full, vdd):
     """Piecewise-linear ramp whose 50 % point is at middle (ps)."""
     low = start_level * vdd
     high = end_level * vdd
     begin = middle - full / 2
-    if begin <= 1:
-        fail(f'a ramp would start at {begin:.1f} ps')
-    return f'pwl(0 {low:.4g} {tick(begin)} {low:.4g} {tick(begin + full)} {high:.4g})'
+    if begin <= POWER_UP + 1:
+        fail(f'a ramp would start at {begin:.1f} ps, within the power-up')
+    return powered(low, (begin, low), (begin + full, high))
 
 
 def level_source(node, level, vdd, name):
-    return f'V{name} {node} 0 {level * vdd:.4g}'
+    return f'V{name} {node} 0 {powered(level * vdd)}'
 
 
 class Stage:
@@ -928,17 +947,17 @@ class Stage:
             if not input_rises:
                 fail(f'{cell["name"]}: only rising clock edges are set up')
             data_pin, first, second, others = register_setting(cell, output_pin, input_pin, self.rises)
+            # A held register still takes the first capture, which sets the
+            # state that its latch would otherwise power up in at random.
             capture = launch - self.options.capture_lead
-            if held:
-                deck.add('Vclk vin 0 0')
-            else:
-                fall = capture + self.options.capture_lead / 2
-                deck.add(f'Vclk vin 0 pwl(0 0 {tick(capture - full / 2)} 0 {tick(capture + full / 2)} {self.vdd:.4g} '
-                         f'{tick(fall - full / 2)} {self.vdd:.4g} {tick(fall + full / 2)} 0 '
-                         f'{tick(launch - full / 2)} 0 {tick(launch + full / 2)} {self.vdd:.4g})')
+            fall = capture + self.options.capture_lead / 2
+            edges = [(capture - full / 2, 0), (capture + full / 2, self.vdd),
+                     (fall - full / 2, self.vdd), (fall + full / 2, 0)]
+            if not held:
+                edges += [(launch - full / 2, 0), (launch + full / 2, self.vdd)]
+            deck.add(f'Vclk vin 0 {powered(0, *edges)}')
             change = capture + self.options.capture_lead / 4
-            deck.add(f'Vdata vdata 0 pwl(0 {first * self.vdd:.4g} {tick(change)} {first * self.vdd:.4g} '
-                     f'{tick(change + full)} {second * self.vdd:.4g})')
+            deck.add(f'Vdata vdata 0 {powered(first * self.vdd, (change, first * self.vdd), (change + full, second * self.vdd))}')
             pins[input_pin] = 'vin'
             pins[data_pin] = 'vdata'
         else:
@@ -991,7 +1010,7 @@ class Stage:
         probing = case.startswith('probe_')
         direction = case.replace('probe_', '')
         vdd = self.vdd
-        deck.add(f'Vdd vdd 0 {vdd:.4g}')
+        deck.add(f'Vdd vdd 0 {powered(vdd)}')
 
         driver_node, far_node, points = self.victim_line(deck, network, grounded, scale, modelled)
         self.victim_driver(deck, driver_node, launch, held=probing)
@@ -1055,7 +1074,7 @@ class Stage:
         no load, which the input delay is taken to hold, so this delay comes
         off every simulated stage of a port."""
         deck = Deck(f'{self.victim["name"]} unloaded')
-        deck.add(f'Vdd vdd 0 {self.vdd:.4g}')
+        deck.add(f'Vdd vdd 0 {powered(self.vdd)}')
         self.victim_driver(deck, 'unloaded', launch, held=False)
         half = self.vdd * self.middle
         edge = 'rise' if self.rises else 'fall'
@@ -1246,7 +1265,7 @@ def analyse(stage, runner, work, network):
     window = (-full - stage.options.lead, quiet['delay'] + 2 * quiet['slew'])
     latest = max([0.0] + [value for values in delays.values() for value in values.values()])
     slowest = max([full] + [max(item['model_slew'] / stage.slew_share, SHORTEST_RAMP) for item in stage.neighbours])
-    if launch + window[0] - latest - slowest < 10:
+    if launch + window[0] - latest - slowest < POWER_UP + 10:
         fail(f'{name}: a neighbour takes {latest:.0f} ps, more than the launch time allows')
     stop = launch + window[1] + quiet['delay'] + 2 * quiet['slew'] + stage.options.tail
     result['window'] = window
@@ -1316,13 +1335,18 @@ def verdict(listing, victims, margin):
     pushes = [(item, network, values['push']) for item in victims for network, values in item['networks'].items()]
     factor = listing['factor']
     if listing['edge'] == 'setup':
+        worst = listing['worst']
+        slacks = (f'The level\'s worst setup slack at {listing["corner"]} is {worst["coupled"]:+.1f} ps by the '
+                  f'router\'s coupled timing and {worst["static"]:+.1f} ps by the static timing')
         if all(push <= item['static'] + margin for item, _, push in pushes):
             return 'static', (f'The simulation supports the static switch-factor-{factor} figure. The router\'s '
-                              f'coupled delay is pessimistic.')
+                              f'coupled delay is pessimistic. {slacks}, and the static figure bounds it.')
         if all(push <= item['router'] + margin for item, _, push in pushes):
             return 'router', (f'The simulation supports the router\'s coupled figure as a bound, not as an '
-                              f'estimate. The static switch-factor-{factor} figure is optimistic.')
-        return 'neither', 'The simulation supports neither timer figure. Its push exceeds both.'
+                              f'estimate. The static switch-factor-{factor} figure is optimistic. {slacks}, '
+                              f'and the router\'s figure bounds it.')
+        return 'neither', (f'The simulation supports neither timer figure. Its push exceeds both. {slacks}, and '
+                           f'neither figure bounds it.')
     excess = max(pushes, key=lambda entry: entry[0]['router'] - entry[2])
     item, network, push = excess
     beyond = item['router'] - push
@@ -1382,6 +1406,7 @@ def write_report(path, listing, stages, results, runner, seconds, options):
         line(f'{"":<14} input ports driven by {listing["port_driver"][0]} from a {SHORTEST_RAMP:g} ps ramp, '
              f'as the constraints drive them')
     line(f'{"supply":<14} {first.vdd:g} V at {first.temperature:g} C, nom_voltage and nom_temperature of {library}')
+    line(f'{"":<14} every source rising from 0 V over the first {POWER_UP:g} ps, so that no deck starts from a DC solve')
     line(f'{"edge":<14} {edge}, {sense}')
     line(f'{"simulator":<14} {runner.version} in batch mode, {runner.runs} runs on {options.threads} threads, {seconds:.0f} s')
     times = ', '.join(f'{name} {network} {results[name][network]["seconds"]:.0f} s'
@@ -1639,7 +1664,8 @@ def join(path, reports, statics=()):
             f'model: the router\'s coupled figure while no simulated hold push exceeds the router\'s by more '
             f'than {cases[0]["margin"]:g} ps, else the static figure with the couplings left out. The margin is '
             f'that figure less the +{cases[0]["margin"]:g} ps coupled hold target. Setup rows give the router\'s '
-            f'figure, or the static one where the simulation supports it.', 100):
+            f'and the static figure side by side, holds names the one that bounds the level\'s setup, and figure '
+            f'is that one, or the router\'s where neither bounds it.', 100):
         line(text)
     line()
     columns = '%-10s %-6s %-5s %9s %9s %9s  %-8s %9s %9s'
