@@ -186,6 +186,75 @@ proc slvt_share {} {
 }
 
 #------------------------------------------------------------------------------
+# Threshold voltage for coupled setup
+#------------------------------------------------------------------------------
+
+# Cells on the paths of ends under the floor in coupled setup go to SLVT,
+# which keeps the footprint and the routes, round by round. A round whose
+# swaps raise no end under the floor by 0.1 ps, or take either hold under
+# its floor, goes back whole, and no round starts past the most SLVT share.
+# Returns the cells swapped.
+proc speed_up_threshold_voltage {report floor hold_floors rounds most_share} {
+  lassign $hold_floors plain_hold coupled_hold
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {[slvt_share] >= $most_share} break
+    coupling_terms coupled
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 10000 -endpoint_path_count 1]
+    set before [expr {[llength $paths] ? [get_property [lindex $paths end] slack] : $floor}]
+    set chosen {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        if {$inst_name in $chosen} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(L|R)$} $master -> stem] || [regexp {^(ICG|TIE|TAP|FILLER|DECAP)} $master]} continue
+        if {[regexp {^(spare_|clk|sram_clock|axil_clk)} $inst_name] || [$db findMaster ${stem}_SL] eq "NULL"} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {$clock} continue
+        lappend chosen $inst_name
+      }
+    }
+    if {![llength $chosen]} {
+      report_line $report [format "vt speed-up    round %d: no cell to swap under %.1f ps" $round $floor]
+      break
+    }
+    set masters {}
+    foreach name $chosen {
+      set master [[[$block findInst $name] getMaster] getName]
+      lappend masters $master
+      replace_cell [get_cells $name] [regsub {_(L|R)$} $master _SL]
+    }
+    set under [llength [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 10000 -endpoint_path_count 1]]
+    set worst [dict get [corner_slacks] slow setup]
+    coupling_terms plain
+    set plain [dict get [corner_slacks] fast hold]
+    coupling_terms coupled
+    set coupled [dict get [corner_slacks] fast hold]
+    if {$under >= [llength $paths] || $plain < $plain_hold || $coupled < $coupled_hold} {
+      foreach name $chosen master $masters {
+        replace_cell [get_cells $name] $master
+      }
+      report_line $report [format "vt speed-up    round %d: %d cells on %d ends under %.1f ps, %d ends under it after, hold %.1f / %.1f ps: given back" \
+        $round [llength $chosen] [llength $paths] $floor $under $plain $coupled]
+      break
+    }
+    incr swapped [llength $chosen]
+    report_line $report [format "vt speed-up    round %d: %d cells on %d ends under %.1f ps to SLVT, %d ends under it after, worst %.1f ps, slvt %.1f %%" \
+      $round [llength $chosen] [llength $paths] $floor $under $worst [slvt_share]]
+  }
+  return $swapped
+}
+
+#------------------------------------------------------------------------------
 # Static hold
 #------------------------------------------------------------------------------
 
