@@ -597,6 +597,15 @@ class Deck:
         self.lines.append(line)
 
 
+# Simulator options of every deck. The charge tolerance is a hundredth of the
+# simulator's own: at FF the flops' internal nodes hold so little charge that
+# a data edge stops it with a time step too small otherwise.
+# The linear solver is the sparse one, not KLU. Neighbour corners 0.1 ps apart
+# land the simulator on sub-femtosecond steps, where the KLU solution at the
+# victim's driver node fails to converge and the step collapses to its minimum.
+OPTIONS = '.option reltol=1e-4 chgtol=1e-16 method=gear sparse'
+
+
 def tick(time_ps):
     """Source corners on a 0.1 ps grid. Two corners of different sources a
     few femtoseconds apart stop the simulator with a time step too small."""
@@ -1057,10 +1066,7 @@ class Stage:
                 f'.include {self.kit.models}',
                 '.include cells.sp',
                 f'.temp {self.temperature:g}',
-                # The charge tolerance is a hundredth of the simulator's own: at
-                # FF the flops' internal nodes hold so little charge that a
-                # data edge stops it with a time step too small otherwise.
-                '.option reltol=1e-4 chgtol=1e-16 method=gear klu',
+                OPTIONS,
                 *deck.lines,
                 f'.tran 0.5p {stop:.1f}p 0 {self.options.max_step}p',
                 *measures,
@@ -1081,7 +1087,7 @@ class Stage:
         measures = [f'.measure tran delay trig v(vin) val={half:.4g} td={launch - self.input_full:.4f}p '
                     f'{self.plain["input_edge"]}=1 targ v(unloaded) val={half:.4g} {edge}=LAST']
         text = [f'* {deck.title}', f'.include {self.kit.models}', '.include cells.sp',
-                f'.temp {self.temperature:g}', '.option reltol=1e-4 chgtol=1e-16 method=gear klu',
+                f'.temp {self.temperature:g}', OPTIONS,
                 *deck.lines, f'.tran 0.5p {launch + self.options.settle:.1f}p 0 {self.options.max_step}p',
                 *measures, '.end']
         return '\n'.join(text) + '\n', ['delay']
@@ -1408,7 +1414,8 @@ def write_report(path, listing, stages, results, runner, seconds, options):
     line(f'{"supply":<14} {first.vdd:g} V at {first.temperature:g} C, nom_voltage and nom_temperature of {library}')
     line(f'{"":<14} every source rising from 0 V over the first {POWER_UP:g} ps, so that no deck starts from a DC solve')
     line(f'{"edge":<14} {edge}, {sense}')
-    line(f'{"simulator":<14} {runner.version} in batch mode, {runner.runs} runs on {options.threads} threads, {seconds:.0f} s')
+    line(f'{"simulator":<14} {runner.version} in batch mode with the sparse solver, {runner.runs} runs on '
+         f'{options.threads} threads, {seconds:.0f} s')
     times = ', '.join(f'{name} {network} {results[name][network]["seconds"]:.0f} s'
                       for name in listing['order'] for network in options.networks)
     for text in textwrap.wrap(times, 84):
