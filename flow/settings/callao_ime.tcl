@@ -402,8 +402,6 @@ set eco_vt_slowdown    0.5
 set eco_rounds         3
 set eco_area_recovery  0
 set eco_area_margin    0
-set eco_vt_speed_floor {}
-set eco_vt_speed_most  20
 
 # Hold repair alone takes none of the kit's delay cells at the top, whose
 # spine has the room for buffers.

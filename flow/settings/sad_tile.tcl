@@ -241,15 +241,6 @@ set eco_rounds         3
 set eco_area_recovery  1
 set eco_area_margin    0
 
-# Flat timing pushes the tile's column paths about 10 ps further than the
-# tile's own coupled timing (-2.2 ps flat against +7.5 ps in the tile, on
-# the layout of 6faf496), so cells on the paths of ends under 15 ps of
-# coupled setup go to SLVT, up to a share of 20 %. Flat coupled setup then
-# read +2.6 ps at 14 ps and +6.1 ps at 15 ps; at 16 ps the swaps took
-# coupled hold to 3.5 ps and went back.
-set eco_vt_speed_floor 15
-set eco_vt_speed_most  20
-
 # In the tile the circuit simulation put the hold push within the router's,
 # so its coupled timing holds and the static bound is only reported.
 set eco_static_hold    {}

@@ -113,14 +113,6 @@ foreach state {coupled plain} index {1 0} {
   }
 }
 
-# Where flat timing pushes a level's paths further than its own coupled
-# timing, cells on the paths of ends under a higher coupled floor go to SLVT.
-if {$eco_vt_speed_floor ne ""} {
-  set sped [speed_up_threshold_voltage $report $eco_vt_speed_floor $hold_floors $eco_rounds $eco_vt_speed_most]
-  report_line $report "vt speed-up    $sped cells to SLVT"
-  report_coupled_and_plain $report "sped up"
-}
-
 # A level's own cures
 if {[info commands level_eco] ne ""} {
   level_eco $report
