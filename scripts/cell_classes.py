@@ -25,7 +25,7 @@ TIE = re.compile(r'^TIE(HI|LO)')
 # their cells; the table in the run record says which step made each.
 NAME_RULES = [
     ('spare',      re.compile(r'^spare_\w+$')),
-    ('hold',       re.compile(r'^(hold|coupling_hold|static_hold|port_hold)\d+$')),
+    ('hold',       re.compile(r'^(hold|coupling_hold|static_hold|port_hold|tile_hold)\d+$')),
     ('electrical', re.compile(r'^(load_slew|max_length|wire|broadcast_repeater)\d+$')),
     ('setup',      re.compile(r'^(rebuffer|split|remap|clone)\d+$')),
     ('clock',      re.compile(r'^(clkbuf\w*|clkload\d+|sram_clock\d+|axil_clk_delay\d+)$')),
