@@ -169,9 +169,10 @@ each pin has its own register and path. At the first entry of each table, the ho
 requirement of ``s_axil_awvalid`` rose from -80.0 ps in release 1.1's fast model to
 +225.4 ps in release 1.2's, and the clock to output of ``s_axil_rvalid`` from
 257.1 ps to 676.1 ps in the slow model (run 12). The AXI4-Lite master must be timed
-against release 1.2's models, or release 1.3's, whose mean arrivals are 443.1 ps
-(``clk``) and 472.1 ps (``axil_clk``) at SS, 323.3 and 352.6 ps at TT, and 256.3
-and 285.6 ps at FF (run 14).
+against the models of the release that it connects to. Release 1.3's mean
+arrivals are 443.1 ps (``clk``) and 472.1 ps (``axil_clk``) at SS, 323.3 and
+352.6 ps at TT, and 256.3 and 285.6 ps at FF (run 14), and release 1.4's 409.3 and
+432.0 ps at SS, 300.4 and 320.3 ps at TT, and 239.5 and 257.3 ps at FF (run 24).
 
 Every port budget of the top counts from the mean clock arrival at the top's own
 registers of the port's clock, in both modes and at each corner. The ``clk`` ports
@@ -481,11 +482,16 @@ the hand-off holds ``<level>_spares.txt``, which lists every spare with its mast
 kind, region, centre and orientation. The spares are placed and fixed, and no tool
 of the chip's flow may size, move or remove them.
 
+The spares of release 1.4 (runs 23 and 24) are listed below. Some clusters carry a
+reserve, a gate or flop more, so that each design case still holds once any one
+spare is used (specification, section 18.10): 29 of the tile's 32 clusters carry an
+INVx1 and an SDFHx1, and 34 of the top's 70 an SDFHx1.
+
 ==============  ========  =====  =====  ===========  ====  ========================
 Level           Clusters  Gates  Flops  Clock gates  Ties  Regions
 ==============  ========  =====  =====  ===========  ====  ========================
-``sad_tile``    30        240    30     2            60    7 (specification, 17.4)
-``callao_ime``  63        630    126    13           126   15 (specification, 17.4)
+``sad_tile``    32        285    61     2            64    7 (specification, 17.4)
+``callao_ime``  70        700    174    13           140   17 (specification, 17.4)
 ==============  ========  =====  =====  ===========  ====  ========================
 
 Gates are LVT INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1, AOI22x1, OAI22x1 and XOR2x2,

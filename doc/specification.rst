@@ -750,31 +750,35 @@ the top's layout first (section 18.3):
   from 202 to 163 ps at SS between the tile's layouts of this release.
 
 The shares of the refined split, at SS in ``func``, are listed below, from the
-layout of run 20. The top's figures are the latest arrival at a tile pin, or the
-time from a tile pin to its capture, from ``make check-coupling-callao_ime``. The
-tile's are its own need at the same instant, from its own timing.
+final layout of release 1.4 (runs 23 and 24). The top's figures are the latest
+arrival at a tile pin, or the time from a tile pin to its capture, from
+``make check-coupling-callao_ime``. The tile's are its own need at the same
+instant, from its own timing.
 
 =============================  ========  ===========  ============  ========  ==========  ==========
 Ports                          Share     Offset at    Top, plain /  Margin    Tile keeps  Tile's own
                                (budget)  SS           coupled                             path
 =============================  ========  ===========  ============  ========  ==========  ==========
-data inputs                    440 ps    -6 ps        271.8 /       29.6 ps   368 ps      281.3 ps
-                                                      410.4 ps                            (row_valid)
-``row_y``, ``cur_valid``       390 ps    -6 ps        221.8 /       54.4 ps   418 ps      371.0 ps
-                                                      335.6 ps                            (``row_y``)
-results but ``best_valid``     440 ps    in the top   265.1 /       63.4 ps   368 ps      228.0 ps
-                                         figure       376.6 ps                            (``best_sad``)
-``best_valid``                 500 ps    in the top   322.4 /       93.9 ps   308 ps      185.8 ps
-                                         figure       406.1 ps
+data inputs                    440 ps    -1 ps        270.3 /       43.0 ps   368 ps      261.1 ps
+                                                      397.0 ps                            (row_valid)
+``row_y``, ``cur_valid``       390 ps    -1 ps        247.4 /       38.7 ps   418 ps      381.7 ps
+                                                      351.3 ps                            (``row_y``)
+results but ``best_valid``     440 ps    in the top   275.5 /       85.6 ps   368 ps      238.1 ps
+                                         figure       354.4 ps                            (``best_cost``)
+``best_valid``                 500 ps    in the top   317.5 /       106.4 ps  308 ps      179.3 ps
+                                         figure       393.6 ps
 =============================  ========  ===========  ============  ========  ==========  ==========
 
 The offset is the broadcast registers' mean clock arrival less the tiles' mean as the
-top sees it: the broadcast launches 6 ps ahead of the tiles at SS and 10 ps ahead at
-FF. For a result the offset of the capture register is part of the top's figure,
-which counts to that register's clock. The top's figures include the offset, and the
-margin left over each is larger than the offset at both corners. The tile's own
-path is its longest from the pin (input) or to the pin (result), plain at SS, so the
-tile keeps 47.0 to 140.0 ps over its own need in plain timing for its coupling.
+top sees it, by the clock tree stage's estimate: the broadcast launches 1 ps ahead
+of the tiles at SS and 4 ps ahead at FF (6 and 10 ps in run 20). For a result the
+offset of the capture register is part of the top's figure, which counts to that
+register's clock. The top's figures include the offset, and the margin left over
+each is larger than the offset at both corners. The tile's own path is its longest
+from the pin (input) or to the pin (result), plain at SS, so the tile keeps 36.3 to
+129.9 ps over its own need in plain timing for its coupling. The earliest data pin
+arrives 31.6 ps after the tiles' mean at FF in plain timing and 21.1 ps under
+coupling, and the earliest ``scan_in`` pin 9.5 and 6.2 ps.
 
 The tile's shares are larger than the tile needs, so that its own layout keeps room
 for coupling on its boundary paths. The least delay of the data inputs stays 20 ps at
@@ -1579,8 +1583,8 @@ is short.
 .. figure:: images/sad_tile_spares.png
    :width: 90 %
 
-   The 1.3 tile with its spare clusters in red (run 14), flops in green, the pins on
-   the bottom edge.
+   The release 1.4 tile with its spare clusters in red (runs 23 and 24), flops in
+   green, the pins on the bottom edge.
 
 The clusters of each region are listed below.
 
@@ -2001,39 +2005,41 @@ AXI4-Lite budgets from the port edge and must fail for want of a reference.
 18.5 Results
 ------------
 
-The figures of release 1.4's closing layout (run 20) are listed below against
-release 1.3 (run 14) and run 18. Coupled figures come from the coupling check in
+The figures of release 1.4 (run 24, equal to run 23) are listed below against
+release 1.3 (run 14) and run 20. Coupled figures come from the coupling check in
 ``func``, hold cells from the final netlists.
 
 ================================  =================  =================  =================  ===================
-Figure                            Release 1.3        Run 18             Run 20             Target
+Figure                            Release 1.3        Run 20             Release 1.4        Target
 ================================  =================  =================  =================  ===================
-Coupled setup SS, tile            -62.3 ps           +12.2 ps           +12.5 ps           at least 0.0 ps
-Coupled hold FF, tile             +2.6 ps            +6.2 ps            +6.4 ps            at least +5.0 ps
-Coupled setup SS, top             -160.3 ps          -8.9 ps            +14.3 ps           at least 0.0 ps
-Coupled hold FF, top              +10.3 ps           +6.3 ps            +6.5 ps            at least +5.0 ps
-Static hold FF, top               -9.3 ps            +6.4 ps            +6.1 ps            at least +5.0 ps
-Coupled setup SS, shift, tile,    not run            not run            +604.9, +1,094.1   at least 0.0 ps
-top                                                                     ps
-Tile setup SS, hold FF            +33.1, +7.7 ps     +42.9, +7.1 ps     +49.9, +8.1 ps     +20.0, +5.0 ps
-Top setup SS, hold FF             +34.6, +11.9 ps    +44.9, +9.0 ps     +89.7, +9.1 ps     +30.0, +8.0 ps
-Flat setup SS, hold FF            +33.0, +7.8 ps     +42.9, +7.1 ps     +63.2, +8.1 ps     +10.0, +5.0 ps
-Coupled flat setup SS, hold FF    not run            -48.4, -3.8 ps     +10.0, +6.4 ps     0.0, +5.0 ps
-Tile pins within the split        not judged         missed             met, plain and     section 10.6
+Coupled setup SS, tile            -62.3 ps           +12.5 ps           +7.5 ps            at least 0.0 ps
+Coupled hold FF, tile             +2.6 ps            +6.4 ps            +6.1 ps            at least +5.0 ps
+Coupled setup SS, top             -160.3 ps          +14.3 ps           +8.8 ps            at least 0.0 ps
+Coupled hold FF, top              +10.3 ps           +6.5 ps            +6.1 ps            at least +5.0 ps
+Static hold FF, top               -9.3 ps            +6.1 ps            +6.3 ps            at least +5.0 ps
+Coupled setup SS, shift, tile,    not run            +604.9, +1,094.1   +878.4, +1,997.9   at least 0.0 ps
+top                                                  ps                 ps
+Tile setup SS, hold FF            +33.1, +7.7 ps     +49.9, +8.1 ps     +38.4, +7.0 ps     +20.0, +5.0 ps
+Top setup SS, hold FF             +34.6, +11.9 ps    +89.7, +9.1 ps     +85.0, +9.1 ps     +30.0, +8.0 ps
+Flat setup SS, hold FF            +33.0, +7.8 ps     +63.2, +8.1 ps     +57.8, +7.0 ps     +10.0, +5.0 ps
+Coupled flat setup SS, hold FF    not run            +10.0, +6.4 ps     -2.2, +6.1 ps      0.0, +5.0 ps
+Tile pins within the split        not judged         met                met, plain and     section 10.6
                                                                         coupled, both
                                                                         modes
-Tile utilization, routed          63.16 %            63.04 %            63.34 %            62.00 to 63.48 %
-Tile power, TT                    15.9 mW            16.0 mW            16.5 mW            at most 17.0 mW
-Top logic power, TT               17.4 mW            18.3 mW            19.1 mW            at most 19.4 mW
-Top placed cells, own             23,189             23,118             22,666             at most 27,000
-Hold cells, tile / top            718 / 737          543 / 641          497 / 839          top at most 1,160
-SLVT share, tile / top            10.0 / 7.6 %       8.7 / 8.4 %        12.5 / 10.1 %      at most 25 %
-axil_clk less clk, SS, FF         +29.0, +29.3 ps    +33.2, +33.4 ps    -4.4, +10.4 ps     0 to +41.6 ps
-Spares, top                       met                met                93 cells short     design cases met
+Tile utilization, routed          63.16 %            63.34 %            63.41 %            62.00 to 63.48 %
+Tile power, TT                    15.9 mW            16.5 mW            16.4 mW            at most 17.0 mW
+Top logic power, TT               17.4 mW            19.1 mW            19.3 mW            at most 19.4 mW
+Top placed cells, own             23,189             22,666             23,702             at most 27,000
+Hold cells, top                   737                839                1,001              at most 1,160
+SLVT share, tile / top            10.0 / 7.6 %       12.5 / 10.1 %      13.3 / 9.3 %       at most 25 %
+axil_clk less clk, SS, FF         +29.0, +29.3 ps    -4.4, +10.4 ps     +22.7, +17.7 ps    0 to +41.6 ps
+Spares, top                       met                93 cells short     met, 70 clusters   design cases met
+Spares with one spare used,       met                7 gates of 8       met                design cases met
+tile
 ================================  =================  =================  =================  ===================
 
-Run 20's top misses two targets that run 18 met: the ``axil_clk`` offset at SS and
-the spare reach (section 18.6).
+Release 1.4 meets every target but coupled flat setup, which reads -2.2 ps on the
+tiles' column paths (sections 18.6 and 18.10).
 
 The tile's area by class (count and um2, final netlists) shows where the recovery
 took the growth of run 16 back: hold cells 718 (59.9 um2) in release 1.3, 1,018
@@ -2047,8 +2053,8 @@ and ``u_config`` for the most part, the port and crossing paths.
 18.6 Open
 ---------
 
-Run 20's layout meets the crosstalk, split and flat targets of section 18 (section
-18.5). The following stay open or unchecked:
+Release 1.4's layout meets the crosstalk and split targets of section 18 and
+misses coupled flat setup (section 18.5). The following stay open or unchecked:
 
 * Coupled flat timing passes, but the couplings of the top's clock nets push the
   data stages behind a tile register 5 to 30 ps further in flat timing than in the
@@ -2058,27 +2064,36 @@ Run 20's layout meets the crosstalk, split and flat targets of section 18 (secti
   charged to the data stages, so clock pessimism removal does not take it back.
   Wider rules on the trunk made it worse (section 18.3). The tile's coupled setup
   floor was raised to 22 ps for it, which its routed repairs do not always reach
-  (9.3 ps on run 20's tile). Flat timing passes on run 20 with +10.0 ps, with no
-  margin that a later layout of either level is sure to keep.
+  (9.3 ps on run 20's tile). Flat timing passed on run 20 with +10.0 ps and misses
+  on release 1.4's layout (next items).
 * The split's shares are layout figures. Between the layouts tried for this
   release the top's latest ``row_y`` arrival under coupling moved from 271 to
   373 ps and the tile's clock insertion from 202 to 163 ps at SS, so each new
   layout of either level must be judged again by the top's coupling check.
-* The ``axil_clk`` registers arrive 4.4 ps ahead of ``clk``'s at SS on run 20's
-  layout, outside the window of 0 to +41.6 ps. The balance chain of the clock tree
-  stage stepped 38 ps with its sixteenth buffer (to +42.5 ps in the flow's
-  estimate), which was taken back, and the remaining offset sat at the window's low
-  edge. A finer last step was not tried.
-* The top's spare reach is short at 93 cells (16 gates and 4 flops within 30 um),
-  with 56 clusters against 63 in run 18, so the spare check's planted fault cannot
-  be shown. Of the ten short cells that the check lists first, five are the
-  least-delay hold buffers that the routed recovery puts at tile pins on the
-  spine's north edge (x 21 to 25 um) and five are repair buffers at the spine's
-  east end (x 376 um), both placed after the spares stage chose its sites. The
-  other 83 were not listed.
-* The circuit simulation of section 18.7 gave no figures for two of its five
-  cases on run 20's layout (the tile's functional hold and the top's setup), whose
-  decks stopped the simulator.
+* The ``axil_clk`` balance (section 18.9), the top's spare reach and the tile's
+  cover with a spare used (section 18.10), and the stalled simulator decks
+  (section 18.7), which run 20 left open, are closed on the final layout (runs 21
+  and 23).
+* Flat coupled setup misses its target at -2.2 ps in the tiles' column paths
+  (section 18.10). The tile with its spare reserves keeps 2.3 ps of coupled setup in
+  the flow (9.3 ps in run 20) and +7.5 ps in its coupling check, against the 10 to
+  12 ps that the top's clock nets push those paths in flat timing. The three cures
+  tried are listed in section 18.10; the one that met the target moved the top's
+  broadcast launch by 12 ps at FF.
+* The broadcast registers' launch against the tiles' mean at FF is not held by the
+  top's clock tree stage, and moved by 12 ps between the top's layouts of runs 21
+  and 22, which changes the least-delay buffers at the tile pins from 18 to 1,396.
+  The least-delay cure does not pad the tiles' ``scan_in`` pins.
+* The top's setup simulation supports neither timer figure on the final layout. On
+  the output port net ``res_data[6]`` the simulated push exceeds the router's by
+  13.8 ps, and on the input port net ``blk_data[47]`` the neighbours pull the
+  settled victim back across half the supply, a glitch that the deck generator
+  counts as stage delay (section 18.7). The top's setup under coupling therefore
+  rests on the router's figure, +8.8 ps, which the simulation does not bound.
+* The top plans its cover for one spare flop used, but only a used gate is
+  exercised by a planted test at either level.
+* The routed balance trim moves the chain's length by at most ``balance_reach``
+  buffers and stops if neither corner can then be brought 5 ps inside the window.
 * Glitch noise, which no tool here reports. The simulation of section 18.7 saw a
   glitch on a port net that no timer models.
 * Coupling between the top's wires and a tile's wires below them, which neither
@@ -2101,7 +2116,73 @@ the driving cell's delay less its unloaded delay, and the ladder network summed
 every resistor of a branched net. With these mended every deck of run 18's layout
 read +1.6 to +8.9 % against the timer.
 
-On run 20's layout the two hold victims of the top ran: on the input port net
+On run 20's layout two decks stopped the simulator at its initial time point, with
+trapezoidal integration as well: the tile's functional hold victim ``_00098_``,
+driven by an SDFHx1 register, and the top's setup victim ``net45053``. Both decks
+held the supply at its full level from t = 0, so the simulator had to find the DC
+operating point of the victim's driver and about a hundred neighbour drivers from an
+all-zero guess. The kit's transistor model limits no Newton step, and a lone
+two-stage buffer already reaches NaN at its inner node, so 319 of the run's 325
+decks relied on gmin stepping. In the tile's deck the stepping could not pass below
+7 pS at the register's held slave latch, and in the top's deck it settled on a false
+point, with the victim's wire at -5e21 V. Which deck failed depended on cells with no
+DC path to the victim, so no element of the network was at fault. The tile's deck,
+reduced to the register, its wire and one neighbour, stalled as before and ran once
+the supply rose from 0 V. The deck generator now starts every source at 0 V and
+raises it to its level over the first 20 ps, so that the operating point at t = 0 is
+the unpowered deck and every node settles long before the first clock edge at
+391 ps. A held register victim also takes its first capture, so its state no longer
+rests on the DC solution, and an edge inside the power-up fails the run (a planted
+fault of ``make report-coupling-spice-fault``). The simulator's tolerances are
+unchanged. On run 20's layout no deck then needed gmin stepping, the three cases that
+had run before moved by at most 0.2 ps, and all five cases gave figures. Each setup
+verdict now gives the router's and the static figure of the level's worst setup and
+names the one that bounds it.
+
+On the final layout (runs 21 and 23) the tile's chain head in ``shift`` (``port_net3237``,
+162 neighbours) then stopped the simulator mid-transient on a time step too small,
+with trapezoidal integration as well, and four of its sweep decks needed the retry.
+Every stall came at a neighbour's source corner and named the victim's driver node.
+Source corners lie on a 0.1 ps grid, so with many neighbours they fall 0.1 ps apart,
+and the simulator's doubling steps arrive a fraction of a femtosecond short of the
+next one, where the KLU solution at the driver node did not converge and the step
+was cut to its minimum. The stall followed the neighbours' corners and not the
+victim's edge: with every corner shifted by up to 6 ps it moved with them in 29 of
+30 decks. A deck reduced to the victim and five switching neighbours stalled at
+802.3 ps and ran once any one of the five corners was removed. Raising the kit's
+small resistors to 1 ohm or a schematic victim driver did not cure it, and the
+simulator's sparse solver took the same steps and passed the short one. The deck
+generator now names the sparse solver in every deck, with the tolerances unchanged.
+Decks that ran under both solvers give the same delays to the seven digits printed,
+and the sparse solver takes about 1.5 times as long on the tile's decks.
+
+On the final layout all five cases give figures, every deck check passes (-17 to
++10 %), and none of the 480 decks needed the trapezoidal retry
+(``make report-coupling-spice`` on the trial build equal to run 23's). The verdicts
+by level are listed below, in ps.
+
+==============  ========  ========  ========  ==========  ========  ==========
+Level, edge     Plain     Router    Static    Bound       Figure    Margin
+==============  ========  ========  ========  ==========  ========  ==========
+Tile, setup     +36.3     +7.5      +30.7     router      +7.5
+Tile, hold      +7.3      +6.1      +6.7      router      +6.1      +1.1
+(both modes)
+Top, setup      +89.8     +8.8      +22.7     neither     +8.8
+Top, hold       +9.4      +6.1      +6.3      static      +6.3      +1.3
+==============  ========  ========  ========  ==========  ========  ==========
+
+In the tile the router's push bounds the simulated one on both edges, and the
+chain head in ``shift`` stays within the router's push (2.1 ps inside it). At the
+top the simulated hold push on the input port net ``blk_data[47]`` exceeds the
+router's by 28.0 ps, so the top's hold closes to its static figure, +6.3 ps, above
+the +5.0 ps target. The top's setup is bounded by neither figure. On
+``res_data[6]`` (100.6 um of M7, BUFx4) the simulated push is 95.6 ps against the
+router's 81.8 ps, which would take the router's +8.8 ps to about -5 ps if that end
+were the worst, and on ``blk_data[47]`` (97.3 um of M5, BUFx2, 92 % coupled) it is
+171.1 ps, whose waveform, as on ``blk_data[28]`` of run 16, is the settled victim
+pulled back across half the supply, which the deck counts as stage delay.
+
+On run 20's layout, before these fixes, the two hold victims of the top ran: on the input port net
 ``blk_data[32]`` the simulation took 35.0 ps off the early edge where the router
 took none, so the top's hold closes to its static figure, +6.1 ps in both modes.
 The tile's setup case ran, with the router's push bounding the simulated one, and
@@ -2143,3 +2224,156 @@ timer, for the deck faults named above.
   aligned at one offset and no timing windows.
 * The spare clock costs of section 17.6 rest on a placement estimate of the new
   wire.
+
+18.9 Clock balance
+------------------
+
+The ``axil_clk`` registers' mean arrival must lie 0 to +41.6 ps after the ``clk``
+registers' at SS and at FF (section 10.1). Run 18 read +33.2 and +33.4 ps and run
+20 read -4.4 and +10.4 ps. Two causes were found on run 20's layout.
+
+The first is the parting of the corners. The offset at a corner is the
+``axil_clk`` path (the balance chain at its root and its small tree) less the
+``clk`` tree, so the corners track only while the two paths grow alike from FF to
+SS. The ``clk`` tree is LVT buffers and long wire. With the broadcast clock gates
+one level up the tree, its registers' mean arrival fell from 434.3 and 250.1 ps
+(SS, FF, run 18) to 392.5 and 224.9 ps (run 20), and its growth from FF to SS from
+184.2 to 167.6 ps. The chain was 16 SLVT ``BUFx4`` in run 18 and 13 in run 20, and
+each SLVT buffer adds about 20 ps at SS and 13 ps at FF, so the chain's growth fell
+from 183.9 to 152.9 ps. Run 18's match to 0.3 ps was chance, and run 20's chain fell
+14.7 ps short at SS. A slower flavour on the same footprint adds about four times
+as much at SS as at FF (4.1 and 1.0 ps for LVT over SLVT, 12.3 and 3.5 ps for RVT),
+and a buffer more about one and a half times, so length and flavours together can
+set both corners.
+
+The second is the figure that each stage judged. On run 20's layout the tree stage's
+placement estimate read +17.5 and +20.3 ps, the router's extraction on the routed
+top +10.9 and +17.5 ps (with one corner loaded or both alike), and the sign-off's
+parasitics -4.3 and +10.4 ps. The router's extraction of the same DEF read the
+``clk`` registers 13.5 ps earlier at SS and 6.8 ps earlier at FF than the open
+extractor that the sign-off runs, with the same rules and cut resistances, in
+memory and through a SPEF alike, while the ``axil_clk`` registers agreed within
+1.7 ps. The own check read -8.3 ps at SS, since it took each register's late
+arrival where the sign-off takes the midpoint of early and late.
+
+The fix, in ``flow/callao_ime/balance.tcl``:
+
+* The tree stage builds the SLVT chain as before and keeps the offsets timed at
+  each length. It then takes the length nearest the aim of +20.8 ps at both corners
+  with the best mix of flavours, and sets the flavours one swap at a time, each swap
+  timed, while the best one brings the farther corner nearer the aim. Only buffers
+  inside the chain are swapped, since a swap's step depends on the buffer's load.
+* The ECO stage writes the routed top as DEF, has the open extractor extract it with
+  the database's cut resistances (``flow/callao_ime/balance_spef.tcl``), and times
+  both corners on that SPEF. Where another length is nearer the aim by the chain's
+  stage delay, the buffers are added or taken out and routed as edits, and the
+  top is extracted again. The flavours are then trimmed by timed swaps, and the
+  stage stops if either corner is within 5 ps of an edge of the window. The router
+  extracts again for the ECO's own repairs, which follow the trim.
+* The route stage only reports the balance on the router's extraction.
+* ``make check-clock-balance`` counts each register at the midpoint of its early and
+  late arrival, on the sign-off's parasitics, one corner a session. On run 20 it then
+  read -3.9 ps at SS against the sign-off's -4.4 ps. The remaining 0.5 ps are the
+  registers that the sign-off counts and the check leaves out.
+
+Each stage judges the figures listed below.
+
+======================  ==========================================  ======================
+Stage or check          Parasitics                                  Judged
+======================  ==========================================  ======================
+Clock tree              placement estimate                          window 0 to +41.6 ps
+Route                   router's extraction                         reported only
+ECO                     open extractor, as the sign-off             5 ps inside the window
+``check-clock-balance`` the sign-off's SPEF, one corner a session   window 0 to +41.6 ps
+Sign-off goals          its own extraction                          window 0 to +41.6 ps
+======================  ==========================================  ======================
+
+On the final layout (runs 21 and 23) the tree stage built 15 buffers (+14.5 and +19.6 ps) and
+trimmed them to 13 SLVT and 2 LVT (+21.8 and +21.3 ps by its estimate). The routed
+top read +29.7 and +25.6 ps by the router's extraction and +38.7 and +29.7 ps by the
+open extractor, so the ECO took one buffer out (+18.9 and +16.9 ps) and swapped one
+more to LVT: 11 SLVT and 3 LVT, +22.6 ps at SS and +17.7 ps at FF.
+
+18.10 Spare cover with room
+---------------------------
+
+The spare check of run 20's top failed on the design itself: 93 of 19,622 cells
+lacked 16 gates and 4 flops within 30 um. All 93 were placed or moved after the
+spares stage chose its sites, as listed below.
+
+=================================================  =====  ==========================================
+Cells                                              Count  Stage of origin
+=================================================  =====  ==========================================
+``tile_hold`` buffers, spine's south edge          58     ECO, the least delay of the tile pins
+(y 97.3 um), x 18 to 38 um
+``tile_hold`` buffers, spine's north edge          30     ECO, the least delay of the tile pins
+(y 172.7 um), x 21 to 36 um
+Repair buffers at the spine's east end, x 376 um   4      placement's repair, moved 24 to 117 um
+                                                          east by the later repairs
+Repair buffer at x 89.7 um, y 97.3 um              1      clock tree stage's repair
+=================================================  =====  ==========================================
+
+The cover was met by the cells of one moment, and the least-delay buffers stand in
+rows at the tile pins where no logic stood before. The top's spares stage now
+counts every placeable point of the spine's rows, at the 2 um step of the sites, as
+a cell of no region (``spare_places``), beside the logic cells, so that the cover
+also serves every place that a later stage can put a cell. The stage reports the
+least count of gates and flops within reach at the logic cells and at the placeable
+points.
+
+The tile's cover met its design cases exactly: a cluster holds 8 gates and a flop,
+and most cells see one cluster within 15 um, so with ``spare_control_00_aoi22``
+connected ``row_raw_copy[79]`` kept 7 gates. The spares stage now plans for one
+spare used: once the sites are chosen, the planner marks the fewest clusters whose
+reserve gives every cell one gate and one flop more than each case within its reach
+(``spare_reserve_roles``). A tile reserve is an INVx1 and an SDFHx1 on tie 0, since
+tie 1 of the control cluster drives its two clock gates too, and a top reserve is an
+SDFHx1 on tie 0, since two top clusters already give four gates over the case. The
+top also plans for one flop used, which no test there exercises.
+
+The final layout's cover (runs 21 and 23) is listed below against runs 18 and 20. Power is the spares'
+leakage at TT. The spares switch nothing.
+
+==========  ===================================  ==========================  ==========  ===========
+Level       Clusters                             Cells                       Area        Leakage
+==========  ===================================  ==========================  ==========  ===========
+Tile        33, 32, 32 with 29 reserves          365, 354, 412               44.31,      0.34, -,
+                                                                             42.98,      0.42 uW
+                                                                             54.82 um2
+Top         63, 56, 70 with 34 reserves          894, 797, 1,027             123.48,     1.04, -,
+                                                                             110.37,     1.25 uW
+                                                                             149.50 um2
+==========  ===================================  ==========================  ==========  ===========
+
+On the final layout each tile cell has at least 9 gates and 2 flops within 15 um and
+18 gates and 4 flops within 30 um, and each top cell and placeable point 20 gates and
+5 flops within 30 um, so each case holds with any one spare used.
+
+The tile's reserves take 11.8 um2, and its band left 11.4 um2 over run 20's tile.
+With them the first layout stood at 63.64 %, since the routed recovery gave no area
+back: laypnr's area recovery gave nothing at margins of 2 to 25 ps of coupled setup,
+above the worst coupled slack of 2 ps, in coupled or plain timing, and 29 um2 at the
+coupled target of 0 ps. The recovery now keeps that target, and the floors' repair
+after it mends the worst ends again, so the tile's coupled setup in the flow fell
+from 9.3 ps (run 20) to 2.3 ps and its utilization stands at 63.41 %. The tile's
+global route gate moved from -10 to -15 ps, since the reserves' placement left
+-10.8 ps after the global route's repair, which the routed repairs mend.
+
+The tile with its reserves lost about 5 ps of coupled setup against run 20's, with
+or without the recovery, and on the final layout flat coupled setup reads -2.2 ps
+on the column paths of ``u_tile1`` and ``u_tile2`` (``acc_sum`` to ``cost[31]``),
+which the tile's own coupled timing puts at +7.5 ps or more (runs 21 and 23).
+Three cures were tried and none is kept:
+
+* A larger area price for the floors' repair in the tile's ECO (3, 10 and 30 in
+  place of 1.2): coupled setup stayed at 2.3 ps, or fell to 1.3 ps with 8 um2 more.
+* The cells on the paths of ends under 15, 25 or 40 ps held out of the area
+  recovery: the recovery then gave no area back, or the coupled setup ended at
+  2.0 ps.
+* The cells on the paths of the tile's ends under 15 ps of coupled setup swapped to
+  SLVT in the routed recovery (269 cells, 13.3 to 14.3 %): flat coupled setup rose
+  to +0.9 ps (run 22), but the tile's new views moved the top's clock tree, which
+  put the broadcast registers 16.6 ps ahead of the tiles' mean at FF (4.3 ps in
+  run 21), so the top padded 1,396 tile pins under the least delay, its logic power
+  read 19.461 mW against 19.4 mW, and 12 tile ``scan_in`` pins arrived under their
+  least delay of 0 ps. It was taken back.

@@ -32,6 +32,8 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 18   both        sign-off        +44.9   0       +9.0    n/a       0      3,865     18-release-1.4-record.rst
 19   both        release         +44.9   0       +9.0    n/a       0      3,865     19-release-1.4.rst
 20   both        sign-off        +89.7   0       +9.1    n/a       0      3,868     20-release-1.4-record.rst
+21   both        sign-off        +85.0   0       +9.1    n/a       0      4,037     21-release-1.4-record.rst
+22   both        sign-off        +78.1   0       +9.2    n/a       0      4,072     22-release-1.4-record.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of
