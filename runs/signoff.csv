@@ -1,42 +1,42 @@
 name,figure,value
-callao_ime,axil_clk_offset_ff_ps,10.3991
-callao_ime,axil_clk_offset_ss_ps,-4.36343
+callao_ime,axil_clk_offset_ff_ps,17.7465
+callao_ime,axil_clk_offset_ss_ps,22.6881
 callao_ime,bench_blocks,36
 callao_ime,bench_cycles,6363
 callao_ime,bench_cycles_per_block,160.09
 callao_ime,bench_first_result_cycles,768
 callao_ime,bench_steady_end_ns,5497
 callao_ime,bench_steady_start_ns,1096.2
-callao_ime,cell_area_um2,3867.64
+callao_ime,cell_area_um2,4036.55
 callao_ime,core_area_um2,30132.3
 callao_ime,die_area_um2,105792
-callao_ime,engine_energy_nj,1048.47
-callao_ime,engine_power_mw,179.182
+callao_ime,engine_energy_nj,1045.51
+callao_ime,engine_power_mw,178.677
 callao_ime,excepted_endpoints,216
 callao_ime,exceptions,3
-callao_ime,hold_slack_ns,0.009144
+callao_ime,hold_slack_ns,0.009109
 callao_ime,period_ns,0.833
-callao_ime,power_mw,211.182
-callao_ime,setup_slack_ns,0.089744
-callao_ime,synth_cells,16059
+callao_ime,power_mw,210.677
+callao_ime,setup_slack_ns,0.08504
+callao_ime,synth_cells,16131
 callao_ime,timed_endpoints,37457
-callao_ime,top_logic_power_mw,19.1046
-callao_ime,wire_length_um,658213
+callao_ime,top_logic_power_mw,19.3208
+callao_ime,wire_length_um,664045
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09
 sad_tile,bench_first_result_cycles,768
 sad_tile,bench_steady_end_ns,5497
 sad_tile,bench_steady_start_ns,1096.2
-sad_tile,cell_area_um2,4979.64
+sad_tile,cell_area_um2,4985.88
 sad_tile,core_area_um2,7916.59
 sad_tile,die_area_um2,8305.7
 sad_tile,excepted_endpoints,24
 sad_tile,exceptions,3
-sad_tile,hold_slack_ns,0.008057
+sad_tile,hold_slack_ns,0.007017
 sad_tile,period_ns,0.833
-sad_tile,power_mw,16.5273
-sad_tile,setup_slack_ns,0.049859
+sad_tile,power_mw,16.4337
+sad_tile,setup_slack_ns,0.0384
 sad_tile,synth_cells,25413
 sad_tile,timed_endpoints,28351
-sad_tile,wire_length_um,175183
+sad_tile,wire_length_um,175347
