@@ -9,9 +9,9 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.4's closing layout (run 20) on M3 to M7: the eight
-tiles in two rows of four, the south row mirrored, and the spine between them, where
-the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
+The picture shows the routed top of release 1.4 (runs 23 and 24) on M3 to M7: the
+eight tiles in two rows of four, the south row mirrored, and the spine between them,
+where the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
 (`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
 shows the tile with its spare clusters marked (`make picture-spares`).
 
@@ -23,7 +23,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.1 | 3d0ba9f | 09 (record), 10 (release) | 1.0 with the RESULTS register (0x0C), an ECO on the routed 1.0 top |
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
-| 1.4 (not signed off) | d830ae2 (the commit after it holds run 20's record) | 16 to 18 and 20 (record), 19 (release of run 18's layout) | 1.3's function and spares in a layout of both levels whose repairs time with coupling, scan links timed in shift, and a split of the period held by both levels |
+| 1.4 | 6e3021f (run 23 recorded on 0e2af3c) | 16 to 18 and 20 to 23 (record), 19 (release of run 18's layout), 24 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling, scan links timed in shift, a split of the period held by both levels, a trimmed `axil_clk` balance and spare covers with room for later cells and a used spare |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -32,9 +32,10 @@ commit 3d0ba9f, which holds release 1.0's RTL in `rtl/` and release 1.1's change
 the 1.1 top from it, `make signoff` signs off the tile and both tops, and
 `make handoff` (1.1) or `make handoff HANDOFF_RELEASE=1.0` collects the views, as
 run 10 did. Release 1.2 is built, signed off and handed over by the same targets
-on a checkout of commit 7bffb24 (runs 11 and 12), and release 1.3 on a checkout of
-commit 01d9f9b (runs 14 and 15). Main builds release 1.4's layout, whose RTL and
-testbench are release 1.2's (release 1.1's function), unchanged.
+on a checkout of commit 7bffb24 (runs 11 and 12), release 1.3 on a checkout of
+commit 01d9f9b (runs 14 and 15), and release 1.4 on a checkout of commit 6e3021f
+(runs 23 and 24). Main builds release 1.4, whose RTL and testbench are release 1.2's
+(release 1.1's function), unchanged.
 
 Release 1.3 carries spare cells in the base layers of both levels, so that a later
 change of a few gates and flops can be made in the metal layers alone: 30 clusters
@@ -58,71 +59,70 @@ clock (specification, sections 7.3 and 10.6).
 
 ## Targets and results
 
-The figures below are release 1.4's closing layout, from run 20, one `make signoff`
-with `--record` on a clean checkout of commit d830ae2 beside the locked files, with
-an empty build folder (`runs/20-release-1.4-record.rst`). Slack is at SS for setup
-and at FF for hold, with extracted parasitics, 5 % OCV and the specification's
-uncertainty. Coupled figures are the router's coupling-aware timing in `func`
-(`make check-coupling-LEVEL`). Release 1.3's figures are in run records 14 and 15,
-release 1.2's in 11 and 12, release 1.1's in 09, release 1.0's in 07.
+The figures below are release 1.4's, from run 24, one `make signoff` with
+`--release` on a clean checkout of commit 6e3021f beside the locked files,
+with an empty build folder (`runs/24-release-1.4.rst`). Run 23 (`--record`, commit
+0e2af3c) gave the same final DEFs and figures. Slack is at SS for setup and at FF
+for hold, with extracted parasitics, 5 % OCV and the specification's uncertainty.
+Coupled figures are the router's coupling-aware timing (`make check-coupling-LEVEL`).
+Release 1.3's figures are in run records 14 and 15, release 1.2's in 11 and 12,
+release 1.1's in 09, release 1.0's in 07.
 
-The targets of release 1.4 and its closing (specification, sections 10.6 and 18),
-each against release 1.3 and run 18:
+The targets of release 1.4 (specification, sections 10.6 and 18), each against
+release 1.3 and run 20:
 
-| Target | Release 1.3 (run 14) | Run 18 | Run 20 | Bound | From |
+| Target | Release 1.3 (run 14) | Run 20 | Release 1.4 (run 24) | Bound | From |
 |---|---|---|---|---|---|
-| Coupled setup SS / hold FF in `func`, tile | -62.3 / +2.6 ps | +12.2 / +6.2 ps | +12.5 / +6.4 ps | at least 0.0 / +5.0 ps | `make check-coupling-sad_tile` |
-| Coupled setup SS / hold FF in `func`, top | -160.3 / +10.3 ps | -8.9 / +6.3 ps | +14.3 / +6.5 ps; static hold +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
-| Coupled setup SS / hold FF in `shift`, tile / top | not run | not run | +604.9 / +6.4 ps, +1,094.1 / +6.5 ps | at least 0.0 / +5.0 ps | `make check-coupling-LEVEL` |
-| Coupled flat, setup SS / hold FF, `func` / `shift` | not run | -48.4 / -3.8 ps | +10.0 / +6.4 ps, +843.9 / +6.4 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled` |
-| Tile pins under the top's coupled timing | not judged | inputs 603.9, results 574.3 ps against 240 / 200 | inputs 410.4 (440) and 335.6 (390) ps, results 376.6 (440) and 406.1 (500) ps, least 27.2 ps | within the split of specification 10.6, read from the tile's SDC; least 20 ps | `make check-coupling-callao_ime` |
-| Scan-in proof, tile and top | none | none | proved, planted fault failing | proved | `make check-scan-in` |
-| Simulated hold push, final layouts | setup only | run 16's layouts | top: 35.0 ps beyond the router's, so the top closes to static hold (+6.1 ps); tile: chain head in shift within the router's plus 5 ps, functional victim's deck stopped the simulator, static hold +8.7 ps | deck check passing; within the router's plus 5 ps, or closed to static hold | `make report-coupling-spice` |
-| Tile setup SS / hold FF | +33.1 / +7.7 ps | +42.9 / +7.1 ps | +49.9 / +8.1 ps | at least +20.0 / +5.0 ps | sign-off goals |
-| Top setup SS / hold FF | +34.6 / +11.9 ps | +44.9 / +9.0 ps | +89.7 / +9.1 ps | at least +30.0 / +8.0 ps | sign-off goals |
-| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +42.9 / +7.1 ps | +63.2 / +8.1 ps | at least +10.0 / +5.0 ps | `make check-flat` |
-| SLVT share, tile / top | 10.0 / 7.6 % | 8.7 / 8.4 % | 12.5 / 10.1 % | at most 25 % each | `make check-slvt-LEVEL` |
-| Tile utilization, routed | 63.16 % | 63.04 % | 63.34 % | 62.00 to 63.48 % | `make check-utilization` |
-| Tile power, workload at TT | 15.9 mW | 16.0 mW | 16.5 mW | at most 17.0 mW | sign-off goal `power_mw` |
-| Top logic power, `power_mw - macro_power_mw` | 17.4 mW | 18.3 mW | 19.1 mW | at most 19.4 mW | sign-off goal `top_logic_power_mw` |
-| Top placed cells, own | 23,189 | 23,118 | 22,666 | at most 27,000 | sign-off goal `placed_cells` |
-| Hold cells of the top | 737 | 641 | 839 | at most 1,160 | final netlist |
-| `axil_clk` less `clk` mean arrival, SS / FF | +29.0 / +29.3 ps | +33.2 / +33.4 ps | **-4.4** / +10.4 ps | 0 to +41.6 ps at both | sign-off goals; missed |
-| Spares, tile and top | design cases met | both met | tile met, **top 93 cells short** | design cases met | `make check-spares`; missed |
-| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 174.6 mW, 1,021.5 nJ | 179.2 mW, 1,048.5 nJ | recorded | sign-off goals |
-| CI on a clean clone | | 853 s (stop of run 19) | about 16 min in a dry run of d244a38, JOBS=10: 13 passed, 1 listed miss | under 20 minutes | `.ci/run` |
+| `axil_clk` less `clk` mean arrival, SS / FF, sign-off | +29.0 / +29.3 ps | -4.4 / +10.4 ps | +22.7 / +17.7 ps | 0 to +41.6 ps at both | sign-off goals |
+| Same, own check on the routed top | +27.5 / +29.2 ps | -8.3 ps at SS | +23.2 / +18.0 ps | at least 5 ps inside either edge | `make check-clock-balance` |
+| Top spare check, final layout | design cases met | 93 cells short, fault not shown | passes, 70 clusters, planted fault failing | passes; planted fault fails | `make check-spares` |
+| Tile spare check with `spare_control_00_aoi22` used | passes (33 clusters) | 7 gates of 8 at `row_raw_copy[79]` | passes; at least 9 gates and 2 flops within 15 um at every cell | passes; out of CI's listed misses | `make check-spares-sad_tile-used` |
+| Circuit simulation, all cases | setup only | two cases without figures | every case a figure, deck check -17 to +10 % | every case; deck check within 20 % | `make report-coupling-spice` |
+| Coupled setup SS / hold FF in `func`, tile | -62.3 / +2.6 ps | +12.5 / +6.4 ps | +7.5 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-sad_tile` |
+| Coupled setup SS / hold FF in `func`, top | -160.3 / +10.3 ps | +14.3 / +6.5 ps | +8.8 / +6.1 ps; static hold +6.3 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
+| Coupled setup SS / hold FF in `shift`, tile / top | not run | +604.9 / +6.4, +1,094.1 / +6.5 ps | +878.4 / +6.1, +1,997.9 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-LEVEL` |
+| Coupled flat, setup SS / hold FF, `func` / `shift` | not run | +10.0 / +6.4, +843.9 / +6.4 ps | **-2.2** / +6.1, +1,782.3 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled`; missed |
+| Tile pins under the top's coupled timing | not judged | inputs 410.4 (440) and 335.6 (390) ps, results 376.6 (440) and 406.1 (500) ps, least 27.2 ps | inputs 397.0 (440) and 351.3 (390) ps, results 354.4 (440) and 393.6 (500) ps, least 31.6 ps plain | within the split of specification 10.6; least 20 ps | `make check-coupling-callao_ime` |
+| Scan-in proof, tile and top | none | proved, planted fault failing | proved, planted fault failing | proved | `make check-scan-in` |
+| Tile setup SS / hold FF | +33.1 / +7.7 ps | +49.9 / +8.1 ps | +38.4 / +7.0 ps | at least +20.0 / +5.0 ps | sign-off goals |
+| Top setup SS / hold FF | +34.6 / +11.9 ps | +89.7 / +9.1 ps | +85.0 / +9.1 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +63.2 / +8.1 ps | +57.8 / +7.0 ps | at least +10.0 / +5.0 ps | `make check-flat` |
+| SLVT share, tile / top | 10.0 / 7.6 % | 12.5 / 10.1 % | 13.3 / 9.3 % | at most 25 % each | `make check-slvt-LEVEL` |
+| Tile utilization, routed | 63.16 % | 63.34 % | 63.41 % | 62.00 to 63.48 % | `make check-utilization` |
+| Tile power / top logic power, TT | 15.9 / 17.4 mW | 16.5 / 19.1 mW | 16.4 / 19.3 mW | at most 17.0 / 19.4 mW | sign-off goals |
+| Top placed cells, own / hold cells of the top | 23,189 / 737 | 22,666 / 839 | 23,702 / 1,001 | at most 27,000 / 1,160 | sign-off goal, final netlist |
+| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 179.2 mW, 1,048.5 nJ | 178.7 mW, 1,045.5 nJ | recorded | sign-off goals |
+| CI on a clean clone | 968 s | about 16 min in a dry run | 13 passed, 0 failed, 0 listed misses in about 21 min in a dry run of a77e8b4 (JOBS=3, beside a record run); the landing's own time not yet known | under 20 minutes | `.ci/run` |
+| Sign-off, `--record` then `--release` | both PASS | tile PASS, top FAIL | both PASS (runs 23 and 24) | SIGNOFF PASS at both levels | `signoff run` |
 
-The specification's targets, for both levels, with release 1.3's figures (run 14):
+The specification's targets, for both levels, with release 1.4's figures (run 24):
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps | setup +33.1 ps, hold +7.7 ps | setup +34.6 ps, hold +11.9 ps | sign-off `slack` |
-| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | offset +27.5 ps at SS, +29.2 ps at FF, inside 0 to 41.6 ps | `make check-clock-balance` |
-| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +2,547.2 ps | shift setup +1,836.0 ps | sign-off `slack`, mode `shift` |
-| Flat timing across the hierarchy | met at SS and FF | | setup +33.0 ps, hold +7.8 ps | `make check-flat` |
+| Core clock, SS 0.63 V 100 C | 833 ps | setup +38.4 ps, hold +7.0 ps | setup +85.0 ps, hold +9.1 ps | sign-off `slack` |
+| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | offset +22.7 ps at SS, +17.7 ps at FF, inside 0 to 41.6 ps | sign-off goals, `make check-clock-balance` |
+| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +1,192.2 ps | shift setup +2,118.9 ps | sign-off `slack`, mode `shift` |
+| Flat timing across the hierarchy | met at SS and FF | | setup +57.8 ps, hold +7.0 ps | `make check-flat` |
 | Throughput | at most 185 cycles a block | | 160.09 cycles a block | bench `+test=workload` |
 | Latency, last SRAM read to result | at most 17, same in every tile | | 11 cycles, 7 in every tile | `make check-latency` |
-| Cells | tile 27,000, top 15,000 own | 26,099 synthesized | 16,039 synthesized | sign-off `size` |
+| Cells | tile 27,000, top 15,000 own | 25,413 synthesized | 16,131 synthesized | sign-off `size` |
 | Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um, 8,306 um2, release 1.0's | 391.824 x 270.000 um, 105,792 um2, release 1.1's | sign-off `goals`, `frozen` |
 | Channels between tiles | at most 10 um | | 9.936 um | `make check-callao_ime` |
-| SLVT share | at most 25 % a level | 10.0 % | 7.6 % | `make check-slvt-callao_ime` |
-| Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.11 % (estimate) | sign-off `ir`, bump feed points |
+| SLVT share | at most 25 % a level | 13.3 % | 9.3 % | `make check-slvt-LEVEL` |
+| Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.14 % | sign-off `ir`, bump feed points |
 | Datapath flop fanout after placement | at most 20 | 0 flops over 20 | | `make check-sad_tile` |
-| Scan chains | at most 500 flops, 250 on `axil_clk` | 12 of 447 to 478 | 11 of 481 to 486, 1 of 70 | `make check-scan-LEVEL` |
+| Scan chains | at most 500 flops, 250 on `axil_clk` | 12 of 466 to 468 | 11 of 481 to 486, 1 of 70 | `make check-scan-LEVEL` |
 | Routing layers | tile M1-M6, top M1-M7, M8-M9 power | M1-M6 | M1-M7, grid to M9 | sign-off `routing` |
 | DRC, LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off `drc`, `lvs` |
 
 ## Status
 
-Release 1.4 is not signed off. Main builds its closing layout of both levels, and
-run 20 (`runs/20-release-1.4-record.rst`) signed it off with `--record` on a clean
-checkout of commit d830ae2: SIGNOFF PASS for `sad_tile`, and SIGNOFF FAIL for
-`callao_ime` on two items that run 18 met, the `axil_clk` offset at SS (-4.4 ps
-against a window from 0 ps) and the top's spare reach (93 cells short), whose
-check then fails without its planted fault. Both are now rows of `signoff/pending`.
-No release run was made on this layout, and `make handoff` and `make readback`
-were not run on it; run 19 (`--release`) and the hand-off of run 18's layout stand
-for that layout only.
+Release 1.4 is signed off. Run 23 (`--record`, commit 0e2af3c) and run 24
+(`--release`, commit 6e3021f) gave SIGNOFF PASS for `sad_tile` and
+`callao_ime`, with every own check's line. `make handoff`, `make readback` and
+`make readback-fault` passed on run 24's checkout. One own check misses its target
+on the release layout: coupled flat setup in `func` reads -2.2 ps against 0.0 ps
+(see the open items). `signoff/pending` is empty.
 
 Closed in release 1.4 before its closing (run 18, specification, section 18): the
 repairs of both levels time with coupling, a routed recovery stage takes back the
@@ -147,7 +147,7 @@ Closed in release 1.4's closing (specification, sections 7.3, 10.6 and 18):
   of pins near their share and pads the pins under the least delay. The top's
   coupling check reads the budgets from the tile's SDC.
 * Both levels' coupling checks and the flat coupled check time `func` and `shift`;
-  all three pass on run 20's layout.
+  all three passed on run 20's layout.
 * The flat checks count each port from the top's own registers of its clock, and
   the 20 port hold buffers of run 17 are gone, since that reference does not need
   them.
@@ -159,32 +159,50 @@ Closed in release 1.4's closing (specification, sections 7.3, 10.6 and 18):
   are mended in the routed recovery, where the buffers of such ports are sized
   net by net.
 
-Open for release 1.4, each also in `signoff/pending` where the sign-off sees it:
+Closed in release 1.4's final layout (specification, sections 18.7, 18.9 and 18.10):
 
-* The `axil_clk` balance of run 20's top ends 4.4 ps outside its window at SS: the
-  chain's last buffer stepped 38 ps past the window and was taken back. A finer
-  last step was not tried.
-* The top's spare reach is short at 93 cells (56 clusters against 63 in run 18).
-  The first ten listed are least-delay hold buffers at tile pins on the spine's
-  north edge and repair buffers at its east end, placed after the spares stage.
-* `make report-coupling-spice` gave no figures for two of its five cases on run
-  20's layout (the tile's functional hold case and the top's setup case), whose
-  decks stopped the simulator, so the target fails. The top's hold case closes the
-  top to static hold, the tile's chain head in `shift` stays within the router's
-  figure plus 5 ps, and the tile's static hold (+8.7 ps) meets the target on its
-  own.
-* The flat push of the top's clock nets on the tiles' paths (5 to 30 ps over the
-  trial layouts) is covered by margin, not removed; wider rules on the clock trunk
-  made it worse.
-* Glitch noise is not analysed; the simulation saw one on a port net.
-* The tile's spare cover has no room for a used spare: in a copy with the gate
-  `spare_control_00_aoi22` connected, the cell `row_raw_copy[79]` keeps 7 gates
-  within 15 um against 8 (32 clusters, against 33 in run 18), so
-  `make check-spares-sad_tile-used` fails. CI runs it as a listed miss, counted
-  apart from the other steps.
-* CI's own time on this landing is not known yet. A dry run on a clean clone of
-  d244a38 (JOBS=10, empty HOME) passed in about 16 minutes with 13 passed, 0
-  failed and 1 listed miss; the last landing's CI took 853 s.
+* The `axil_clk` balance is trimmed by the chain's length and the mix of its
+  buffers' flavours, at the clock tree stage on the placement estimate and again in
+  the ECO stage on an extraction by the open extractor that the sign-off runs,
+  which read the `clk` tree 13.5 ps later at SS than the router's extraction on run
+  20's layout. The ECO stage stops unless both corners are 5 ps inside the window.
+  The own balance check counts registers at the midpoint of early and late arrival,
+  as the sign-off does, and reads within 0.5 ps of it.
+* The top's spare cover counts every placeable point of the spine's rows, so the
+  least-delay buffers at the tile pins and the repairs at the spine's ends that ran
+  short in run 20 (88 and 5 cells) are covered: 70 clusters, 1,027 cells and
+  149.5 um2 against run 18's 63, 894 and 123.5 um2, 1.25 uW of leakage at TT.
+* Both covers plan for one spare used: clusters that a cell needs alone carry a
+  reserve (tile: an INVx1 and an SDFHx1 on 29 of 32 clusters; top: an SDFHx1 on 34
+  of 70). The used-spare check passes, and CI runs it as a step again.
+* The circuit simulation's decks start every source at 0 V and use the simulator's
+  sparse solver, which cured the stalls at the initial time point and between close
+  neighbour corners; every case of the final layouts has figures.
+* The tile keeps its utilization band with the reserves since its routed area
+  recovery keeps the coupled target of 0 ps, the only margin at which the router's
+  recovery gave area back.
+
+Open for release 1.4:
+
+* Coupled flat setup in `func` reads -2.2 ps at SS on the tiles' column paths
+  (`acc_sum` to `cost[31]` in `u_tile1` and `u_tile2`), against 0.0 ps, since the
+  tile with its reserves keeps 7.5 ps of coupled setup and the top's clock nets push
+  those paths 10 to 12 ps further in flat timing. Three cures were tried
+  (specification, section 18.10). An SLVT speed-up in the tile met the target
+  (+0.9 ps, run 22) but moved the top's broadcast launch by 12 ps at FF, which took
+  1,396 least-delay hold buffers and the top's logic power over its 19.4 mW, and
+  was taken back. The sign-off does not judge crosstalk, so both levels sign off.
+* The top's setup simulation supports neither timer figure: on `res_data[6]` the
+  simulated push exceeds the router's by 13.8 ps, and on `blk_data[47]` a glitch
+  counts as delay. The top's coupled setup rests on the router's +8.8 ps.
+* The broadcast registers' launch against the tiles' mean at FF is not held by the
+  top's clock tree stage (4.3 and 16.6 ps ahead in runs 21 and 22), and the
+  least-delay cure does not pad the tiles' `scan_in` pins.
+* The flat push of the top's clock nets on the tiles' paths is covered by margin,
+  not removed; wider rules on the clock trunk made it worse.
+* Glitch noise is not analysed.
+* The top plans its cover for one spare flop used, but only a used gate is tested
+  at either level.
 
 Closed in release 1.3:
 
@@ -254,8 +272,9 @@ views and runs the spare check with its planted fault and used spare on it and t
 coupling check on it, and runs the early sign-off on both levels. It ends with a
 line `N passed, N failed, N listed misses`; a listed miss is a kept test that fails
 on the current layout, named in the open items below, and does not fail CI
-itself. On the landing of run 19's layout CI took 853 s (1,505 s
-in a dry run on a clean clone of 82ea033 with JOBS=3 beside a sign-off run). The
+itself; none is listed now. The last landing's CI took 1,019 s, and a dry run on
+a clean clone of a77e8b4 with JOBS=3 beside a sign-off run took about 21 minutes,
+with 13 passed, 0 failed and 0 listed misses. The
 top's coupling check runs in `make signoff` only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
