@@ -2351,7 +2351,7 @@ On the final layout each tile cell has at least 9 gates and 2 flops within 15 um
 
 The tile's reserves take 11.8 um2, and its band left 11.4 um2 over run 20's tile.
 With them the first layout stood at 63.64 %, since the routed recovery gave no area
-back: laypnr's area recovery gave nothing at margins of 2 to 25 ps of coupled setup,
+back: the router's area recovery gave nothing at margins of 2 to 25 ps of coupled setup,
 above the worst coupled slack of 2 ps, in coupled or plain timing, and 29 um2 at the
 coupled target of 0 ps. The recovery now keeps that target, and the floors' repair
 after it mends the worst ends again, so the tile's coupled setup in the flow fell
