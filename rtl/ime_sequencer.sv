@@ -78,6 +78,7 @@ module ime_sequencer (
   logic [1:0]  strip_q;
   logic [5:0]  row_q;
   logic        at_last;
+  logic [1:0]  columns_ready;
   logic [1:0]  columns_ready_q;
   logic [15:0] pending_mask_q;
   logic        pending_q;
@@ -96,13 +97,14 @@ module ime_sequencer (
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_check
     logic [8:0] rotated;
 
-    assign rotated = 9'({usable, usable} >> origin_column[buffer]);
+    assign rotated               = 9'({usable, usable} >> origin_column[buffer]);
+    assign columns_ready[buffer] = &rotated;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         columns_ready_q[buffer] <= 1'b0;
       end else begin
-        columns_ready_q[buffer] <= &rotated;
+        columns_ready_q[buffer] <= columns_ready[buffer];
       end
     end
   end
@@ -224,7 +226,9 @@ module ime_sequencer (
   assign plan_mvd_y0   = mvd_y0_q;
   assign plan_lambda   = lambda_q;
 
-  assign search_running = running_q;
-  assign block_waiting  = next_valid & ~columns_ready_q[next_buffer];
+  // STATUS shows the cycle of the column states: the search runs through
+  // its last read, and the waiting block is judged on the unregistered check.
+  assign search_running = running_q | release_valid_q;
+  assign block_waiting  = next_valid & ~columns_ready[next_buffer];
 
 endmodule
