@@ -56,6 +56,31 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 # Repair on global routes
 #------------------------------------------------------------------------------
 
+# A planned broadcast net is held from the repairs so that they keep its
+# sized driver. One that misses its tile pin's budget on the global routes
+# is opened to them, since only a repair of its own can still meet it.
+set opened_nets 0
+set opened_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isDoNotTouch]} continue
+  set worst 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slack [get_property [get_pins [$iterm getName]] slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  if {$worst >= 0.0} continue
+  unset_dont_touch [get_nets [$net getName]]
+  incr opened_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      unset_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr opened_cells
+    }
+  }
+}
+report_line $report [format "opened         %d planned nets and %d drivers that miss on the global routes" $opened_nets $opened_cells]
+
 set start [clock milliseconds]
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -298,9 +298,10 @@ set coupled_hold_rounds  2
 #------------------------------------------------------------------------------
 
 # The limit holds coupled setup at the slow corner, which read 20 to 40 ps
-# worse on global routes than after detailed routing and extraction.
+# worse on global routes than after detailed routing, extraction and the
+# routed repair. A global route at -70.1 ps reached -48.8 ps after them.
 set route_adjustment   0.25
-set route_wns_limit    -70
+set route_wns_limit    -80
 
 #------------------------------------------------------------------------------
 # Layout stream

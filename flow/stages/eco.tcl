@@ -132,6 +132,18 @@ if {$eco_port_setup_buffer ne ""} {
                $eco_port_setup_buffer $top_layer]
   if {$sized} {
     report_coupled_and_plain $report "port setup"
+
+    # Larger port drivers leave the coupled ends behind them, which the
+    # floor's repair can then reach.
+    coupling_terms coupled
+    if {[dict get [corner_slacks] slow setup] < [lindex $setup_floors 1]} {
+      unset_dont_use $hold_cells
+      repair_routed_misses [lindex $setup_floors 1] [lindex $hold_floors 1] $rcx_rules $top_layer
+      set_dont_use $hold_cells
+      extract_with_couplings $rcx_rules
+      read_constraints_on_tree $flow_sdc
+      report_coupled_and_plain $report "port floor"
+    }
   }
 }
 
