@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=row_change",
+      "+test=row_change +then=status_edges",
       "+test=results +verilator+rand+reset+2 +verilator+seed+13",
       "+test=short_resets",
       "+test=weight_change",

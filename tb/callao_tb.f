@@ -18,6 +18,7 @@ rtl/ime_block_intake.sv
 rtl/ime_sequencer.sv
 rtl/ime_row_feeder.sv
 rtl/ime_result_merge.sv
+rtl/ime_result_count.sv
 rtl/callao_ime.sv
 
 // cells

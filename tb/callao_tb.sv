@@ -130,6 +130,7 @@ module callao_tb;
   // Run state
   // ==========================================================================
   string       test_name  = "workload";
+  string       then_name  = "";
   string       case_dir   = "tests/cases";
   string       case_name  = "";
   int          seed       = 1;
@@ -2055,6 +2056,166 @@ module callao_tb;
     run_case(case_name);
   endtask
 
+  // --------------------------------------------------------------------------
+  // STATUS at the edges of a release and of a fill
+  // --------------------------------------------------------------------------
+  // Two scenarios run from a core reset with both streams at full rate. In
+  // the release scenario the window is filled, row 0 of column 0 is offered
+  // again and waits, and a block at column 0 then releases that column; its
+  // last read is at edge L, two edges before the row is taken. In the fill
+  // scenario a block at column 7 is loaded first and the window filled after
+  // it; row 63 of column 15 is taken at edge A. Every sample is equal and
+  // LAMBDA is 0, so each block returns cost 0 at vector (0, 0).
+  //
+  // Each run takes one STATUS read at one clk edge. A first run of each
+  // scenario finds its edge at the ports, and later runs expect it at the
+  // same distance from the reset and check that it stays there. A run starts
+  // one clk cycle late where its read would fall between axil_clk edges.
+  localparam int          WINDOW_BEATS  = 16 * 64;
+  localparam logic [63:0] FLAT_ROW      = {8{8'h5a}};
+  localparam logic [63:0] RELEASE_BLOCK = 64'h0000_0000_0000_0400;
+  localparam logic [63:0] FILL_BLOCK    = 64'h0000_0000_0000_0407;
+  localparam int          EVENT_LIMIT   = 400;
+
+  longint status_offer = -1;
+
+  // A read for edge T is offered after edge T - 3, seen at T - 2 and taken
+  // at T, which both have to be axil_clk edges.
+  task automatic status_cycle();
+    @(negedge clk);
+    if (cycle == status_offer) read_start(ADDR_STATUS, 1'b1, 1'b0, "");
+  endtask
+
+  // valid stays high after the last beat, so a further beat is offered
+  task automatic flat_ref_beats(input int count, output longint last_edge);
+    int taken;
+    taken     = 0;
+    last_edge = -1;
+    ref_data  <= FLAT_ROW;
+    ref_valid <= 1'b1;
+    while (taken < count) begin
+      @(posedge clk);
+      if (ref_ready) begin
+        taken++;
+        last_edge = cycle;
+      end
+      status_cycle();
+    end
+  endtask
+
+  task automatic flat_block(input logic [63:0] command);
+    int taken;
+    taken     = 0;
+    blk_data  <= command;
+    blk_valid <= 1'b1;
+    while (taken < 9) begin
+      @(posedge clk);
+      if (blk_ready) taken++;
+      status_cycle();
+      if (taken > 0) blk_data <= FLAT_ROW;
+      if (taken == 9) blk_valid <= 1'b0;
+    end
+  endtask
+
+  // Edges are counted from assertion edge 1 of the reset. With read_at
+  // below 0 no read is made.
+  task automatic status_scenario(input bit fill, input int delay, input int read_at, output int found,
+                                 output logic [31:0] data, output int taken_at);
+    longint origin;
+    longint event_edge;
+    axi_acquire();
+    @(posedge axil_clk);
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    origin       = cycle;
+    status_offer = (read_at < 0) ? -1 : origin + longint'(read_at) - 2;
+    rst_n <= 1'b0;
+    repeat (MIN_RESET) @(negedge clk);
+    rst_n <= 1'b1;
+    res_lines = {64'h0};
+    res_begin_pass();
+    repeat (RESUME_EDGE + 2) @(negedge clk);
+
+    if (!fill) begin
+      flat_ref_beats(WINDOW_BEATS, event_edge);
+      flat_block(RELEASE_BLOCK);
+      event_edge = -1;
+      for (int step = 0; step < EVENT_LIMIT && event_edge < 0; step++) begin
+        @(posedge clk);
+        if (ref_ready) event_edge = cycle - 2;
+        status_cycle();
+      end
+      ref_valid <= 1'b0;
+      if (event_edge < 0) fail("status_edges, release: row 0 of column 0 not taken after the block");
+    end else begin
+      flat_block(FILL_BLOCK);
+      flat_ref_beats(WINDOW_BEATS, event_edge);
+      ref_valid <= 1'b0;
+    end
+
+    // rest of the read, then the result
+    while (cycle < status_offer || read_request) status_cycle();
+    status_offer = -1;
+    wait_results(1);
+    axi_release();
+
+    found    = int'(event_edge - origin);
+    data     = read_value;
+    taken_at = int'(ar_core_edge - origin);
+    if (read_at >= 0 && !read_answered) fail($sformatf("status_edges: read for edge %0d not answered", read_at));
+  endtask
+
+  // STATUS by read edge, offset from L or A. Column 0 is EMPTY from L on,
+  // so bit 20 falls with bit 22 at L + 1. Column 15 is marked FILLED at
+  // A + 3, three edges after its last row is taken, and the block at column 7
+  // starts at A + 5. A read shows each change from the next edge on.
+  function automatic logic [31:0] status_at(input bit fill, input int offset);
+    if (!fill) return (offset <= 0) ? 32'h0050_ffff : 32'h0000_fffe;
+    if (offset <= 0) return 32'h002f_7fff;
+    if (offset <= 3) return 32'h0030_7fff;
+    if (offset <= 5) return 32'h0010_ffff;
+    return 32'h0050_ffff;
+  endfunction
+
+  task automatic test_status_edges();
+    string       name;
+    string       mark;
+    bit          fill;
+    int          first;
+    int          found;
+    int          seen;
+    int          target;
+    int          taken_at;
+    logic [31:0] data;
+    reg_write(ADDR_LAMBDA, 32'h0, 4'hf);
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      fill      = scenario[0];
+      name      = fill ? "fill" : "release";
+      mark      = fill ? "A" : "L";
+      first     = fill ? 0 : -4;
+      case_name = name;
+      status_scenario(fill, 0, -1, found, data, taken_at);
+      $display("status_edges: %s, %s at edge %0d after the reset", name, mark, found);
+
+      for (int offset = first; offset <= first + 8; offset++) begin
+        string where;
+        where  = $sformatf("%s%s%0d", mark, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+        target = found + offset;
+        status_scenario(fill, (target + 1) % 2, target, seen, data, taken_at);
+        if (seen != found)
+          fail($sformatf("status_edges, %s: %s at edge %0d, %0d in the first run", name, mark, seen, found));
+        else if (taken_at != target)
+          fail($sformatf("status_edges, %s: read for %s taken at edge %0d, not %0d", name, where, taken_at, target));
+        else if (data !== status_at(fill, offset))
+          fail($sformatf("status_edges, %s: STATUS read at %s is %h, expected %h", name, where, data,
+                         status_at(fill, offset)));
+        else
+          $display("status_edges: %s, STATUS at %s %h", name, where, data);
+      end
+    end
+    case_name = "";
+  endtask
+
   // Every test ends with a read of RESULTS against the bench's own count.
   task automatic results_final();
     logic [31:0] data;
@@ -2072,6 +2233,7 @@ module callao_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("then=%s", then_name));
     ref_rng = next_random(32'h9e37_79b9 ^ seed);
     blk_rng = next_random(32'h7f4a_7c15 ^ (seed * 3));
     res_rng = next_random(32'h94d0_49bb ^ (seed * 5));
@@ -2104,10 +2266,24 @@ module callao_tb;
       "reset_phase":   test_reset_phase();
       "short_resets":  test_short_resets();
       "results":       test_results();
+      "status_edges":  test_status_edges();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
     results_final();
+
+    // The sign-off takes twelve runs at most, so a second test can follow
+    // the first in the same run.
+    if (then_name != "") begin
+      $display("test %s: %0d cycles", test_name, cycle);
+      test_name = then_name;
+      case (test_name)
+        "status_edges":  test_status_edges();
+        default:         fail($sformatf("unknown test %s after another", test_name));
+      endcase
+      results_final();
+    end
+
     $display("test %s: %0d cycles", test_name, cycle);
     finish_run();
   end
