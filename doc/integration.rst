@@ -102,7 +102,9 @@ release 1.1's notes gave.
 
 The engine takes two clock pins. ``axil_clk`` must be ``clk`` divided by 2, generated
 outside the engine with its rising edges on rising edges of ``clk``, in both modes.
-Each clock must run while its reset is asserted. The clocks are listed below.
+Each clock must run while its reset is asserted. Outside a reset both clocks can be
+stopped together and restarted, with ``axil_clk`` kept as ``clk`` divided by 2 and its
+rising edges aligned, and the engine keeps its state. The clocks are listed below.
 
 =============  =========  ===========  =================  ======  ==================
 Pin            ``func``   ``shift``    Uncertainty        Layer   Position

@@ -157,9 +157,10 @@ dx 0 to 63 and dy 0 to 31, places the block's top-left sample at region column d
 region row dy, and has the vector (ORG_MVX + dx, ORG_MVY + dy).
 
 The engine holds two blocks, one searching and one loaded. ``blk_ready`` is low only
-while both block buffers hold a complete block, in the cycle after a buffer is freed,
-or while the core domain is in reset. A buffer holds its block from the transfer of
-the block's last row until the block's last read.
+while both block buffers hold a complete block, or while the core domain is in reset.
+A buffer holds its block from the transfer of the block's last row until the edge
+before the block's last read, so the next command beat can be transferred at the edge
+of that read.
 
 3.4 Cost
 --------
@@ -194,9 +195,10 @@ Bits     Field     Meaning
 63:61              zero
 =======  ========  ================================================================
 
-A block starts only when a slot of the output queue is free for its result, so a
-search is never stopped by ``res_ready``. While ``res_ready`` is low the output queue
-fills, later blocks wait before they start, and ``blk_ready`` then falls.
+The output queue has two slots. A block takes one when it starts and frees it when
+its result is transferred. A block starts only when a slot is free, so a search is
+never stopped by ``res_ready``. While ``res_ready`` is low the output queue fills,
+later blocks wait before they start, and ``blk_ready`` then falls.
 
 3.6 Timing of a block
 ---------------------
@@ -217,12 +219,15 @@ follow each other every 156 cycles while the streams keep up. The result reaches
 
 The registers are on a 32-bit AXI4-Lite slave on ``axil_clk``, with 8-bit byte
 addresses of which bits [1:0] are ignored. The write address and write data are
-taken together: ``s_axil_awready`` and ``s_axil_wready`` are high together, and only
-while both valids are high and no write response is pending. The B response follows
-the write by at least one ``axil_clk`` cycle. ``s_axil_arready`` is high only while
-``s_axil_arvalid`` is high and no read response is pending, and the R response
-follows by at least one cycle. One write and one read can be outstanding at the same
-time. Every response is OKAY (00).
+taken together, and the readies are registered. ``s_axil_awready`` and
+``s_axil_wready`` rise together for one cycle at the first ``axil_clk`` edge at which
+both valids are high and no write response is pending (``s_axil_bvalid`` low), so the
+write is transferred at the next edge. ``s_axil_arready`` rises in the same way from
+``s_axil_arvalid`` when no read response is pending (``s_axil_rvalid`` low). A ready
+can therefore be high at edge 1 or 2 of a configuration reset (section 7.1) after a
+master in reset has withdrawn its valid. The B or R response is valid from the edge
+at which its address is transferred. One write and one read can be outstanding at
+the same time. Every response is OKAY (00).
 
 A register takes a written value at the edge at which the write address and data are
 transferred, byte by byte as ``s_axil_wstrb`` enables. Read data is taken at the edge
@@ -254,10 +259,14 @@ transferred. Its fields are listed below.
 Bits     Field
 =======  ============================================================================
 15:0     FILLED state of word columns 15 to 0 (bit c is column c)
-19:16    column that the fill writes, or waits for
-20       the fill waits for its column to become EMPTY
-21       a loaded block waits for its columns to become FILLED
-22       a search is running
+19:16    column of the next reference beat
+20       the column of the next reference beat is not EMPTY, whether or not a beat
+         is offered
+21       the next block is loaded and not all nine of its columns are FILLED,
+         counting the running block's RELEASE columns as EMPTY, whether or not a
+         search runs
+22       a search is running, from the edge before its first read through the edge
+         of its last read
 31:23    zero
 =======  ============================================================================
 
@@ -349,8 +358,11 @@ AXI read and write at once                       The channels are independent. A
                                                  edge as a write to the same register returns the value before
                                                  the write, and a later read returns the new value.
 Block whose columns can never be filled          A host error: the fill waits for a column that only that block
-                                                 would release. The engine stalls with STATUS bits 20 and 21 set,
-                                                 and only a core reset recovers it.
+                                                 would release. The engine stalls with STATUS bits 20 and 21 set
+                                                 and bit 22 clear, and only a core reset recovers it. In normal
+                                                 operation that state lasts at most 3 cycles, while the last
+                                                 beat of the column that the block waits for passes the
+                                                 weighting pipeline and the write queue.
 ===============================================  ==================================================================
 
 

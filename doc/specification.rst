@@ -134,7 +134,8 @@ refuses a release of more than nine columns, whose outcome would depend on timin
 
 A command whose columns can never be filled, because the fill is held by a column
 that only that command would release, is a host error. The engine then stalls, and
-STATUS shows the fill waiting (bit 20) and the block waiting (bit 21).
+STATUS shows the fill waiting (bit 20) and the block waiting (bit 21) with no search
+running (bit 22 clear).
 
 
 4 Tile
@@ -858,8 +859,12 @@ the tile. The runs are listed below.
    * - ``+test=workload``
      - sustained run, prints ``FIGURE cycles_per_block`` and fails above 185 cycles a
        block
-   * - ``+test=row_change``
-     - reference stream at half rate, then with random gaps of 1 to 4 cycles
+   * - ``+test=row_change +then=status_edges``
+     - reference stream at half rate, then with random gaps of 1 to 4 cycles;
+       then STATUS read at every ``clk`` edge from L - 4 to L + 4 around a block's
+       last read (L) and from A to A + 8 after the last row of the column that a
+       loaded block waits for (A), one read a run from a core reset, each held to
+       the full word that interface section 4.2 gives
    * - ``+test=short_resets``
      - one-cycle core resets at 8 successive cycles of a block's first strip, each
        followed by the first block of ``extremes``, then case ``rate_terms``
