@@ -336,7 +336,7 @@ spef-$(1): $$($(1)_SPEF_DIR)/$$($(1)_TOP).spef
 endef
 
 # Releases 1.0 to 1.3 are handed over from their release commits.
-HANDOFF_RELEASE  := 1.4
+HANDOFF_RELEASE  := 1.5
 HANDOFF_LEVELS   := sad_tile callao_ime
 HANDOFF_MODES    := func shift
 HANDOFF_DIR      := $(BUILD)/handoff
