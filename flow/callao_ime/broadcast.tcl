@@ -125,6 +125,67 @@ proc net_delay {drive total farthest load pin_load r c} {
 # Feeder drive
 #------------------------------------------------------------------------------
 
+# Each feeder copy serves the two tiles of one column, and its registers
+# belong in the spine beside that column. The timing-driven placement can
+# draw a register group towards its source instead (current_q of all four
+# copies stood at x 263 to 272 um, up to 216 um from tiles 0 and 4). A group
+# (one register of one copy) that drives its tiles' inverters directly and
+# whose mean lies outside its tiles' column is moved sideways as a whole
+# into the column's middle half. A group behind buffers that the placement
+# added is left where it is.
+proc pull_broadcast_registers {report} {
+  global broadcast_pins tile_master
+  set block  [ord::get_db_block]
+  set groups {}
+  set spans  {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![llength [lmap pattern $broadcast_pins { if {[string match $pattern $pin]} { set pattern } else continue }]]} continue
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match INV* [[[$driver getInst] getMaster] getName]]} continue
+      set source [net_driver [[[$driver getInst] findITerm A] getNet]]
+      if {$source eq "" || ![regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]]} continue
+      set register [$source getInst]
+      regsub {\\?\[\d+\\?\]\$.*$} [$register getName] {} group
+      dict set groups $group [$register getName] 1
+      dict lappend spans $group [$box xMin] [$box xMax]
+    }
+  }
+
+  set moved_groups 0
+  set moved 0
+  dict for {group registers} $groups {
+    set low   [tcl::mathfunc::min {*}[dict get $spans $group]]
+    set high  [tcl::mathfunc::max {*}[dict get $spans $group]]
+    set names [dict keys $registers]
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [lindex [[$block findInst $name] getLocation] 0]}]
+    }
+    set mean  [expr {$sum / [llength $names]}]
+    set width [expr {$high - $low}]
+    set aim   [expr {min(max($mean, $low + $width / 4.0), $high - $width / 4.0)}]
+    if {$mean >= $low && $mean <= $high} continue
+    set shift [expr {round($aim - $mean)}]
+    foreach name $names {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      incr moved
+    }
+    incr moved_groups
+    report_line $report [format "broadcast      %s moved %.1f um into its tiles' column" \
+      [string map {\\ ""} $group] [ord::dbu_to_microns $shift]]
+  }
+  report_line $report [format "broadcast      %d register groups outside their tiles' column, %d registers moved" \
+    $moved_groups $moved]
+}
+
 # A feeder register has only QN, so each broadcast bit passes an inverter.
 # Placed by wire length, the inverter lay up to 80 um from its register, and
 # the register's weak output then drove that wire, where coupling added up

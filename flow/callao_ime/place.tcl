@@ -38,6 +38,7 @@ plan_broadcast $report
 #------------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+pull_broadcast_registers $report
 pull_broadcast_inverters $report
 estimate_parasitics -placement
 repair_design

@@ -199,6 +199,49 @@ proc level_eco {report} {
   report_line $report "tile least     $added buffers"
 }
 
+# The repairs after the clock tree leave about a thousand flops in SLVT,
+# and at the same activity an SLVT flop burns about 1.16 times the power of
+# an LVT one. The VT recovery above takes gates only, so once the ends meet
+# both setup floors each SLVT flop with setup to spare is swapped to LVT,
+# counted as 10 ps at its endpoint. The router's own power recovery took
+# nothing here. The floors' repairs and the static hold cure then mend the
+# ends that the swaps took under them.
+set eco_flop_step 10
+
+proc level_eco_last {report} {
+  source $::level_dir/flops.tcl
+  lassign $::setup_floors plain_setup coupled_setup
+  lassign $::hold_floors plain_hold coupled_hold
+  set slacks [dict create]
+  foreach state {plain coupled} {
+    coupling_terms $state
+    dict set slacks $state [dict get [corner_slacks] slow setup]
+  }
+  if {[dict get $slacks plain] < $plain_setup || [dict get $slacks coupled] < $coupled_setup} {
+    report_line $report "flop recovery  skipped: setup under a floor"
+    return
+  }
+  begin_edits
+  set kept [recover_flops $report $::setup_floors $::eco_flop_step $::eco_rounds]
+  report_line $report "flop recovery  $kept flops to LVT"
+  route_edits $::rcx_rules $::top_layer
+  read_constraints_on_tree $::flow_sdc
+  report_coupled_and_plain $report "flops"
+  foreach state {coupled plain} setup [list $coupled_setup $plain_setup] hold [list $coupled_hold $plain_hold] {
+    coupling_terms $state
+    set corner [corner_slacks]
+    if {[dict get $corner slow setup] < $setup || [dict get $corner fast hold] < $hold} {
+      repair_routed_misses $setup $hold $::rcx_rules $::top_layer
+      extract_with_couplings $::rcx_rules
+      read_constraints_on_tree $::flow_sdc
+      report_coupled_and_plain $report "$state floor again"
+    }
+  }
+  set added [cure_static_hold $report $::rcx_rules $::eco_static_hold $::eco_static_buffer $::eco_rounds \
+               $::top_layer $::out_dir/static.spef]
+  report_line $report "static hold    $added buffers after the flop recovery"
+}
+
 # Layout holds of the tile pins (specification, section 10.6): the split's
 # budget less the broadcast registers' 12 ps lag behind the tiles' mean and
 # 28 ps of margin for inputs, less 40 ps of margin for results. tile_id is

@@ -155,6 +155,11 @@ if {$eco_static_hold ne ""} {
   report_line $report "static hold    $added buffers after the port setup cure"
 }
 
+# A level's own last cures
+if {[info commands level_eco_last] ne ""} {
+  level_eco_last $report
+}
+
 #------------------------------------------------------------------------------
 # Reports
 #------------------------------------------------------------------------------
