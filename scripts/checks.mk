@@ -467,14 +467,17 @@ check-clock-balance:
 report-crossings: check-clock-balance
 
 # The sign-off plants its faults in a copy that lacks its own parasitics, so
-# this variant extracts the routed top with the hand-off's extraction stage,
-# whose one SPEF serves both corners, and then runs the check on it.
+# this variant extracts the routed top with the open extractor that the
+# sign-off runs, whose one SPEF serves both corners, and then runs the check
+# on it. The router's own extraction read the clk registers 21.8 ps earlier
+# at SS than the sign-off on run 26's layout, which put the offset at +41.9 ps
+# where the sign-off read +21.2 ps.
 BALANCE_EXTRACTED := $(CHECKS)/balance_parasitics
 
 check-clock-balance-extracted: THREADS := $(CHECK_THREADS)
 check-clock-balance-extracted:
 	@rm -rf $(BALANCE_EXTRACTED) && mkdir -p $(BALANCE_EXTRACTED)
-	@$(call run_stage,spef,callao_ime,$(CROSSING_BUILD)/callao_ime/final/,$(BALANCE_EXTRACTED)) > $(BALANCE_EXTRACTED)/extraction.log 2>&1 \
+	@$(subst flow/stages/spef.tcl,scripts/balance_parasitics.tcl,$(call run_stage,spef,callao_ime,$(CROSSING_BUILD)/callao_ime/final/,$(BALANCE_EXTRACTED))) > $(BALANCE_EXTRACTED)/extraction.log 2>&1 \
 	  || { tail -5 $(BALANCE_EXTRACTED)/extraction.log; echo "BALANCE FAIL extraction, see $(BALANCE_EXTRACTED)/extraction.log"; exit 1; }
 	@tail -1 $(BALANCE_EXTRACTED)/extraction.log
 	@$(call balance_run,$(CHECKS)/balance_extracted,$(CROSSING_NETLIST),$(BALANCE_EXTRACTED)/callao_ime.spef) 2>&1 \
