@@ -1,27 +1,27 @@
 name,figure,value
-callao_ime,axil_clk_offset_ff_ps,17.7465
-callao_ime,axil_clk_offset_ss_ps,22.6881
+callao_ime,axil_clk_offset_ff_ps,17.9969
+callao_ime,axil_clk_offset_ss_ps,21.1997
 callao_ime,bench_blocks,36
 callao_ime,bench_cycles,6363
 callao_ime,bench_cycles_per_block,160.09
 callao_ime,bench_first_result_cycles,768
 callao_ime,bench_steady_end_ns,5497
 callao_ime,bench_steady_start_ns,1096.2
-callao_ime,cell_area_um2,4036.55
+callao_ime,cell_area_um2,4026.34
 callao_ime,core_area_um2,30132.3
 callao_ime,die_area_um2,105792
-callao_ime,engine_energy_nj,1045.51
-callao_ime,engine_power_mw,178.677
+callao_ime,engine_energy_nj,1044.61
+callao_ime,engine_power_mw,178.524
 callao_ime,excepted_endpoints,216
 callao_ime,exceptions,3
-callao_ime,hold_slack_ns,0.009109
+callao_ime,hold_slack_ns,0.009388
 callao_ime,period_ns,0.833
-callao_ime,power_mw,210.677
-callao_ime,setup_slack_ns,0.08504
-callao_ime,synth_cells,16131
+callao_ime,power_mw,210.524
+callao_ime,setup_slack_ns,0.080869
+callao_ime,synth_cells,16107
 callao_ime,timed_endpoints,37457
-callao_ime,top_logic_power_mw,19.3208
-callao_ime,wire_length_um,664045
+callao_ime,top_logic_power_mw,19.2044
+callao_ime,wire_length_um,675828
 sad_tile,bench_blocks,36
 sad_tile,bench_cycles,6363
 sad_tile,bench_cycles_per_block,160.09
