@@ -265,8 +265,8 @@ Bits     Field
 21       the next block is loaded and not all nine of its columns are FILLED,
          counting the running block's RELEASE columns as EMPTY, whether or not a
          search runs
-22       a search is running, from the edge before its first read through the edge
-         of its last read
+22       a search is running, from the edge at which it starts through the edge of
+         its last read
 31:23    zero
 =======  ============================================================================
 
