@@ -495,3 +495,33 @@ it.
        proof. The planted fault sits on a chain head at each level.
      - ``make check-scan-in`` and ``make check-scan-in-fault`` (specification,
        section 7.3)
+
+Release 1.5
+===========
+
+Release 1.5 mends one fault of release 1.4 that a simulation at the ports showed,
+and changes no architecture. The fault is listed below with the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - One STATUS read showed a state that the engine never has. A read transferred
+       at the edge of a block's last read returned 0x0010FFFF (no search, all
+       columns FILLED), and a read four edges after the last row of a loaded
+       block's last column returned 0x0030FFFF (the block waiting) with all nine
+       columns FILLED. Bit 22 came from the sequencer's running flag, which falls one
+       edge before the banks take the last read, and bit 21 from the registered
+       start check, one cycle behind the column states.
+     - Minor
+     - Bit 22 is the running flag or the release stage behind it, and bit 21 the
+       start check's AND of the same cycle, selected by the next buffer. Every
+       STATUS field then describes one cycle (interface document, section 4.2).
+     - ``+test=row_change +then=status_edges``, which fails on release 1.4's
+       sequencer, in runs 25 to 27

@@ -10,7 +10,7 @@ Ports, registers and stream formats are defined in the interface document
 (``doc/interface.rst``). Figures name the run that produced them, and the run
 records are in ``runs/``.
 
-Four releases stand. Release 1.0 (runs 07 and 08) and release 1.1, which adds the
+Six releases stand. Release 1.0 (runs 07 and 08) and release 1.1, which adds the
 RESULTS register (interface document, section 4.3) as an ECO on the routed 1.0 top
 (runs 09 and 10), are built from commit 3d0ba9f. Release 1.2 (runs 11 and 12) is a
 new layout of the top with release 1.1's function, ports, pins, outline, tile and
@@ -18,8 +18,13 @@ SRAM places and bump feed points, with fewer cells, less power and its two clock
 trees balanced. Its AXI4-Lite timing at the pins differs from release 1.1's
 (section 2.1). Release 1.3 (runs 14 and 15) is a new layout of both levels with
 release 1.2's function, ports, pins, outlines and places, and spare cells in the
-base layers for a later metal-only change (section 9). Where the releases differ,
-these notes give each, and the views handed over are release 1.3's.
+base layers for a later metal-only change (section 9). Release 1.4 (runs 23 and
+24) is a new layout of both levels with release 1.3's function, whose repairs time
+with crosstalk (section 10). Release 1.5 (runs 26 and 27) keeps release 1.4's tile
+and lays out the top again from RTL in which every STATUS field describes one cycle
+(interface document, section 4.2), with release 1.4's ports, pins, outline and
+places. Where the releases differ, these notes give each, and the views handed over
+are release 1.5's.
 
 
 1 Supplies
@@ -173,8 +178,10 @@ requirement of ``s_axil_awvalid`` rose from -80.0 ps in release 1.1's fast model
 257.1 ps to 676.1 ps in the slow model (run 12). The AXI4-Lite master must be timed
 against the models of the release that it connects to. Release 1.3's mean
 arrivals are 443.1 ps (``clk``) and 472.1 ps (``axil_clk``) at SS, 323.3 and
-352.6 ps at TT, and 256.3 and 285.6 ps at FF (run 14), and release 1.4's 409.3 and
-432.0 ps at SS, 300.4 and 320.3 ps at TT, and 239.5 and 257.3 ps at FF (run 24).
+352.6 ps at TT, and 256.3 and 285.6 ps at FF (run 14), release 1.4's 409.3 and
+432.0 ps at SS, 300.4 and 320.3 ps at TT, and 239.5 and 257.3 ps at FF (run 24),
+and release 1.5's 427.2 and 448.4 ps at SS, 309.0 and 329.0 ps at TT, and 243.5
+and 261.5 ps at FF (run 27).
 
 Every port budget of the top counts from the mean clock arrival at the top's own
 registers of the port's clock, in both modes and at each corner. The ``clk`` ports
@@ -278,10 +285,12 @@ timed in the shift mode alone.
 
 ``make handoff`` collects the views of both levels in ``build/handoff/<level>/`` and
 lists each file with its SHA-256 sum in ``build/handoff/MANIFEST.txt``, which
-``sha256sum -c`` checks from that folder. It hands over release 1.3, the tile and
+``sha256sum -c`` checks from that folder. It hands over release 1.5, the tile and
 the top with their spares. The manifest names the release and the build folder of
-each level. The views of release 1.3 come from run 15. Release 1.2 is handed over
-from a checkout of commit 7bffb24 (run 12), and releases 1.0 and 1.1 from a checkout
+each level. The views of release 1.5 come from run 27. Release 1.4 is handed over
+from a checkout of commit 6e3021f (run 24), release 1.3 from a checkout of commit
+01d9f9b (run 15), release 1.2 from a checkout of commit 7bffb24 (run 12), and
+releases 1.0 and 1.1 from a checkout
 of commit 3d0ba9f (``make handoff`` there gives 1.1, ``make handoff
 HANDOFF_RELEASE=1.0`` gives 1.0), whose views of run 10 went with run records 09
 and 10. Each level hands over the files below.
@@ -379,7 +388,29 @@ Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
 ``callao_ime``  shift  +1,816.9 ps (+1,836.0 ps)   +12.6 ps (+11.9 ps)
 ==============  =====  ==========================  ==========================
 
-The layout comparison of run 07 printed these lines, and runs 10, 12 and 15 the
+On the release 1.4 views of run 24 it gave the slack below in the functional mode.
+
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +36.3 ps (+38.4 ps)         +7.3 ps (+7.0 ps)
+``callao_ime``  func   +90.2 ps (+85.0 ps)         +9.4 ps (+9.1 ps)
+==============  =====  ==========================  ==========================
+
+On the release 1.5 views of run 27 it gave the slack below. The tile's views are
+release 1.4's. The typical corner gave setup +181.6 ps and hold +15.4 ps at the top
+in the functional mode.
+
+==============  =====  ==========================  ==========================
+Level           Mode   Setup, SS (sign-off)        Hold, FF (sign-off)
+==============  =====  ==========================  ==========================
+``sad_tile``    func   +36.3 ps (+38.4 ps)         +7.3 ps (+7.0 ps)
+``sad_tile``    shift  +1,164.4 ps (+1,192.2 ps)   +7.3 ps (+7.0 ps)
+``callao_ime``  func   +80.8 ps (+80.9 ps)         +9.4 ps (+9.4 ps)
+``callao_ime``  shift  +1,952.3 ps (+1,959.0 ps)   +9.4 ps (+9.4 ps)
+==============  =====  ==========================  ==========================
+
+The layout comparison of run 07 printed these lines, and runs 10, 12, 15 and 27 the
 same::
 
     LAYOUT sad_tile   LEF 89.424 x 92.880 um, 629 pins; GDS box 89.424 x 92.880 um,
@@ -484,16 +515,17 @@ the hand-off holds ``<level>_spares.txt``, which lists every spare with its mast
 kind, region, centre and orientation. The spares are placed and fixed, and no tool
 of the chip's flow may size, move or remove them.
 
-The spares of release 1.4 (runs 23 and 24) are listed below. Some clusters carry a
-reserve, a gate or flop more, so that each design case still holds once any one
-spare is used (specification, section 18.10): 29 of the tile's 32 clusters carry an
-INVx1 and an SDFHx1, and 34 of the top's 70 an SDFHx1.
+The spares of release 1.5 (runs 26 and 27) are listed below. The tile's are
+release 1.4's. Some clusters carry a reserve, a gate or flop more, so that each
+design case still holds once any one spare is used (specification, section 18.10):
+29 of the tile's 32 clusters carry an INVx1 and an SDFHx1, and 36 of the top's 72
+an SDFHx1.
 
 ==============  ========  =====  =====  ===========  ====  ========================
 Level           Clusters  Gates  Flops  Clock gates  Ties  Regions
 ==============  ========  =====  =====  ===========  ====  ========================
 ``sad_tile``    32        285    61     2            64    7 (specification, 17.4)
-``callao_ime``  70        700    174    13           140   17 (specification, 17.4)
+``callao_ime``  72        720    180    12           144   16 (specification, 17.4)
 ==============  ========  =====  =====  ===========  ====  ========================
 
 Gates are LVT INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1, AOI22x1, OAI22x1 and XOR2x2,

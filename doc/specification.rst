@@ -2382,3 +2382,96 @@ Three cures were tried and none is kept:
   run 21), so the top padded 1,396 tile pins under the least delay, its logic power
   read 19.461 mW against 19.4 mW, and 12 tile ``scan_in`` pins arrived under their
   least delay of 0 ps. It was taken back.
+
+
+19 Release 1.5 (new in 1.5)
+===========================
+
+Release 1.5 keeps release 1.4's tile and lays out the top again from RTL in which
+every STATUS field describes one cycle of the core domain. Ports, pins, outline,
+tile and SRAM places, grid and bump feed points are release 1.4's, which the
+sign-off's ``frozen`` check holds against release 1.1's start.
+
+19.1 STATUS
+-----------
+
+STATUS is formed from core registers without a register of its own, and the read
+data register on ``axil_clk`` takes it at the edge at which the read address is
+transferred. Each field therefore shows the state of the cycle that ends at that
+edge. Bits 15:0 are the window writer's column states, and bits 19:16 and 20 the
+reference intake's fill column and that column's state. Bit 21 is the start check's
+AND of the same cycle, for the buffer of the next block, with the running block's
+RELEASE columns counted as EMPTY. Bit 22 is the sequencer's running flag or the
+release stage behind it. The flag falls at the edge at which the last row's address
+enters the banks' port registers, and the release stage holds the bit through the
+edge at which the banks take that read and the release reaches the column states.
+
+The start check keeps its register, so a block starts exactly as in release 1.4,
+and only the read data register takes the check's AND directly. That path runs
+from ``clk`` to ``axil_clk`` with the 833 ps of a ``clk`` cycle and kept +110.8 ps
+at SS in run 26 (``make check-clock-balance``).
+
+The bench's ``row_change`` run carries the STATUS edge test (section 12.2). On
+release 1.4's sequencer it fails with the lines below, and it passed in runs 25 to
+27::
+
+    BENCH FAIL status_edges, release: STATUS read at L+0 is 0010ffff, expected 0050ffff
+    BENCH FAIL status_edges, fill: STATUS read at A+4 is 0030ffff, expected 0010ffff
+
+19.2 Layout of the top
+----------------------
+
+The new netlist gave a placement whose feeder register groups stood far from their
+tiles, and the stages were changed for it as listed below.
+
+* Placement moves a feeder register group (one register of one copy) that drives
+  its tiles' inverters directly and whose mean lies outside its tiles' column into
+  the column's middle half. In run 26 it moved 9 groups and 208 registers, among
+  them ``current_q`` of copies 1 and 3 and ``bits_x_q``, ``lambda_q`` and
+  ``mvd_y0_q`` of copy 0. The repairs that follow draw a group back part of the
+  way: copy 1's ``current_q`` moved by 86.1 um and ends at x 204 um, 13 um east of
+  its column. Copy 0's ``current_q`` is driven through buffers of the placement and
+  stays at x 263 um, since moving it with its buffers lengthened the ``row_data``
+  net that all four copies share.
+* The route stage opens a planned broadcast net that misses its tile pin's budget
+  on the global routes to the repair, and stops below -80 ps of coupled setup.
+* The ECO stage repeats the coupled floor's repair after the port setup cure, and
+  then swaps each SLVT scan flop with setup to spare to LVT, which at the same
+  activity burns about 0.86 times the power. The floors' repairs and the static
+  hold cure follow. Flop sizes stay, since the broadcast registers take the
+  strongest scan flop on purpose (section 18.3).
+
+The figures of release 1.4 (run 24) and release 1.5 (run 27, equal to run 26's)
+are listed below.
+
+=======================================  ===================  ===================
+Figure                                   Release 1.4          Release 1.5
+=======================================  ===================  ===================
+Top setup SS / hold FF, sign-off         +85.0 / +9.1 ps      +80.9 / +9.4 ps
+Top coupled setup SS / hold FF, func     +8.8 / +6.1 ps       +6.2 / +6.3 ps
+Flat setup SS / hold FF                  +57.8 / +7.0 ps      +57.8 / +7.0 ps
+Flat coupled setup SS, func              -2.2 ps              -1.9 ps
+``axil_clk`` less ``clk``, SS / FF       +22.7 / +17.7 ps     +21.2 / +18.0 ps
+Top logic power, TT                      19.32 mW             19.20 mW
+Top placed cells / hold cells            23,702 / 1,001       24,060 / 952
+Top SLVT share                           9.3 %                6.9 %
+Top spares, clusters / cells / area      70 / 1,027 /         72 / 1,056 /
+                                         149.5 um2            153.8 um2
+Tile inputs, latest (share 440 / 390)    397.0 / 351.3 ps     408.0 / 336.6 ps
+Tile results, latest (share 440 / 500)   354.4 / 393.6 ps     395.7 / 408.2 ps
+Tile data inputs, least at FF, plain     31.6 ps              29.7 ps
+Engine power, workload energy            178.7 mW, 1,045.5    178.5 mW, 1,044.6
+                                         nJ                   nJ
+=======================================  ===================  ===================
+
+The tile pins' figures are those of ``make check-coupling-callao_ime`` at SS in
+``func``, the latest under coupling, and replace for release 1.5 the top's figures
+of section 10.6, which are release 1.4's. The circuit simulation of the final
+layouts (``make report-coupling-spice``, on a build of run 26's layout) gave every
+case its figures, as in release 1.4: the tile's as before, top hold closed to the
+static +7.3 ps, and top setup supported by neither timer figure (router +6.2 ps,
+static +17.9 ps).
+
+The tiles' ``scan_in`` pins keep their least delay of 0 ps by 3.2 ps in plain and
+0.1 ps in coupled timing at FF, since the least-delay cure does not pad them
+(section 18.6).

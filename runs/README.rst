@@ -5,7 +5,8 @@ Runs
 Each row is a run that decided something. Slack is at SS for setup and at the worst
 corner for hold, in ps. Area is the placed cell area of the level's own cells (for
 runs 06 to 08 the top's, for runs 09 and 10 the ECO top's, for runs 11 and 12 the
-1.2 top's, from run 13 the 1.3 top's, from run 16 the 1.4 top's). Runs 09 and 10 sign off the tile, the 1.0 top and the release 1.1 ECO top,
+1.2 top's, from run 13 the 1.3 top's, from run 16 the 1.4 top's, from run 25 the
+1.5 top's). Runs 09 and 10 sign off the tile, the 1.0 top and the release 1.1 ECO top,
 and their figures are the ECO top's. Runs 11 and 12 sign off the tile and the release 1.2
 top, and from run 13 the runs sign off the 1.3 tile and top with their spares. The record of each run is the file of the same number.
 
@@ -36,6 +37,9 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 22   both        sign-off        +78.1   0       +9.2    n/a       0      4,072     22-release-1.4-record.rst
 23   both        sign-off        +85.0   0       +9.1    n/a       0      4,037     23-release-1.4-record.rst
 24   both        release         +85.0   0       +9.1    n/a       0      4,037     24-release-1.4.rst
+25   both        sign-off        +71.5   0       +9.1    n/a       0      4,100     25-release-1.5-first-record.rst
+26   both        sign-off        +80.9   0       +9.4    n/a       0      4,026     26-release-1.5-record.rst
+27   both        release         +80.9   0       +9.4    n/a       0      4,026     27-release-1.5.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

@@ -9,7 +9,7 @@ SRAM macros. The chip holds four engines, one per 2160p50 stream.
 
 <img src="doc/images/callao_ime_routed.png" width="480" alt="Routed top level">
 
-The picture shows the routed top of release 1.4 (runs 23 and 24) on M3 to M7: the
+The picture shows the routed top of release 1.5 (runs 26 and 27) on M3 to M7: the
 eight tiles in two rows of four, the south row mirrored, and the spine between them,
 where the SRAMs stand under the crossings on M7 (violet). It is drawn by `make picture`
 (`flow/layout_picture.py`) from the top's GDS. The specification (section 17.4)
@@ -24,6 +24,7 @@ shows the tile with its spare clusters marked (`make picture-spares`).
 | 1.2 | 7bffb24 | 11 (record), 12 (release) | 1.1's function in a new layout of the top: fewer cells, less power, balanced clock trees |
 | 1.3 | 01d9f9b | 14 (record), 15 (release) | 1.2's function with spare cells in the base layers of the tile and the top |
 | 1.4 | 6e3021f (run 23 recorded on 0e2af3c) | 16 to 18 and 20 to 23 (record), 19 (release of run 18's layout), 24 (release) | 1.3's function and spares in a layout of both levels whose repairs time with coupling, scan links timed in shift, a split of the period held by both levels, a trimmed `axil_clk` balance and spare covers with room for later cells and a used spare |
+| 1.5 | 49db135 (run 26 recorded on b4b1390) | 25 and 26 (record), 27 (release) | 1.4's tile, and the top laid out again from RTL in which every STATUS field describes one cycle |
 
 The repository carries no release tags; each release is named by the commit that
 builds it and its run records. Releases 1.0 and 1.1 are built from a checkout of
@@ -33,9 +34,11 @@ the 1.1 top from it, `make signoff` signs off the tile and both tops, and
 `make handoff` (1.1) or `make handoff HANDOFF_RELEASE=1.0` collects the views, as
 run 10 did. Release 1.2 is built, signed off and handed over by the same targets
 on a checkout of commit 7bffb24 (runs 11 and 12), release 1.3 on a checkout of
-commit 01d9f9b (runs 14 and 15), and release 1.4 on a checkout of commit 6e3021f
-(runs 23 and 24). Main builds release 1.4, whose RTL and testbench are release 1.2's
-(release 1.1's function), unchanged.
+commit 01d9f9b (runs 14 and 15), release 1.4 on a checkout of commit 6e3021f
+(runs 23 and 24), and release 1.5 on a checkout of commit 49db135 (runs 26 and 27).
+Main builds release 1.5. No ECO script or patch of a later release stands in the
+tree, since release 1.5 lays out the top again: the release 1.1 ECO, the only
+one, runs at commit 3d0ba9f.
 
 Release 1.3 carries spare cells in the base layers of both levels, so that a later
 change of a few gates and flops can be made in the metal layers alone: 30 clusters
@@ -57,58 +60,63 @@ register takes `scan_in` while `scan_en` is low (`make check-scan-in`), and the 
 pins are held at both levels to a split of the period counted from the tiles' own
 clock (specification, sections 7.3 and 10.6).
 
+Release 1.5 takes STATUS bits 21 and 22 from the same cycle as the column states,
+so that one read shows one state of the engine (interface document, section 4.2;
+specification, section 19). The tile is release 1.4's, unchanged. The top is laid out again, with feeder
+register groups moved into their tiles' columns at placement, missed broadcast
+nets opened to the global route's repair, and SLVT flops with setup to spare swapped
+to LVT at the end of the ECO stage (specification, section 19.2).
+
 ## Targets and results
 
-The figures below are release 1.4's, from run 24, one `make signoff` with
-`--release` on a clean checkout of commit 6e3021f beside the locked files,
-with an empty build folder (`runs/24-release-1.4.rst`). Run 23 (`--record`, commit
-0e2af3c) gave the same final DEFs and figures. Slack is at SS for setup and at FF
+The figures below are release 1.5's, from run 27, one `make signoff` with
+`--release` on a clean checkout of commit 49db135 beside the locked files, with an
+empty build folder (`runs/27-release-1.5.rst`). Run 26 (`--record`, commit
+b4b1390) gave the same final DEFs and figures. Slack is at SS for setup and at FF
 for hold, with extracted parasitics, 5 % OCV and the specification's uncertainty.
 Coupled figures are the router's coupling-aware timing (`make check-coupling-LEVEL`).
-Release 1.3's figures are in run records 14 and 15, release 1.2's in 11 and 12,
-release 1.1's in 09, release 1.0's in 07.
+Release 1.4's figures are in run records 23 and 24, release 1.3's in 14 and 15,
+release 1.2's in 11 and 12, release 1.1's in 09, release 1.0's in 07.
 
-The targets of release 1.4 (specification, sections 10.6 and 18), each against
-release 1.3 and run 20:
+The targets of release 1.5 (specification, section 19), each against release 1.4:
 
-| Target | Release 1.3 (run 14) | Run 20 | Release 1.4 (run 24) | Bound | From |
-|---|---|---|---|---|---|
-| `axil_clk` less `clk` mean arrival, SS / FF, sign-off | +29.0 / +29.3 ps | -4.4 / +10.4 ps | +22.7 / +17.7 ps | 0 to +41.6 ps at both | sign-off goals |
-| Same, own check on the routed top | +27.5 / +29.2 ps | -8.3 ps at SS | +23.2 / +18.0 ps | at least 5 ps inside either edge | `make check-clock-balance` |
-| Top spare check, final layout | design cases met | 93 cells short, fault not shown | passes, 70 clusters, planted fault failing | passes; planted fault fails | `make check-spares` |
-| Tile spare check with `spare_control_00_aoi22` used | passes (33 clusters) | 7 gates of 8 at `row_raw_copy[79]` | passes; at least 9 gates and 2 flops within 15 um at every cell | passes; out of CI's listed misses | `make check-spares-sad_tile-used` |
-| Circuit simulation, all cases | setup only | two cases without figures | every case a figure, deck check -17 to +10 % | every case; deck check within 20 % | `make report-coupling-spice` |
-| Coupled setup SS / hold FF in `func`, tile | -62.3 / +2.6 ps | +12.5 / +6.4 ps | +7.5 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-sad_tile` |
-| Coupled setup SS / hold FF in `func`, top | -160.3 / +10.3 ps | +14.3 / +6.5 ps | +8.8 / +6.1 ps; static hold +6.3 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
-| Coupled setup SS / hold FF in `shift`, tile / top | not run | +604.9 / +6.4, +1,094.1 / +6.5 ps | +878.4 / +6.1, +1,997.9 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-coupling-LEVEL` |
-| Coupled flat, setup SS / hold FF, `func` / `shift` | not run | +10.0 / +6.4, +843.9 / +6.4 ps | **-2.2** / +6.1, +1,782.3 / +6.1 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled`; missed |
-| Tile pins under the top's coupled timing | not judged | inputs 410.4 (440) and 335.6 (390) ps, results 376.6 (440) and 406.1 (500) ps, least 27.2 ps | inputs 397.0 (440) and 351.3 (390) ps, results 354.4 (440) and 393.6 (500) ps, least 31.6 ps plain | within the split of specification 10.6; least 20 ps | `make check-coupling-callao_ime` |
-| Scan-in proof, tile and top | none | proved, planted fault failing | proved, planted fault failing | proved | `make check-scan-in` |
-| Tile setup SS / hold FF | +33.1 / +7.7 ps | +49.9 / +8.1 ps | +38.4 / +7.0 ps | at least +20.0 / +5.0 ps | sign-off goals |
-| Top setup SS / hold FF | +34.6 / +11.9 ps | +89.7 / +9.1 ps | +85.0 / +9.1 ps | at least +30.0 / +8.0 ps | sign-off goals |
-| Flat timing, setup SS / hold FF | +33.0 / +7.8 ps | +63.2 / +8.1 ps | +57.8 / +7.0 ps | at least +10.0 / +5.0 ps | `make check-flat` |
-| SLVT share, tile / top | 10.0 / 7.6 % | 12.5 / 10.1 % | 13.3 / 9.3 % | at most 25 % each | `make check-slvt-LEVEL` |
-| Tile utilization, routed | 63.16 % | 63.34 % | 63.41 % | 62.00 to 63.48 % | `make check-utilization` |
-| Tile power / top logic power, TT | 15.9 / 17.4 mW | 16.5 / 19.1 mW | 16.4 / 19.3 mW | at most 17.0 / 19.4 mW | sign-off goals |
-| Top placed cells, own / hold cells of the top | 23,189 / 737 | 22,666 / 839 | 23,702 / 1,001 | at most 27,000 / 1,160 | sign-off goal, final netlist |
-| Engine power and workload energy, each SRAM counted once | 172.7 mW, 1,010.5 nJ | 179.2 mW, 1,048.5 nJ | 178.7 mW, 1,045.5 nJ | recorded | sign-off goals |
-| CI on a clean clone | 968 s | about 16 min in a dry run | 13 passed, 0 failed, 0 listed misses in about 21 min in a dry run of a77e8b4 (JOBS=3, beside a record run); the landing's own time not yet known | under 20 minutes | `.ci/run` |
-| Sign-off, `--record` then `--release` | both PASS | tile PASS, top FAIL | both PASS (runs 23 and 24) | SIGNOFF PASS at both levels | `signoff run` |
+| Target | Release 1.4 (run 24) | Release 1.5 (run 27) | Bound | From |
+|---|---|---|---|---|
+| STATUS read at every `clk` edge around a block's last read and a column's fill | bench run fails (release 1.4's sequencer) | passes | every read one state of the engine (interface, section 4.2) | bench `+test=row_change +then=status_edges` |
+| Top logic power, TT | 19.32 mW | 19.20 mW | at most 19.4 mW | sign-off goals |
+| Top setup SS / hold FF | +85.0 / +9.1 ps | +80.9 / +9.4 ps | at least +30.0 / +8.0 ps | sign-off goals |
+| `axil_clk` less `clk` mean arrival, SS / FF | +22.7 / +17.7 ps | +21.2 / +18.0 ps | 0 to +41.6 ps at both | sign-off goals |
+| Same, own check on the routed top | +23.2 / +18.0 ps | +21.7 / +18.3 ps | inside the window | `make check-clock-balance` |
+| Coupled setup SS / hold FF in `func`, top | +8.8 / +6.1 ps | +6.2 / +6.3 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
+| Coupled setup SS / hold FF in `shift`, top | +1,997.9 / +6.1 ps | +1,854.3 / +6.3 ps | at least 0.0 / +5.0 ps | `make check-coupling-callao_ime` |
+| Coupled flat setup SS / hold FF in `func` | **-2.2** / +6.1 ps | **-1.9** / +6.1 ps | at least 0.0 / +5.0 ps | `make check-flat-coupled`; missed |
+| Flat timing, setup SS / hold FF | +57.8 / +7.0 ps | +57.8 / +7.0 ps | at least +10.0 / +5.0 ps | `make check-flat` |
+| Tile pins under the top's coupled timing | inputs 397.0 (440) and 351.3 (390) ps, results 354.4 (440) and 393.6 (500) ps, least 31.6 ps plain | inputs 408.0 (440) and 336.6 (390) ps, results 395.7 (440) and 408.2 (500) ps, least 29.7 ps plain | within the split of specification 10.6; least 20 ps | `make check-coupling-callao_ime` |
+| Top spare check, final layout | 70 clusters, 1,027 cells | 72 clusters, 1,056 cells, planted fault failing | passes; planted fault fails | `make check-spares` |
+| Top placed cells / hold cells | 23,702 / 1,001 | 24,060 / 952 | at most 27,000 / 1,160 | sign-off goal, final netlist |
+| SLVT share, top | 9.3 % | 6.9 % | at most 25 % | `make check-slvt-callao_ime` |
+| Engine power and workload energy, each SRAM counted once | 178.7 mW, 1,045.5 nJ | 178.5 mW, 1,044.6 nJ | recorded | sign-off goals |
+| Circuit simulation, all cases | every case a figure | every case a figure; top hold closes to static +7.3 ps | every case; deck check within 20 % | `make report-coupling-spice` |
+| Sign-off, `--record` then `--release` | both PASS (runs 23 and 24) | both PASS in run 27; run 26 failed one planted fault's clean copy (below) | SIGNOFF PASS at both levels | `signoff run` |
 
-The specification's targets, for both levels, with release 1.4's figures (run 24):
+The tile is release 1.4's: its final DEF, views and figures are unchanged (setup
++38.4 ps, hold +7.0 ps, 16.43 mW, utilization 63.41 %, SLVT 13.3 %, coupled +7.5 /
++6.1 ps).
+
+The specification's targets, for both levels, with release 1.5's figures (run 27):
 
 | Target | Required | Tile `sad_tile` | Top `callao_ime` | From |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps | setup +38.4 ps, hold +7.0 ps | setup +85.0 ps, hold +9.1 ps | sign-off `slack` |
-| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | offset +22.7 ps at SS, +17.7 ps at FF, inside 0 to 41.6 ps | sign-off goals, `make check-clock-balance` |
-| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +1,192.2 ps | shift setup +2,118.9 ps | sign-off `slack`, mode `shift` |
+| Core clock, SS 0.63 V 100 C | 833 ps | setup +38.4 ps, hold +7.0 ps | setup +80.9 ps, hold +9.4 ps | sign-off `slack` |
+| AXI4-Lite clock | 1,666 ps, from `clk`, 40 ps pin skew | | offset +21.2 ps at SS, +18.0 ps at FF, inside 0 to 41.6 ps | sign-off goals, `make check-clock-balance` |
+| Scan shift | 200 MHz, `scan_en` within 1.5 ns | shift setup +1,192.2 ps | shift setup +1,959.0 ps | sign-off `slack`, mode `shift` |
 | Flat timing across the hierarchy | met at SS and FF | | setup +57.8 ps, hold +7.0 ps | `make check-flat` |
 | Throughput | at most 185 cycles a block | | 160.09 cycles a block | bench `+test=workload` |
 | Latency, last SRAM read to result | at most 17, same in every tile | | 11 cycles, 7 in every tile | `make check-latency` |
-| Cells | tile 27,000, top 15,000 own | 25,413 synthesized | 16,131 synthesized | sign-off `size` |
+| Cells | tile 27,000, top 15,000 own | 25,413 synthesized | 16,107 synthesized | sign-off `size` |
 | Die | at most 8,710 and 110,500 um2 | 89.424 x 92.880 um, 8,306 um2, release 1.0's | 391.824 x 270.000 um, 105,792 um2, release 1.1's | sign-off `goals`, `frozen` |
 | Channels between tiles | at most 10 um | | 9.936 um | `make check-callao_ime` |
-| SLVT share | at most 25 % a level | 13.3 % | 9.3 % | `make check-slvt-LEVEL` |
+| SLVT share | at most 25 % a level | 13.3 % | 6.9 % | `make check-slvt-LEVEL` |
 | Static IR drop | 3 % a rail (tile 1 %, top 2 %) | 0.16 % | `VDD` 1.14 % | sign-off `ir`, bump feed points |
 | Datapath flop fanout after placement | at most 20 | 0 flops over 20 | | `make check-sad_tile` |
 | Scan chains | at most 500 flops, 250 on `axil_clk` | 12 of 466 to 468 | 11 of 481 to 486, 1 of 70 | `make check-scan-LEVEL` |
@@ -117,90 +125,57 @@ The specification's targets, for both levels, with release 1.4's figures (run 24
 
 ## Status
 
-Release 1.4 is signed off. Run 23 (`--record`, commit 0e2af3c) and run 24
-(`--release`, commit 6e3021f) gave SIGNOFF PASS for `sad_tile` and
-`callao_ime`, with every own check's line. `make handoff`, `make readback` and
-`make readback-fault` passed on run 24's checkout. One own check misses its target
-on the release layout: coupled flat setup in `func` reads -2.2 ps against 0.0 ps
-(see the open items). `signoff/pending` is empty.
+Release 1.5 is signed off. Run 27 (`--release`, commit 49db135) gave SIGNOFF PASS for
+`sad_tile` and `callao_ime`, with every own check's line, and `make handoff`,
+`make readback` and `make readback-fault` passed on its checkout. Run 26
+(`--record`, commit b4b1390) gave the same layouts and figures but failed the top on
+the clean copy of one planted fault, `balance_delay_removed`, whose own balance check
+then read the router's extraction (+41.9 ps at SS, outside the window); the check
+now reads the open extractor that the sign-off runs (commit a9f0b4f). Run 25 (commit
+88d46f7) missed the top logic power goal (20.203 mW) on the first layout of the
+repaired RTL. As in release 1.4, one own check misses its target: coupled flat setup
+in `func` reads -1.9 ps against 0.0 ps (see the open items). `signoff/pending` is
+empty.
 
-Closed in release 1.4 before its closing (run 18, specification, section 18): the
-repairs of both levels time with coupling, a routed recovery stage takes back the
-hold buffers, cell sizes and SLVT cells that the routed levels do not need, the
-top's SLVT share fell from 26.4 to 8.4 % and its hold buffers from 1,716 to 641,
-the tile returned to its utilization band, and both levels met their spare design
-cases.
+Closed in release 1.5 (specification, section 19):
 
-Closed in release 1.4's closing (specification, sections 7.3, 10.6 and 18):
+* Every STATUS field describes one cycle: bit 22 is high through the edge of a
+  block's last read, and bit 21 is the start check's AND of the same cycle, with
+  the running block's RELEASE columns counted as EMPTY. The interface document
+  settles both bits (section 4.2), and the bench reads STATUS at every `clk` edge
+  from L - 4 to L + 4 around a block's last read and from A to A + 8 after a
+  column's last row; the test fails on release 1.4's sequencer.
+* The interface document gives the registered AXI4-Lite readies and their
+  latencies, the two result slots, the command beat at the edge of a block's last
+  read, bits 19:16 and 20 of STATUS, and the sign of a host error with its bound of
+  3 cycles in normal operation; the integration notes name release 1.5 as handed
+  over and allow both clocks to stop together outside a reset.
+* The top is laid out again from the repaired RTL within release 1.4's targets, with
+  less logic power (19.20 mW) and SLVT (6.9 %) than release 1.4's top.
 
-* The scan links are timed in the shift mode alone: in `func` setup is false from
-  `scan_in` and to `scan_out`, hold stays timed, and `make check-scan-in` proves
-  with the equivalence checker that with `scan_en` low no register of either
-  routed level and no output but `scan_out` depends on `scan_in`. Its planted
-  fault ties SE high on a chain head. The sign-off lists the links into the tiles
-  as a crossing of scheme `other` in `func`, citing the proof.
-* The tile pins are held to a split of the period counted from the tiles' own mean
-  clock, with the launch offset as a term and a margin over it (specification,
-  section 10.6). The top's broadcast inverters stand beside their registers, the
-  broadcast launches with the tiles' capture edge, every tile pin is held by a
-  path delay while the top is laid out, and the routed recovery sizes the drivers
-  of pins near their share and pads the pins under the least delay. The top's
-  coupling check reads the budgets from the tile's SDC.
-* Both levels' coupling checks and the flat coupled check time `func` and `shift`;
-  all three passed on run 20's layout.
-* The flat checks count each port from the top's own registers of its clock, and
-  the 20 port hold buffers of run 17 are gone, since that reference does not need
-  them.
-* The 31.7 ps that the tiles' paths lost in flat timing was traced to the
-  couplings of the top's clock nets; the tile keeps a coupled setup floor for it.
-* The circuit simulation's deck gap was traced to three faults of the deck and
-  mended; on run 18's layout every deck reads within 9 % of the timer.
-* The `u_merge` end of run 18 and the port paths that missed coupled setup later
-  are mended in the routed recovery, where the buffers of such ports are sized
-  net by net.
+Release 1.4 closed crosstalk delay in the layout of both levels, the scan links by
+mode, the split of the period between the levels, the `axil_clk` balance, the spare
+covers with room and the circuit simulation decks (specification, section 18; runs
+16 to 24).
 
-Closed in release 1.4's final layout (specification, sections 18.7, 18.9 and 18.10):
+Open:
 
-* The `axil_clk` balance is trimmed by the chain's length and the mix of its
-  buffers' flavours, at the clock tree stage on the placement estimate and again in
-  the ECO stage on an extraction by the open extractor that the sign-off runs,
-  which read the `clk` tree 13.5 ps later at SS than the router's extraction on run
-  20's layout. The ECO stage stops unless both corners are 5 ps inside the window.
-  The own balance check counts registers at the midpoint of early and late arrival,
-  as the sign-off does, and reads within 0.5 ps of it.
-* The top's spare cover counts every placeable point of the spine's rows, so the
-  least-delay buffers at the tile pins and the repairs at the spine's ends that ran
-  short in run 20 (88 and 5 cells) are covered: 70 clusters, 1,027 cells and
-  149.5 um2 against run 18's 63, 894 and 123.5 um2, 1.25 uW of leakage at TT.
-* Both covers plan for one spare used: clusters that a cell needs alone carry a
-  reserve (tile: an INVx1 and an SDFHx1 on 29 of 32 clusters; top: an SDFHx1 on 34
-  of 70). The used-spare check passes, and CI runs it as a step again.
-* The circuit simulation's decks start every source at 0 V and use the simulator's
-  sparse solver, which cured the stalls at the initial time point and between close
-  neighbour corners; every case of the final layouts has figures.
-* The tile keeps its utilization band with the reserves since its routed area
-  recovery keeps the coupled target of 0 ps, the only margin at which the router's
-  recovery gave area back.
-
-Open for release 1.4:
-
-* Coupled flat setup in `func` reads -2.2 ps at SS on the tiles' column paths
-  (`acc_sum` to `cost[31]` in `u_tile1` and `u_tile2`), against 0.0 ps, since the
-  tile with its reserves keeps 7.5 ps of coupled setup and the top's clock nets push
-  those paths 10 to 12 ps further in flat timing. Three cures were tried
-  (specification, section 18.10). An SLVT speed-up in the tile met the target
-  (+0.9 ps, run 22) but moved the top's broadcast launch by 12 ps at FF, which took
-  1,396 least-delay hold buffers and the top's logic power over its 19.4 mW, and
-  was taken back. The sign-off does not judge crosstalk, so both levels sign off.
-* The top's setup simulation supports neither timer figure: on `res_data[6]` the
-  simulated push exceeds the router's by 13.8 ps, and on `blk_data[47]` a glitch
-  counts as delay. The top's coupled setup rests on the router's +8.8 ps.
+* Coupled flat setup in `func` reads -1.9 ps at SS on the tiles' column paths
+  (`acc_sum` to `cost[31]`), against 0.0 ps, since the tile keeps 7.5 ps of coupled
+  setup and the top's clock nets push those paths 10 to 12 ps further in flat
+  timing. Three cures were tried in release 1.4 (specification, section 18.10). The
+  sign-off does not judge crosstalk, so both levels sign off.
+* The top's setup simulation supports neither timer figure (router +6.2 ps, static
+  +17.9 ps), and its hold closes to the static figure (+7.3 ps), since the simulated
+  push on `blk_data[46]` exceeds the router's by 30.1 ps.
 * The broadcast registers' launch against the tiles' mean at FF is not held by the
-  top's clock tree stage (4.3 and 16.6 ps ahead in runs 21 and 22), and the
-  least-delay cure does not pad the tiles' `scan_in` pins.
+  top's clock tree stage, and the least-delay cure does not pad the tiles'
+  `scan_in` pins, which keep their 0 ps least delay by 0.1 ps under coupling.
+* Copy 0's `current_q` registers stay at x 263 um, in the spine's east half, behind
+  the placement's buffers, and copy 1's end 13 um east of their column
+  (specification, section 19.2).
 * The flat push of the top's clock nets on the tiles' paths is covered by margin,
-  not removed; wider rules on the clock trunk made it worse.
-* Glitch noise is not analysed.
+  not removed. Glitch noise is not analysed.
 * The top plans its cover for one spare flop used, but only a used gate is tested
   at either level.
 
@@ -271,10 +246,8 @@ and scan targets, proves the placed netlist equal to the RTL, builds the tile to
 views and runs the spare check with its planted fault and used spare on it and the
 coupling check on it, and runs the early sign-off on both levels. It ends with a
 line `N passed, N failed, N listed misses`; a listed miss is a kept test that fails
-on the current layout, named in the open items below, and does not fail CI
-itself; none is listed now. The last landing's CI took 1,019 s, and a dry run on
-a clean clone of a77e8b4 with JOBS=3 beside a sign-off run took about 21 minutes,
-with 13 passed, 0 failed and 0 listed misses. The
+on the current layout, named in the open items above, and does not fail CI
+itself; none is listed now. The CI of the landing at 946e9e1 passed in 935 s. The
 top's coupling check runs in `make signoff` only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
@@ -300,7 +273,7 @@ Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
     make report-coupling-spice # circuit simulation of coupled victims, both levels, SS and FF
     make report-spare-clock    # clock cost of a used spare flop of the tile, with its wire
     make signoff           # both levels to GDS, sign-off of the tile and the top, own checks
-    make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.4 into build/handoff
+    make handoff           # GDS, LEF, Liberty, netlist, SPEF, SDC and spares of release 1.5 into build/handoff
     make readback          # the hand-off folder timed and compared as chip integration reads it
     make outline-1.1 OUTLINE_FROM=...  # the top's frozen start, from release 1.1's routed top
     make outline-tile-1.2 OUTLINE_TILE_FROM=...  # the tile's frozen start, from release 1.2's tile
