@@ -57,5 +57,6 @@ Not run
 =======
 
 The circuit simulation was not repeated on this checkout; run 26's record gives it
-for the working build, whose final DEFs equal this run's. CI was not run on this
-commit before the landing.
+for the working build, whose final DEFs equal this run's. CI ran as a dry run on a
+clean clone of 8b396b2 (documents only after 49db135) with an empty HOME: 13 passed,
+0 failed, 0 listed misses in about 16 minutes.

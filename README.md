@@ -97,6 +97,7 @@ The targets of release 1.5 (specification, section 19), each against release 1.4
 | SLVT share, top | 9.3 % | 6.9 % | at most 25 % | `make check-slvt-callao_ime` |
 | Engine power and workload energy, each SRAM counted once | 178.7 mW, 1,045.5 nJ | 178.5 mW, 1,044.6 nJ | recorded | sign-off goals |
 | Circuit simulation, all cases | every case a figure | every case a figure; top hold closes to static +7.3 ps | every case; deck check within 20 % | `make report-coupling-spice` |
+| CI on a clean clone | passed in 935 s (landing of 946e9e1) | 13 passed, 0 failed, 0 listed misses in about 16 minutes (dry run of 8b396b2) | under 20 minutes | `.ci/run` |
 | Sign-off, `--record` then `--release` | both PASS (runs 23 and 24) | both PASS in run 27; run 26 failed one planted fault's clean copy (below) | SIGNOFF PASS at both levels | `signoff run` |
 
 The tile is release 1.4's: its final DEF, views and figures are unchanged (setup
@@ -247,7 +248,9 @@ views and runs the spare check with its planted fault and used spare on it and t
 coupling check on it, and runs the early sign-off on both levels. It ends with a
 line `N passed, N failed, N listed misses`; a listed miss is a kept test that fails
 on the current layout, named in the open items above, and does not fail CI
-itself; none is listed now. The CI of the landing at 946e9e1 passed in 935 s. The
+itself; none is listed now. The CI of the landing at 946e9e1 passed in 935 s, and a
+dry run on a clean clone of 8b396b2 with an empty HOME gave 13 passed, 0 failed and
+0 listed misses in about 16 minutes. The
 top's coupling check runs in `make signoff` only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
