@@ -67,7 +67,7 @@
       "+test=weight_change",
       "+test=stalls",
       "+test=sweep",
-      "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms",
+      "+test=stalls +seed=2 +case=row_change,weight_change,extremes,ties,rate_terms,far_vertical",
       "+test=stalls +seed=3 +case=sweep_swapped",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+12",

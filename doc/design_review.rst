@@ -145,9 +145,10 @@ their record in ``runs/``.
        section 2).
 
 Stalls on every stream are covered by ``+test=stalls`` on ``workload``, by
-``+test=stalls +seed=2`` on five cases in turn and by ``+test=stalls +seed=3`` on
-``sweep_swapped``. Ties are covered by ``tests/cases/ties`` and the extremes of
-lambda, vectors and samples by ``tests/cases/extremes``, both taken in turn by
+``+test=stalls +seed=2`` on six cases in turn and by ``+test=stalls +seed=3`` on
+``sweep_swapped``. Ties are covered by ``tests/cases/ties``, the extremes of
+lambda, vectors and samples by ``tests/cases/extremes`` and weighted bests at the
+longest vertical codes by ``tests/cases/far_vertical``, all taken in turn by
 ``+test=stalls +seed=2``. The sweep cases give the sign-off mutant check a best at every
 tile, strip column and reference.
 

@@ -836,11 +836,13 @@ Flop fanout in a tile           13 loads at most after synthesis, limit 20
 --------------------
 
 The reference model (``model/callao_model.py``) computes every result bit for bit from
-the two stream files of a case. ``model/gen_cases.py`` writes the eight cases in
+the two stream files of a case. ``model/gen_cases.py`` writes the nine cases in
 ``tests/cases/`` from fixed seeds, and ``tests/cases/README.rst`` describes each. The
 cases ``sweep`` and ``sweep_swapped`` place the best of a block at every tile, strip
 column and reference, once with a SAD below 1,024 and once above it across the two
-cases.
+cases. Case ``far_vertical`` puts weighted-copy bests where \|mvd_y\| is 8,192 or
+more. Only there does the halved vertical count reach 16 at the top (section 4.3), so
+only such a best shows the fifth lambda row of ``rate_y``.
 
 12.2 Testbench runs
 -------------------
@@ -884,9 +886,9 @@ the tile. The runs are listed below.
    * - ``+test=sweep``
      - case ``sweep``
    * - ``+test=stalls +seed=2
-       +case=row_change,weight_change,extremes,ties,rate_terms``
-     - stalls on five cases in turn, with a core reset between them; this run also
-       takes the ``ties`` and ``extremes`` cases
+       +case=row_change,weight_change,extremes,ties,rate_terms,far_vertical``
+     - stalls on six cases in turn, with a core reset between them; this run also
+       takes the ``ties``, ``extremes`` and ``far_vertical`` cases
    * - ``+test=stalls +seed=3 +case=sweep_swapped``
      - stalls on case ``sweep_swapped``
 
@@ -1049,6 +1051,17 @@ Port reset register           The stream ports' own reset register decides a por
                               ready and valid flops keep them closed through release edge 4,
                               so a delay of that register is caught only by the one-cycle
                               pulse of ``+test=resets``.
+Vertical rate of long codes   Bit 4 of the halved vertical count selects the fifth lambda
+                              row of ``rate_y``. From the top's ports it is set only for a
+                              weighted candidate where \|mvd_y\| is 8,192 or more, and
+                              ``far_vertical`` has four such bests, at lambda 1 to 4095. The
+                              sign-off's faults check plants a fault that subtracts that row
+                              (``tests/faults/rate_row_subtracted.patch``), and the bench
+                              fails all four results of the case on it.
+                              For the raw copy the row needs \|mvd_y\| of 16,384 or more,
+                              which only the tile's own ports can drive (section 6.2). The
+                              tile's sign-off runs the bench with the top around the tile,
+                              so that case of the row is not simulated.
 Tile cost bits                The bench checks cost bits 19 to 16 of every result. It does
                               not see ``best_cost`` of each tile, because the sign-off fails
                               a bench that binds into the design, so a tile cost of 2^16 or

@@ -538,6 +538,54 @@ def extremes():
 
 
 # ------------------------------------------------------------------------------
+# far_vertical: weighted-copy bests at vertical code lengths of 29 bits
+# ------------------------------------------------------------------------------
+# lambda, ORG_MVY, PMVY, WEIGHT, dy of the best (None for a random row)
+FAR_PLAN = [
+    (1, -2048, 4095, (3, 20, 1), None),
+    (4095, 2047, -4096, (5, -60, 2), None),
+    (100, 2000, -144, (1, -40, 0), 12),
+    (2048, -2000, 272, (7, 9, 3), 20),
+]
+
+
+def far_vertical():
+    case = CaseBuilder("far_vertical", 9009)
+    rng = case.rng
+    fresh_windows(case, len(FAR_PLAN))
+
+    places = []
+    for b, (lambda_value, org_mvy, pmvy, weight, dy) in enumerate(FAR_PLAN):
+        set_block_weight(case, b, model.weight_register(*weight))
+        case._run = None
+        case.blocks[b]["lambda"] = lambda_value
+        command = case.blocks[b]["command"]
+        command.org_mvx = rng.randint(-300, 300)
+        command.org_mvy = org_mvy
+        command.pmvy = pmvy
+        dx = rng.randrange(model.SEARCH_COLUMNS)
+        dy = rng.randrange(model.SEARCH_ROWS) if dy is None else dy
+        command.pmvx = 4 * (command.org_mvx + dx) + rng.randint(-1, 1)
+        case.plant(b, 1, dx, dy, noise=0)
+        places.append((dx, dy))
+
+    # Blocks 2 and 3 put the best on the first row of |mvd_y| 8,192 or more,
+    # next to a row whose code is two bits shorter.
+    results = case.results()
+    for b, result in enumerate(results):
+        command = case.blocks[b]["command"]
+        dx, dy = places[b]
+        mvd_y = 4 * (command.org_mvy + dy) - command.pmvy
+        assert (result.ref, result.sad, result.dx, result.dy) == (1, 0, dx, dy), (b, result)
+        assert model.se_len(mvd_y) == 29, (b, mvd_y)
+        if b >= 2:
+            step = 1 if mvd_y < 0 else -1
+            assert abs(mvd_y) == 8192, (b, mvd_y)
+            assert model.se_len(mvd_y + 4 * step) == 27, (b, mvd_y)
+    return case.write(results)
+
+
+# ------------------------------------------------------------------------------
 # sweep and sweep_swapped: the best placed at every tile, strip column and
 # reference, as a close match in one case and a loose one in the other
 # ------------------------------------------------------------------------------
@@ -747,7 +795,8 @@ def sweep_swapped():
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
-GENERATORS = [workload, row_change, rate_terms, weight_change, ties, extremes, sweep, sweep_swapped]
+GENERATORS = [workload, row_change, rate_terms, weight_change, ties, extremes, far_vertical, sweep,
+              sweep_swapped]
 
 
 def main(arguments):

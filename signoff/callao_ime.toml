@@ -155,6 +155,10 @@ fails = "bench"
 patch = "tests/faults/config_clear.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/rate_row_subtracted.patch"
+fails = "bench"
+
 # ------------------------------------------------------------------------------
 # Own checks, each failing once on a planted fault
 # ------------------------------------------------------------------------------
