@@ -837,12 +837,26 @@ Flop fanout in a tile           13 loads at most after synthesis, limit 20
 
 The reference model (``model/callao_model.py``) computes every result bit for bit from
 the two stream files of a case. ``model/gen_cases.py`` writes the nine cases in
-``tests/cases/`` from fixed seeds, and ``tests/cases/README.rst`` describes each. The
-cases ``sweep`` and ``sweep_swapped`` place the best of a block at every tile, strip
-column and reference, once with a SAD below 1,024 and once above it across the two
-cases. Case ``far_vertical`` puts weighted-copy bests where \|mvd_y\| is 8,192 or
-more. Only there does the halved vertical count reach 16 at the top (section 4.3), so
-only such a best shows the fifth lambda row of ``rate_y``.
+``tests/cases/`` from fixed seeds. ``tests/cases/README.rst`` describes the first
+eight, and the sign-off's lock check holds that file to its locked text, so the ninth
+is described here. The cases ``sweep`` and ``sweep_swapped`` place the best of a
+block at every tile, strip column and reference, once with a SAD below 1,024 and
+once above it across the two cases.
+
+Case ``far_vertical`` puts weighted-copy bests where \|mvd_y\| is 8,192 or more.
+Only there does the halved vertical count reach 16 at the top (section 4.3), so only
+such a best shows the fifth lambda row of ``rate_y``. Its four blocks read nine
+column fills each (36 in all), about 2,471 cycles by the model's estimate, and are
+listed below.
+
+=====  ======  =======  ======  ================  ===========================================
+Block  Lambda  ORG_MVY  PMVY    WEIGHT (w, o, d)  Best (ref 1, SAD 0)
+=====  ======  =======  ======  ================  ===========================================
+0      1       -2,048   4,095   3, 20, 1          a random row, mvd_y -12,287 + 4 dy
+1      4,095   2,047    -4,096  5, -60, 2         a random row, mvd_y 12,284 + 4 dy
+2      100     2,000    -144    1, -40, 0         dy 12, mvd_y 8,192, next to 8,188 at dy 11
+3      2,048   -2,000   272     7, 9, 3           dy 20, mvd_y -8,192, next to -8,188 at dy 21
+=====  ======  =======  ======  ================  ===========================================
 
 12.2 Testbench runs
 -------------------
@@ -2296,15 +2310,15 @@ The fix, in ``flow/callao_ime/balance.tcl``:
 
 Each stage judges the figures listed below.
 
-======================  ==========================================  ======================
-Stage or check          Parasitics                                  Judged
-======================  ==========================================  ======================
-Clock tree              placement estimate                          window 0 to +41.6 ps
-Route                   router's extraction                         reported only
-ECO                     open extractor, as the sign-off             5 ps inside the window
-``check-clock-balance`` the sign-off's SPEF, one corner a session   window 0 to +41.6 ps
-Sign-off goals          its own extraction                          window 0 to +41.6 ps
-======================  ==========================================  ======================
+========================  ==========================================  ======================
+Stage or check            Parasitics                                  Judged
+========================  ==========================================  ======================
+Clock tree                placement estimate                          window 0 to +41.6 ps
+Route                     router's extraction                         reported only
+ECO                       open extractor, as the sign-off             5 ps inside the window
+``check-clock-balance``   the sign-off's SPEF, one corner a session   window 0 to +41.6 ps
+Sign-off goals            its own extraction                          window 0 to +41.6 ps
+========================  ==========================================  ======================
 
 On the final layout (runs 21 and 23) the tree stage built 15 buffers (+14.5 and +19.6 ps) and
 trimmed them to 13 SLVT and 2 LVT (+21.8 and +21.3 ps by its estimate). The routed
