@@ -40,6 +40,7 @@ Run  Level       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area u
 25   both        sign-off        +71.5   0       +9.1    n/a       0      4,100     25-release-1.5-first-record.rst
 26   both        sign-off        +80.9   0       +9.4    n/a       0      4,026     26-release-1.5-record.rst
 27   both        release         +80.9   0       +9.4    n/a       0      4,026     27-release-1.5.rst
+28   both        sign-off        +80.9   0       +9.4    n/a       0      4,026     28-far-vertical-case.rst
 ===  ==========  ==============  ======  ======  ======  ========  =====  ========  ==========================
 
 Overflow counts gcell edges left over capacity by the global route; "206 gc" is the top of

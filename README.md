@@ -36,7 +36,8 @@ run 10 did. Release 1.2 is built, signed off and handed over by the same targets
 on a checkout of commit 7bffb24 (runs 11 and 12), release 1.3 on a checkout of
 commit 01d9f9b (runs 14 and 15), release 1.4 on a checkout of commit 6e3021f
 (runs 23 and 24), and release 1.5 on a checkout of commit 49db135 (runs 26 and 27).
-Main builds release 1.5. No ECO script or patch of a later release stands in the
+Main builds release 1.5, with one test case and one planted test fault added after
+it and no design file changed. No ECO script or patch of a later release stands in the
 tree, since release 1.5 lays out the top again: the release 1.1 ECO, the only
 one, runs at commit 3d0ba9f.
 
@@ -97,7 +98,7 @@ The targets of release 1.5 (specification, section 19), each against release 1.4
 | SLVT share, top | 9.3 % | 6.9 % | at most 25 % | `make check-slvt-callao_ime` |
 | Engine power and workload energy, each SRAM counted once | 178.7 mW, 1,045.5 nJ | 178.5 mW, 1,044.6 nJ | recorded | sign-off goals |
 | Circuit simulation, all cases | every case a figure | every case a figure; top hold closes to static +7.3 ps | every case; deck check within 20 % | `make report-coupling-spice` |
-| CI on a clean clone | passed in 935 s (landing of 946e9e1) | 13 passed, 0 failed, 0 listed misses in about 16 minutes (dry run of 8b396b2) | under 20 minutes | `.ci/run` |
+| CI on a clean clone | passed in 935 s (landing of 946e9e1) | passed in 829 s (landing of 409a5c5) | under 20 minutes | `.ci/run` |
 | Sign-off, `--record` then `--release` | both PASS (runs 23 and 24) | both PASS in run 27; run 26 failed one planted fault's clean copy (below) | SIGNOFF PASS at both levels | `signoff run` |
 
 The tile is release 1.4's: its final DEF, views and figures are unchanged (setup
@@ -137,6 +138,20 @@ now reads the open extractor that the sign-off runs (commit a9f0b4f). Run 25 (co
 repaired RTL. As in release 1.4, one own check misses its target: coupled flat setup
 in `func` reads -1.9 ps against 0.0 ps (see the open items). `signoff/pending` is
 empty.
+
+Closed after release 1.5, with no design file changed:
+
+* Case `far_vertical` puts weighted-copy bests where \|mvd_y\| is 8,192 or more
+  (specification, sections 12.1 and 12.4). Only such a best shows, at the top's
+  ports, the fifth lambda row of the tile's vertical rate term (`rate_y` in
+  `rtl/tile_rate.sv`). On a fault that subtracts that row the bench fails all four
+  of the case's results, in the simulator and in the sign-off's bench, and the
+  top's sign-off plants that fault as
+  `tests/faults/rate_row_subtracted.patch`. The case runs in the stall run with
+  seed 2, so the bench keeps its twelve runs. Run 28 (`make signoff` on a clean
+  checkout of fcf2c84) gave SIGNOFF PASS at both levels with the new case and
+  fault, final DEFs equal to release 1.5's and every figure equal to run 26's
+  record (`runs/28-far-vertical-case.rst`).
 
 Closed in release 1.5 (specification, section 19):
 
@@ -223,6 +238,9 @@ Other open items and known weaknesses:
 * One mutant survives at each level (argued harmless in the specification,
   section 12.4), and tile control mutant 104, which no input at the top's ports
   can show.
+* For the raw copy the fifth lambda row of `rate_y` needs \|mvd_y\| of 16,384 or
+  more, which only the tile's own ports can drive. The tile's sign-off runs the
+  bench with the top around the tile, so that use of the row is not simulated.
 * The testbench checks cost bits 19 to 16 at the result port, not at each tile's
   `best_cost`, because the sign-off fails a bench that binds into the design.
 * The sign-off's comparison of each routed netlist with the RTL rests on random
@@ -248,9 +266,9 @@ views and runs the spare check with its planted fault and used spare on it and t
 coupling check on it, and runs the early sign-off on both levels. It ends with a
 line `N passed, N failed, N listed misses`; a listed miss is a kept test that fails
 on the current layout, named in the open items above, and does not fail CI
-itself; none is listed now. The CI of the landing at 946e9e1 passed in 935 s, and a
-dry run on a clean clone of 8b396b2 with an empty HOME gave 13 passed, 0 failed and
-0 listed misses in about 16 minutes. The
+itself; none is listed now. The CI of the landing at 409a5c5 passed in 829 s. A dry
+run on a clean clone of fcf2c84 with an empty HOME gave 13 passed, 0 failed and 0
+listed misses, its steps taking 1,095 s with a sign-off faults run beside it. The
 top's coupling check runs in `make signoff` only, since CI does not route the top.
 
 Each level is built by make, one target a stage, into `build/LEVEL/STAGE/`:
@@ -300,7 +318,8 @@ KLayout with its Python module, Verilator and Python 3. The ASAP7 kit is read fr
 | `doc/` | specification, interface, integration notes, design review |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results |
-| `rtl/` | SystemVerilog of both levels, release 1.1's function |
+| `tests/faults/` | deliberate test bugs, patches of `rtl/` that the top's sign-off plants and its bench must fail |
+| `rtl/` | SystemVerilog of both levels, release 1.5's function |
 | `tb/` | self-checking top-level testbench, cell models for own simulations |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Tcl stage scripts, settings by level and stage, floorplans, grids, the top's tile-net plan and clock balance, pictures |
